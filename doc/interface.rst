@@ -1,0 +1,370 @@
+Aventurine-CEDCH interface
+==========================
+
+This note gives what is seen at the ports and registers of ``cedch``. The
+timing of each port against its clock is in the integration notes, and the
+behaviour behind the ports is in the specification (plan.rst). Every rule that
+a testbench needs is stated here once.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - function
+   * - ``core_clk``
+     - in
+     - 122.88 MHz processing clock (32 cycles per chip)
+   * - ``core_rst_n``
+     - in
+     - active-low reset of the core domain, asserted asynchronously
+   * - ``iq_clk``
+     - in
+     - 30.72 MHz sample clock from the antenna interface, asynchronous
+   * - ``iq_rst_n``
+     - in
+     - active-low reset of the sample domain
+   * - ``apb_clk``
+     - in
+     - 50 MHz register clock, asynchronous
+   * - ``apb_rst_n``
+     - in
+     - active-low reset of the register domain
+
+Each reset is released inside the block through a two-stage synchroniser and
+then held for a further stretch, so that every other domain sees it. The
+internal reset of a domain ends at the rising edge of its clock given below,
+counted from the first rising edge after the reset port rises. From the next
+edge on, the domain's logic runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - internal reset ends at edge
+     - first accepted transfer
+   * - core
+     - 18 (2 stages and a stretch of 16)
+     - ``maci_*`` and every ready and valid, once the port shows it
+   * - iq
+     - 6 (2 stages and a stretch of 4)
+     - the first ``smp_valid`` sample at edge 32 or later
+   * - apb
+     - 10 (2 stages and a stretch of 8)
+     - any APB transfer, once ``apb_pready`` is high
+
+The sample port drops every sample up to edge 31 after an iq reset, because the
+configuration of the slot timebase is sent again from the APB side in that time.
+``test_mode`` high bypasses all three synchronisers and stretches.
+
+Sample input (south edge, ``iq_clk``)
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - function
+   * - ``smp_valid``
+     - 1
+     - one half-chip sample on ``smp_data`` in this cycle
+   * - ``smp_data``
+     - 32
+     - {antenna 1 Q, antenna 1 I, antenna 0 Q, antenna 0 I}, 8 bits each, two's complement
+
+The nominal rate is one sample in every four ``iq_clk`` cycles. Samples may come
+in any cycle, but on average at most one in every 16 ``core_clk`` cycles. There
+is no ready. A sample is dropped and counted as an overflow when the 256-sample
+buffer is full, while the core domain is in reset, and while the iq domain is in
+reset. The first sample accepted after an iq reset is sample 0 of the timebase.
+
+Links (east edge, ``core_clk``)
+-------------------------------
+
+All links use valid and ready. A transfer takes place in a cycle in which both
+are high. Once valid is high it stays high, with its data unchanged, until the
+transfer. Outputs are driven from registers and inputs are registered at the
+port. While the core domain is in reset every valid and ready output is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - direction
+     - data
+   * - ``ai_valid``, ``ai_ready``, ``ai_data[8:0]``
+     - out
+     - acquisition-indication request: {resource[4:0], signature[3:0]}
+   * - ``grant_valid``, ``grant_ready``, ``grant_data[20:0]``
+     - out
+     - collision-resolution grant request: {resource[4:0], E-RNTI[15:0]}
+   * - ``path_valid``, ``path_ready``, ``path_data[31:0]``
+     - out
+     - one path of a path list (fields below)
+   * - ``maci_valid``, ``maci_ready``, ``maci_data[20:0]``
+     - in
+     - first field of a decoded MAC-i header: {resource[4:0], E-RNTI[15:0]}
+
+``path_data`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - last, high on the last entry of a path list
+   * - 30
+     - empty, high on the single entry of a list that found no path
+   * - 29:25
+     - resource
+   * - 24
+     - antenna
+   * - 23:15
+     - delay in half-chips from the slot start, two's complement
+   * - 14:0
+     - path energy, saturated
+
+A path list holds antenna 0's paths and then antenna 1's, each in decreasing
+energy, with the lower delay first on equal energy. It holds at most four paths
+for each antenna. A list with no path is one entry with empty and last high and
+the other fields zero except the resource.
+
+Test ports (west edge)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - function
+   * - ``test_mode``
+     - 1
+     - bypasses the reset synchronisers, 0 in functional mode
+   * - ``scan_en``
+     - 1
+     - selects shift in every scan flop and opens every clock gate
+   * - ``scan_in``
+     - 8
+     - chain inputs, chain 0 on ``iq_clk``, 1 on ``apb_clk``, 2 to 7 on ``core_clk``
+   * - ``scan_out``
+     - 8
+     - chain outputs, tied low in the RTL, driven after scan insertion
+
+APB slave (north edge, ``apb_clk``)
+-----------------------------------
+
+The ports are ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` and
+``apb_irq``. The slave follows AMBA APB with no wait state. ``apb_pready`` is
+high in every access phase once the APB domain is out of reset, and low while
+it is in reset. ``apb_prdata`` and ``apb_pslverr`` are valid in the access phase.
+Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. A read
+of an unmapped address returns 0 with ``apb_pslverr`` high, and a write to one
+changes nothing and returns ``apb_pslverr`` high. ``apb_irq`` is the registered
+OR of the enabled bits of EVENTS.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x0CED_C001
+     - block identifier
+   * - 0x004
+     - CTRL
+     - RW, config
+     - 0
+     - [0] SEARCH_EN, preamble search on
+   * - 0x008
+     - TIMING
+     - RW, config
+     - 0x0004_1400
+     - [15:0] P, the slot period in chips; [18:16] LOG_L, the coherent length L = 256 << LOG_L
+   * - 0x00C
+     - SLOT_OFFSET
+     - RW, config
+     - 0
+     - [15:0] chips from the first sample after an iq reset to the first slot start
+   * - 0x010
+     - PRE_CODE
+     - RW, config
+     - 0
+     - [12:0] preamble scrambling code number n
+   * - 0x014
+     - THRESH
+     - RW, config
+     - 64
+     - [7:0] detection threshold, in sixteenths of the mean energy
+   * - 0x018
+     - DPCCH_START
+     - RW, config
+     - 0x0002_0600
+     - [15:0] chips and [19:16] slots from the preamble's slot start to the DPCCH start
+   * - 0x01C
+     - SEARCH
+     - RW, config
+     - 0x0040_0007
+     - [3:0] symbols of energy accumulation minus one; [30:16] path threshold
+   * - 0x020
+     - UL_CODE
+     - RW, config
+     - 0
+     - [23:0] uplink scrambling code number of resource 0, resource r uses this plus r
+   * - 0x024
+     - POOL
+     - RW, config
+     - 0x0000_6408
+     - [7:0] guard time in slots; [15:8] release timeout in slots
+   * - 0x030
+     - COMMIT
+     - WO
+     - ~
+     - a write of any value sends the configuration to the core and iq domains
+   * - 0x034
+     - STATUS
+     - RO
+     - 0
+     - [0] commit pending; [1] core domain in reset; [2] iq domain in reset; [13:8] resources held
+   * - 0x038
+     - EVENTS
+     - W1C
+     - 0
+     - sticky events, listed below
+   * - 0x03C
+     - IRQ_EN
+     - RW
+     - 0
+     - [8:0] enables of EVENTS into ``apb_irq``
+   * - 0x040
+     - CNT_HEADER
+     - RO
+     - 0
+     - [15:0] MAC-i headers dropped
+   * - 0x044
+     - CNT_RESULT
+     - RO
+     - 0
+     - [15:0] slot results dropped because the result register was occupied
+   * - 0x048
+     - CNT_LOST
+     - RO
+     - 0
+     - [15:0] slots lost to overflow, resets or a late mark
+   * - 0x04C
+     - CNT_ALLOC
+     - RO
+     - 0
+     - [15:0] detections not allocated (no resource out of guard, or the search queue full)
+   * - 0x050
+     - MISMATCH
+     - RO
+     - 0
+     - [31:0] mismatch flag of each resource
+   * - 0x054
+     - LAST_DET
+     - RO
+     - 0
+     - [31] valid; [19:16] signature; [14:8] delay; [4:0] resource of the last allocation
+   * - 0x058
+     - ACC_UPDATES
+     - RO
+     - 0
+     - [31:0] bank updates of all lanes in the last completed accumulation
+   * - 0x05C
+     - ACC_CYCLES
+     - RO
+     - 0
+     - [31:0] core cycles from the first to the last of those updates, both counted
+
+EVENTS bits: [0] allocation made, [1] slot result dropped, [2] header dropped,
+[3] E-RNTI mismatch, [4] resource released on timeout, [5] sample overflow,
+[6] slot lost, [7] detection not allocated, [8] commit done.
+
+Counters are 16 bits wide, saturate at 0xFFFF, are kept in the core domain and
+are cleared by a core reset only. STATUS[13:8], the counters, MISMATCH,
+LAST_DET, ACC_UPDATES and ACC_CYCLES are copies of core-domain values, refreshed at least every 16
+``apb_clk`` cycles while both domains are out of reset.
+
+Configuration writes
+--------------------
+
+The registers marked config form the configuration set. They are written on
+the APB side and take effect only through COMMIT.
+
+- A write to TIMING with P < L + 192 or LOG_L > 4 is refused with PSLVERR, and
+  TIMING keeps its old pair. P and L always change together.
+- A write to SLOT_OFFSET of P or more (P of TIMING) is refused with PSLVERR.
+- A write to COMMIT copies the set towards the core and iq domains and sets
+  STATUS[0]. STATUS[0] clears, and EVENTS[8] is set, when every domain that is
+  out of reset has taken the set, within about 10 ``apb_clk`` cycles.
+- While STATUS[0] is high every write to a config register or to COMMIT is
+  refused with PSLVERR and changes nothing. Reads are served.
+- The iq domain applies P at its next slot boundary and flags that slot's mark.
+  The core takes the set into staging registers at once and makes it active at
+  the flagged mark, so the pair (L, P) changes at one slot boundary in both
+  domains. A commit in the last cycle before a slot boundary takes effect one
+  slot later at most.
+- Software may set SEARCH_EN in the same commit as the other fields.
+
+When requests meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a MAC-i header for a resource in the cycle of its timeout release
+     - the release wins, the header is dropped and counted, EVENTS[2]
+   * - a MAC-i header for a free resource, or one in guard time, or with no resource held
+     - dropped and counted in CNT_HEADER, EVENTS[2], ``maci_ready`` stays high
+   * - the first header for an allocated resource
+     - E-RNTI recorded, one grant request {resource, E-RNTI}, timeout restarted
+   * - a later header with the recorded E-RNTI
+     - timeout restarted, no grant
+   * - a later header with another E-RNTI
+     - MISMATCH bit of the resource set, EVENTS[3], no grant, timer unchanged
+   * - two mismatching headers in successive cycles
+     - both are taken, each sets EVENTS[3] once, neither is lost
+   * - two headers in successive cycles for one resource
+     - handled in arrival order
+   * - a slot result while the result register is still occupied
+     - the new result is dropped and counted in CNT_RESULT, EVENTS[1]
+   * - a link output held not-ready
+     - its requests wait in the link, nothing upstream of the result register stalls
+   * - a commit write in the last cycle before a slot boundary
+     - the set becomes active at the next flagged mark, never part-way through a slot
+   * - an APB access while the core or iq domain is in reset
+     - served; a COMMIT is held for the domain in reset and sent when its reset ends
+   * - two events of one kind in successive core cycles
+     - both reach EVENTS, which is sticky, and the counters count both
+   * - a release and an allocation of resources in one slot
+     - the release is done first and the released resource goes to the tail of the pool
+
+Resource pool
+-------------
+
+The 32 resources form a queue in release order. A resource released in slot s
+can be allocated again at slot s + GUARD at the earliest. Allocation takes the
+head of the queue, which is the least recently released resource, and only if
+its guard time has passed. After a core reset the queue holds resources 0 to 31
+in that order, all released at the reset, so none is allocated for GUARD slots.
+
+A resource is held from its allocation until its timeout release. The timeout
+counts slot boundaries, restarts at the allocation and at each header with the
+recorded E-RNTI, and releases the resource when it reaches the POOL timeout.

@@ -1,0 +1,309 @@
+Aventurine-CEDCH specification
+==============================
+
+Aventurine-CEDCH is the common E-DCH access and collision-resolution receiver
+of one sector of a WCDMA NodeB uplink. In every access slot it searches the
+two antennas' samples for preambles, gives the strongest new handset one of 32
+common E-DCH resources, finds that handset's DPCCH paths for the fingers, and
+resolves collisions from the first decoded MAC-i header. It is one flat block,
+``cedch``, in IHP SG13G2 at 122.88 MHz, with about 32,000 cells and ten SRAMs.
+The ports and registers are specified in interface.rst.
+
+Numbers used throughout
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - chip rate
+     - 3.84 Mchip/s, 32 ``core_clk`` cycles per chip
+   * - sample rate
+     - two samples per chip, one every 16 ``core_clk`` cycles
+   * - slot period P
+     - APB, 5,120 chips by default
+   * - coherent length L
+     - 256 to 4,096 chips, a power of two, 4,096 by default
+   * - delay span
+     - 128 half-chips per antenna, 64 chips, 2.5 km of round trip
+   * - lanes
+     - 8, each covering 16 half-chip delays
+   * - bank words
+     - 16 phases x 2 antennas x 16 delays = 512 per lane
+   * - resources
+     - 32
+   * - searcher hypotheses
+     - 16 half-chip offsets x 2 antennas
+
+Slot timebase
+-------------
+
+The timebase is the sample stream. The iq domain numbers each accepted sample
+by its position in the slot, 0 to 2P - 1. The first sample accepted after an iq
+reset has position (2P - 2 SLOT_OFFSET) mod 2P, so the first slot starts
+2 SLOT_OFFSET samples after it. The integration notes require that first sample
+to be the first of a radio frame with an even SFN, because access slots repeat
+every two frames.
+
+For each slot the iq domain raises a mark: the 9-bit buffer address of the
+slot's first sample, a toggle, an 8-bit slot sequence number and a flag that
+says whether a new configuration starts with this slot. The mark is raised when
+the last sample of the previous slot is written, or in the first cycle after
+an iq reset when the first sample starts a slot. It is held stable until the
+next mark, at least 448 chips later. The core domain takes a mark only after
+its toggle changes, and only when its read pointer reaches that address. The
+toggle passes three synchroniser stages and the write pointer four, so a mark
+is always seen before its sample can be read. The 9-bit address compare is
+unambiguous because the buffer holds at most 256 samples.
+
+A new configuration (interface.rst, configuration writes) reaches the iq domain
+as P and SLOT_OFFSET. The iq domain applies P at its next slot boundary and sets
+the new-configuration flag of that slot's mark. The core domain holds the whole
+set in staging registers and makes it active when it takes a flagged mark.
+After a core reset, when the core has had no active set since the reset, the
+staged set becomes active at the next mark, flagged or not.
+
+Slot phases
+-----------
+
+The core domain runs each slot through these phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - length
+     - work
+   * - wait
+     - until the mark sample
+     - samples before the mark are read and discarded
+   * - fill
+     - 128 samples
+     - the window takes samples 0 to 127 of the slot, with no bank access
+   * - accumulate
+     - L chips of 32 cycles
+     - each lane makes 32 read-modify-writes per chip
+   * - readout
+     - 4,096 cycles and the pipeline
+     - the peak search reads every accumulator once
+   * - done
+     - until the next mark
+     - samples are read and discarded, the lanes' clock stops
+
+A slot therefore needs 64 + L + 128 chips, and APB refuses P < L + 192. The
+default pair (4,096, 5,120) leaves 832 chips free, and the bench pair (256, 512)
+leaves 64. At P = L + 192 the readout ends a few cycles after the next mark has
+been written. The reader then holds at the mark, and the fill catches up from
+the buffer faster than real time, because it takes a sample in every cycle
+that one is ready.
+
+If the read pointer reaches a new mark while a slot is still in wait, fill or
+accumulate, that slot is lost and counted (CNT_LOST, EVENTS[6]) and the new
+slot starts at the mark. With SEARCH_EN low every slot goes straight from the
+mark to done, and the lanes, the peak search and their banks stay unclocked.
+
+Sample buffer
+-------------
+
+The buffer is an asynchronous FIFO over ``ram_2p_256x32`` with 9-bit Gray
+pointers. Port A writes on ``iq_clk``, port B reads on ``core_clk``. The write
+pointer crosses to the core through four stages and the read pointer to the iq
+domain through three. The iq domain drops a sample that finds the buffer full,
+counts an overflow event and drops every further sample until the next slot
+start, which it writes and marks as usual. The core therefore sees a gap only
+as a mark that comes early, and loses exactly the slot in progress.
+
+The reader pops a sample when one is ready and the consumer takes it. In fill,
+wait and done the consumer always takes it. In accumulate it takes two samples
+per chip, at the chip's first and second cycles. Each popped sample is
+broadcast to the DPCCH searcher with its slot sequence number and position.
+
+Correlator lanes
+----------------
+
+The window is a chain of 8 x 16 sample registers, each holding both antennas.
+New samples enter at lane 7's end and move towards lane 0, two per chip. At
+chip m of the slot, lane j, tap k holds sample 2m + 16j + k, so delay
+d = 16j + k of antenna a is the sample of the preamble's chip m received d
+half-chips late.
+
+The preamble code of TS 25.213 section 4.3.3 is
+C(m) = S(m) x C_sig(m) x exp(j(pi/4 + pi m / 2)), where S is the long code
+c_long,1,n with n = PRE_CODE and C_sig repeats a 16-chip signature. The lanes
+remove S and the rotation and leave the signature to the peak search:
+y = S(m) x (-j)^m x x, with x the sample. The constant exp(-j pi/4) is left out,
+because only energies are used. For m mod 4 = 0, 1, 2, 3 the rotated sample
+(I, Q) is (xI, xQ), (xQ, -xI), (-xI, -xQ) and (-xQ, xI), and S(m) = -1 negates
+both. S comes from the x and y registers of TS 25.213 section 4.3.2.2, started
+at x = n with bit 24 set and y all ones at chip 0 of every slot.
+
+In cycle c of chip m (c = 0 to 31) every lane handles antenna a = c / 16 and
+tap k = c mod 16, at bank address {m mod 16, a, k}. The address is 9 bits,
+phase in bits 8:5, antenna in bit 4 and tap in bits 3:0. A bank word holds I in
+bits 15:0 and Q in bits 31:16, both 16-bit two's complement. Each update adds
+the 9-bit rotated sample and saturates to -32,768 and 32,767. In the first 16
+chips of accumulation the old value is taken as zero, so no clear pass is
+needed.
+
+The read-modify-write is a four-stage pipeline: address to port A, the SRAM
+output registered at its pins, the add, and the write through port B. An
+address comes back only 16 chips later, so the pipeline needs no bypass.
+
+Peak search
+-----------
+
+The readout visits delays d = 0 to 127 and, for each, antenna 0 and then
+antenna 1, reading the 16 phases p = 0 to 15 of bank d / 16 at address
+{p, a, d mod 16}. That is one read per cycle for 4,096 cycles.
+
+For each delay and antenna it forms the 16-point Hadamard transform
+H_s = sum over p of (-1)^popcount(s & p) x A_p for s = 0 to 15, with A_p the
+complex accumulator. H_s is 20 bits wide. The energy is
+e_s = (H_I >>> 4)^2 + (H_Q >>> 4)^2, with >>> an arithmetic shift. The antennas
+are added, E_s(d) = e_s(0) + e_s(1), saturated to 32 bits unsigned. The
+signature index s is the Sylvester Hadamard row; software maps it to the
+signature numbering of TS 25.213 section 4.3.3.
+
+For each signature the search keeps the largest E_s(d) and its delay, the lower
+delay winning a tie. It sums all 2,048 values of E into a 43-bit total, whose
+mean is the total shifted right by 11. A signature is detected when its best
+energy is greater than (mean x THRESH) >> 4. The slot's result is the detected
+signature with the largest best energy, the lower signature winning a tie. A
+slot with no detection gives no result.
+
+The result is written into a one-entry result register on the ungated clock,
+so the manager can take it whenever its own clock runs. A result that finds the
+register occupied is dropped and counted. Nothing downstream can stall the
+lanes or the readout.
+
+Resource manager
+----------------
+
+The manager takes one result per slot, so one new user is handed off per access
+slot. It keeps the pool of 32 resources in release order (interface.rst,
+resource pool) and a state for each: free, allocated or active.
+
+- On a result, if the head of the pool is out of guard and the search queue has
+  room, it allocates that resource, records signature, delay and slot in the
+  context RAM, sends an acquisition-indication request {resource, signature} and
+  queues a search job. Otherwise the detection is counted in CNT_ALLOC.
+- The job's DPCCH start is the preamble's slot start plus DPCCH_START. Its first
+  window sample has position 2 x chips + delay - 8 in the slot whose sequence
+  number is the preamble's plus the slots field. Software keeps
+  4 <= chips <= P - 80, so that the position lies inside that slot.
+- The search queue has four entries, since DPCCH starts up to three slots after
+  the preamble with the default timing (TS 25.211 AICH timing, 7,680 chips to
+  the indication and 4,096 chips of it, then DPCCH).
+- A MAC-i header acts only on an allocated or active resource. The first one
+  records the E-RNTI, makes the resource active and sends a grant request
+  {resource, E-RNTI}. Later ones either restart the timeout (same E-RNTI) or set
+  the resource's mismatch flag (another E-RNTI). Every other header is dropped
+  and counted.
+- At every slot boundary each held resource's timeout advances, and a resource
+  that reaches the POOL timeout is released to the tail of the pool, free but in
+  guard. Releases at a boundary are done before any header that arrives with
+  them, so a release wins over a header in the same cycle.
+
+A resource released and allocated again is never handed to a late header of the
+old user while the guard time is at least the decoder's latency, which the
+integration notes require.
+
+The context RAM (``ram_1p_256x64``) holds eight words per resource at address
+{resource, word}: word 0 the state, E-RNTI, signature, delay and allocation
+slot, words 1 to 4 the last path list, two paths a word.
+
+DPCCH searcher
+--------------
+
+A job starts when the broadcast sample stream reaches the job's slot and
+position. From then on the searcher keeps a 16-sample window for each antenna.
+Chip i of the DPCCH, offset o (0 to 15), is the sample at the start position
+plus 2i + o, so offset o stands for delay (preamble delay - 8 + o).
+
+The DPCCH is spread by C_256,0 and scrambled by the complex long code of TS
+25.213 section 4.3.2.2 with code number UL_CODE + resource, started at DPCCH
+chip 0. With c1 = c_long,1,n(i) and v = (-1)^i x c_long,2,n(2 floor(i/2)) the
+descrambled sample is I = c1 (xI + v xQ), Q = c1 (xQ - v xI). c_long,2,n is the
+sum of x taps 4, 7 and 18 and y taps 4, 6 and 17 of the same registers.
+
+All 32 hypotheses update in the cycle a chip completes. Each sums its chips
+coherently over a symbol of 256 chips, I and Q 18 bits wide. At each symbol end
+it adds (I >>> 4)^2 + (Q >>> 4)^2 to a 32-bit energy, saturating, and clears the
+coherent sums. After N symbols (SEARCH[3:0] + 1) each antenna's up to four
+offsets with the largest energy are picked, in decreasing energy and lower
+offset first on a tie, among those whose energy >> 12, saturated to 15 bits, is
+at least the path threshold. The manager writes the list into the context RAM
+and sends it on the path link. A job that finds no path sends one empty entry.
+
+Configuration and status crossings
+----------------------------------
+
+- APB to core and APB to iq: the configuration set is held stable on the APB
+  side. A commit flips a request toggle to each domain, which copies the set and
+  returns an acknowledge toggle. The APB side refuses further configuration
+  writes until every domain out of reset has acknowledged. After an APB reset
+  it sends the default set (search off) in the same way, and after a core or an
+  iq reset ends it sends the committed set to that domain again.
+- Core to APB: events are sticky bits in the core. The core sends them with the
+  counters and status in one held word under a request toggle, and clears the
+  bits it sent when the acknowledge returns. Two events in successive cycles
+  are therefore both delivered.
+- Each domain's reset crosses to the others as a level through two stages, and
+  every toggle through three. While a reset level is seen, the receiver loads
+  its last-seen copy of each toggle from that domain with the toggle's reset
+  value, so a reset alone neither fakes nor swallows an event.
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - core
+     - every resource is put into guard in the order 0 to 31, counters, events
+       and status are cleared, link valids and readies are low, the read side of
+       the buffer is flushed and the slot in progress is lost. The iq domain
+       drops samples while it sees the core reset. The APB side sends the
+       committed set again, which becomes active at the next mark
+   * - iq
+     - samples are dropped, the buffer is flushed, the timebase restarts at the
+       first sample accepted after the reset (edge 32), and the slot in progress
+       in the core is lost
+   * - apb
+     - the registers return to their defaults and the default set (search off)
+       is sent to the core and iq domains, where it takes effect at the next
+       slot boundary. Core state, resources and counters are kept
+
+Clock regions
+-------------
+
+The core_clk port drives one root buffer. Its net has five sinks near the
+port: four region gates (``sg13g2_slgcp_1`` in the ``clk_gate`` wrapper) and the
+buffer of the ungated branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - region
+     - enable
+   * - ``u_gate_lanes``
+     - ``corr_ctrl``, ``corr_lane`` x8 and the banks
+     - fill, accumulate and readout of a searched slot
+   * - ``u_gate_peak``
+     - ``peak_search``
+     - readout and its pipeline tail
+   * - ``u_gate_search``
+     - ``dpcch_search``
+     - a job armed for the current slot, or a search in progress
+   * - ``u_gate_mgr``
+     - ``res_mgr`` and the context RAM
+     - a resource held, a result waiting, a header waiting, a path list waiting, or a slot boundary
+
+Each enable is a compare on the slot timer and an OR of busy registers, all on
+the ungated branch, so the gate passes the clock the cycle after the timer
+registers the enable. ``scan_en`` opens every gate through its SCE pin. Every
+SRAM access is asserted in RTL to fall in a cycle in which its gate is enabled.
