@@ -2,8 +2,8 @@ Aventurine-CEDCH interface
 ==========================
 
 This note gives what is seen at the ports and registers of ``cedch``. The
-timing of each port against its clock is in the integration notes, and the
-behaviour behind the ports is in the specification (plan.rst). Every rule that
+timing of each port against its clock is in the Aventurine-CEDCH integration notes, and the
+behaviour behind the ports is in the Aventurine-CEDCH specification. Every rule that
 a testbench needs is stated here once.
 
 Clocks and resets

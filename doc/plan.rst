@@ -7,7 +7,7 @@ two antennas' samples for preambles, gives the strongest new handset one of 32
 common E-DCH resources, finds that handset's DPCCH paths for the fingers, and
 resolves collisions from the first decoded MAC-i header. It is one flat block,
 ``cedch``, in IHP SG13G2 at 122.88 MHz, with about 32,000 cells and ten SRAMs.
-The ports and registers are specified in interface.rst.
+The ports and registers are specified in the Aventurine-CEDCH interface note.
 
 Numbers used throughout
 -----------------------
@@ -40,7 +40,9 @@ Slot timebase
 -------------
 
 The timebase is the sample stream. The iq domain numbers each accepted sample
-by its position in the slot, 0 to 2P - 1. The first sample accepted after an iq
+by its position in the slot, 0 to 2P - 1. Every valid sample counts, also one
+that is dropped because the buffer is full or the core domain is in reset, so
+only an iq reset moves the timebase. The first sample accepted after an iq
 reset has position (2P - 2 SLOT_OFFSET) mod 2P, so the first slot starts
 2 SLOT_OFFSET samples after it. The integration notes require that first sample
 to be the first of a radio frame with an even SFN, because access slots repeat
@@ -57,7 +59,7 @@ toggle passes three synchroniser stages and the write pointer four, so a mark
 is always seen before its sample can be read. The 9-bit address compare is
 unambiguous because the buffer holds at most 256 samples.
 
-A new configuration (interface.rst, configuration writes) reaches the iq domain
+A new configuration (interface note, section Configuration writes) reaches the iq domain
 as P and SLOT_OFFSET. The iq domain applies P at its next slot boundary and sets
 the new-configuration flag of that slot's mark. The core domain holds the whole
 set in staging registers and makes it active when it takes a flagged mark.
@@ -181,8 +183,8 @@ Resource manager
 ----------------
 
 The manager takes one result per slot, so one new user is handed off per access
-slot. It keeps the pool of 32 resources in release order (interface.rst,
-resource pool) and a state for each: free, allocated or active.
+slot. It keeps the pool of 32 resources in release order (interface note,
+section Resource pool) and a state for each: free, allocated or active.
 
 - On a result, if the head of the pool is out of guard and the search queue has
   room, it allocates that resource, records signature, delay and slot in the
@@ -307,3 +309,316 @@ Each enable is a compare on the slot timer and an OR of busy registers, all on
 the ungated branch, so the gate passes the clock the cycle after the timer
 registers the enable. ``scan_en`` opens every gate through its SCE pin. Every
 SRAM access is asserted in RTL to fall in a cycle in which its gate is enabled.
+
+Floorplan, clocking and budgets
+-------------------------------
+
+The block is one flat rectangle of 2,610 x 1,865 um. The eight banks stand in
+the middle as four rows of two, and each pair of rows faces a lane channel.
+The sample buffer and the peak search fill the west column. The searcher, the
+manager, the links and the context RAM fill the east strip. The clock root,
+the region gates and the slot timer sit in a south strip just above the
+``core_clk`` pin.
+
+Die size
+~~~~~~~~
+
+We size the core from the cell estimate and from the SRAM outlines in the
+kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - basis
+     - area (mm²)
+   * - standard cells with scan
+     - 12,400 scan flops (``sg13g2_sdfrbpq_1``, 63.5 um²) and about 19,600
+       other cells at 12.4 um² on average
+     - 1.03
+   * - clock tree and repair
+     - 15% of the cells
+     - 0.15
+   * - banks
+     - 8 x RM_IHPSG13_2P_512x32, 685.49 x 219.77 um
+     - 1.205
+   * - sample buffer
+     - RM_IHPSG13_2P_256x32, 702.83 x 136.97 um
+     - 0.096
+   * - context RAM
+     - RM_IHPSG13_1P_256x64, 784.48 x 118.78 um
+     - 0.093
+   * - placed total
+     -
+     - 2.58
+
+At 53% utilization the core needs 2.58 / 0.53 = 4.87 mm². At 1.4:1 that gives
+2,610 x 1,865 um, which is 4.868 mm² and 53.0%. Utilization counts placed
+cells and macros over the core area. These are plan figures. The first
+synthesis replaces the cell estimate, and the outline is frozen with the RTL.
+If synthesis lands far from 32,000 cells, the size is corrected and the lane
+count is kept.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+All three SRAM types have every signal and clock pin on the bottom edge of
+their LEF, so the orientation sets the side the pins face. Bank n is
+``u_lane[n].u_bank``, and positions are the lower-left corner of the placed
+outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left (um)
+     - pins face
+   * - banks 0 and 4
+     - MX
+     - 600, 150 and 1,325, 150
+     - north, into channel AC
+   * - banks 1 and 5
+     - R0
+     - 600, 670 and 1,325, 670
+     - south, into channel AC
+   * - banks 2 and 6
+     - MX
+     - 600, 900 and 1,325, 900
+     - north, into channel BD
+   * - banks 3 and 7
+     - R0
+     - 600, 1,420 and 1,325, 1,420
+     - south, into channel BD
+   * - ``u_smp_ram``
+     - R90
+     - 0, 0
+     - east
+   * - ``u_ctx_ram``
+     - R270
+     - 2,491, 525
+     - west
+
+The backs of rows 1 and 2 are 10 um apart. From south to north the core is
+split as follows:
+
+- south strip, y 0 to 150
+- bank row 0, y 150 to 370
+- channel AC, y 370 to 670
+- bank rows 1 and 2, y 670 to 1,120
+- channel BD, y 1,120 to 1,420
+- bank row 3, y 1,420 to 1,640
+- north strip, y 1,640 to 1,865
+
+From west to east it holds the west column (x 0 to 600), the west banks (600 to
+1,285), the spine (1,285 to 1,325), the east banks (1,325 to 2,010) and the
+east strip (2,010 to 2,610).
+
+The sample buffer stands against the west edge in the south-west corner, at
+x 0 to 137 and y 0 to 703, with its pins facing east. The sample pins are on
+the south edge beside it, west of ``core_clk``. The peak search sits above the
+buffer, next to the west mouths of both channels.
+
+The context RAM stands against the east edge at y 525 to 1,310, pins facing
+west, with the manager in front of them. The searcher and the link registers
+fill the rest of the east strip, and the link pins are low on the east edge,
+at y 50 to 500. The APB pins are at the centre of the north edge, above the APB
+slave and the core side of the configuration.
+
+Channels and spine
+~~~~~~~~~~~~~~~~~~
+
+Each channel is 300 um tall and holds four lanes. A lane sits in the half of
+the channel along its own bank's pin edge, 685 x 150 um or 0.103 mm². Its read
+registers are placed at the DOUT pins and its write registers at the DIN pins.
+Lane order along the window chain follows the channels, so every hop but one
+stays inside a channel and the remaining hop runs along the spine.
+
+The density of a lane half-channel is derived as follows (plan figure):
+
+- the 512 window flops take 0.033 mm²
+- the other cells of the lane's 1,900 add about 0.017 mm², which gives 48%
+- 15% for the tree and repair and one hold delay cell (``sg13g2_dlygate4sd3_1``,
+  16.3 um²) on each of about 56 bank inputs bring it to about 57%
+
+If a channel's density exceeds 65% after placement, the window slices move to
+the channel mouths.
+
+The spine is the 40 um gap between the west and east banks. It is a placement
+blockage except for clock buffers, and carries the lanes' clock trunk and the
+sample chain from the south strip to both channels. At 0.48 um pitch it offers
+82 vertical tracks on each of Metal2 and Metal4.
+
+The banks block Metal1 to Metal4. A signal that crosses a bank row uses the
+spine, a channel mouth at x 600 or x 2,010, or Metal5, which over the banks is
+shared with the power grid. Signals route on Metal1 to Metal5 only.
+
+Distance from the clock pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No ``core_clk`` flop or SRAM clock pin lies more than 2.5 mm (Manhattan) from
+the ``core_clk`` pin at x 1,305 on the south edge. This keeps the longest
+branch of the tree inside the 2.8 ns insertion plan. The rule cuts off two
+corner triangles of about 0.22 mm² each, above the lines from (0, 1,195) to
+(670, 1,865) and from (1,940, 1,865) to (2,610, 1,195). Only ``apb_clk`` logic
+may be placed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink
+     - position (um)
+     - distance (mm)
+   * - sample buffer read clock
+     - 137, 337
+     - 1.50
+   * - bank 7 clock, the farthest bank
+     - 1,682, 1,420
+     - 1.80
+   * - context RAM clock
+     - 2,491, 923
+     - 2.11
+   * - topmost context RAM read register
+     - about 2,470, 1,300
+     - 2.46
+
+The context RAM's read registers are the farthest core sinks, so the RAM must
+not move further north.
+
+Clock tree
+~~~~~~~~~~
+
+The ``core_clk`` port drives one root buffer. Its net has five sinks placed
+within 150 um of the port: ``u_gate_lanes``, ``u_gate_peak``,
+``u_gate_search``, ``u_gate_mgr`` and the buffer that starts the ungated
+branch. We build this net by hand, because the tree builder would otherwise
+treat the gates as ordinary sinks. Trees are then built below the gates and
+the ungated buffer and balanced together. The lanes' trunk runs up the spine.
+
+All ``core_clk`` sinks, SRAM clock pins included, fall in one insertion window
+of at most 0.45 ns. Bank clock pins may sit early in that window, which helps
+the bank read path and the SRAM input hold, but never outside it. A bank's
+clock pin and its read registers share a parent buffer one level above the
+leaves, because clock nets keep the kit's fanout limit of 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target at the slow corner
+     - limit (ns)
+     - plan (ns)
+   * - ``core_clk`` insertion, flops and SRAM clock pins
+     - 3.0
+     - at most 2.8
+   * - ``core_clk`` skew, flops and SRAM clock pins
+     - 0.5
+     - window of 0.35, never above 0.45
+   * - region gate clock pin, from the port
+     - 0.8
+     - 0.5
+   * - ``iq_clk`` and ``apb_clk`` insertion
+     - 2.7
+     - below 1.5
+   * - ``iq_clk`` and ``apb_clk`` skew
+     - 0.5
+     - 0.2
+
+Gate enables
+~~~~~~~~~~~~
+
+A gate's enable is the slot-timer compare for the region's start OR the
+region's busy registers. Both launch from leaf flops on the ungated branch at
+up to 2.8 ns and are captured by a gate that sees the next edge at
+8.138 + 0.5 ns. The enable has one full cycle, with no exception:
+
+8.138 + 0.5 - 2.8 - 0.245 (uncertainty) - 0.5 (gate setup) = 5.1 ns
+
+This is left for clock-to-output, the compare, the OR and the wire, so the
+slot timer sits beside the gates in the south strip. The budget shrinks one
+for one if a gate sees the clock earlier than 0.5 ns.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+All figures are at the slow corner (1.08 V, 125 C). The two bank rows rest on
+the kit's abstract Liberty models of the SRAM and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - derivation
+     - budget (ns)
+   * - bank read (estimate)
+     - 8.138 - 6.95 (6.62 clock to DOUT with 5% derate) - 0.245 - 0.30
+       (scan register setup)
+     - 0.64 of slack, before OCV on the leaves
+   * - bank input hold (estimate)
+     - B_DIN needs 1.03 and the addresses 0.85 against about 0.4 of clock to
+       output
+     - about 0.7 added on some 450 inputs (56 per bank)
+   * - sample input
+     - 32.552 - 14.6 - 0.977
+     - 17.0 to the first register
+   * - east outputs
+     - 8.138 - 3.7 - 0.245
+     - 4.2 from the register's clock
+   * - east inputs
+     - 8.138 - 4.1 - 0.245
+     - 3.8 to the register
+   * - APB
+     - 20 - 8 - 0.6
+     - 11.4 each way
+   * - scan ports in shift
+     - 40 - 10 - 1.2
+     - 28.8 each way
+   * - Gray pointer bits
+     - set_max_delay in both directions
+     - 8.138
+   * - other crossings
+     - set_max_delay
+     - one destination period
+
+Port budgets count from the mean clock arrival at the block's registers. The
+SRAM input hold binds at the slow corner, where the fast corner needs only
+about 0.3 ns, so hold is repaired at both corners. The delay cells are counted
+in the channel density above.
+
+Placed timing at the slow corner, with scan flops, gates, OCV and uncertainty
+included, must be within 0.4 ns (5% of the period) before routing starts. Long
+paths are cut in the RTL rather than left to repair.
+
+Power
+~~~~~
+
+The grid uses Metal1 rails, horizontal Metal5 straps over the cells and over
+the SRAMs, where they cross the macros' Metal4 supply pins, and vertical
+TopMetal1 straps, which are the block's supply pins. TopMetal2 is left to the
+chip.
+
+Static IR drop must stay within 3% per rail (VDD and VSS) at the workload's
+power, fed from the TopMetal1 pins. In the chip this drop adds to the chip
+grid's own, and the integration notes share the limit out between the two.
+
+Idle standard-cell power, with search off for a whole frame and no resource
+held, must be at most 15% of full load. In idle all four regions are gated,
+so only the root, the ungated branch, ``iq_clk`` and ``apb_clk`` toggle. That
+leaves about 3,800 of the 32,000 cells clocked (top, sample buffer, slot timer,
+crossings, links and APB slave), a plan figure. The result is measured on the
+final netlist with the activity of the ``idle`` run.
+
+Scan
+~~~~
+
+Full scan uses eight chains. Chain 0 holds the ``iq_clk`` flops, chain 1 the
+``apb_clk`` flops, and chains 2 to 7 the ``core_clk`` flops, balanced. With
+12,400 flops in all, a core chain holds at most about 2,070, so one load at
+25 MHz takes at most 83 us.
+
+- No chain changes clock domain, so no lockup latch is needed.
+- No chain ends on the first stage of a synchroniser.
+- In shift, ``scan_en`` opens every region gate through its SCE pin and
+  ``test_mode`` bypasses the reset synchronisers.
+- The scan ports are declared in the RTL with ``scan_out`` tied low until
+  insertion, and sit on the west edge.
+- A shift simulation flushes every chain on the final netlist.

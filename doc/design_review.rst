@@ -1,0 +1,175 @@
+Aventurine-CEDCH design review
+==============================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults they could show. The first round
+found DR1 to DR11. A second round over the corrected plan found DR12 to DR17.
+Every fix listed here is part of the specification.
+
+We rate a case serious when the block would give wrong results or miss a limit
+in normal operation, moderate when it fails in a corner case or on a margin,
+and rejected when the case does not fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR1
+     - With P = 4,160 and L = 4,096 chips the readout ends at chip 4,288, after
+       the next slot has started. The lag grows every slot until the buffer
+       overflows. A link held not-ready for 1,000 chips, or L and P written
+       separately and taken mixed, fails the same way.
+     - serious
+     - L and P are committed as one pair, and P < L + 192 chips is refused
+       with PSLVERR. Results wait in a one-entry register and an overwritten
+       result is dropped and counted, so no link stall reaches the lanes.
+     - limits (P = L + 192, a write of P = L + 191, a link held not-ready for
+       a whole slot)
+   * - DR2
+     - The slot timer counted the samples read. A 10 us iq reset lost 77
+       samples and moved every later slot boundary by 77 half-chips. A core
+       reset or an overflow moved it as well.
+     - serious
+     - The timebase is counted at the iq side, which marks the first sample of
+       each slot. The core timer re-aligns to the mark.
+     - reset_iq, reset_core, limits (forced overflow), each with a preamble at
+       a known delay two slots later
+   * - DR3
+     - An APB reset after two writes left the request toggle unchanged. A core
+       reset of an event toggle at 1 raised a false ``apb_irq``. Two
+       mismatches in successive cycles cancelled. A copy at the slot boundary
+       could take a half-written L (0x1400).
+     - serious
+     - One COMMIT write moves the set into staging registers under request and
+       acknowledge, and writes are refused until it completes. Events are
+       sticky bits cleared by a handshake. Each reset crosses as a level on
+       which the receiver re-seeds its toggle copies.
+     - reset_core, reset_iq and reset_apb after odd and even counts of writes
+       and events, races
+   * - DR4
+     - Bank clock pins were planned 0.3 ns ahead of their lanes in a 2.4 to
+       2.8 ns band. A bank at 2.1 ns against a searcher flop at 2.8 ns gives
+       0.7 ns of skew.
+     - serious
+     - Every core_clk sink, SRAM clock pins included, falls in one window of
+       at most 0.45 ns (0.35 ns planned). Useful skew stays inside it.
+     - clock-tree check, sign-off timing
+   * - DR5
+     - The 256x64 context RAM has every pin on one edge, so R90 on the east
+       edge turned its pins onto the die boundary. At y 1,081 to 1,865 its
+       clock pin was 2.66 mm and its read registers 3.04 mm from the core_clk
+       pin.
+     - serious
+     - R270 with pins facing west at y 525 to 1,310, and the link pins at
+       y 50 to 500.
+     - floorplan check, clock-tree check
+   * - DR6
+     - The lanes' clock stopped after accumulation. The banks and their read
+       registers are on it, so the readout saw one stale word. A start sent by
+       the manager could not set a register in the searcher's stopped region.
+     - moderate
+     - The lanes' busy terms cover fill, accumulation and readout. Starts
+       between regions are held in busy registers on the ungated branch. An
+       assertion checks that every SRAM access falls in an enabled cycle.
+     - every bench run (assertion), workload
+   * - DR7
+     - Resource 5 times out while the decoder still holds a header of its
+       user. It is given to a new user, and the old header is then recorded
+       and granted. A header with no resource held kept ``maci_ready`` low for
+       up to a slot.
+     - moderate
+     - Headers act only on allocated or active resources, and the rest are
+       dropped and counted. A released resource keeps the APB guard time, and
+       the least recently released is allocated first. A release wins over a
+       header in the same cycle. A waiting header keeps the manager's clock
+       running.
+     - races (header in the timeout cycle), cases (header after a timeout,
+       for a resource never allocated, with no resource held)
+   * - DR8
+     - A read pointer bounded by one iq period allows four core-side steps in
+       flight. Steps 011, 010 and 110 with unequal bit delays can be sampled
+       as 111, and a full buffer then overwrites an unread word.
+     - moderate
+     - Gray pointer bits are bounded by 8.138 ns in both directions.
+     - sign-off timing (crossing bounds), limits (buffer filled and drained in
+       bursts)
+   * - DR9
+     - The read registers are scan flops with 0.30 ns of setup, so the bank
+       read slack is 0.6 ns and not 0.8 ns. One leaf net for the bank clock
+       and 32 read registers has 33 sinks against the kit's fanout limit
+       of 8.
+     - moderate
+     - The budget is 0.6 ns. The bank clock pin and its read registers share a
+       parent buffer one level above the leaves.
+     - sign-off timing, clock-tree check
+   * - DR10
+     - At the slow corner the banks need 1.03 ns of hold on B_DIN and 0.85 ns
+       on the addresses, against about 0.4 ns of clock-to-output. Hold fixed
+       at the fast corner alone fails at the slow one.
+     - moderate
+     - About 0.7 ns of delay is added on some 450 bank inputs, fixed at both
+       corners and counted in the channel density.
+     - sign-off timing (hold at both corners)
+   * - DR11
+     - The 3.7 ns east output budget was read against the core_clk port,
+       leaving 1.4 ns inside the block.
+     - rejected
+     - Port budgets are counted from the mean clock arrival at the block's
+       registers, so 4.2 ns stands. The integration notes state that
+       reference and the insertion delay.
+     - sign-off timing (port budgets)
+   * - DR12
+     - The AICH timing of TS 25.211 puts the acquisition indication at chip
+       7,680 after the preamble, and the handset starts DPCCH only after it.
+       A search started in the slot after the preamble ran before any DPCCH
+       could be sent.
+     - serious
+     - A queue of four search jobs. Each starts at the preamble's slot start
+       plus DPCCH_START.
+     - workload, cases (full queue)
+   * - DR13
+     - A buffer address cannot identify a slot start, because a slot of 10,240
+       samples is exactly 40 turns of the 256-word buffer. An address that
+       moves is also unsafe to cross as a Gray code.
+     - serious
+     - The iq side holds a 9-bit mark address with a toggle raised one sample
+       ahead. The core takes the mark only when its read pointer reaches that
+       address.
+     - workload, reset_iq, limits
+   * - DR14
+     - Fifteen access slots span two radio frames. A restart at a frame with
+       an odd SFN puts every access slot half a slot off.
+     - serious
+     - The first sample after an iq reset must be the first of a frame with an
+       even SFN, as the integration notes require.
+     - reset_iq
+   * - DR15
+     - A core reset freed all 32 resources at once, so a late header of an old
+       user could land on a resource just given to a new one.
+     - moderate
+     - A core reset puts every resource into guard time, in order 0 to 31.
+     - reset_core
+   * - DR16
+     - A toggle and a reset level pass separate synchronisers, and a short
+       reset can be missed, so a reset of one domain could fake an event in
+       another.
+     - serious
+     - Each internal reset is stretched after its two synchroniser stages (core
+       16, iq 4 and apb 8 cycles). Toggles pass three stages and reset levels
+       two, so the level is seen first.
+     - reset_core, reset_iq, reset_apb
+   * - DR17
+     - The slot period had no defined crossing to the iq-side counter, so the
+       two domains could change P at different slot boundaries.
+     - serious
+     - P and SLOT_OFFSET go to the iq domain with the commit. P is applied at
+       the next iq slot boundary and flagged on that slot's mark, and the core
+       makes its staged set active on the flagged mark. Both are sent again
+       after an iq reset.
+     - races (commit in the last cycle before a boundary), reset_iq
