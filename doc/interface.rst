@@ -166,7 +166,8 @@ high in every access phase once the APB domain is out of reset, and low while
 it is in reset. ``apb_prdata`` and ``apb_pslverr`` are valid in the access phase.
 Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. A read
 of an unmapped address returns 0 with ``apb_pslverr`` high, and a write to one
-changes nothing and returns ``apb_pslverr`` high. ``apb_irq`` is the registered
+changes nothing and returns ``apb_pslverr`` high. A write to a read-only register is
+ignored without an error, and COMMIT reads as 0. ``apb_irq`` is the registered
 OR of the enabled bits of EVENTS.
 
 Register map
@@ -208,7 +209,7 @@ Register map
    * - 0x014
      - THRESH
      - RW, config
-     - 64
+     - 160
      - [7:0] detection threshold, in sixteenths of the mean energy
    * - 0x018
      - DPCCH_START
@@ -296,7 +297,8 @@ EVENTS bits: [0] allocation made, [1] slot result dropped, [2] header dropped,
 [6] slot lost, [7] detection not allocated, [8] commit done.
 
 Counters are 16 bits wide, saturate at 0xFFFF, are kept in the core domain and
-are cleared by a core reset only. STATUS[13:8], the counters, MISMATCH,
+are cleared by a core reset only. While the APB domain sees the core domain in reset, these
+copies read 0. STATUS[13:8], the counters, MISMATCH,
 LAST_DET, ACC_UPDATES and ACC_CYCLES are copies of core-domain values, refreshed at least every 16
 ``apb_clk`` cycles while both domains are out of reset.
 
@@ -310,8 +312,11 @@ the APB side and take effect only through COMMIT.
   TIMING keeps its old pair. P and L always change together.
 - A write to SLOT_OFFSET of P or more (P of TIMING) is refused with PSLVERR.
 - A write to COMMIT copies the set towards the core and iq domains and sets
-  STATUS[0]. STATUS[0] clears, and EVENTS[8] is set, when every domain that is
-  out of reset has taken the set, within about 10 ``apb_clk`` cycles.
+  STATUS[0]. STATUS[0] clears, and EVENTS[8] is set, when the core domain has
+  staged the set and the iq domain has applied it, each unless it is in reset.
+  The iq domain applies a set at its next slot boundary, or at once while it
+  has accepted no sample since its reset. A commit therefore stays pending for
+  up to one slot, so two commits can never meet at one boundary.
 - While STATUS[0] is high every write to a config register or to COMMIT is
   refused with PSLVERR and changes nothing. Reads are served.
 - The iq domain applies P at its next slot boundary and flags that slot's mark.

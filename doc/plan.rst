@@ -49,14 +49,14 @@ to be the first of a radio frame with an even SFN, because access slots repeat
 every two frames.
 
 For each slot the iq domain raises a mark: the 9-bit buffer address of the
-slot's first sample, a toggle, an 8-bit slot sequence number and a flag that
-says whether a new configuration starts with this slot. The mark is raised when
-the last sample of the previous slot is written, or in the first cycle after
-an iq reset when the first sample starts a slot. It is held stable until the
-next mark, at least 448 chips later. The core domain takes a mark only after
-its toggle changes, and only when its read pointer reaches that address. The
-toggle passes three synchroniser stages and the write pointer four, so a mark
-is always seen before its sample can be read. The 9-bit address compare is
+slot's first sample, a toggle, an 8-bit slot sequence number and two flags,
+one that says whether a new configuration starts with this slot and one that
+says whether samples were dropped since the previous mark. The mark is raised
+in the cycle in which the slot's first sample is written, and it is held stable
+until the next mark, at least 448 chips later. The core domain takes a mark
+only after its toggle changes, and only when its read pointer reaches that
+address. The toggle passes three synchroniser stages and the write pointer four
+and a decode register, so a mark is always seen before its sample can be read. The 9-bit address compare is
 unambiguous because the buffer holds at most 256 samples.
 
 A new configuration (interface note, section Configuration writes) reaches the iq domain
@@ -81,14 +81,14 @@ The core domain runs each slot through these phases.
      - until the mark sample
      - samples before the mark are read and discarded
    * - fill
-     - 128 samples
-     - the window takes samples 0 to 127 of the slot, with no bank access
+     - 126 samples
+     - the window takes samples 0 to 125 of the slot, with no bank access
    * - accumulate
      - L chips of 32 cycles
      - each lane makes 32 read-modify-writes per chip
    * - readout
-     - 4,096 cycles and the pipeline
-     - the peak search reads every accumulator once
+     - 4,128 cycles
+     - the peak search reads every accumulator once, and samples are read and discarded
    * - done
      - until the next mark
      - samples are read and discarded, the lanes' clock stops
@@ -100,8 +100,15 @@ been written. The reader then holds at the mark, and the fill catches up from
 the buffer faster than real time, because it takes a sample in every cycle
 that one is ready.
 
-If the read pointer reaches a new mark while a slot is still in wait, fill or
-accumulate, that slot is lost and counted (CNT_LOST, EVENTS[6]) and the new
+The pair of samples 126 and 127 enters the window with chip 0, as every
+chip's pair does. During readout the reader goes on discarding samples up to
+the next mark and holds there until the readout ends, because holding for the
+whole readout would fill the buffer. When a mark is taken the core waits three
+cycles, so that a flagged configuration is active, and then reads the mark
+sample as position 0.
+
+If the read pointer reaches a new mark while a slot is still in fill or
+accumulate, or the core sees an iq reset then, that slot is lost and counted (CNT_LOST, EVENTS[6]) and the new
 slot starts at the mark. With SEARCH_EN low every slot goes straight from the
 mark to done, and the lanes, the peak search and their banks stay unclocked.
 
@@ -174,6 +181,13 @@ energy is greater than (mean x THRESH) >> 4. The slot's result is the detected
 signature with the largest best energy, the lower signature winning a tie. A
 slot with no detection gives no result.
 
+The default THRESH of 160 puts the threshold at ten times the mean. The two
+antennas' energies of a noise-only cell follow a chi-square law with four
+degrees of freedom, which exceeds ten times its mean with a probability of
+21 exp(-20), about 4e-8, so a slot of 2,048 cells gives a false detection
+about once in 11,000 slots. Four times the mean would pass about six cells in
+every slot.
+
 The result is written into a one-entry result register on the ungated clock,
 so the manager can take it whenever its own clock runs. A result that finds the
 register occupied is dropped and counted. Nothing downstream can stall the
@@ -206,6 +220,11 @@ section Resource pool) and a state for each: free, allocated or active.
   that reaches the POOL timeout is released to the tail of the pool, free but in
   guard. Releases at a boundary are done before any header that arrives with
   them, so a release wins over a header in the same cycle.
+- Resources that time out at one boundary enter the pool tail in index order,
+  lowest first. A mismatch flag is cleared when its resource is allocated again.
+- A result waits in the result register while the acquisition-indication link
+  is full, so a link held not-ready makes later results find the register
+  occupied, and they are dropped and counted.
 
 A resource released and allocated again is never handed to a late header of the
 old user while the guard time is at least the decoder's latency, which the

@@ -1,4 +1,4 @@
-// Two-port 256x32 SRAM, read on port A and write on port B.
+// Two-port 256x32 SRAM, written through macro port A and read through port B.
 module ram_2p_256x32 (
   input  logic        clk_a,
   input  logic        read_en,
@@ -10,15 +10,17 @@ module ram_2p_256x32 (
   input  logic [31:0] write_data
 );
 
+  // The clock plan puts the write clock on macro port A and the read clock on port B.
+  /* verilator lint_off PINCONNECTEMPTY */
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
-    .A_CLK       (clk_a),
-    .A_MEN       (read_en),
-    .A_WEN       (1'b0),
-    .A_REN       (read_en),
-    .A_ADDR      (read_addr),
-    .A_DIN       (32'd0),
+    .A_CLK       (clk_b),
+    .A_MEN       (write_en),
+    .A_WEN       (write_en),
+    .A_REN       (1'b0),
+    .A_ADDR      (write_addr),
+    .A_DIN       (write_data),
     .A_DLY       (1'b1),
-    .A_DOUT      (read_data),
+    .A_DOUT      (),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
@@ -28,14 +30,14 @@ module ram_2p_256x32 (
     .A_BIST_ADDR ('0),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
-    .B_CLK       (clk_b),
-    .B_MEN       (write_en),
-    .B_WEN       (write_en),
-    .B_REN       (1'b0),
-    .B_ADDR      (write_addr),
-    .B_DIN       (write_data),
+    .B_CLK       (clk_a),
+    .B_MEN       (read_en),
+    .B_WEN       (1'b0),
+    .B_REN       (read_en),
+    .B_ADDR      (read_addr),
+    .B_DIN       (32'd0),
     .B_DLY       (1'b1),
-    .B_DOUT      (),
+    .B_DOUT      (read_data),
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (1'b0),
     .B_BIST_EN   (1'b0),
@@ -46,5 +48,6 @@ module ram_2p_256x32 (
     .B_BIST_DIN  (32'd0),
     .B_BIST_BM   (32'd0)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

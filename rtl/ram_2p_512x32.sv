@@ -10,6 +10,7 @@ module ram_2p_512x32 (
   input  logic [31:0] write_data
 );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk_a),
     .A_MEN       (read_en),
@@ -46,5 +47,6 @@ module ram_2p_512x32 (
     .B_BIST_DIN  (32'd0),
     .B_BIST_BM   (32'd0)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

@@ -1,0 +1,107 @@
+{
+  "top": "cedch",
+  "files": [
+    "rtl/cedch_pkg.sv",
+    "rtl/apb_regs.sv",
+    "rtl/cedch.sv",
+    "rtl/cfg_cdc.sv",
+    "rtl/clk_gate.sv",
+    "rtl/corr_ctrl.sv",
+    "rtl/corr_lane.sv",
+    "rtl/dpcch_search.sv",
+    "rtl/link_in.sv",
+    "rtl/link_out.sv",
+    "rtl/peak_search.sv",
+    "rtl/ram_1p_256x64.sv",
+    "rtl/ram_2p_256x32.sv",
+    "rtl/ram_2p_512x32.sv",
+    "rtl/res_mgr.sv",
+    "rtl/rst_sync.sv",
+    "rtl/slot_timer.sv",
+    "rtl/smp_buffer.sv",
+    "rtl/sync_bit.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    },
+    {
+      "port": "iq_clk",
+      "period_ns": 32.552,
+      "target_ns": 32.552
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "iq_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cedch_tb",
+    "files": [
+      "tb/cedch_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_iq",
+      "+test=reset_apb",
+      "+test=limits",
+      "+test=stalls",
+      "+test=races",
+      "+test=queue",
+      "+test=symbols"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/receiver.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_cycle",
+    "claimed": 8.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "3GPP TS 25.213, Spreading and modulation (FDD)",
+      "3GPP TS 25.211, Physical channels and mapping of transport channels onto physical channels (FDD)"
+    ]
+  }
+}

@@ -1,0 +1,429 @@
+// Resource manager: pool of 32 common E-DCH resources, MAC-i header rules and the context RAM.
+module res_mgr (
+  input  logic        core_clk,
+  input  logic        clk_mgr,
+  input  logic        rst_n,
+
+  input  logic [7:0]  cfg_guard,
+  input  logic [7:0]  cfg_timeout,
+  input  logic [15:0] cfg_dpcch_chips,
+  input  logic [3:0]  cfg_dpcch_slots,
+
+  input  logic        slot_mark,
+
+  input  logic        det_strobe,
+  input  logic [3:0]  det_sig,
+  input  logic [6:0]  det_delay,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] det_energy,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]  det_seq,
+
+  output logic        job_valid,
+  input  logic        job_ready,
+  output logic [4:0]  job_resource,
+  output logic [6:0]  job_delay,
+  output logic [7:0]  job_seq,
+  output logic [16:0] job_pos,
+
+  input  logic        plist_valid,
+  output logic        plist_ready,
+  input  logic [31:0] plist_data,
+
+  output logic        ai_req_valid,
+  input  logic        ai_req_ready,
+  output logic [8:0]  ai_req_data,
+  output logic        grant_req_valid,
+  input  logic        grant_req_ready,
+  output logic [20:0] grant_req_data,
+  output logic        path_req_valid,
+  input  logic        path_req_ready,
+  output logic [31:0] path_req_data,
+  input  logic        hdr_valid,
+  output logic        hdr_ready,
+  input  logic [20:0] hdr_data,
+
+  output logic        ev_alloc,
+  output logic        ev_result_drop,
+  output logic        ev_header_drop,
+  output logic        ev_mismatch,
+  output logic        ev_timeout,
+  output logic        ev_alloc_drop,
+  output logic [5:0]  st_held,
+  output logic [31:0] st_mismatch,
+  output logic [31:0] st_last_det,
+
+  output logic        en_mgr
+);
+
+  localparam logic [1:0] FREE      = 2'd0;
+  localparam logic [1:0] ALLOCATED = 2'd1;
+  localparam logic [1:0] ACTIVE    = 2'd2;
+  localparam logic [1:0] RELEASING = 2'd3;  // timed out, not yet back in the pool
+
+  // RESULT REGISTER, UNGATED
+
+  logic       result_valid;
+  logic [3:0] result_sig;
+  logic [6:0] result_delay;
+  logic [7:0] result_seq;
+  logic       result_take;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else if (det_strobe) begin
+      result_valid <= 1'b1;
+    end else if (result_take) begin
+      result_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (det_strobe & (~result_valid | result_take)) begin
+      result_sig <= det_sig;
+      result_delay <= det_delay;
+      result_seq <= det_seq;
+    end
+  end
+
+  assign ev_result_drop = det_strobe & result_valid & ~result_take;
+
+  // RESOURCE TABLE
+
+  logic [1:0]  state [32];
+  logic [7:0]  timer [32];
+  logic [4:0]  pool [32];           // release order, head at entry 0
+  logic [5:0]  pool_count;
+  logic [31:0] mismatch;
+  logic [31:0] last_det;
+
+  logic [1:0]  state_next [32];
+  logic [31:0] held;
+  logic [31:0] releasing;
+  logic [31:0] expire;
+  logic [31:0] restart;
+  logic [31:0] nonfree_next;
+  logic [4:0]  head;
+  logic        guard_passed;        // ungated, one cycle behind the pool head and timers
+  logic        mark_seen;
+  logic        pool_moved;
+  logic        any_releasing;
+  logic [4:0]  push_res;
+
+  assign head = pool[0];
+
+  always_comb begin
+    for (int r = 0; r < 32; r++) begin
+      held[r] = (state[r] == ALLOCATED) | (state[r] == ACTIVE);
+      releasing[r] = state[r] == RELEASING;
+      expire[r] = slot_mark & held[r] & ({1'b0, timer[r]} + 9'd1 >= {1'b0, cfg_timeout});
+    end
+  end
+
+  assign any_releasing = |releasing;
+
+  always_comb begin
+    push_res = 5'd0;
+    for (int r = 31; r >= 0; r--) begin
+      if (releasing[r]) begin
+        push_res = 5'(r);
+      end
+    end
+  end
+
+  // HEADER PIPELINE
+
+  // Stage 1 waits for the RAM read of word 0, stage 2 decides. Only one header is in
+  // flight, and the RAM is reserved for it, so the read register needs no enable.
+
+  logic        hdr_stage1;          // ungated, part of en_mgr
+  logic        hdr_stage2;          // ungated, part of en_mgr
+  logic [4:0]  hdr_res;
+  logic [15:0] hdr_ernti;
+  logic        hdr_killed;
+  logic [63:0] ctx_read;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] ctx_word;            // state bits are rewritten, never read
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        hdr_target_held;
+  logic        hdr_accept;
+  logic        hdr_drop_early;
+  logic        hdr_read;
+  logic        hdr_dead;
+  logic        hdr_first;
+  logic        hdr_done;
+  logic        hdr_write;
+  logic        hdr_match;
+
+  logic        alloc_try;
+  logic        alloc_now;
+  logic        alloc_drop;
+  logic        plist_take;
+  logic        plist_write;
+
+  assign hdr_target_held = held[hdr_data[20:16]] & ~expire[hdr_data[20:16]];
+  assign hdr_accept = hdr_valid & ~hdr_stage1 & ~hdr_stage2 & (~hdr_target_held | ~alloc_now);
+  assign hdr_drop_early = hdr_accept & ~hdr_target_held;
+  assign hdr_read = hdr_accept & hdr_target_held;
+  assign hdr_ready = hdr_accept;
+
+  assign hdr_dead = hdr_killed | expire[hdr_res] | ~held[hdr_res];
+  assign hdr_first = state[hdr_res] == ALLOCATED;
+  assign hdr_match = ctx_word[47:32] == hdr_ernti;
+  assign hdr_done = hdr_stage2 & (hdr_dead | ~hdr_first | grant_req_ready);
+  assign hdr_write = hdr_done & ~hdr_dead & hdr_first;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hdr_stage1 <= 1'b0;
+      hdr_stage2 <= 1'b0;
+    end else begin
+      hdr_stage1 <= hdr_read;
+      if (hdr_stage1) begin
+        hdr_stage2 <= 1'b1;
+      end else if (hdr_done) begin
+        hdr_stage2 <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_mgr) begin
+    if (hdr_read) begin
+      hdr_res <= hdr_data[20:16];
+      hdr_ernti <= hdr_data[15:0];
+    end
+    ctx_word <= ctx_read;
+  end
+
+  always_ff @(posedge clk_mgr or negedge rst_n) begin
+    if (!rst_n) begin
+      hdr_killed <= 1'b0;
+    end else if (hdr_read) begin
+      hdr_killed <= 1'b0;
+    end else if (expire[hdr_res]) begin
+      hdr_killed <= 1'b1;
+    end
+  end
+
+  assign grant_req_valid = hdr_write;
+  assign grant_req_data = {hdr_res, hdr_ernti};
+
+  always_comb begin
+    restart = 32'd0;
+    if (hdr_done & ~hdr_dead & (hdr_first | hdr_match)) begin
+      restart[hdr_res] = 1'b1;
+    end
+  end
+
+  assign ev_header_drop = hdr_drop_early | (hdr_done & hdr_dead);
+  assign ev_mismatch = hdr_done & ~hdr_dead & ~hdr_first & ~hdr_match;
+
+  // ALLOCATION
+
+  // The guard check of the head is registered to keep the pool mux off the allocation path.
+  // Allocation therefore skips the cycle after a slot boundary or a pool change, and it waits
+  // for the pool refill after a boundary, so a released resource is at the tail first.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_passed <= 1'b0;
+      mark_seen <= 1'b0;
+      pool_moved <= 1'b0;
+    end else begin
+      guard_passed <= timer[head] >= cfg_guard;
+      mark_seen <= slot_mark;
+      pool_moved <= alloc_now | any_releasing;
+    end
+  end
+
+  assign alloc_try = result_valid & ~slot_mark & ~mark_seen & ~pool_moved & ~any_releasing
+                   & ~hdr_stage1 & ~hdr_stage2;
+  assign alloc_now = alloc_try & (pool_count != 6'd0) & guard_passed & job_ready & ai_req_ready;
+  assign alloc_drop = alloc_try & ((pool_count == 6'd0) | ~guard_passed | ~job_ready);
+  assign result_take = alloc_now | alloc_drop;
+
+  assign ai_req_valid = alloc_now;
+  assign ai_req_data = {head, result_sig};
+
+  assign job_valid = alloc_now;
+  assign job_resource = head;
+  assign job_delay = result_delay;
+  assign job_seq = result_seq + {4'd0, cfg_dpcch_slots};
+  assign job_pos = {cfg_dpcch_chips, 1'b0} + {10'd0, result_delay} - 17'd8;
+
+  assign ev_alloc = alloc_now;
+  assign ev_alloc_drop = alloc_drop;
+  assign ev_timeout = |expire;
+
+  // STATE UPDATE
+
+  always_comb begin
+    for (int r = 0; r < 32; r++) begin
+      state_next[r] = state[r];
+      if (expire[r]) begin
+        state_next[r] = RELEASING;
+      end else if (alloc_now & (head == 5'(r))) begin
+        state_next[r] = ALLOCATED;
+      end else if (restart[r] & (state[r] == ALLOCATED)) begin
+        state_next[r] = ACTIVE;
+      end else if (any_releasing & (push_res == 5'(r))) begin
+        state_next[r] = FREE;
+      end
+      nonfree_next[r] = state_next[r] != FREE;
+    end
+  end
+
+  always_ff @(posedge clk_mgr or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int r = 0; r < 32; r++) begin
+        state[r] <= FREE;
+        timer[r] <= 8'd0;
+      end
+      mismatch <= 32'd0;
+      last_det <= 32'd0;
+    end else begin
+      for (int r = 0; r < 32; r++) begin
+        state[r] <= state_next[r];
+        if (expire[r] | restart[r] | (alloc_now & (head == 5'(r)))) begin
+          timer[r] <= 8'd0;
+        end else if (slot_mark & ~&timer[r]) begin
+          timer[r] <= timer[r] + 8'd1;
+        end
+      end
+      if (alloc_now) begin
+        mismatch[head] <= 1'b0;
+        last_det <= {1'b1, 11'd0, result_sig, 1'b0, result_delay, 3'd0, head};
+      end
+      if (ev_mismatch) begin
+        mismatch[hdr_res] <= 1'b1;
+      end
+    end
+  end
+
+  // Pool in release order
+  always_ff @(posedge clk_mgr or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 32; i++) begin
+        pool[i] <= 5'(i);
+      end
+      pool_count <= 6'd32;
+    end else if (alloc_now) begin
+      for (int i = 0; i < 31; i++) begin
+        pool[i] <= pool[i + 1];
+      end
+      pool_count <= pool_count - 6'd1;
+    end else if (any_releasing) begin
+      pool[pool_count[4:0]] <= push_res;
+      pool_count <= pool_count + 6'd1;
+    end
+  end
+
+  assign st_mismatch = mismatch;
+  assign st_last_det = last_det;
+
+  // PATH LISTS
+
+  logic [2:0]  plist_index;
+  logic [31:0] plist_hold;
+  logic        plist_free;
+
+  assign plist_free = ~hdr_stage1 & ~hdr_stage2 & ~alloc_now & ~hdr_read;
+  assign plist_ready = path_req_ready & plist_free;
+  assign path_req_valid = plist_valid & plist_free;
+  assign path_req_data = plist_data;
+  assign plist_take = plist_valid & plist_ready;
+  assign plist_write = plist_take & (plist_index[0] | plist_data[31]);
+
+  always_ff @(posedge clk_mgr or negedge rst_n) begin
+    if (!rst_n) begin
+      plist_index <= 3'd0;
+    end else if (plist_take) begin
+      plist_index <= plist_data[31] ? 3'd0 : plist_index + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk_mgr) begin
+    if (plist_take & ~plist_index[0]) begin
+      plist_hold <= plist_data;
+    end
+  end
+
+  // CONTEXT RAM
+
+  // Word 0: state [63:62], E-RNTI [47:32], signature [27:24], delay [22:16], slot [7:0].
+  // Words 1 to 4: path list, even entry in [31:0], odd entry in [63:32].
+
+  logic        ctx_enable;
+  logic        ctx_write;
+  logic [7:0]  ctx_addr;
+  logic [63:0] ctx_data;
+
+  always_comb begin
+    ctx_enable = 1'b1;
+    ctx_write = 1'b1;
+    ctx_addr = {hdr_res, 3'd0};
+    ctx_data = {ACTIVE, 14'd0, hdr_ernti, ctx_word[31:0]};
+    if (hdr_write) begin
+      ctx_addr = {hdr_res, 3'd0};
+    end else if (alloc_now) begin
+      ctx_addr = {head, 3'd0};
+      ctx_data = {ALLOCATED, 30'd0, 4'd0, result_sig, 1'b0, result_delay, 8'd0, result_seq};
+    end else if (hdr_read) begin
+      ctx_write = 1'b0;
+      ctx_addr = {hdr_data[20:16], 3'd0};
+    end else if (plist_write) begin
+      ctx_addr = {plist_data[29:25], 3'd1 + {1'b0, plist_index[2:1]}};
+      ctx_data = plist_index[0] ? {plist_data, plist_hold} : {32'd0, plist_data};
+    end else begin
+      ctx_enable = 1'b0;
+      ctx_write = 1'b0;
+    end
+  end
+
+  ram_1p_256x64 u_ctx_ram (
+    .clk        (clk_mgr),
+    .enable     (ctx_enable),
+    .write_en   (ctx_write),
+    .addr       (ctx_addr),
+    .write_data (ctx_data),
+    .read_data  (ctx_read)
+  );
+
+  // GATE ENABLE AND STATUS, UNGATED
+
+  logic held_any;                   // mirror of any resource not free
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_any <= 1'b0;
+    end else if (en_mgr) begin
+      held_any <= |nonfree_next;
+    end
+  end
+
+  // The gate is also open in reset, so the manager's flops see the reset at power-up in
+  // simulation too, where a reset that starts low has no falling edge.
+  assign en_mgr = ~rst_n | slot_mark | result_valid | hdr_valid | hdr_stage1 | hdr_stage2
+                | plist_valid | held_any;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_held <= 6'd0;
+    end else begin
+      st_held <= 6'($countones(held));
+    end
+  end
+
+  // ASSERTIONS
+
+  // Immediate form, so that four-state simulators also parse it. Values at the edge are those
+  // of the cycle before, as for a concurrent assertion.
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge core_clk) begin
+    if (rst_n & ctx_enable) begin
+      a_ctx_ram_gated: assert (en_mgr);
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule
