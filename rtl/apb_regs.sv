@@ -88,7 +88,8 @@ module apb_regs (
   assign setup = apb_psel & ~apb_penable;
   assign access = apb_psel & apb_penable;
 
-  // The commit pulse reaches cfg_cdc one cycle late, so it counts as pending here.
+  // The commit pulse reaches cfg_cdc one cycle late, so it counts as pending here,
+  // both for the write checks and for STATUS[0] read right after the commit.
   assign busy = commit_pending | commit_q;
 
   // DECODE
@@ -140,7 +141,7 @@ module apb_regs (
       A_SEARCH:      read_mux = {1'b0, reg_path_thr, 12'd0, reg_nsym_m1};
       A_UL_CODE:     read_mux = {8'd0, reg_ul_code};
       A_POOL:        read_mux = {16'd0, reg_timeout, reg_guard};
-      A_STATUS:      read_mux = {18'd0, sta_held, 5'd0, iq_down, core_down, commit_pending};
+      A_STATUS:      read_mux = {18'd0, sta_held, 5'd0, iq_down, core_down, busy};
       A_EVENTS:      read_mux = {23'd0, events};
       A_IRQ_EN:      read_mux = {23'd0, irq_en};
       A_CNT_HEADER:  read_mux = {16'd0, sta_cnt_header};
@@ -183,7 +184,7 @@ module apb_regs (
       reg_log_l <= 3'd4;
       reg_offset <= 16'd0;
       reg_pre_code <= 13'd0;
-      reg_thresh <= 8'd64;
+      reg_thresh <= 8'd160;
       reg_dpcch_chips <= 16'd1536;
       reg_dpcch_slots <= 4'd2;
       reg_nsym_m1 <= 4'd7;

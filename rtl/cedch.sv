@@ -213,6 +213,7 @@ module cedch
   logic [15:0] iq_cfg_offset;
   logic        iq_cfg_load;
   logic        iq_cfg_ok;
+  logic        iq_cfg_applied;
 
   logic        slot_mark;
   logic        slot_mark_newcfg;
@@ -298,7 +299,8 @@ module cedch
     .iq_cfg_period    (iq_cfg_period),
     .iq_cfg_offset    (iq_cfg_offset),
     .iq_cfg_load      (iq_cfg_load),
-    .iq_cfg_ok        (iq_cfg_ok)
+    .iq_cfg_ok        (iq_cfg_ok),
+    .iq_cfg_applied   (iq_cfg_applied)
   );
 
   // ============================================================
@@ -317,26 +319,27 @@ module cedch
   logic [31:0] smp_word;
 
   smp_buffer u_smp_buffer (
-    .iq_clk        (iq_clk),
-    .iq_rst_n      (iq_rst_sync_n),
-    .smp_valid     (smp_valid),
-    .smp_data      (smp_data),
-    .iq_cfg_period (iq_cfg_period),
-    .iq_cfg_offset (iq_cfg_offset),
-    .iq_cfg_load   (iq_cfg_load),
-    .iq_cfg_ok     (iq_cfg_ok),
-    .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
-    .pop           (pop),
-    .take_mark     (take_mark),
-    .head_ready    (head_ready),
-    .head_ready2   (head_ready2),
-    .head_mark     (head_mark),
-    .mark_seq      (mark_seq),
-    .mark_newcfg   (mark_newcfg),
-    .mark_overflow (mark_overflow),
-    .flush         (flush),
-    .read_word     (smp_word)
+    .iq_clk         (iq_clk),
+    .iq_rst_n       (iq_rst_sync_n),
+    .smp_valid      (smp_valid),
+    .smp_data       (smp_data),
+    .iq_cfg_period  (iq_cfg_period),
+    .iq_cfg_offset  (iq_cfg_offset),
+    .iq_cfg_load    (iq_cfg_load),
+    .iq_cfg_ok      (iq_cfg_ok),
+    .iq_cfg_applied (iq_cfg_applied),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_sync_n),
+    .pop            (pop),
+    .take_mark      (take_mark),
+    .head_ready     (head_ready),
+    .head_ready2    (head_ready2),
+    .head_mark      (head_mark),
+    .mark_seq       (mark_seq),
+    .mark_newcfg    (mark_newcfg),
+    .mark_overflow  (mark_overflow),
+    .flush          (flush),
+    .read_word      (smp_word)
   );
 
   logic        smp_strobe;

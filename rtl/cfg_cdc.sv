@@ -71,13 +71,14 @@ module cfg_cdc (
   output logic [15:0] iq_cfg_period,
   output logic [15:0] iq_cfg_offset,
   output logic        iq_cfg_load,
-  output logic        iq_cfg_ok
+  output logic        iq_cfg_ok,
+  input  logic        iq_cfg_applied
 );
 
   // Configuration set as committed, one field per register field.
   localparam int SET_BITS = 136;
   localparam logic [SET_BITS-1:0] SET_DEFAULT = {
-    1'b0, 16'd5120, 3'd4, 16'd0, 13'd0, 8'd64, 16'd1536, 4'd2, 4'd7, 15'd64, 24'd0, 8'd8, 8'd100
+    1'b0, 16'd5120, 3'd4, 16'd0, 13'd0, 8'd160, 16'd1536, 4'd2, 4'd7, 15'd64, 24'd0, 8'd8, 8'd100
   };
 
   // Status word sent from the core: events, held count, four counters, four 32-bit values.
@@ -346,13 +347,17 @@ module cfg_cdc (
   logic apb_up_iq;
   logic iq_req_seen;
   logic iq_last;
+  logic iq_applying;                // set copied, not yet applied by the timebase
 
   sync_bit #(.STAGES(2)) u_apb_up_iq (.clk(iq_clk), .rst_n(iq_rst_n), .d(apb_rst_n), .q(apb_up_iq));
   sync_bit #(.STAGES(3)) u_iq_req_iq (.clk(iq_clk), .rst_n(iq_rst_n), .d(iq_req), .q(iq_req_seen));
 
+  // The acknowledge waits until the timebase has applied the set, so a commit stays
+  // pending up to the next slot start and never meets a later one there.
   always_ff @(posedge iq_clk or negedge iq_rst_n) begin
     if (!iq_rst_n) begin
       iq_last <= 1'b0;
+      iq_applying <= 1'b0;
       iq_cfg_load <= 1'b0;
       iq_cfg_ok <= 1'b0;
       iq_cfg_period <= 16'd5120;
@@ -361,8 +366,14 @@ module cfg_cdc (
       iq_cfg_load <= 1'b0;
       if (!apb_up_iq) begin
         iq_last <= 1'b0;
+        iq_applying <= 1'b0;
+      end else if (iq_applying) begin
+        if (iq_cfg_applied) begin
+          iq_last <= ~iq_last;
+          iq_applying <= 1'b0;
+        end
       end else if (iq_req_seen != iq_last) begin
-        iq_last <= iq_req_seen;
+        iq_applying <= 1'b1;
         iq_cfg_load <= 1'b1;
         iq_cfg_ok <= 1'b1;
         iq_cfg_period <= held_set[134:119];

@@ -240,9 +240,17 @@ module corr_lane (
   // ASSERTIONS
   // The gated clock only passes an edge whose enable was registered in the
   // cycle before, so both ports are checked against en_lanes on core_clk.
-  a_bank_read_gated: assert property (@(posedge core_clk) disable iff (!rst_n)
-    read_en |-> en_lanes);
-  a_bank_write_gated: assert property (@(posedge core_clk) disable iff (!rst_n)
-    write_en |-> en_lanes);
+  // The immediate form reads the values of the cycle before the edge, as a
+  // concurrent assertion samples them, and four-state simulators parse it.
+  always @(posedge core_clk) begin
+    if (rst_n) begin
+      if (read_en) begin
+        a_bank_read_gated: assert (en_lanes);
+      end
+      if (write_en) begin
+        a_bank_write_gated: assert (en_lanes);
+      end
+    end
+  end
 
 endmodule

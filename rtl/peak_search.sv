@@ -76,7 +76,14 @@ module peak_search
   // HADAMARD TRANSFORM
   // Four delay-feedback butterflies turn the phases of one delay and antenna,
   // in order, into H for s = 0 to 15 in order, 24 steps after the read.
-  localparam int SEL_OFFSET [4] = '{5, 14, 19, 22};
+  function automatic logic [3:0] sel_offset(input int stage);
+    case (stage)
+      0:       return 4'(5);
+      1:       return 4'(14);
+      2:       return 4'(19);
+      default: return 4'(22);
+    endcase
+  endfunction
 
   logic signed [19:0] stage_i [5];
   logic signed [19:0] stage_q [5];
@@ -99,7 +106,7 @@ module peak_search
     logic signed [WIDTH-1:0] out_i;
     logic signed [WIDTH-1:0] out_q;
 
-    assign position = step[3:0] - 4'(SEL_OFFSET[g]);
+    assign position = step[3:0] - sel_offset(g);
     assign combine  = position[3-g];
     assign in_i     = WIDTH'(signed'(stage_i[g][WIDTH-2:0]));
     assign in_q     = WIDTH'(signed'(stage_q[g][WIDTH-2:0]));

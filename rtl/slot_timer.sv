@@ -124,7 +124,11 @@ module slot_timer
         START: begin
           start_count <= start_count + 2'd1;
           if (start_count == 2'd2) begin
-            phase      <= cfg_search_en ? FILL : DONE;
+            if (cfg_search_en) begin
+              phase <= FILL;
+            end else begin
+              phase <= DONE;
+            end
             fill_count <= '0;
             chip_last  <= 12'((13'd256 << cfg_log_l) - 13'd1);
           end
@@ -277,8 +281,10 @@ module slot_timer
     end
   end
 
-  assign en_lanes = lanes_phase || (lane_drain != 6'd0);
-  assign en_peak  = (phase == READ) || (peak_tail != 7'd0);
+  // Both gates are also open in reset, so the gated flops see the reset at power-up
+  // in simulation too, where a reset that starts low has no falling edge.
+  assign en_lanes = !rst_n || lanes_phase || (lane_drain != 6'd0);
+  assign en_peak  = !rst_n || (phase == READ) || (peak_tail != 7'd0);
 
   // ACCUMULATION STATISTICS
   logic [3:0]  update_count;

@@ -11,6 +11,7 @@ module smp_buffer (
   input  logic [15:0] iq_cfg_offset,
   input  logic        iq_cfg_load,
   input  logic        iq_cfg_ok,
+  output logic        iq_cfg_applied,
 
   // CORE SIDE
   input  logic        core_clk,
@@ -99,6 +100,10 @@ module smp_buffer (
     end
   end
 
+  // A set loaded before the first sample is used at once. Otherwise it is applied
+  // at the next slot start, which is also the start that flags the mark.
+  assign iq_cfg_applied = (iq_cfg_load && !running) || (accept && slot_start && cfg_pending);
+
   // WRITE SIDE
   logic [8:0] write_ptr;
   logic [8:0] write_gray;
@@ -124,6 +129,7 @@ module smp_buffer (
   logic       mark_newcfg_iq;
   logic       mark_overflow_iq;
   logic       mark_toggle_iq;
+  logic       newcfg_held;         // applied at a slot start that wrote no mark
   logic [7:0] seq;
 
   always_ff @(posedge iq_clk or negedge iq_rst_n) begin
@@ -133,6 +139,7 @@ module smp_buffer (
       dropping       <= 1'b0;
       lost           <= 1'b0;
       mark_toggle_iq <= 1'b0;
+      newcfg_held    <= 1'b0;
       seq            <= '0;
     end else if (!core_live) begin
       // Samples dropped here are reported with the next mark as an overflow.
@@ -156,6 +163,9 @@ module smp_buffer (
       if (write_en && slot_start) begin
         mark_toggle_iq <= !mark_toggle_iq;
         lost           <= 1'b0;
+        newcfg_held    <= 1'b0;
+      end else if (slot_start && load_now) begin
+        newcfg_held    <= 1'b1;
       end
       if (slot_start) begin
         seq <= seq + 8'd1;
@@ -167,7 +177,7 @@ module smp_buffer (
     if (write_en && slot_start) begin
       mark_addr_iq     <= write_ptr;
       mark_seq_iq      <= seq;
-      mark_newcfg_iq   <= load_now;
+      mark_newcfg_iq   <= load_now || newcfg_held;
       mark_overflow_iq <= lost;
     end
   end
