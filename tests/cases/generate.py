@@ -1,0 +1,1252 @@
+#!/usr/bin/env python3
+
+import heapq
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import longcode                      # noqa: E402
+import receiver                      # noqa: E402
+from manager import ResourceManager  # noqa: E402
+import manager as mg                 # noqa: E402
+
+COMMAND = "python3 tests/cases/generate.py"
+
+# REGISTERS
+
+ADDRESS = {
+    "ID": 0x000, "CTRL": 0x004, "TIMING": 0x008, "SLOT_OFFSET": 0x00C,
+    "PRE_CODE": 0x010, "THRESH": 0x014, "DPCCH_START": 0x018, "SEARCH": 0x01C,
+    "UL_CODE": 0x020, "POOL": 0x024, "COMMIT": 0x030, "STATUS": 0x034,
+    "EVENTS": 0x038, "IRQ_EN": 0x03C, "CNT_HEADER": 0x040, "CNT_RESULT": 0x044,
+    "CNT_LOST": 0x048, "CNT_ALLOC": 0x04C, "MISMATCH": 0x050, "LAST_DET": 0x054,
+    "ACC_UPDATES": 0x058, "ACC_CYCLES": 0x05C,
+}
+
+CONFIG_NAMES = ["CTRL", "TIMING", "SLOT_OFFSET", "PRE_CODE", "THRESH",
+                "DPCCH_START", "SEARCH", "UL_CODE", "POOL"]
+
+DEFAULTS = {
+    "CTRL": 0, "TIMING": 0x0004_1400, "SLOT_OFFSET": 0, "PRE_CODE": 0,
+    "THRESH": 160, "DPCCH_START": 0x0002_0600, "SEARCH": 0x0040_0007,
+    "UL_CODE": 0, "POOL": 0x0000_6408,
+}
+
+ID_VALUE = 0x0CED_C001
+
+# SCRIPT OPERATIONS
+
+OP_START = 0x01
+OP_WRITE = 0x02
+OP_READ = 0x03
+OP_READ_ERROR = 0x04
+OP_POLL = 0x05
+OP_HEADER = 0x06
+OP_HEADER_PAIR = 0x07
+OP_HEADER_STREAM = 0x08
+OP_RESET = 0x09
+OP_READY = 0x0A
+OP_COMMIT_EDGE = 0x0B
+OP_BURST = 0x0C
+OP_ACC_FIGURE = 0x0D
+OP_HANDOFF = 0x0E
+OP_VARIANT = 0x0F
+OP_IRQ = 0x10
+OP_END = 0x11
+OP_WAIT = 0x12
+OP_IRQ_GUARD = 0x13
+OP_META = 0x14
+OP_READ_RANGE = 0x15
+OP_POWER_WINDOW = 0x16
+OP_BYPASS_RESETS = 0x17
+
+LINK_AI = 1
+LINK_GRANT = 2
+LINK_PATH = 3
+
+DOMAIN_CORE = 0
+DOMAIN_IQ = 1
+DOMAIN_APB = 2
+
+READY_LOW = 0
+READY_HIGH = 1
+READY_RANDOM = 2
+
+# Expected-output windows in samples (16 core cycles each)
+AI_EARLIEST = 380
+AI_SLACK = 64
+PATH_SLACK = 96
+GRANT_SLACK = 24
+
+NOISE_SIGMA = 2.0
+SEARCH_QUEUE = 4
+
+
+def timing_word(coherent_log, period):
+    return (coherent_log << 16) | period
+
+
+def pool_word(guard, timeout):
+    return (timeout << 8) | guard
+
+
+def config_fields(config):
+    timing = config["TIMING"]
+    dpcch = config["DPCCH_START"]
+    search = config["SEARCH"]
+    pool = config["POOL"]
+    return {
+        "search_en": config["CTRL"] & 1,
+        "P": timing & 0xFFFF,
+        "L": 256 << (timing >> 16 & 7),
+        "offset": config["SLOT_OFFSET"] & 0xFFFF,
+        "pre_code": config["PRE_CODE"] & 0x1FFF,
+        "thresh": config["THRESH"] & 0xFF,
+        "dpcch_chips": dpcch & 0xFFFF,
+        "dpcch_slots": dpcch >> 16 & 0xF,
+        "symbols": (search & 0xF) + 1,
+        "path_thresh": search >> 16 & 0x7FFF,
+        "ul_code": config["UL_CODE"] & 0xFFFFFF,
+        "guard": pool & 0xFF,
+        "timeout": pool >> 8 & 0xFF,
+    }
+
+
+class Case:
+    """One bench run: its stream, its script and its expected link outputs."""
+
+    def __init__(self, name, seed, total, plusargs):
+        self.name = name
+        self.plusargs = plusargs
+        self.rng = np.random.default_rng(seed)
+        self.total = total
+        noise = self.rng.normal(0.0, NOISE_SIGMA, (total, 2)) + 1j * self.rng.normal(0.0, NOISE_SIGMA, (total, 2))
+        self.field = noise
+        self.samples = np.zeros((total, 2, 2), dtype=np.int64)
+        self.quantized = 0
+        self.script = []
+        self.expect = []
+        self.order = 0
+        self.events = []
+        self.slots = []
+        self.manager = ResourceManager()
+        self.apb = dict(DEFAULTS)
+        self.apb_events = 0
+        self.irq_en = 0
+        self.core_in_reset = False
+        self.active = config_fields(DEFAULTS)
+        self.staged = None
+        self.variant = 0
+        self.on_allocation = None
+        self.jobs = []
+        self.ai_blocked = False
+        self.blocked_results = 0
+        self.allocate_in_block = 0
+        self.watchdog_us = 0
+        self.reported_ties = 0
+        self.acc = (0, 0)
+        self.uncertain = 0
+        self.ai_release = 0
+        self.ahead = []
+        self.commit_pending = None
+        self.status_uncertain = False
+
+    # SCRIPT
+
+    def op(self, index, code, a=0, b=0, c=0, variant=None):
+        tag = self.variant if variant is None else variant
+        self.script.append((int(index), tag, self.order, code, a & 0xFFFFF, b & 0xFFFFFFFF, c & 0xFFFFFFFF))
+        self.order += 1
+
+    def write(self, index, name, value, error=0):
+        if name in CONFIG_NAMES and not error:
+            self.op(index, OP_POLL, ADDRESS["STATUS"], 0, 1)
+        self.op(index, OP_WRITE, ADDRESS[name], value, error)
+        if not error and name in self.apb:
+            self.apb[name] = value & 0xFFFFFFFF
+        if name == "IRQ_EN" and not error:
+            self.irq_en = value & 0x1FF
+
+    def configure(self, index, **values):
+        for name, value in values.items():
+            self.write(index, name, value)
+
+    def commit(self, index, before_stream=False):
+        """COMMIT, taken by the iq domain at its next slot start, or at once before the first sample."""
+        self.op(index, OP_POLL, ADDRESS["STATUS"], 0, 1)
+        self.op(index, OP_WRITE, ADDRESS["COMMIT"], 1, 0)
+        if before_stream:
+            self.op(index, OP_POLL, ADDRESS["STATUS"], 0, 1)
+        self.staged = config_fields(self.apb)
+        self.event(index + 0.2, "commit_request", before_stream)
+
+    def _commit_request(self, time, before_stream):
+        self.status_uncertain = False
+        if before_stream:
+            self.apb_events |= 1 << mg.EVENT_COMMIT
+        else:
+            self.commit_pending = time
+
+    def expect_output(self, link, data, earliest, latest, optional=False):
+        # Samples delivered ahead of time sit in the buffer, so outputs come that much later in samples
+        for first, last, extra in self.ahead:
+            if first <= earliest < last:
+                latest += extra
+        flags = (1 if optional else 0) | (self.variant << 4)
+        self.expect.append((link, flags, data, int(earliest), int(latest), self.order))
+        self.order += 1
+
+    # SIGNALS
+
+    def add(self, start, values, gains, pulse=(1.0, 0.5)):
+        """Adds chips at two samples per chip, shaped by pulse, on both antennas."""
+        if start < self.quantized:
+            raise AssertionError(f"{self.name}: signal at {start} after quantization at {self.quantized}")
+        for antenna in range(2):
+            for tap, weight in enumerate(pulse):
+                positions = start + tap + 2 * np.arange(len(values))
+                keep = positions < self.total
+                self.field[positions[keep], antenna] += weight * gains[antenna] * values[keep]
+
+    def quantize(self, upto):
+        upto = min(upto, self.total)
+        if upto <= self.quantized:
+            return
+        part = self.field[self.quantized:upto]
+        for antenna in range(2):
+            self.samples[self.quantized:upto, antenna, 0] = np.clip(np.round(part[:, antenna].real), -128, 127)
+            self.samples[self.quantized:upto, antenna, 1] = np.clip(np.round(part[:, antenna].imag), -128, 127)
+        self.quantized = upto
+
+    def random_gains(self, low, high):
+        amplitude = self.rng.uniform(low, high)
+        return [amplitude * np.exp(1j * self.rng.uniform(0, 2 * np.pi)),
+                amplitude * self.rng.uniform(0.6, 1.0) * np.exp(1j * self.rng.uniform(0, 2 * np.pi))]
+
+    # TIMELINE
+
+    def slot(self, start, fields, preamble=None, lost=False, margin=None):
+        """Appends a slot. preamble is (signature, delay) or None.
+
+        margin "tie" makes delays d and d + 1 nearly equal, "above" and "below"
+        put the best energy just over or just under the threshold.
+        """
+        slot = {"number": len(self.slots), "start": start, "fields": dict(fields),
+                "preamble": preamble, "lost": lost, "length": 2 * fields["P"], "margin": margin}
+        self.slots.append(slot)
+        if preamble is not None:
+            slot["gains"] = self.random_gains(11.0, 14.0)
+            slot["pulse"] = (1.0, 0.5)
+            first, values = self.preamble_field(slot, slot["gains"], slot["pulse"])
+            self.field[first:first + len(values)] += values
+        if margin is not None:
+            self.event(start + 0.4, "tune", slot)
+        self.event(start + 0.5, "boundary", slot)
+        if fields["search_en"] and not lost:
+            self.event(start + 2 * fields["L"] + 130, "accumulated", slot)
+            self.event(start + 2 * fields["L"] + 384 + 0.6, "result", slot)
+        return slot
+
+    def preamble_field(self, slot, gains, pulse):
+        fields = slot["fields"]
+        signature, delay = slot["preamble"]
+        chips = receiver.preamble_chips(fields["pre_code"], signature, fields["L"] + 64)
+        first = slot["start"] + delay
+        length = min(2 * len(chips) + len(pulse), self.total - first)
+        values = np.zeros((length, 2), dtype=complex)
+        for antenna in range(2):
+            for tap, weight in enumerate(pulse):
+                positions = tap + 2 * np.arange(len(chips))
+                keep = positions < length
+                values[positions[keep], antenna] += weight * gains[antenna] * chips[keep]
+        return first, values
+
+    def trial_detection(self, slot, gains, pulse, others):
+        fields = slot["fields"]
+        start = slot["start"]
+        first, values = self.preamble_field(slot, gains, pulse)
+        region = others.copy()
+        offset = first - start
+        span = min(len(values), len(region) - offset)
+        region[offset:offset + span] += values[:span]
+        window = region[:2 * fields["L"] + 128]
+        quantized = np.zeros((len(window), 2, 2), dtype=np.int64)
+        quantized[:, :, 0] = np.clip(np.round(window.real), -128, 127)
+        quantized[:, :, 1] = np.clip(np.round(window.imag), -128, 127)
+        return receiver.detect(quantized, fields["pre_code"], fields["L"], fields["thresh"]), region
+
+    def _tune(self, time, slot):
+        """Searches the preamble's pulse or gain for the slot's margin."""
+        fields = slot["fields"]
+        start = slot["start"]
+        signature, delay = slot["preamble"]
+        if start < self.quantized:
+            raise AssertionError(f"{self.name}: slot {slot['number']} tuned after quantization")
+        end = min(start + 2 * fields["P"] + 256, self.total)
+        first, values = self.preamble_field(slot, slot["gains"], slot["pulse"])
+        others = self.field[start:end].copy()
+        others[first - start:first - start + len(values)] -= values[:end - first]
+        chosen = None
+        if slot["margin"] == "tie":
+            for weight in np.linspace(0.96, 1.04, 81):
+                found, region = self.trial_detection(slot, slot["gains"], (1.0, weight), others)
+                energy = found["energy"][signature]
+                ranked = np.sort(energy)[::-1]
+                gap = (int(ranked[0]) - int(ranked[1])) / max(int(ranked[0]), 1)
+                if found["result"] is not None and found["result"][0] == signature and \
+                        found["result"][1] in (delay, delay + 1) and (chosen is None or gap < chosen[0]):
+                    chosen = (gap, region, (1.0, weight), slot["gains"])
+        else:
+            low, high = 0.05, 1.5
+            for _ in range(24):
+                scale = (low + high) / 2
+                gains = [gain * scale for gain in slot["gains"]]
+                found, region = self.trial_detection(slot, gains, slot["pulse"], others)
+                if found["result"] is not None:
+                    high = scale
+                    if slot["margin"] == "above":
+                        chosen = (scale, region, slot["pulse"], gains)
+                else:
+                    low = scale
+                    if slot["margin"] == "below":
+                        chosen = (scale, region, slot["pulse"], gains)
+        if chosen is None:
+            raise AssertionError(f"{self.name}: no {slot['margin']} margin found for slot {slot['number']}")
+        self.field[start:end] = chosen[1]
+        slot["pulse"] = chosen[2]
+        slot["gains"] = chosen[3]
+
+    def event(self, time, kind, *args):
+        heapq.heappush(self.events, (time, self.order, kind, args))
+        self.order += 1
+
+    def layout(self, first, count, fields, preambles, lost=(), margins=None):
+        """count slots from sample first; preambles maps slot offset to (s, d)."""
+        start = first
+        made = []
+        margins = margins or {}
+        for number in range(count):
+            made.append(self.slot(start, fields, preambles.get(number), number in lost, margins.get(number)))
+            start += 2 * fields["P"]
+        return made, start
+
+    # MODEL EVENTS
+
+    def run(self):
+        while self.events:
+            time, _, kind, args = heapq.heappop(self.events)
+            getattr(self, "_" + kind)(time, *args)
+
+    def _boundary(self, time, slot):
+        if self.commit_pending is not None and slot["start"] > self.commit_pending + 8:
+            self.apb_events |= 1 << mg.EVENT_COMMIT
+            self.commit_pending = None
+        if self.core_in_reset:
+            return
+        fields = slot["fields"]
+        self.manager.slot_boundary(fields["timeout"])
+
+    def _accumulated(self, time, slot):
+        if not self.core_in_reset and not slot.get("killed"):
+            self.acc = (8 * 32 * slot["fields"]["L"], 32 * slot["fields"]["L"])
+
+    def _result(self, time, slot):
+        if self.core_in_reset or slot.get("killed"):
+            return
+        fields = slot["fields"]
+        start = slot["start"]
+        self.quantize(start + 2 * fields["L"] + 128)
+        found = receiver.detect(self.samples[start:start + 2 * fields["L"] + 128],
+                                fields["pre_code"], fields["L"], fields["thresh"])
+        slot["detection"] = found
+        result = found["result"]
+        intended = slot["preamble"]
+        if slot["margin"] == "below":
+            intended = None
+        elif slot["margin"] == "tie" and result is not None and result[1] == intended[1] + 1:
+            intended = result
+        if intended is not None and result != tuple(intended):
+            raise AssertionError(f"{self.name}: slot {slot['number']} detects {result}, sent {slot['preamble']}")
+        if intended is None and result is not None:
+            raise AssertionError(f"{self.name}: slot {slot['number']} detects {result} on noise")
+        if result is None:
+            return
+        if self.ai_blocked:
+            self.blocked_results += 1
+            if self.blocked_results > self.allocate_in_block:
+                self.manager.drop_result()
+                return
+        signature, delay = result
+        waiting = sum(1 for job in self.jobs if not job.get("killed") and job.get("end", time + 1) > time)
+        resource = self.manager.result(signature, delay, fields["guard"], waiting < SEARCH_QUEUE)
+        if resource is None:
+            return
+        earliest = start + 2 * fields["L"] + AI_EARLIEST
+        latest = earliest + AI_SLACK if not self.ai_blocked else self.ai_release + AI_SLACK
+        self.expect_output(LINK_AI, (resource << 4) | signature, earliest, latest)
+        self.queue_job(slot, resource, delay, time)
+        if self.on_allocation:
+            self.on_allocation(self, slot, resource, signature, delay, time)
+
+    def queue_job(self, slot, resource, delay, time):
+        fields = slot["fields"]
+        target = slot["number"] + fields["dpcch_slots"]
+        job = {"slot": slot, "target": target, "resource": resource, "delay": delay,
+               "fields": dict(fields), "dpcch": None}
+        self.jobs.append(job)
+        slot["job"] = job
+        if target < len(self.slots):
+            start = self.slots[target]["start"] + 2 * fields["dpcch_chips"] + delay - 8
+            job["start"] = start
+            end = start + 512 * fields["symbols"] + 14
+            job["end"] = end
+            self.event(end + 0.7, "job_end", job)
+
+    def transmit_dpcch(self, job, paths, interference=True):
+        """DPCCH of the job's user on paths [(extra delay, relative gain)]."""
+        fields = job["fields"]
+        code = fields["ul_code"] + job["resource"]
+        symbols = fields["symbols"] + 1
+        bits = self.rng.choice([-1, 1], symbols)
+        chips = receiver.dpcch_chips(code, symbols, bits)
+        gains = self.random_gains(14.0, 18.0)
+        first = job["start"] + 8
+        for extra, weight in paths:
+            self.add(first + extra, chips, [weight * gain for gain in gains])
+        if interference:
+            qpsk = (self.rng.choice([-1, 1], 64) + 1j * self.rng.choice([-1, 1], 64))
+            self.add(first - 128, qpsk, [1.6 * gain for gain in gains])
+        job["dpcch"] = paths
+        job["chips"] = chips
+        job["gains"] = gains
+
+    def tie_paths(self, job, kind):
+        """Retunes the second path so that two antenna-0 paths differ by less than 2^7 in energy.
+
+        kind picks which path is larger (bit 0) and the value of bit 7 of the larger energy (bit 1).
+        """
+        fields = job["fields"]
+        start = job["start"]
+        end = start + 512 * fields["symbols"] + 16
+        extra, weight = job["dpcch"][1]
+        first = job["start"] + 8 + extra
+        chips = job["chips"]
+        code = fields["ul_code"] + job["resource"]
+        best = None
+        coarse = None
+        trials = list(np.linspace(0.9, 1.1, 101))
+        while trials:
+            trial = trials.pop(0)
+            delta = (trial - weight) * np.array(job["gains"])
+            field = self.field[start:end].copy()
+            for antenna in range(2):
+                for tap, shape in enumerate((1.0, 0.5)):
+                    positions = first - start + tap + 2 * np.arange(len(chips))
+                    keep = positions < len(field)
+                    field[positions[keep], antenna] += shape * delta[antenna] * chips[keep]
+            samples = np.zeros((len(field), 2, 2), dtype=np.int64)
+            samples[:, :, 0] = np.clip(np.round(field.real), -128, 127)
+            samples[:, :, 1] = np.clip(np.round(field.imag), -128, 127)
+            energy = receiver.dpcch_search(samples, 0, code, fields["symbols"])[0]
+            main, second = int(energy[8]), int(energy[8 + extra])
+            gap = abs(main - second)
+            if coarse is None or (coarse[2] and gap < coarse[0]):
+                coarse = (gap, trial, True)
+            if not trials and coarse[2]:
+                # Fine search around the closest coarse weight
+                trials = list(np.linspace(coarse[1] - 0.003, coarse[1] + 0.003, 241))
+                coarse = (coarse[0], coarse[1], False)
+            larger = max(main, second)
+            wanted = (main > second) == bool(kind & 1) and (larger >> 7 & 1) == (kind >> 1 & 1)
+            # Prefer the wanted order and bit 7, else take the closest pair
+            score = (0 if wanted else 1, gap)
+            if best is None or score < best[2]:
+                best = (gap, trial, score)
+        if best is None or best[0] >= 128:
+            return False
+        delta = (best[1] - weight) * np.array(job["gains"])
+        self.add(first, chips, delta)
+        job["dpcch"][1] = (extra, best[1])
+        return True
+
+    def _job_end(self, time, job):
+        if self.core_in_reset or job.get("killed"):
+            return
+        fields = job["fields"]
+        start = job["start"]
+        self.quantize(start + 512 * fields["symbols"] + 16)
+        energy = receiver.dpcch_search(self.samples, start, fields["ul_code"] + job["resource"], fields["symbols"])
+        if not receiver.path_order_is_robust(energy, fields["path_thresh"]):
+            self.reported_ties += 1
+        paths = receiver.pick_paths(energy, fields["path_thresh"])
+        job["paths"] = paths
+        end = start + 512 * fields["symbols"] + 14
+        for word in receiver.path_words(job["resource"], job["delay"], paths):
+            self.expect_output(LINK_PATH, word, end, end + PATH_SLACK, optional=job.get("optional", False))
+
+    def _header(self, time, data):
+        grant = self.manager.header(data >> 16 & 0x1F, data & 0xFFFF)
+        if grant is not None:
+            self.expect_output(LINK_GRANT, grant, time, time + GRANT_SLACK)
+
+    def header(self, index, resource, ernti):
+        self.event(index + 0.25, "single_header", (resource << 16) | ernti)
+
+    def _single_header(self, time, data):
+        # A header that is dropped must find maci_ready high at once
+        dropped = self.manager.state[data >> 16 & 0x1F] == mg.FREE
+        self.op(int(time), OP_HEADER, 0, data, 1 if dropped else 0)
+        self._header(time, data)
+
+    def header_pair(self, index, first, second):
+        self.op(index, OP_HEADER_PAIR, 0, first, second)
+        self.event(index + 0.25, "header", first)
+        self.event(index + 0.26, "header", second)
+
+    def _call(self, time, function):
+        function(self, time)
+
+    def at(self, time, function):
+        self.event(time, "call", function)
+
+    # REGISTER CHECKS
+
+    def read(self, index, name, expected=None, mask=0xFFFFFFFF):
+        self.event(index + 0.3, "read", name, expected, mask)
+
+    def _read(self, time, name, expected, mask):
+        if expected is None:
+            expected = self.model_register(name)
+        if name == "STATUS" and self.status_uncertain and self.commit_pending is None:
+            # Whether the default set sent after an APB reset shows as a pending commit is left open
+            mask &= ~1
+        self.op(int(time), OP_READ, ADDRESS[name], expected, mask)
+
+    def model_register(self, name):
+        manager = self.manager
+        if name == "EVENTS":
+            self.apb_events |= manager.events
+            manager.events = 0
+            return self.apb_events
+        if name == "STATUS":
+            pending = int(self.commit_pending is not None)
+            return (manager.held() << 8) | (int(self.core_in_reset) << 1) | pending
+        if name == "CNT_HEADER":
+            return manager.counters["header"]
+        if name == "CNT_RESULT":
+            return manager.counters["result"]
+        if name == "CNT_LOST":
+            return manager.counters["lost"]
+        if name == "CNT_ALLOC":
+            return manager.counters["alloc"]
+        if name == "LAST_DET":
+            return manager.last_det
+        if name == "MISMATCH":
+            return manager.mismatch_word()
+        if name == "ID":
+            return ID_VALUE
+        if name == "IRQ_EN":
+            return self.irq_en
+        if name == "ACC_UPDATES":
+            return self.acc[0]
+        if name == "ACC_CYCLES":
+            return self.acc[1]
+        return self.apb[name]
+
+    def check_events(self, index, mask=0x1FF, clear=True, partial=False):
+        """Reads EVENTS against the model, checks apb_irq and clears them."""
+        self.event(index + 0.3, "check_events", mask, clear, partial)
+
+    def _check_events(self, time, mask, clear, partial=False):
+        value = self.model_register("EVENTS")
+        self.op(int(time), OP_READ, ADDRESS["EVENTS"], value, mask & ~self.uncertain)
+        if self.irq_en & self.uncertain == 0:
+            self.op(int(time), OP_IRQ, 1 if value & self.irq_en else 0)
+        if partial and value & (value - 1):
+            # Clearing the lowest bit alone must keep the others
+            lowest = value & -value
+            self.op(int(time), OP_WRITE, ADDRESS["EVENTS"], lowest, 0)
+            self.op(int(time), OP_READ, ADDRESS["EVENTS"], value & ~lowest, mask & ~self.uncertain)
+            self.op(int(time), OP_WAIT, 4)
+            if self.irq_en & self.uncertain == 0:
+                self.op(int(time), OP_IRQ, 1 if value & ~lowest & self.irq_en else 0)
+        if clear:
+            self.uncertain = 0
+            self.op(int(time), OP_WRITE, ADDRESS["EVENTS"], 0x1FF, 0)
+            self.apb_events = 0
+            self.op(int(time), OP_WAIT, 4)
+            self.op(int(time), OP_IRQ, 0)
+
+    def check_status(self, index, names=("STATUS", "CNT_HEADER", "CNT_RESULT", "CNT_LOST", "CNT_ALLOC", "LAST_DET")):
+        for name in names:
+            self.read(index, name)
+
+    def check_mismatch(self, index):
+        self.event(index + 0.3, "check_mismatch")
+
+    def _check_mismatch(self, time):
+        # Only held resources are compared, because the flag of a free resource is left open.
+        self.op(int(time), OP_READ, ADDRESS["MISMATCH"], self.manager.mismatch_word(), self.manager.held_mask())
+
+    # RESETS OF ONE DOMAIN
+
+    def core_reset(self, index, cycles, header):
+        self.op(index, OP_RESET, DOMAIN_CORE, cycles, header)
+        self.event(index + 0.1, "core_reset")
+        self.event(index + 0.25, "header", header)
+
+    def _core_reset(self, time):
+        # Events raised before the reset have reached EVENTS by then
+        self.apb_events |= self.manager.events
+        self.manager.reset()
+        self.acc = (0, 0)
+        for job in self.jobs:
+            job["killed"] = True
+        for slot in self.slots:
+            if slot["start"] < time < slot["start"] + 2 * slot["fields"]["L"] + 384 + 1:
+                slot["killed"] = True
+        self.uncertain |= (1 << mg.EVENT_OVERFLOW) | (1 << mg.EVENT_SLOT_LOST) | (1 << mg.EVENT_COMMIT)
+
+    def iq_reset(self, index, cycles):
+        self.op(index, OP_RESET, DOMAIN_IQ, cycles)
+        self.event(index + 0.1, "iq_reset")
+
+    def _iq_reset(self, time):
+        for slot in self.slots:
+            if slot["start"] < time < slot["start"] + 2 * slot["fields"]["L"] + 384 + 1:
+                slot["killed"] = True
+        for job in self.jobs:
+            if job.get("start") is not None and job["start"] + 512 * job["fields"]["symbols"] + 16 > time:
+                job["killed"] = True
+        self.manager.slot_lost()
+        self.uncertain |= (1 << mg.EVENT_OVERFLOW) | (1 << mg.EVENT_COMMIT)
+
+    def apb_reset(self, index, cycles):
+        self.op(index, OP_RESET, DOMAIN_APB, cycles)
+        self.apb = dict(DEFAULTS)
+        self.irq_en = 0
+        self.staged = config_fields(DEFAULTS)
+        self.event(index + 0.1, "apb_reset")
+
+    def _apb_reset(self, time):
+        self.manager.events = 0
+        self.apb_events = 0
+        self.status_uncertain = True
+        self.uncertain |= 1 << mg.EVENT_COMMIT
+
+    def read_range(self, index, name, low, high):
+        self.op(index, OP_READ_RANGE, ADDRESS[name], low, high)
+
+    # OUTPUT
+
+    def write_files(self, directory):
+        self.quantize(self.total)
+        header = f"// generated by {COMMAND}, do not edit\n"
+        words = self.samples & 0xFF
+        with open(os.path.join(directory, f"{self.name}_samples.memh"), "w") as handle:
+            handle.write(header)
+            for index in range(self.total):
+                value = (words[index, 1, 1] << 24) | (words[index, 1, 0] << 16) | (words[index, 0, 1] << 8) | words[index, 0, 0]
+                handle.write(f"{value:08x}\n")
+        script = sorted(self.script, key=lambda item: (item[0], item[2]))
+        meta = (0, 0, -1, OP_META, self.total, self.watchdog_us, len(script) + 1)
+        with open(os.path.join(directory, f"{self.name}_script.memh"), "w") as handle:
+            handle.write(header)
+            for index, variant, _, code, a, b, c in [meta] + script:
+                handle.write(f"{index:08x}{code:02x}{variant & 0xF:01x}{a:05x}{b:08x}{c:08x}\n")
+        expect = sorted(self.expect, key=lambda item: item[5])
+        with open(os.path.join(directory, f"{self.name}_expect.memh"), "w") as handle:
+            handle.write(header)
+            handle.write(f"{0:02x}{0:02x}0000{len(expect):08x}{0:08x}{0:08x}\n")
+            for link, flags, data, earliest, latest, _ in expect:
+                handle.write(f"{link:02x}{flags:02x}0000{data:08x}{max(earliest, 0):08x}{latest:08x}\n")
+
+
+# RUNS
+
+BENCH_PERIOD = 512
+BENCH_LOG_L = 0
+PRE_CODE = 0x05A3
+UL_CODE = 0x0A5F3C
+THRESH = 160
+PATH_THRESH = 12
+
+
+def bench_config(period=BENCH_PERIOD, log_l=BENCH_LOG_L, guard=2, timeout=3, dpcch_slots=1, dpcch_chips=100,
+                 search_en=1, offset=0, thresh=THRESH, symbols=1, path_thresh=PATH_THRESH):
+    return {
+        "CTRL": search_en,
+        "TIMING": timing_word(log_l, period),
+        "SLOT_OFFSET": offset,
+        "PRE_CODE": PRE_CODE,
+        "THRESH": thresh,
+        "DPCCH_START": (dpcch_slots << 16) | dpcch_chips,
+        "SEARCH": (path_thresh << 16) | (symbols - 1),
+        "UL_CODE": UL_CODE,
+        "POOL": pool_word(guard, timeout),
+    }
+
+
+def startup(case, config, irq_en=0, guard=True):
+    case.write(0, "IRQ_EN", irq_en)
+    case.configure(0, **config)
+    for name in CONFIG_NAMES + ["IRQ_EN"]:
+        case.op(0, OP_READ, ADDRESS[name], config.get(name, irq_en), 0xFFFFFFFF)
+    case.commit(0, before_stream=True)
+    case.check_events(0)
+    if irq_en and guard:
+        case.op(0, OP_IRQ_GUARD, 1)
+    case.op(0, OP_START)
+
+
+def random_preambles(case, slots, used=None):
+    chosen = {}
+    for number in slots:
+        chosen[number] = (int(case.rng.integers(0, 16)), int(case.rng.integers(0, 128)))
+    return chosen
+
+
+MULTIPATH = [(0, 1.0), (3, 0.8), (-5, 0.6), (6, 0.45)]
+
+
+def multipath(case):
+    spread = [(0, 1.0)]
+    for extra, weight in MULTIPATH[1:]:
+        if case.rng.random() < 0.8:
+            spread.append((extra, weight * case.rng.uniform(0.8, 1.2)))
+    return spread
+
+
+def workload(slots=36):
+    period = BENCH_PERIOD
+    total = 2 * period * slots + 64
+    case = Case("workload", 101, total, "+test=workload")
+    config = bench_config()
+    irq_guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_OVERFLOW) | (1 << mg.EVENT_SLOT_LOST)
+    startup(case, config, irq_guarded)
+    for link in (LINK_AI, LINK_GRANT, LINK_PATH):
+        case.op(0, OP_READY, link, READY_RANDOM)
+    fields = case.staged
+    preambles = random_preambles(case, range(2, slots))
+    preambles[2] = (0, 0)
+    preambles[3] = (15, 127)
+    preambles[4] = (5, 64)
+    made, end = case.layout(0, slots, fields, preambles)
+
+    def allocated(case, slot, resource, signature, delay, time):
+        job = slot["job"]
+        number = slot["number"]
+        if job.get("start") is not None and job["target"] < slots - 1:
+            paths = multipath(case)
+            if number % 3 == 0:
+                # Two equal paths, so that their order rests on the low energy bits
+                paths[1:2] = [(3, 1.0)]
+            case.transmit_dpcch(job, paths)
+            if number % 3 == 0:
+                case.tie_paths(job, number // 3 % 4)
+        ernti = int(case.rng.integers(1, 0xFFFF))
+        kind = number % 4
+        if number + 2 >= slots:
+            return
+        first = made[number + 1]["start"] + 880
+        if kind != 1:
+            case.header(first, resource, ernti)
+        second = made[number + 2]["start"] + 600
+        if kind == 0:
+            case.header(second, resource, ernti)
+        elif kind == 2:
+            case.header(second, resource, ernti ^ 0x5A5A)
+        elif kind == 3 and number + 4 < slots:
+            case.header(made[number + 4]["start"] + 600, resource, ernti)
+
+    case.on_allocation = allocated
+    for slot in made[1:]:
+        index = slot["start"] + 400
+        case.check_status(index)
+        case.check_mismatch(index)
+        case.check_events(index)
+    case.op(made[3]["start"] + 420, OP_ACC_FIGURE, 0, 8 * 32 * fields["L"], 32 * fields["L"])
+    case.op(made[4]["start"], OP_POWER_WINDOW, 0)
+    case.op(made[slots - 1]["start"], OP_POWER_WINDOW, 1)
+    case.op(made[6]["start"], OP_HANDOFF, 0)
+    case.op(made[slots - 2]["start"], OP_HANDOFF, 1, slots - 8)
+    case.run()
+    case.op(end, OP_END)
+    case.watchdog_us = int(total * 16 * 8.2 / 1000 * 1.3) + 200
+    return case
+
+
+def idle(slots=2):
+    period = DEFAULTS["TIMING"] & 0xFFFF
+    total = 2 * period + 2048
+    case = Case("idle", 202, total, "+test=idle")
+    for name in CONFIG_NAMES:
+        case.op(0, OP_READ, ADDRESS[name], DEFAULTS[name], 0xFFFFFFFF)
+    for name in ("ID", "STATUS", "EVENTS", "IRQ_EN", "CNT_HEADER", "CNT_RESULT", "CNT_LOST", "CNT_ALLOC",
+                 "MISMATCH", "LAST_DET", "ACC_UPDATES", "ACC_CYCLES"):
+        case.op(0, OP_READ, ADDRESS[name], ID_VALUE if name == "ID" else 0, 0xFFFFFFFF)
+    case.op(0, OP_READ_ERROR, 0x060)
+    case.op(0, OP_READ_ERROR, 0xFFC)
+    case.op(0, OP_WRITE, 0x028, 0xFFFFFFFF, 1)
+    case.op(0, OP_WRITE, ADDRESS["ID"], 0, 0)
+    case.op(0, OP_WRITE, ADDRESS["CNT_ALLOC"], 0xFFFF, 0)
+    case.op(0, OP_READ, ADDRESS["CNT_ALLOC"], 0, 0xFFFFFFFF)
+    case.op(0, OP_READ, ADDRESS["COMMIT"], 0, 0xFFFFFFFF)
+    case.op(0, OP_READ, ADDRESS["ID"], ID_VALUE, 0xFFFFFFFF)
+    case.write(0, "IRQ_EN", 0x1FF)
+    case.op(0, OP_READ, ADDRESS["IRQ_EN"], 0x1FF, 0xFFFFFFFF)
+    case.op(0, OP_IRQ, 0)
+    case.op(0, OP_IRQ_GUARD, 1)
+    case.op(0, OP_START)
+    fields = config_fields(DEFAULTS)
+    preambles = {number: (3 + number, 40 + number) for number in range(slots)}
+    made, end = case.layout(0, slots, fields, preambles)
+    end = total - 64
+    case.op(64, OP_POWER_WINDOW, 0)
+    case.op(end - 200, OP_POWER_WINDOW, 1)
+
+    # Reset bypass in test mode, after the idle window
+    header = (31 << 16) | 0x0031
+    case.op(end - 180, OP_BYPASS_RESETS, 0, header)
+    case.event(end - 180 + 0.1, "core_reset")
+    case.event(end - 180 + 0.25, "header", header)
+    case.read(end - 120, "CNT_HEADER")
+    case.read(end - 120, "STATUS")
+    for name in CONFIG_NAMES:
+        case.op(end - 120, OP_READ, ADDRESS[name], DEFAULTS[name], 0xFFFFFFFF)
+    for slot in made:
+        index = min(slot["start"] + 5000, total - 600)
+        case.check_status(index, ("STATUS", "CNT_HEADER", "CNT_RESULT", "CNT_LOST", "CNT_ALLOC", "LAST_DET",
+                                  "MISMATCH", "ACC_UPDATES", "ACC_CYCLES", "EVENTS"))
+    case.run()
+    case.op(end, OP_END)
+    case.watchdog_us = int(total * 16 * 8.2 / 1000 * 1.3) + 200
+    return case
+
+
+def follow_users(case, repeat=True, dpcch=True):
+    """Each allocated user sends DPCCH and its first header in the next slot."""
+    users = {}
+
+    def allocated(case, slot, resource, signature, delay, time):
+        job = slot["job"]
+        number = slot["number"]
+        if dpcch and job.get("start") is not None:
+            case.transmit_dpcch(job, multipath(case))
+        ernti = int(case.rng.integers(1, 0xFFFF))
+        users[resource] = ernti
+        if number + 1 < len(case.slots):
+            case.header(case.slots[number + 1]["start"] + 880, resource, ernti)
+        if repeat and number + 2 < len(case.slots):
+            case.header(case.slots[number + 2]["start"] + 600, resource, ernti)
+
+    case.on_allocation = allocated
+    return users
+
+
+def periodic_checks(case, slots, names=None, offset=400):
+    for slot in slots:
+        index = slot["start"] + offset
+        if names is None:
+            case.check_status(index)
+        else:
+            case.check_status(index, names)
+        case.check_mismatch(index)
+        case.check_events(index)
+
+
+def finish(case, end):
+    case.run()
+    case.op(end, OP_END)
+    case.watchdog_us = int(end * 16 * 8.2 / 1000 * 1.5) + 300
+
+
+AFTER_CORE_RESET = ("STATUS", "CNT_HEADER", "CNT_RESULT", "CNT_ALLOC")
+
+
+def reset_core():
+    case = Case("reset_core", 303, 14 * 1024 + 64, "+test=reset_core")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, bench_config(guard=2, timeout=3), guarded)
+    fields = case.staged
+    preambles = random_preambles(case, range(2, 14))
+    made, end = case.layout(0, 14, fields, preambles)
+    users = follow_users(case)
+    periodic_checks(case, made[1:5])
+
+    # First reset after one commit, long enough to read STATUS during it
+    reset_at = made[5]["start"] + 300
+    old_user = 1
+    case.at(reset_at - 1, lambda case, time, at=reset_at: case.core_reset(
+        at, 120, (old_user << 16) | users.get(old_user, 0x1234)))
+    periodic_checks(case, made[6:8], AFTER_CORE_RESET)
+    case.check_status(made[8]["start"] + 400, ("LAST_DET",))
+
+    # Second reset after two commits, a single cycle long
+    case.configure(made[8]["start"] + 500, THRESH=150)
+    case.op(made[8]["start"] + 500, OP_WAIT, 1)
+    case.at(made[8]["start"] + 499, lambda case, time: case.commit(made[8]["start"] + 501))
+    for slot in made[9:]:
+        slot["fields"]["thresh"] = 150
+    reset_at = made[10]["start"] + 500
+    case.at(reset_at - 1, lambda case, time, at=reset_at: case.core_reset(at, 1, (0 << 16) | users.get(0, 0x4321)))
+    periodic_checks(case, made[8:10])
+    periodic_checks(case, made[11:14], AFTER_CORE_RESET)
+    finish(case, end)
+    return case
+
+
+def reset_iq():
+    offset = 53
+    slots_a, slots_b, slots_c = 5, 4, 3
+    total = (slots_a + slots_b + slots_c) * 1024 + 3 * 2 * offset + 64
+    case = Case("reset_iq", 405, total, "+test=reset_iq")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, bench_config(guard=2, timeout=3, offset=offset), guarded)
+    fields = case.staged
+    follow_users(case)
+
+    made_a, _ = case.layout(2 * offset, slots_a, fields, {2: (9, 31), 4: (4, 77)})
+    first_reset = made_a[4]["start"] + 600
+    case.iq_reset(first_reset, 20)
+    periodic_checks(case, made_a[1:4])
+
+    made_b, _ = case.layout(first_reset + 2 * offset, slots_b, fields, {0: (12, 5), 1: (1, 120), 3: (7, 64)})
+    case.configure(made_b[2]["start"] + 300, THRESH=150)
+    case.commit(made_b[2]["start"] + 300)
+    for slot in made_b[3:]:
+        slot["fields"]["thresh"] = 150
+    second_reset = made_b[3]["start"] + 600
+    case.iq_reset(second_reset, 3)
+    periodic_checks(case, made_b[:3])
+    periodic_checks(case, made_b[3:4], ("STATUS", "CNT_HEADER", "CNT_RESULT", "CNT_ALLOC"))
+
+    fields_c = dict(fields)
+    fields_c["thresh"] = 150
+    made_c, end = case.layout(second_reset + 2 * offset, slots_c, fields_c, {0: (2, 100), 1: (15, 0), 2: (6, 127)})
+    periodic_checks(case, made_c)
+    finish(case, end)
+    return case
+
+
+def reset_apb():
+    long_period = DEFAULTS["TIMING"] & 0xFFFF
+    total = 9 * 1024 + 4 * long_period + 64
+    case = Case("reset_apb", 505, total, "+test=reset_apb")
+    config = bench_config(guard=2, timeout=10)
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, config, guarded)
+    fields = case.staged
+    follow_users(case, repeat=False)
+    made_a, start = case.layout(0, 5, fields, {3: (10, 90)})
+    periodic_checks(case, made_a[1:4])
+
+    # First reset after one commit: the defaults start with the next slot
+    reset_at = made_a[4]["start"] + 200
+    case.apb_reset(reset_at, 5)
+    check_at = reset_at + 8
+    for name in CONFIG_NAMES + ["IRQ_EN"]:
+        case.op(check_at, OP_READ, ADDRESS[name], DEFAULTS.get(name, 0), 0xFFFFFFFF)
+    case.check_status(check_at, ("STATUS", "CNT_HEADER", "CNT_RESULT", "CNT_LOST", "CNT_ALLOC", "LAST_DET"))
+    case.check_events(made_a[4]["start"] + 400)
+    defaults = config_fields(DEFAULTS)
+    long_slot = case.slot(start, defaults, (3, 50))
+    start += 2 * long_period
+
+    # Commit again inside the long slot, active from the slot after it
+    case.write(long_slot["start"] + 1000, "IRQ_EN", guarded)
+    case.configure(long_slot["start"] + 1000, **config)
+    case.commit(long_slot["start"] + 1000)
+    case.check_status(long_slot["start"] + 2000)
+    case.check_events(long_slot["start"] + 2000)
+    made_b, start = case.layout(start, 2, fields, {0: (13, 3)})
+    periodic_checks(case, made_b)
+
+    # Second reset after two commits, again with a slot at the defaults
+    reset_at = made_b[1]["start"] + 200
+    case.apb_reset(reset_at, 2)
+    case.check_status(reset_at + 8, ("STATUS", "CNT_HEADER", "CNT_RESULT", "CNT_LOST", "CNT_ALLOC", "LAST_DET"))
+    case.check_events(made_b[1]["start"] + 400)
+    second_long = case.slot(start, defaults, (5, 70))
+    start += 2 * long_period
+    recommit = second_long["start"] + 1000
+    case.write(recommit, "IRQ_EN", guarded)
+    case.configure(recommit, **config)
+    case.commit(recommit)
+    case.check_status(second_long["start"] + 2000)
+    case.check_events(second_long["start"] + 2000)
+    made_c, end = case.layout(start, 2, fields, {0: (0, 20), 1: (11, 99)})
+    periodic_checks(case, made_c)
+    finish(case, end)
+    return case
+
+
+def limits():
+    total = 4 * 1000 + 2 * 1408 + 3 * 896 + 2 * 4288 + 700
+    case = Case("limits", 606, total, "+test=limits")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_OVERFLOW) | (1 << mg.EVENT_SLOT_LOST)
+
+    # Refused writes keep the old values
+    case.op(0, OP_WRITE, ADDRESS["TIMING"], timing_word(0, 447), 1)
+    case.op(0, OP_READ, ADDRESS["TIMING"], DEFAULTS["TIMING"], 0xFFFFFFFF)
+    case.op(0, OP_WRITE, ADDRESS["TIMING"], timing_word(5, 0xFFFF), 1)
+    case.op(0, OP_WRITE, ADDRESS["TIMING"], timing_word(4, 4287), 1)
+    case.op(0, OP_READ, ADDRESS["TIMING"], DEFAULTS["TIMING"], 0xFFFFFFFF)
+    case.op(0, OP_WRITE, ADDRESS["TIMING"], timing_word(4, 4288), 0)
+    case.op(0, OP_WRITE, ADDRESS["TIMING"], timing_word(0, 500), 0)
+    case.op(0, OP_WRITE, ADDRESS["SLOT_OFFSET"], 500, 1)
+    case.op(0, OP_WRITE, ADDRESS["SLOT_OFFSET"], 499, 0)
+    case.op(0, OP_READ, ADDRESS["SLOT_OFFSET"], 499, 0xFFFFFFFF)
+    config = bench_config(period=500)
+    case.write(0, "IRQ_EN", guarded)
+    case.configure(0, **config)
+
+    # Writes while a commit is pending are refused
+    case.op(0, OP_WRITE, ADDRESS["COMMIT"], 1, 0)
+    case.op(0, OP_WRITE, ADDRESS["THRESH"], 7, 1)
+    case.op(0, OP_POLL, ADDRESS["STATUS"], 0, 1)
+    case.op(0, OP_READ, ADDRESS["THRESH"], THRESH, 0xFFFFFFFF)
+    case.op(0, OP_WRITE, ADDRESS["COMMIT"], 1, 0)
+    case.op(0, OP_READ, ADDRESS["STATUS"], 1, 1)
+    case.op(0, OP_POLL, ADDRESS["STATUS"], 0, 1)
+    case.op(0, OP_WRITE, ADDRESS["COMMIT"], 1, 0)
+    case.op(0, OP_WRITE, ADDRESS["COMMIT"], 1, 1)
+    case.op(0, OP_POLL, ADDRESS["STATUS"], 0, 1)
+    case.staged = config_fields(case.apb)
+    case.event(0.1, "commit_request", True)
+    case.check_events(0)
+    case.op(0, OP_IRQ_GUARD, 1)
+    case.op(0, OP_START)
+    follow_users(case, repeat=False)
+
+    fields_a = case.staged
+    made_a, start = case.layout(0, 4, fields_a, {2: (6, 17), 3: (14, 101)})
+    periodic_checks(case, made_a[1:4])
+
+    # Commit of a new pair in the last APB cycle before slot 3 starts
+    case.write(made_a[2]["start"] + 300, "TIMING", timing_word(1, 704))
+    case.op(made_a[3]["start"] - 6, OP_COMMIT_EDGE, made_a[3]["start"])
+    case.event(made_a[3]["start"] - 1, "commit_request", False)
+    case.read(made_a[3]["start"] + 700, "ACC_UPDATES")
+    case.read(made_a[3]["start"] + 700, "ACC_CYCLES")
+    fields_b = config_fields(case.apb)
+    made_b, start = case.layout(start, 2, fields_b, {0: (3, 44), 1: (9, 126)})
+    case.op(made_b[0]["start"] + 20, OP_POLL, ADDRESS["STATUS"], 0, 1)
+    for slot in made_b:
+        case.read(slot["start"] + 1300, "ACC_UPDATES")
+        case.read(slot["start"] + 1300, "ACC_CYCLES")
+    periodic_checks(case, made_b)
+
+    # P = L + 192 exactly
+    case.write(made_b[1]["start"] + 600, "TIMING", timing_word(0, 448))
+    case.commit(made_b[1]["start"] + 600)
+    fields_c = config_fields(case.apb)
+    made_c, start = case.layout(start, 3, fields_c, {0: (1, 0), 1: (11, 64), 2: (8, 127)})
+    periodic_checks(case, made_c, offset=300)
+    case.read(made_c[2]["start"] + 300, "ACC_UPDATES")
+    case.read(made_c[2]["start"] + 300, "ACC_CYCLES")
+
+    # The longest coherent length at its shortest period
+    case.write(made_c[2]["start"] + 400, "TIMING", timing_word(4, 4288))
+    case.commit(made_c[2]["start"] + 400)
+    fields_d = config_fields(case.apb)
+    made_d, _ = case.layout(start, 1, fields_d, {0: (12, 33)})
+    case.read(start + 8500, "ACC_UPDATES")
+    case.read(start + 8500, "ACC_CYCLES")
+    end = start + 2 * 4288 + 600
+    periodic_checks(case, made_d, offset=300)
+    finish(case, end)
+    return case
+
+
+def stalls_variant(dropped):
+    total = 12 * 1024 + 64
+    case = Case("stalls", 707, total, "+test=stalls")
+    guarded = (1 << mg.EVENT_MISMATCH)
+    startup(case, bench_config(guard=2, timeout=100, dpcch_slots=4), guarded)
+    fields = case.staged
+    follow_users(case, repeat=False, dpcch=False)
+    preambles = {2: (1, 10), 3: (2, 20), 4: (3, 30), 5: (4, 40), 8: (14, 85), 11: (5, 50)}
+    margins = {2: "tie", 3: "above", 4: "tie", 5: "tie", 8: "tie", 11: "tie"}
+    made, end = case.layout(0, 12, fields, preambles, lost={10}, margins=margins)
+
+    # A burst that fills the buffer close to full without loss
+    near_full = made[8]["start"] + 128 + 10
+    case.op(near_full - 20, OP_BURST, near_full, near_full + 332)
+    case.ahead.append((near_full, made[9]["start"], 332))
+    case.on_allocation = None
+    periodic_checks(case, made[1:3])
+
+    # AI link held not-ready over four slot results
+    hold_from = made[2]["start"]
+    release = made[6]["start"] + 20
+    case.op(hold_from, OP_READY, LINK_AI, READY_LOW, variant=0)
+    case.op(release - 2, OP_VARIANT, ADDRESS["CNT_RESULT"], 4, variant=0)
+    case.op(release, OP_READY, LINK_AI, READY_HIGH, variant=0)
+    case.ai_release = release
+
+    def block(case, time):
+        case.variant = dropped + 1
+        case.ai_blocked = True
+        case.allocate_in_block = 4 - dropped
+
+    def unblock(case, time):
+        case.ai_blocked = False
+
+    case.at(hold_from + 0.2, block)
+    case.at(release + 0.2, unblock)
+    periodic_checks(case, made[7:10])
+
+    # Burst into the sample buffer until it overflows, slot 10 is lost
+    burst_from = made[10]["start"] + 128 + 10
+    case.op(burst_from - 20, OP_BURST, burst_from, made[11]["start"])
+
+    def overflow(case, time):
+        case.manager.slot_lost()
+        case.apb_events |= 1 << mg.EVENT_OVERFLOW
+
+    case.at(burst_from + 400, overflow)
+    periodic_checks(case, made[11:12], offset=300)
+    finish(case, end)
+    return case
+
+
+def stalls():
+    built = [stalls_variant(dropped) for dropped in range(4)]
+    base = built[0]
+    common_script = [item for item in base.script if item[1] == 0]
+    common_expect = [item for item in base.expect if item[1] >> 4 == 0]
+    for other in built[1:]:
+        if [item for item in other.script if item[1] == 0] != common_script:
+            raise AssertionError("stalls: variants differ before the hold")
+        if [item for item in other.expect if item[1] >> 4 == 0] != common_expect:
+            raise AssertionError("stalls: expected outputs differ before the hold")
+    order = 0
+    script = []
+    expect = []
+    for case in built:
+        for item in case.script:
+            if item[1] != 0 or case is base:
+                script.append(item)
+        for item in case.expect:
+            if item[1] >> 4 != 0 or case is base:
+                expect.append(item)
+    base.script = script
+    base.expect = [(link, flags, data, first, last, number) for number, (link, flags, data, first, last, _) in
+                   enumerate(sorted(expect, key=lambda item: (item[1] >> 4, item[5])))]
+    return base
+
+
+def races():
+    total = 10 * 1024 + 64
+    case = Case("races", 808, total, "+test=races")
+    # Interrupts from header events are enabled here, so apb_irq is seen high and low
+    enabled = (1 << mg.EVENT_HEADER_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_RELEASE)
+    startup(case, bench_config(guard=2, timeout=1), enabled, guard=False)
+    fields = case.staged
+    preambles = {2: (4, 12), 4: (5, 60), 5: (6, 61), 6: (7, 62), 7: (8, 63)}
+    made, end = case.layout(0, 4, fields, preambles)
+    case.header(made[0]["start"] + 400, 7, 0x0777)
+
+    # A stream of headers across the timeout release at the start of slot 3
+    stream_user = {}
+
+    def allocated(case, slot, resource, signature, delay, time):
+        job = slot["job"]
+        if slot["number"] == 2:
+            job["optional"] = True
+            stream_user["resource"] = resource
+            first = made[2]["start"] + 2 * 512 - 40
+            data = (resource << 16) | 0x0ACE
+            case.op(first, OP_HEADER_STREAM, 0, data, 64 * 16)
+            case.event(first + 0.25, "header", data)
+            case.at(first + 64, lambda case, time: setattr(case.manager, "events",
+                                                           case.manager.events | 1 << mg.EVENT_HEADER_DROPPED))
+            return
+        if job.get("start") is not None:
+            case.transmit_dpcch(job, multipath(case))
+        ernti = 0x1000 + resource
+        number = slot["number"]
+        if number + 1 < len(case.slots) and number != 7:
+            case.header(case.slots[number + 1]["start"] + 880, resource, ernti)
+
+    case.on_allocation = allocated
+    case.write(made[3]["start"] + 300, "POOL", pool_word(2, 3))
+    case.commit(made[3]["start"] + 300)
+    fields_b = config_fields(case.apb)
+    made_b, end = case.layout(made[3]["start"] + 1024, 6, fields_b, {n - 4: p for n, p in preambles.items() if n >= 4})
+    made_b.insert(0, made[3])
+    periodic_checks(case, made[1:3])
+    case.read(made[3]["start"] + 400, "STATUS")
+    case.read_range(made[3]["start"] + 400, "CNT_HEADER", 2, 1 + 64 * 16)
+    case.check_events(made[3]["start"] + 420)
+
+    # Mismatches in successive cycles, arrival order, and late or stray headers
+    slot7 = made_b[4]["start"]
+    case.header_pair(slot7 + 500, (1 << 16) | 0xBAD1, (2 << 16) | 0xBAD2)
+    slot8 = made_b[5]["start"]
+    case.header_pair(slot8 + 880, (4 << 16) | 0x0E0A, (4 << 16) | 0x0E0B)
+    case.header(slot8 + 500, 20, 0x2020)
+    case.header(slot8 + 600, 1, 0x1001)
+    for slot in made_b[1:]:
+        index = slot["start"] + 400
+        case.check_status(index, ("STATUS", "CNT_RESULT", "CNT_LOST", "CNT_ALLOC", "LAST_DET"))
+        case.check_mismatch(index)
+        case.check_events(index, partial=True)
+
+    finish(case, end)
+    return case
+
+
+def queue():
+    case = Case("queue", 909, 11 * 1024 + 64, "+test=queue")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
+    startup(case, bench_config(guard=2, timeout=12, dpcch_slots=6), guarded)
+    fields = case.staged
+    delays = [5, 22, 37, 54, 71, 86, 103, 118, 60]
+    preambles = {slot: (int(case.rng.integers(0, 16)), delay) for slot, delay in zip(range(2, 11), delays)}
+    margins = {2: "tie", 3: "above", 4: "tie", 5: "tie", 6: "tie", 7: "above", 8: "tie", 9: "tie", 10: "below"}
+    made, end = case.layout(0, 11, fields, preambles, margins=margins)
+    follow_users(case, repeat=False, dpcch=False)
+    periodic_checks(case, made[1:])
+    finish(case, end)
+    return case
+
+
+def symbols():
+    total = 8 * 1024 + 960
+    case = Case("symbols", 1010, total, "+test=symbols")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
+    startup(case, bench_config(dpcch_chips=40, symbols=3, path_thresh=40, timeout=4, thresh=255), guarded)
+    fields = case.staged
+    made, end = case.layout(0, 8, fields, {2: (2, 7), 4: (13, 90), 6: (9, 119)})
+    follow_users(case, repeat=False)
+    periodic_checks(case, made[1:])
+    finish(case, total - 64)
+    return case
+
+
+BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset_iq": reset_iq,
+            "reset_apb": reset_apb, "limits": limits, "stalls": stalls, "races": races,
+            "queue": queue, "symbols": symbols}
+
+
+def main():
+    names = sys.argv[1:] or list(BUILDERS)
+    longcode.check_c2_taps()
+    longcode.check_c2_against_shift(PRE_CODE, 16)
+    longcode.check_c2_against_shift(UL_CODE, 16)
+    for name in names:
+        case = BUILDERS[name]()
+        case.write_files(HERE)
+        links = [sum(1 for item in case.expect if item[0] == link) for link in (LINK_AI, LINK_GRANT, LINK_PATH)]
+        print(f"{name}: {case.total} samples, {len(case.script)} operations, ai {links[0]} grant {links[1]} path {links[2]}, "
+              f"{case.reported_ties} path lists that rest on the tie rule")
+
+
+if __name__ == "__main__":
+    main()
