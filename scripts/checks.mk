@@ -1,0 +1,22 @@
+FINAL_ODB ?= build/flow/final/cedch.odb
+FINAL_NETLIST ?= build/flow/final/cedch.v
+FINAL_SPEF ?= build/flow/final/cedch.spef
+CLOCK_ODB ?= $(FINAL_ODB)
+CLOCK_SPEF ?= $(FINAL_SPEF)
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_SPEF ?= $(FINAL_SPEF)
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+
+.PHONY: check-clock check-power check-scan
+
+# CLOCK TREE
+check-clock:
+	scripts/clock_tree.sh $(CLOCK_ODB) $(CLOCK_SPEF)
+
+# IDLE POWER
+check-power:
+	scripts/idle_power.sh $(POWER_NETLIST) "$(POWER_SPEF)"
+
+# SCAN SHIFT
+check-scan:
+	scripts/scan_shift.sh $(SCAN_NETLIST)
