@@ -12,8 +12,8 @@ package cedch_pkg;
 
   // PEAK SEARCH STEPS, counted from its start
   localparam int PEAK_READS   = 4096;
-  localparam int STEP_ENERGY  = 29;    // first antenna sum E at this step
-  localparam int STEP_SCALE   = STEP_ENERGY + PEAK_READS + 1;  // after the last carry
+  localparam int STEP_ENERGY  = 30;    // first antenna sum E at this step
+  localparam int STEP_SCALE   = STEP_ENERGY + PEAK_READS + 2;  // after the last carry
   localparam int STEP_PICK    = STEP_SCALE + 16;
   localparam int STEP_RESULT  = STEP_PICK + 16;
   localparam int STEP_END     = STEP_RESULT + 2;

@@ -49,22 +49,25 @@ module corr_ctrl (
   end
 
   // CHIP FRAME
-  logic       frame_last;
+  logic       frame_last;            // frame_active in cycle 31
   logic [3:0] chip;
   logic       early;
 
-  assign frame_last = frame_active && (frame_cycle == 5'd31);
-
+  // The last cycle is flagged a cycle ahead, to keep the compare off the
+  // enables of the code registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_active <= 1'b0;
       frame_cycle  <= '0;
+      frame_last   <= 1'b0;
     end else if (frame_q) begin
       frame_active <= 1'b1;
       frame_cycle  <= '0;
+      frame_last   <= 1'b0;
     end else if (frame_active) begin
       frame_active <= !frame_last;
       frame_cycle  <= frame_cycle + 5'd1;
+      frame_last   <= frame_cycle == 5'd30;
     end
   end
 

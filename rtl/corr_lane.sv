@@ -34,8 +34,20 @@ module corr_lane (
   // BROADCAST REGISTERS
   // The control registers of every lane carry keep, so that synthesis does not
   // merge the eight identical copies and each bank keeps its own at its pins.
-  logic       shift_even_b;
-  logic       shift_odd_b;
+  logic [7:0] shift_even_b;             // one per tap
+  logic [7:0] shift_odd_b;
+
+  for (genvar i = 0; i < 8; i++) begin : g_shift
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shift_even_b[i] <= 1'b0;
+        shift_odd_b[i]  <= 1'b0;
+      end else begin
+        shift_even_b[i] <= shift_even;
+        shift_odd_b[i]  <= shift_odd;
+      end
+    end
+  end
   logic       active_b;
   logic [4:0] cycle_b;
   logic [3:0] phase_b;
@@ -44,16 +56,12 @@ module corr_lane (
 
   (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shift_even_b <= 1'b0;
-      shift_odd_b  <= 1'b0;
       active_b     <= 1'b0;
       cycle_b      <= '0;
       phase_b      <= '0;
       zero_b       <= 1'b0;
       negate_b     <= 1'b0;
     end else begin
-      shift_even_b <= shift_even;
-      shift_odd_b  <= shift_odd;
       active_b     <= frame_active;
       cycle_b      <= frame_cycle;
       phase_b      <= frame_phase;
@@ -69,16 +77,18 @@ module corr_lane (
   logic [31:0] odd_tap  [8];
 
   always_ff @(posedge clk) begin
-    if (shift_even_b) begin
-      for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 7; i++) begin
+      if (shift_even_b[i]) begin
         even_tap[i] <= even_tap[i+1];
       end
-      even_tap[7] <= chain_even_in;
-    end
-    if (shift_odd_b) begin
-      for (int i = 0; i < 7; i++) begin
+      if (shift_odd_b[i]) begin
         odd_tap[i] <= odd_tap[i+1];
       end
+    end
+    if (shift_even_b[7]) begin
+      even_tap[7] <= chain_even_in;
+    end
+    if (shift_odd_b[7]) begin
       odd_tap[7] <= chain_odd_in;
     end
   end
@@ -87,9 +97,9 @@ module corr_lane (
   assign chain_odd_out  = odd_tap[0];
 
   // STAGE A: BANK ADDRESS
-  logic [8:0] read_addr;
-  logic       read_en;
-  logic [4:0] tap_sel;
+  logic [8:0]  read_addr;
+  logic        read_en;
+  logic [31:0] tap_hot;                // one per tap and antenna
   logic       active_a;
   logic       zero_a;
   logic       negate_a;
@@ -107,15 +117,18 @@ module corr_lane (
     end
   end
 
+  // The tap select is registered one-hot, so each bit drives only the
+  // sixteen AND gates of its own tap and antenna in the mux below.
   (* keep *) always_ff @(posedge clk) begin
     read_addr <= peak_read_en ? peak_read_addr : {phase_b, cycle_b};
-    tap_sel   <= cycle_b;
+    for (int c = 0; c < 32; c++) begin
+      tap_hot[c] <= cycle_b == 5'(c);
+    end
     zero_a    <= zero_b;
     negate_a  <= negate_b;
   end
 
   // STAGE R: TAP SELECT, SRAM READ
-  logic [31:0] tap_word;
   logic [15:0] tap_iq;
   logic [15:0] tap_q;
   logic [8:0]  addr_r;
@@ -123,8 +136,15 @@ module corr_lane (
   logic        zero_r;
   logic        negate_r;
 
-  assign tap_word = tap_sel[0] ? odd_tap[tap_sel[3:1]] : even_tap[tap_sel[3:1]];
-  assign tap_iq   = tap_sel[4] ? tap_word[31:16] : tap_word[15:0];
+  // Cycle c picks antenna c[4] of tap c[3:0], and odd taps sit in the odd chain.
+  always_comb begin
+    tap_iq = '0;
+    for (int c = 0; c < 32; c++) begin
+      logic [31:0] word;
+      word = c[0] ? odd_tap[c[3:1]] : even_tap[c[3:1]];
+      tap_iq = tap_iq | ({16{tap_hot[c]}} & (c[4] ? word[31:16] : word[15:0]));
+    end
+  end
 
   (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -91,26 +91,52 @@ module dpcch_search (
   logic        pair;
   logic        collecting;
   logic        take;
+  logic        start_q;
+  logic [15:0] take_q;              // one per window word
+  logic [31:0] word_q;
   logic        chip_done;
   logic [7:0]  chip;
   logic [3:0]  symbol;
   logic        symbol_end;
   logic        last_symbol_end;
   logic [4:0]  job_res_now;
-  logic [6:0]  job_delay_now;
+  logic [8:0]  job_base;            // delay of offset 0
 
   assign take = smp_strobe & (start | collecting);
 
+  // The stream is registered once inside the searcher, so the start compare does not
+  // drive the 512 window enables, and the window runs a cycle behind the stream.
+  always_ff @(posedge clk_search or negedge rst_n) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= start;
+    end
+  end
+
+  for (genvar k = 0; k < 16; k++) begin : g_take
+    (* keep *) always_ff @(posedge clk_search or negedge rst_n) begin
+      if (!rst_n) begin
+        take_q[k] <= 1'b0;
+      end else begin
+        take_q[k] <= take;
+      end
+    end
+  end
+
   always_ff @(posedge clk_search) begin
-    if (take) begin
-      for (int k = 0; k < 15; k++) begin
+    word_q <= smp_word;
+    for (int k = 0; k < 15; k++) begin
+      if (take_q[k]) begin
         window[k] <= window[k + 1];
       end
-      window[15] <= smp_word;
+    end
+    if (take_q[15]) begin
+      window[15] <= word_q;
     end
     if (start) begin
       job_res_now <= queue_res[0];
-      job_delay_now <= queue_delay[0];
+      job_base <= {2'd0, queue_delay[0]} - 9'd8;
     end
   end
 
@@ -129,12 +155,14 @@ module dpcch_search (
       symbol_end <= 1'b0;
       last_symbol_end <= 1'b0;
       if (start) begin
+        collecting <= 1'b1;
+      end
+      if (start_q) begin
         fill_count <= 5'd1;
         pair <= 1'b0;
-        collecting <= 1'b1;
         chip <= 8'd0;
         symbol <= 4'd0;
-      end else if (take) begin
+      end else if (take_q[0]) begin
         if (!fill_count[4]) begin
           fill_count <= fill_count + 5'd1;
           chip_done <= fill_count == 5'd15;
@@ -160,21 +188,26 @@ module dpcch_search (
   // UPLINK LONG CODE
 
   // Registers of TS 25.213 section 4.3.2.2, bit 0 holding x(i) and y(i) of the current chip.
-  // The chip's c1, v and c1 v are registered a chip ahead, from the taps one place up, so
-  // the 64 adders see them straight from a flop.
+  // The chip's c1, v and c1 v are registered a chip ahead, from the taps one place up, and
+  // c1 and c1 v are kept once per hypothesis, so the 64 adders see them straight from a
+  // flop of their own.
   logic [24:0] code_x;
   logic [24:0] code_y;
   logic [23:0] code_number;
   logic        c1_next;
   logic        v_next;
-  logic        c1_bit;
   logic        v_bit;
-  logic        c1v_bit;
+  logic [31:0] c1_bit;
+  logic [31:0] c1v_bit;
 
-  assign code_number = cfg_ul_code + {19'd0, queue_res[0]};
+  // The code number is registered in the start cycle and loaded a cycle later, well
+  // before the first chip completes.
+  always_ff @(posedge clk_search) begin
+    code_number <= cfg_ul_code + {19'd0, queue_res[0]};
+  end
 
   always_comb begin
-    if (start) begin
+    if (start_q) begin
       c1_next = ~code_number[0];
       v_next = ~(code_number[4] ^ code_number[7] ^ code_number[18]);
     end else begin
@@ -188,17 +221,27 @@ module dpcch_search (
   end
 
   always_ff @(posedge clk_search) begin
-    if (start) begin
+    if (start_q) begin
       code_x <= {1'b1, code_number};
       code_y <= {25{1'b1}};
     end else if (chip_done) begin
       code_x <= {code_x[0] ^ code_x[3], code_x[24:1]};
       code_y <= {code_y[0] ^ code_y[1] ^ code_y[2] ^ code_y[3], code_y[24:1]};
     end
-    if (start | chip_done) begin
-      c1_bit <= c1_next;
+  end
+
+  always_ff @(posedge clk_search) begin
+    if (start_q | chip_done) begin
       v_bit <= v_next;
-      c1v_bit <= c1_next ^ v_next;
+    end
+  end
+
+  for (genvar h = 0; h < 32; h++) begin : g_code
+    (* keep *) always_ff @(posedge clk_search) begin
+      if (start_q | chip_done) begin
+        c1_bit[h] <= c1_next;
+        c1v_bit[h] <= c1_next ^ v_next;
+      end
     end
   end
 
@@ -212,8 +255,8 @@ module dpcch_search (
   logic signed [9:0]  delta_q [32];
   logic signed [17:0] sum_i [32];
   logic signed [17:0] sum_q [32];
-  logic               add;
-  logic               add_first;
+  logic [31:0]        add;          // one per hypothesis
+  logic [31:0]        add_first;
 
   function automatic logic signed [9:0] term(input logic [7:0] x, input logic negate);
     logic signed [9:0] wide;
@@ -227,25 +270,27 @@ module dpcch_search (
       logic [7:0] x_q;
       x_i = h[4] ? window[h % 16][23:16] : window[h % 16][7:0];
       x_q = h[4] ? window[h % 16][31:24] : window[h % 16][15:8];
-      delta_i[h] <= term(x_i, c1_bit) + term(x_q, c1v_bit);
-      delta_q[h] <= term(x_q, c1_bit) + term(x_i, ~c1v_bit);
+      delta_i[h] <= term(x_i, c1_bit[h]) + term(x_q, c1v_bit[h]);
+      delta_q[h] <= term(x_q, c1_bit[h]) + term(x_i, ~c1v_bit[h]);
     end
   end
 
-  always_ff @(posedge clk_search or negedge rst_n) begin
-    if (!rst_n) begin
-      add <= 1'b0;
-      add_first <= 1'b0;
-    end else begin
-      add <= chip_done;
-      add_first <= chip == 8'd0;
+  for (genvar h = 0; h < 32; h++) begin : g_add
+    (* keep *) always_ff @(posedge clk_search or negedge rst_n) begin
+      if (!rst_n) begin
+        add[h] <= 1'b0;
+        add_first[h] <= 1'b0;
+      end else begin
+        add[h] <= chip_done;
+        add_first[h] <= chip == 8'd0;
+      end
     end
   end
 
   always_ff @(posedge clk_search) begin
-    if (add) begin
-      for (int h = 0; h < 32; h++) begin
-        if (add_first) begin
+    for (int h = 0; h < 32; h++) begin
+      if (add[h]) begin
+        if (add_first[h]) begin
           sum_i[h] <= 18'(delta_i[h]);
           sum_q[h] <= 18'(delta_q[h]);
         end else begin
@@ -258,36 +303,53 @@ module dpcch_search (
 
   // ENERGY PASS
 
-  // At each symbol end the sums are copied and squared one hypothesis a cycle, and the energy
-  // ring turns once per pass. The copy is needed because a fill can deliver samples in
-  // successive cycles, so the next symbol's first chip can complete two cycles later.
+  // At each symbol end the sums are copied and squared one hypothesis every two cycles, and
+  // the energy ring turns once per pass. The copy is needed because a fill can deliver
+  // samples in successive cycles, so the next symbol's first chip can complete two cycles
+  // later. The half rate lets the ring's add take two stages with no bypass.
   logic signed [13:0] snap_i [32];
   logic signed [13:0] snap_q [32];
   logic               copy;
   logic               copy_last;
-  logic [5:0]         pass_count;
+  logic [31:0]        snap_load;    // copies of copy, one per hypothesis
+  logic [31:0]        snap_move;
+  logic [6:0]         pass_count;
   logic               pass_first;
   logic               pass_last;
+  logic               product_valid;
   logic               square_valid;
-  logic [26:0]        square_i;
-  logic [26:0]        square_q;
+  logic               lower_valid;
+  logic [31:0]        ring_move;
   logic [4:0]         energy_index;
   logic [31:0]        energy [32];
   logic [32:0]        energy_sum;
   logic [31:0]        energy_new;
   logic               sort_valid;
+  logic               sort_end;
   logic [31:0]        sort_energy;
   logic [14:0]        sort_level;
   logic [4:0]         sort_index;
-  logic               sort_end;
   logic               search_done;
+
+  // The snapshot moves in the odd cycles of a pass, after its head has been taken.
+  for (genvar h = 0; h < 32; h++) begin : g_snap
+    (* keep *) always_ff @(posedge clk_search or negedge rst_n) begin
+      if (!rst_n) begin
+        snap_load[h] <= 1'b0;
+        snap_move[h] <= 1'b0;
+      end else begin
+        snap_load[h] <= symbol_end;
+        snap_move[h] <= ~copy & ~pass_count[6] & ~pass_count[0];
+      end
+    end
+  end
 
   always_ff @(posedge clk_search) begin
     for (int h = 0; h < 32; h++) begin
-      if (copy) begin
+      if (snap_load[h]) begin
         snap_i[h] <= sum_i[h][17:4];
         snap_q[h] <= sum_q[h][17:4];
-      end else if (!pass_count[5]) begin
+      end else if (snap_move[h]) begin
         snap_i[h] <= snap_i[(h + 1) % 32];
         snap_q[h] <= snap_q[(h + 1) % 32];
       end
@@ -298,48 +360,101 @@ module dpcch_search (
     if (!rst_n) begin
       copy <= 1'b0;
       copy_last <= 1'b0;
-      pass_count <= 6'd32;
+      pass_count <= 7'd64;
       pass_first <= 1'b0;
       pass_last <= 1'b0;
+      product_valid <= 1'b0;
       square_valid <= 1'b0;
+      lower_valid <= 1'b0;
       energy_index <= 5'd0;
-      sort_valid <= 1'b0;
-      sort_end <= 1'b0;
-      search_done <= 1'b0;
     end else begin
       copy <= symbol_end;
       copy_last <= last_symbol_end;
       if (copy) begin
-        pass_count <= 6'd0;
+        pass_count <= 7'd0;
         pass_first <= symbol == 4'd1;
         pass_last <= copy_last;
-      end else if (!pass_count[5]) begin
-        pass_count <= pass_count + 6'd1;
+      end else if (!pass_count[6]) begin
+        pass_count <= pass_count + 7'd1;
       end
-      square_valid <= ~pass_count[5] & ~copy;
-      if (square_valid) begin
+      product_valid <= ~pass_count[6] & ~copy & ~pass_count[0];
+      square_valid <= product_valid;
+      lower_valid <= square_valid;
+      if (lower_valid) begin
         energy_index <= energy_index + 5'd1;
       end
-      sort_valid <= square_valid & pass_last;
-      sort_end <= square_valid & pass_last & (energy_index == 5'd31);
-      search_done <= sort_end;
+    end
+  end
+
+  // SQUARES
+  // Each square is built from the products of 7-bit halves, x = 128 high + low.
+  logic [12:0]        high_i;
+  logic signed [13:0] cross_i;
+  logic [13:0]        low_i;
+  logic [12:0]        high_q;
+  logic signed [13:0] cross_q;
+  logic [13:0]        low_q;
+  logic [26:0]        square_i;
+  logic [26:0]        square_q;
+
+  always_ff @(posedge clk_search) begin
+    high_i <= 13'($signed(snap_i[0][13:7]) * $signed(snap_i[0][13:7]));
+    cross_i <= 14'($signed(snap_i[0][13:7]) * $signed({1'b0, snap_i[0][6:0]}));
+    low_i <= 14'(snap_i[0][6:0] * snap_i[0][6:0]);
+    high_q <= 13'($signed(snap_q[0][13:7]) * $signed(snap_q[0][13:7]));
+    cross_q <= 14'($signed(snap_q[0][13:7]) * $signed({1'b0, snap_q[0][6:0]}));
+    low_q <= 14'(snap_q[0][6:0] * snap_q[0][6:0]);
+    square_i <= {high_i, 14'd0} + 27'({{5{cross_i[13]}}, cross_i, 8'd0}) + {13'd0, low_i};
+    square_q <= {high_q, 14'd0} + 27'({{5{cross_q[13]}}, cross_q, 8'd0}) + {13'd0, low_q};
+  end
+
+  // ENERGY RING
+  // The lower 16 bits are added in the first stage and the upper bits with their carry in
+  // the second, in which the ring turns.
+  logic [31:0] energy_old;
+  logic [17:0] lower_sum;
+  logic [15:0] lower_energy;
+  logic [1:0]  lower_carry;
+  logic [15:0] upper_energy;
+  logic [10:0] upper_i;
+  logic [10:0] upper_q;
+  logic [16:0] upper_sum;
+
+  assign energy_old = pass_first ? 32'd0 : energy[0];
+  assign lower_sum = {2'd0, energy_old[15:0]} + {2'd0, square_i[15:0]} + {2'd0, square_q[15:0]};
+
+  always_ff @(posedge clk_search) begin
+    lower_energy <= lower_sum[15:0];
+    lower_carry <= lower_sum[17:16];
+    upper_energy <= energy_old[31:16];
+    upper_i <= square_i[26:16];
+    upper_q <= square_q[26:16];
+  end
+
+  assign upper_sum = {1'b0, upper_energy} + {6'd0, upper_i} + {6'd0, upper_q} + {15'd0, lower_carry};
+  assign energy_sum = {upper_sum, lower_energy};
+  assign energy_new = energy_sum[32] ? 32'hFFFF_FFFF : energy_sum[31:0];
+
+  for (genvar h = 0; h < 32; h++) begin : g_ring
+    (* keep *) always_ff @(posedge clk_search or negedge rst_n) begin
+      if (!rst_n) begin
+        ring_move[h] <= 1'b0;
+      end else begin
+        ring_move[h] <= square_valid;
+      end
     end
   end
 
   always_ff @(posedge clk_search) begin
-    square_i <= 27'(snap_i[0] * snap_i[0]);
-    square_q <= 27'(snap_q[0] * snap_q[0]);
-  end
-
-  assign energy_sum = (pass_first ? 33'd0 : {1'b0, energy[0]}) + {6'd0, square_i} + {6'd0, square_q};
-  assign energy_new = energy_sum[32] ? 32'hFFFF_FFFF : energy_sum[31:0];
-
-  always_ff @(posedge clk_search) begin
-    if (square_valid) begin
-      for (int h = 0; h < 31; h++) begin
+    for (int h = 0; h < 31; h++) begin
+      if (ring_move[h]) begin
         energy[h] <= energy[h + 1];
       end
+    end
+    if (ring_move[31]) begin
       energy[31] <= energy_new;
+    end
+    if (lower_valid) begin
       sort_energy <= energy_new;
       sort_level <= (|energy_new[31:27]) ? 15'h7FFF : energy_new[26:12];
       sort_index <= energy_index;
@@ -347,18 +462,50 @@ module dpcch_search (
   end
 
   // PATH PICK
-
+  // The threshold compare has a stage of its own, ahead of the list update.
+  logic        path_valid;
+  logic        path_end;
+  logic [31:0] path_energy;
+  logic [3:0]  path_offset;
+  logic [3:0]  path_antenna;        // one per list entry
+  logic        list_end;
   logic [3:0]  list_valid [2];
   logic [31:0] list_energy [2][4];
   logic [3:0]  list_offset [2][4];
   logic [3:0]  greater;
-  logic        sort_antenna;
 
-  assign sort_antenna = sort_index[4];
+  always_ff @(posedge clk_search or negedge rst_n) begin
+    if (!rst_n) begin
+      sort_valid <= 1'b0;
+      sort_end <= 1'b0;
+      path_valid <= 1'b0;
+      path_end <= 1'b0;
+      list_end <= 1'b0;
+      search_done <= 1'b0;
+    end else begin
+      sort_valid <= lower_valid & pass_last;
+      sort_end <= lower_valid & pass_last & (energy_index == 5'd31);
+      path_valid <= sort_valid & (sort_level >= cfg_path_thr);
+      path_end <= sort_end;
+      list_end <= path_end;
+      search_done <= list_end;
+    end
+  end
+
+  always_ff @(posedge clk_search) begin
+    path_energy <= sort_energy;
+    path_offset <= sort_index[3:0];
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_antenna
+    (* keep *) always_ff @(posedge clk_search) begin
+      path_antenna[i] <= sort_index[4];
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      greater[i] = ~list_valid[sort_antenna][i] | (sort_energy > list_energy[sort_antenna][i]);
+      greater[i] = ~list_valid[path_antenna[i]][i] | (path_energy > list_energy[path_antenna[i]][i]);
     end
   end
 
@@ -369,21 +516,21 @@ module dpcch_search (
     end else if (start) begin
       list_valid[0] <= 4'd0;
       list_valid[1] <= 4'd0;
-    end else if (sort_valid & (sort_level >= cfg_path_thr)) begin
-      list_valid[sort_antenna] <= {list_valid[sort_antenna][2:0], 1'b1};
+    end else if (path_valid) begin
+      list_valid[path_antenna[0]] <= {list_valid[path_antenna[0]][2:0], 1'b1};
     end
   end
 
   always_ff @(posedge clk_search) begin
-    if (sort_valid & (sort_level >= cfg_path_thr)) begin
+    if (path_valid) begin
       for (int i = 0; i < 4; i++) begin
         if (greater[i]) begin
           if ((i == 0) || !greater[(i + 3) % 4]) begin
-            list_energy[sort_antenna][i] <= sort_energy;
-            list_offset[sort_antenna][i] <= sort_index[3:0];
+            list_energy[path_antenna[i]][i] <= path_energy;
+            list_offset[path_antenna[i]][i] <= path_offset;
           end else begin
-            list_energy[sort_antenna][i] <= list_energy[sort_antenna][(i + 3) % 4];
-            list_offset[sort_antenna][i] <= list_offset[sort_antenna][(i + 3) % 4];
+            list_energy[path_antenna[i]][i] <= list_energy[path_antenna[i]][(i + 3) % 4];
+            list_offset[path_antenna[i]][i] <= list_offset[path_antenna[i]][(i + 3) % 4];
           end
         end
       end
@@ -391,11 +538,10 @@ module dpcch_search (
   end
 
   // LIST OUTPUT, UNGATED
-
+  // The counts are registered from the finished list, one cycle before search_done.
   logic [2:0]  count_0;
-  logic [2:0]  count_1;
   logic [3:0]  total;
-  logic [2:0]  out_index;
+  logic [2:0]  out_next;
   logic [2:0]  pick;
   logic        pick_antenna;
   logic [1:0]  pick_rank;
@@ -406,37 +552,39 @@ module dpcch_search (
   logic        pick_last;
   logic        out_take;
 
-  assign count_0 = 3'($countones(list_valid[0]));
-  assign count_1 = 3'($countones(list_valid[1]));
-  assign total = {1'b0, count_0} + {1'b0, count_1};
+  always_ff @(posedge clk_search) begin
+    count_0 <= 3'($countones(list_valid[0]));
+    total <= 4'($countones(list_valid[0])) + 4'($countones(list_valid[1]));
+  end
+
   assign out_take = plist_valid & plist_ready;
-  assign pick = search_done ? 3'd0 : out_index + 3'd1;
+  assign pick = search_done ? 3'd0 : out_next;
   assign pick_antenna = pick >= count_0;
   assign pick_rank = pick_antenna ? 2'(pick - count_0) : pick[1:0];
   assign pick_energy = list_energy[pick_antenna][pick_rank][31:12];
   assign pick_level = (|pick_energy[19:15]) ? 15'h7FFF : pick_energy[14:0];
   assign pick_offset = list_offset[pick_antenna][pick_rank];
-  assign pick_delay = {2'd0, job_delay_now} - 9'd8 + {5'd0, pick_offset};
+  assign pick_delay = job_base + {5'd0, pick_offset};
   assign pick_last = {1'b0, pick} + 4'd1 >= total;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       plist_valid <= 1'b0;
-      out_index <= 3'd0;
+      out_next <= 3'd0;
     end else begin
       if (start) begin
         busy <= 1'b1;
       end
       if (search_done) begin
         plist_valid <= 1'b1;
-        out_index <= 3'd0;
+        out_next <= 3'd1;
       end else if (out_take) begin
         if (plist_data[31]) begin
           plist_valid <= 1'b0;
           busy <= 1'b0;
         end else begin
-          out_index <= pick;
+          out_next <= pick + 3'd1;
         end
       end
     end

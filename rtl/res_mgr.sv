@@ -103,25 +103,32 @@ module res_mgr (
   logic [31:0] releasing;
   logic [31:0] expire;
   logic [31:0] restart;
-  logic [31:0] nonfree_next;
+  logic [31:0] nonfree;
   logic [4:0]  head;
   logic        guard_passed;        // ungated, one cycle behind the pool head and timers
   logic        mark_seen;
   logic        pool_moved;
   logic        any_releasing;
+  logic [31:0] push_hot;            // lowest releasing resource
   logic [4:0]  push_res;
+  logic [31:0] due;                 // timer + 1 reaches the timeout, a cycle late
+  logic [31:0] cleared;             // timer cleared at the last edge
+  logic [31:0] clear;
+  logic        timeout_short;
 
   assign head = pool[0];
 
   always_comb begin
     for (int r = 0; r < 32; r++) begin
       held[r] = (state[r] == ALLOCATED) | (state[r] == ACTIVE);
+      nonfree[r] = state[r] != FREE;
       releasing[r] = state[r] == RELEASING;
-      expire[r] = slot_mark & held[r] & ({1'b0, timer[r]} + 9'd1 >= {1'b0, cfg_timeout});
+      expire[r] = slot_mark & held[r] & (cleared[r] ? timeout_short : due[r]);
     end
   end
 
   assign any_releasing = |releasing;
+  assign timeout_short = cfg_timeout <= 8'd1;
 
   always_comb begin
     push_res = 5'd0;
@@ -130,16 +137,30 @@ module res_mgr (
         push_res = 5'(r);
       end
     end
+    for (int r = 0; r < 32; r++) begin
+      push_hot[r] = any_releasing & (push_res == 5'(r));
+    end
+  end
+
+  // The timeout compare is registered. A timer cleared at the last edge reads 0, and one
+  // counted at the last edge cannot meet another slot mark, so only a cleared timer needs
+  // the short-timeout case. Held resources keep the clock running, so due stays current.
+  always_ff @(posedge clk_mgr) begin
+    for (int r = 0; r < 32; r++) begin
+      due[r] <= {1'b0, timer[r]} + 9'd1 >= {1'b0, cfg_timeout};
+    end
   end
 
   // HEADER PIPELINE
 
-  // Stage 1 waits for the RAM read of word 0, stage 2 decides. Only one header is in
-  // flight, and the RAM is reserved for it, so the read register needs no enable.
+  // Stage 0 loads the RAM input registers, stage 1 is the RAM read, stage 2 registers
+  // word 0 at the pins and stage 3 decides. Only one header is in flight, and the RAM
+  // is reserved for it, so the read register needs no enable.
 
-  logic        hdr_stage1;          // ungated, part of en_mgr
-  logic        hdr_stage2;          // ungated, part of en_mgr
+  logic [3:0]  hdr_stage;           // ungated, part of en_mgr
+  logic        hdr_busy;
   logic [4:0]  hdr_res;
+  logic [31:0] hdr_sel;             // hdr_res decoded
   logic [15:0] hdr_ernti;
   logic        hdr_killed;
   logic [63:0] ctx_read;
@@ -148,6 +169,8 @@ module res_mgr (
   /* verilator lint_on UNUSEDSIGNAL */
   logic        hdr_target_held;
   logic        hdr_accept;
+  logic        hdr_expire;
+  logic        hdr_held;
   logic        hdr_drop_early;
   logic        hdr_read;
   logic        hdr_dead;
@@ -162,28 +185,42 @@ module res_mgr (
   logic        plist_take;
   logic        plist_write;
 
+  // The RAM read of an accepted header starts from registers in stage 0, so an allocation
+  // in the cycle of the acceptance keeps the RAM and the header is not held back for it.
+  assign hdr_busy = |hdr_stage;
   assign hdr_target_held = held[hdr_data[20:16]] & ~expire[hdr_data[20:16]];
-  assign hdr_accept = hdr_valid & ~hdr_stage1 & ~hdr_stage2 & (~hdr_target_held | ~alloc_now);
+  assign hdr_accept = hdr_valid & ~hdr_busy;
   assign hdr_drop_early = hdr_accept & ~hdr_target_held;
   assign hdr_read = hdr_accept & hdr_target_held;
   assign hdr_ready = hdr_accept;
 
-  assign hdr_dead = hdr_killed | expire[hdr_res] | ~held[hdr_res];
-  assign hdr_first = state[hdr_res] == ALLOCATED;
+  always_comb begin
+    hdr_expire = 1'b0;
+    hdr_held = 1'b0;
+    hdr_first = 1'b0;
+    for (int r = 0; r < 32; r++) begin
+      hdr_expire = hdr_expire | (hdr_sel[r] & expire[r]);
+      hdr_held = hdr_held | (hdr_sel[r] & held[r]);
+      hdr_first = hdr_first | (hdr_sel[r] & (state[r] == ALLOCATED));
+    end
+  end
+
+  assign hdr_dead = hdr_killed | hdr_expire | ~hdr_held;
   assign hdr_match = ctx_word[47:32] == hdr_ernti;
-  assign hdr_done = hdr_stage2 & (hdr_dead | ~hdr_first | grant_req_ready);
+  assign hdr_done = hdr_stage[3] & (hdr_dead | ~hdr_first | grant_req_ready);
   assign hdr_write = hdr_done & ~hdr_dead & hdr_first;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hdr_stage1 <= 1'b0;
-      hdr_stage2 <= 1'b0;
+      hdr_stage <= 4'd0;
     end else begin
-      hdr_stage1 <= hdr_read;
-      if (hdr_stage1) begin
-        hdr_stage2 <= 1'b1;
+      hdr_stage[0] <= hdr_read;
+      hdr_stage[1] <= hdr_stage[0];
+      hdr_stage[2] <= hdr_stage[1];
+      if (hdr_stage[2]) begin
+        hdr_stage[3] <= 1'b1;
       end else if (hdr_done) begin
-        hdr_stage2 <= 1'b0;
+        hdr_stage[3] <= 1'b0;
       end
     end
   end
@@ -192,6 +229,9 @@ module res_mgr (
     if (hdr_read) begin
       hdr_res <= hdr_data[20:16];
       hdr_ernti <= hdr_data[15:0];
+      for (int r = 0; r < 32; r++) begin
+        hdr_sel[r] <= hdr_data[20:16] == 5'(r);
+      end
     end
     ctx_word <= ctx_read;
   end
@@ -201,7 +241,7 @@ module res_mgr (
       hdr_killed <= 1'b0;
     end else if (hdr_read) begin
       hdr_killed <= 1'b0;
-    end else if (expire[hdr_res]) begin
+    end else if (hdr_expire) begin
       hdr_killed <= 1'b1;
     end
   end
@@ -212,7 +252,7 @@ module res_mgr (
   always_comb begin
     restart = 32'd0;
     if (hdr_done & ~hdr_dead & (hdr_first | hdr_match)) begin
-      restart[hdr_res] = 1'b1;
+      restart = hdr_sel;
     end
   end
 
@@ -236,8 +276,9 @@ module res_mgr (
     end
   end
 
-  assign alloc_try = result_valid & ~slot_mark & ~mark_seen & ~pool_moved & ~any_releasing
-                   & ~hdr_stage1 & ~hdr_stage2;
+  // Resources start releasing only after a slot mark and release on until pool_moved is
+  // set, so mark_seen and pool_moved already cover the releasing states.
+  assign alloc_try = result_valid & ~slot_mark & ~mark_seen & ~pool_moved & ~hdr_busy;
   assign alloc_now = alloc_try & (pool_count != 6'd0) & guard_passed & job_ready & ai_req_ready;
   assign alloc_drop = alloc_try & ((pool_count == 6'd0) | ~guard_passed | ~job_ready);
   assign result_take = alloc_now | alloc_drop;
@@ -266,10 +307,10 @@ module res_mgr (
         state_next[r] = ALLOCATED;
       end else if (restart[r] & (state[r] == ALLOCATED)) begin
         state_next[r] = ACTIVE;
-      end else if (any_releasing & (push_res == 5'(r))) begin
+      end else if (push_hot[r]) begin
         state_next[r] = FREE;
       end
-      nonfree_next[r] = state_next[r] != FREE;
+      clear[r] = expire[r] | restart[r] | (alloc_now & (head == 5'(r)));
     end
   end
 
@@ -279,12 +320,14 @@ module res_mgr (
         state[r] <= FREE;
         timer[r] <= 8'd0;
       end
+      cleared <= '1;
       mismatch <= 32'd0;
       last_det <= 32'd0;
     end else begin
+      cleared <= clear;
       for (int r = 0; r < 32; r++) begin
         state[r] <= state_next[r];
-        if (expire[r] | restart[r] | (alloc_now & (head == 5'(r)))) begin
+        if (clear[r]) begin
           timer[r] <= 8'd0;
         end else if (slot_mark & ~&timer[r]) begin
           timer[r] <= timer[r] + 8'd1;
@@ -295,7 +338,7 @@ module res_mgr (
         last_det <= {1'b1, 11'd0, result_sig, 1'b0, result_delay, 3'd0, head};
       end
       if (ev_mismatch) begin
-        mismatch[hdr_res] <= 1'b1;
+        mismatch <= mismatch | hdr_sel;
       end
     end
   end
@@ -327,7 +370,7 @@ module res_mgr (
   logic [31:0] plist_hold;
   logic        plist_free;
 
-  assign plist_free = ~hdr_stage1 & ~hdr_stage2 & ~alloc_now & ~hdr_read;
+  assign plist_free = ~hdr_busy & ~alloc_now;
   assign plist_ready = path_req_ready & plist_free;
   assign path_req_valid = plist_valid & plist_free;
   assign path_req_data = plist_data;
@@ -357,6 +400,11 @@ module res_mgr (
   logic        ctx_write;
   logic [7:0]  ctx_addr;
   logic [63:0] ctx_data;
+  logic        ram_enable;
+  logic        ram_write;
+  logic [7:0]  ram_addr;
+  logic [63:0] ram_data;
+  logic        ram_pending;         // ungated copy of ram_enable, part of en_mgr
 
   always_comb begin
     ctx_enable = 1'b1;
@@ -368,9 +416,8 @@ module res_mgr (
     end else if (alloc_now) begin
       ctx_addr = {head, 3'd0};
       ctx_data = {ALLOCATED, 30'd0, 4'd0, result_sig, 1'b0, result_delay, 8'd0, result_seq};
-    end else if (hdr_read) begin
+    end else if (hdr_stage[0]) begin
       ctx_write = 1'b0;
-      ctx_addr = {hdr_data[20:16], 3'd0};
     end else if (plist_write) begin
       ctx_addr = {plist_data[29:25], 3'd1 + {1'b0, plist_index[2:1]}};
       ctx_data = plist_index[0] ? {plist_data, plist_hold} : {32'd0, plist_data};
@@ -380,31 +427,58 @@ module res_mgr (
     end
   end
 
+  // The macro's control inputs need a long setup at the slow corner, so every access is
+  // registered first and reaches the pins a cycle later with no logic in between.
+  always_ff @(posedge clk_mgr or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_enable <= 1'b0;
+      ram_write <= 1'b0;
+    end else begin
+      ram_enable <= ctx_enable;
+      ram_write <= ctx_write;
+    end
+  end
+
+  always_ff @(posedge clk_mgr) begin
+    ram_addr <= ctx_addr;
+    ram_data <= ctx_data;
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_pending <= 1'b0;
+    end else begin
+      ram_pending <= ctx_enable;
+    end
+  end
+
   ram_1p_256x64 u_ctx_ram (
     .clk        (clk_mgr),
-    .enable     (ctx_enable),
-    .write_en   (ctx_write),
-    .addr       (ctx_addr),
-    .write_data (ctx_data),
+    .enable     (ram_enable),
+    .write_en   (ram_write),
+    .addr       (ram_addr),
+    .write_data (ram_data),
     .read_data  (ctx_read)
   );
 
   // GATE ENABLE AND STATUS, UNGATED
 
-  logic held_any;                   // mirror of any resource not free
+  logic held_any;                   // any resource not free, a cycle late
 
+  // held_any follows the state a cycle late and stays off the state update. The gap after
+  // an allocation is covered by ram_pending, because the allocation writes the RAM.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_any <= 1'b0;
-    end else if (en_mgr) begin
-      held_any <= |nonfree_next;
+    end else begin
+      held_any <= |nonfree;
     end
   end
 
   // The gate is also open in reset, so the manager's flops see the reset at power-up in
   // simulation too, where a reset that starts low has no falling edge.
-  assign en_mgr = ~rst_n | slot_mark | result_valid | hdr_valid | hdr_stage1 | hdr_stage2
-                | plist_valid | held_any;
+  assign en_mgr = ~rst_n | slot_mark | result_valid | hdr_valid | hdr_busy | plist_valid
+                | ram_pending | held_any;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -420,7 +494,7 @@ module res_mgr (
   // of the cycle before, as for a concurrent assertion.
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge core_clk) begin
-    if (rst_n & ctx_enable) begin
+    if (rst_n & ram_enable) begin
       a_ctx_ram_gated: assert (en_mgr);
     end
   end
