@@ -55,6 +55,7 @@ module cedch
   // ============================================================
 
   logic core_rst_sync_n;
+  logic core_rst_gate_n;
   logic iq_rst_sync_n;
   logic apb_rst_sync_n;
 
@@ -62,21 +63,24 @@ module cedch
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_sync_n)
+    .rst_n_out (core_rst_sync_n),
+    .rst_n_gate(core_rst_gate_n)
   );
 
   rst_sync #(.STRETCH(4)) u_rst_iq (
     .clk       (iq_clk),
     .rst_n_in  (iq_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (iq_rst_sync_n)
+    .rst_n_out (iq_rst_sync_n),
+    .rst_n_gate()
   );
 
   rst_sync #(.STRETCH(8)) u_rst_apb (
     .clk       (apb_clk),
     .rst_n_in  (apb_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (apb_rst_sync_n)
+    .rst_n_out (apb_rst_sync_n),
+    .rst_n_gate()
   );
 
   // ============================================================
@@ -356,6 +360,7 @@ module cedch
   slot_timer u_slot_timer (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .rst_gate_n       (core_rst_gate_n),
     .head_ready       (head_ready),
     .head_ready2      (head_ready2),
     .head_mark        (head_mark),
@@ -520,6 +525,7 @@ module cedch
     .core_clk        (core_clk),
     .clk_mgr         (clk_mgr),
     .rst_n           (core_rst_sync_n),
+    .rst_gate_n      (core_rst_gate_n),
     .cfg_guard       (cfg_guard),
     .cfg_timeout     (cfg_timeout),
     .cfg_dpcch_chips (cfg_dpcch_chips),
@@ -567,6 +573,7 @@ module cedch
     .core_clk     (core_clk),
     .clk_search   (clk_search),
     .rst_n        (core_rst_sync_n),
+    .rst_gate_n   (core_rst_gate_n),
     .cfg_ul_code  (cfg_ul_code),
     .cfg_nsym_m1  (cfg_nsym_m1),
     .cfg_path_thr (cfg_path_thr),

@@ -3,6 +3,7 @@ module dpcch_search (
   input  logic        core_clk,
   input  logic        clk_search,
   input  logic        rst_n,
+  input  logic        rst_gate_n,          // reset copy for the gate enable
 
   input  logic [23:0] cfg_ul_code,
   input  logic [3:0]  cfg_nsym_m1,
@@ -82,7 +83,7 @@ module dpcch_search (
   end
 
   // Open in reset as well, so the gated flops are reset at power-up in simulation.
-  assign en_search = ~rst_n | armed | busy;
+  assign en_search = ~rst_gate_n | armed | busy;
 
   // SAMPLE WINDOW AND CHIP TIMING
 

@@ -3,6 +3,7 @@ module res_mgr (
   input  logic        core_clk,
   input  logic        clk_mgr,
   input  logic        rst_n,
+  input  logic        rst_gate_n,          // reset copy for the gate enable
 
   input  logic [7:0]  cfg_guard,
   input  logic [7:0]  cfg_timeout,
@@ -477,7 +478,7 @@ module res_mgr (
 
   // The gate is also open in reset, so the manager's flops see the reset at power-up in
   // simulation too, where a reset that starts low has no falling edge.
-  assign en_mgr = ~rst_n | slot_mark | result_valid | hdr_valid | hdr_busy | plist_valid
+  assign en_mgr = ~rst_gate_n | slot_mark | result_valid | hdr_valid | hdr_busy | plist_valid
                 | ram_pending | held_any;
 
   always_ff @(posedge core_clk or negedge rst_n) begin

@@ -4,6 +4,7 @@ module slot_timer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_gate_n,          // reset copy for the gate enables
 
   // sample buffer
   input  logic        head_ready,
@@ -283,8 +284,8 @@ module slot_timer
 
   // Both gates are also open in reset, so the gated flops see the reset at power-up
   // in simulation too, where a reset that starts low has no falling edge.
-  assign en_lanes = !rst_n || lanes_phase || (lane_drain != 6'd0);
-  assign en_peak  = !rst_n || (phase == READ) || (peak_tail != 7'd0);
+  assign en_lanes = !rst_gate_n || lanes_phase || (lane_drain != 6'd0);
+  assign en_peak  = !rst_gate_n || (phase == READ) || (peak_tail != 7'd0);
 
   // ACCUMULATION STATISTICS
   logic [3:0]  update_count;
