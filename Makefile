@@ -2,12 +2,14 @@
 SHELL := /bin/bash
 SIGNOFF := signoff run signoff/cedch.toml
 
-.PHONY: all ci bench mutants coverage early signoff model check four_state clean
+.PHONY: all ci bench mutants coverage early signoff model check four_state own-checks clean
 
 all: place
 
 # FLOW STAGES
--include flow/flow.mk
+include flow/flow.mk
+include flow/back.mk
+include scripts/checks.mk
 
 # FUNCTION
 bench:
@@ -16,6 +18,9 @@ bench:
 mutants:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
 
+coverage:
+	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff/coverage
+
 model:
 	python3 model/generate.py
 
@@ -23,15 +28,37 @@ four_state:
 	bash tests/four_state/run.sh
 
 # CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one fails, and the closing line counts
+# them, so one failure does not hide the others.
+CI_STEPS = function early-placed check
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
-	$(MAKE) place
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci-early-placed: place
 	$(SIGNOFF) --early build/flow/place/cedch.odb --out build/signoff/early
-	$(MAKE) check
+
+ci-check: check
+
+check: check-floorplan
 
 # FULL SIGN-OFF
 signoff: final
 	$(SIGNOFF) --out build/signoff/full
+
+own-checks: final
+	-$(MAKE) check-clock
+	-$(MAKE) check-power
+	-$(MAKE) check-scan
+	-$(MAKE) four_state
 
 clean:
 	rm -rf build/*

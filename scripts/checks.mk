@@ -1,6 +1,6 @@
-FINAL_ODB ?= build/flow/final/cedch.odb
-FINAL_NETLIST ?= build/flow/final/cedch.v
-FINAL_SPEF ?= build/flow/final/cedch.spef
+FINAL_ODB ?= build/back/final/cedch.odb
+FINAL_NETLIST ?= build/back/final/cedch.v
+FINAL_SPEF ?= build/back/final/cedch.spef
 CLOCK_ODB ?= $(FINAL_ODB)
 CLOCK_SPEF ?= $(FINAL_SPEF)
 POWER_NETLIST ?= $(FINAL_NETLIST)

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/cedch.v"
-odb = "build/flow/final/cedch.odb"
-gds = "build/flow/final/cedch.gds"
+odb = "build/back/final/cedch.odb"
+gds = "build/back/final/cedch.gds"
 
 # MACROS
 
@@ -40,3 +40,57 @@ reason = "scan flops and chains are inserted after the floorplan; in functional 
 
 [power]
 mode = "func"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_rst_core.stage", "u_rst_core.stage_copy"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the stretched synchroniser of core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["iq_rst_n"]
+to = ["u_rst_iq.stage"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the stretched synchroniser of iq_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_rst_apb.stage"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the stretched synchroniser of apb_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_core.stage[17]", "u_rst_iq.stage[5]", "u_rst_apb.stage[9]"]
+reason = "a domain's reset state is seen by the other domains as a level through two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.core_req", "u_cfg_cdc.core_ack", "u_cfg_cdc.iq_req", "u_cfg_cdc.iq_ack", "u_cfg_cdc.status_req", "u_cfg_cdc.status_last"]
+reason = "request and acknowledge toggles of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_buffer.write_gray", "u_smp_buffer.read_gray", "u_smp_buffer.read_ptr[8]", "u_smp_buffer.mark_toggle_iq"]
+reason = "Gray pointers of the sample buffer and the slot-mark toggle; synthesis merges the read pointer's top bit with the equal Gray bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_set"]
+to = ["u_cfg_cdc.staged_set", "u_cfg_cdc.iq_cfg_offset", "u_cfg_cdc.iq_cfg_period"]
+reason = "held configuration set, stable from the request toggle until its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.status_word"]
+reason = "held status word, stable from the status toggle until its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_buffer.mark_seq_iq", "u_smp_buffer.mark_overflow_iq", "u_smp_buffer.mark_newcfg_iq", "u_smp_buffer.mark_addr_iq"]
+reason = "slot-mark fields, held from the mark toggle until the next slot start"

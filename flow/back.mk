@@ -1,0 +1,58 @@
+BACK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(BACK_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+BACK_BUILD ?= $(PROJECT_ROOT)/build/back
+FLOW_HOME ?= /opt/orfs/flow
+BACK_THREADS ?= 6
+BACK_CPUS ?= 8-13
+
+BACK_OPENROAD = FLOW_HOME=$(FLOW_HOME) BACK_BUILD=$(BACK_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
+  taskset -c $(BACK_CPUS) openroad -no_init -exit -threads $(BACK_THREADS)
+BACK_SETTINGS = $(BACK_DIR)/settings.tcl
+BACK_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+
+.PHONY: tree cts route final FORCE
+
+# CONTENT STAMPS
+# As in the front stages, a stamp holds the hashes of a stage's inputs and
+# changes only when their content does.
+define back_stamp
+$(BACK_BUILD)/$(1).inputs: FORCE | $(3)
+	@mkdir -p $(BACK_BUILD)/logs
+	@sha256sum $(2) $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call back_stamp,start,,$(FLOW_BUILD)/5_3_place.odb))
+$(eval $(call back_stamp,tree,$(BACK_DIR)/cts.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/5_3_place.odb))
+$(eval $(call back_stamp,cts,$(BACK_DIR)/cts_repair.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/6_1_tree.odb))
+$(eval $(call back_stamp,route,$(BACK_DIR)/route.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/6_2_cts.odb))
+$(eval $(call back_stamp,final,$(BACK_DIR)/finish.tcl $(BACK_SETTINGS),$(BACK_BUILD)/7_2_route.odb))
+
+# PLACED DATABASE
+$(BACK_BUILD)/5_3_place.odb: $(BACK_BUILD)/start.inputs
+	cp $(FLOW_BUILD)/5_3_place.odb $@
+
+# CLOCK TREE
+$(BACK_BUILD)/6_1_tree.odb: $(BACK_BUILD)/tree.inputs
+	$(BACK_OPENROAD) $(BACK_DIR)/cts.tcl > $(BACK_BUILD)/logs/6_1_tree.log 2>&1
+	grep '^root:\|^latency:\|^tree:' $(BACK_BUILD)/logs/6_1_tree.log
+
+$(BACK_BUILD)/6_2_cts.odb: $(BACK_BUILD)/cts.inputs
+	$(BACK_OPENROAD) $(BACK_DIR)/cts_repair.tcl > $(BACK_BUILD)/logs/6_2_cts.log 2>&1
+	grep '^tree:\|^cts:' $(BACK_BUILD)/logs/6_2_cts.log
+
+# ROUTING
+$(BACK_BUILD)/7_2_route.odb: $(BACK_BUILD)/route.inputs
+	$(BACK_OPENROAD) $(BACK_DIR)/route.tcl > $(BACK_BUILD)/logs/7_route.log 2>&1
+	grep '^groute:\|^route:' $(BACK_BUILD)/logs/7_route.log
+
+# FILL AND STREAM
+$(BACK_BUILD)/final/cedch.gds: $(BACK_BUILD)/final.inputs
+	$(BACK_OPENROAD) $(BACK_DIR)/finish.tcl > $(BACK_BUILD)/logs/8_final.log 2>&1
+	grep '^finish:' $(BACK_BUILD)/logs/8_final.log
+
+tree: $(BACK_BUILD)/6_1_tree.odb
+cts: $(BACK_BUILD)/6_2_cts.odb
+route: $(BACK_BUILD)/7_2_route.odb
+final: $(BACK_BUILD)/final/cedch.gds

@@ -1,0 +1,104 @@
+source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(BACK_BUILD)]} {
+  set back_dir [file normalize $::env(BACK_BUILD)]
+} else {
+  set back_dir [file join $project_root build back]
+}
+
+# LIBRARIES
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+set fast_libs [list [file join $platform_dir lib sg13g2_stdcell_fast_1p32V_m40C.lib]]
+foreach master $sram_masters {
+  lappend fast_libs [file join $sram_dir lib ${master}_fast_1p32V_m55C.lib]
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db [file join $back_dir 6_2_cts.odb]
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source [file join $platform_dir setRC.tcl]
+set_dont_use $dont_use_cells
+
+proc report_corner_slack {stage} {
+  foreach corner {slow fast} {
+    foreach check {max min} {
+      set path [lindex [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1] 0]
+      set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+      puts "$stage: $corner [expr {$check eq "max" ? "setup" : "hold"}] $slack"
+    }
+  }
+  report_tns -digits 3
+}
+
+# LAYERS
+# Signals stay on Metal2 to Metal5, because Metal5 and TopMetal1 carry the
+# grid and nothing above Metal5 is left to signals. Clock nets keep to
+# Metal3 and above, as the tree was sized for upper-layer wire.
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock Metal3-$signal_layer_top
+
+# Metal2 is crowded by pin access, so most of its capacity is held back and
+# the wires move up. This halves the detailed routing time on this kit.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 100 \
+  -congestion_report_file [file join $back_dir 7_1_congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_corner_slack groute
+
+# HOLD AT GLOBAL ROUTE
+# Wire parasitics lengthen the bank input paths, so hold is checked again at
+# both corners and the few new cells are routed incrementally.
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $back_dir 7_1_congestion_repair.rpt]
+estimate_parasitics -global_routing
+report_corner_slack groute
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+connect_supplies
+write_db [file join $back_dir 7_1_groute.odb]
+
+# Detailed routing starts only when setup is within 5% of the period
+# (0.4 ns), the same bound that placement is held to.
+set worst [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1] 0]
+set worst_slack [get_property $worst slack]
+if {$worst_slack < -0.4} {
+  error [format "route: setup slack %.3f ns at global route, detailed routing not started" $worst_slack]
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc [file join $back_dir 7_2_route_drc.rpt] \
+  -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
+  -droute_end_iter 64 -verbose 1
+
+# Each round of diode repair reroutes only the nets it touched.
+check_antennas
+if {[ant::antenna_violation_count] > 0} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  detailed_route -output_drc [file join $back_dir 7_2_route_drc.rpt] \
+    -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
+    -droute_end_iter 64 -verbose 1
+  check_antennas
+}
+connect_supplies
+write_db [file join $back_dir 7_2_route.odb]
+
+# ROUTED TIMING
+# The database is written first, because extraction drops the router's
+# patches.
+extract_parasitics -ext_model_file [file join $platform_dir IHP_rcx_patterns.rules]
+report_corner_slack route
+report_design_area
