@@ -20,9 +20,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 # Functional mode holds both test controls low, so every region gate follows
-# its own enable and every reset passes through its synchroniser.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# its own enable and every reset passes through its synchroniser. From the
+# clock tree on, the flow sets ::test_ports_free and leaves both controls
+# free. Only then is scan_en buffered and are the shift paths between
+# neighbouring scan flops repaired for hold.
+if {![info exists ::test_ports_free] || !$::test_ports_free} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -378,6 +378,43 @@ synthesis replaces the cell estimate, and the outline is frozen with the RTL.
 If synthesis lands far from 32,000 cells, the size is corrected and the lane
 count is kept.
 
+Size after synthesis
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis landed far above the estimate, so the size was corrected. The
+figures below are from the flow's synthesis of the RTL at run r03 (slow
+corner, ABC buffers removed). Units are counted in a flat Yosys synthesis of
+each unit alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+     - synthesis
+   * - cells without buffers and ties
+     - 32,000
+     - 80,361
+   * - flops (scan chains)
+     - 12,400
+     - 16,103
+   * - ``dpcch_search``
+     - 6,500
+     - about 27,000
+   * - standard-cell area with scan flops
+     - 1.03 mm²
+     - 1.69 mm²
+
+The searcher carries most of the difference, because each of its 32
+hypotheses holds two 18-bit sums for I and Q, their symbol-end copy, the
+registered chip terms and a 32-bit energy. The specification plans 64,000
+cells for sign-off, and the synthesized netlist holds 1.26 times that.
+
+The outline was fixed from the first synthesis at 53% and 1.4:1 (2,921.28 x
+2,086.56 um, 6.095 mm², with a die margin for the pins). The RTL of r03 would
+size the core at 2,970 x 2,122 um. We keep the fixed outline, where placement
+reaches 52% (run r03).
+
 Macro placement
 ~~~~~~~~~~~~~~~
 

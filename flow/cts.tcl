@@ -20,6 +20,7 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_db [file join $back_dir 5_3_place.odb]
+set ::test_ports_free 1
 read_sdc $func_sdc
 source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use_cells

@@ -21,6 +21,7 @@ foreach lib $fast_libs {
 }
 read_db [file join $back_dir 6_1_tree.odb]
 set ::clock_tree_built 1
+set ::test_ports_free 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]

@@ -19,6 +19,7 @@ foreach lib $fast_libs {
 }
 read_db [file join $back_dir 6_2_cts.odb]
 set ::clock_tree_built 1
+set ::test_ports_free 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
@@ -27,7 +28,7 @@ set_dont_use $dont_use_cells
 proc report_corner_slack {stage} {
   foreach corner {slow fast} {
     foreach check {max min} {
-      set path [lindex [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1] 0]
+      set path [lindex [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1 -sort_by_slack] 0]
       set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
       puts "$stage: $corner [expr {$check eq "max" ? "setup" : "hold"}] $slack"
     }
@@ -73,7 +74,7 @@ write_db [file join $back_dir 7_1_groute.odb]
 
 # Detailed routing starts only when setup is within 5% of the period
 # (0.4 ns), the same bound that placement is held to.
-set worst [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1] 0]
+set worst [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
 set worst_slack [get_property $worst slack]
 if {$worst_slack < -0.4} {
   error [format "route: setup slack %.3f ns at global route, detailed routing not started" $worst_slack]

@@ -227,22 +227,11 @@ module smp_buffer (
   assign flush = !iq_live;
 
   // WRITE POINTER
-  logic [8:0] write_ptr_core;
   logic [8:0] write_decoded;
 
   always_comb begin
     for (int i = 0; i < 9; i++) begin
       write_decoded[i] = ^(write_gray_core >> i);
-    end
-  end
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      write_ptr_core <= '0;
-    end else if (flush) begin
-      write_ptr_core <= '0;
-    end else begin
-      write_ptr_core <= write_decoded;
     end
   end
 
@@ -279,17 +268,52 @@ module smp_buffer (
 
   // READ SIDE
   logic [8:0] read_ptr;
-  logic [8:0] fill_level;
   logic       read_en;
   logic [7:0] read_addr;
   logic [8:0] read_next;
   logic [31:0] read_data;
 
-  assign fill_level  = write_ptr_core - read_ptr;
-  assign head_ready  = (fill_level != 9'd0);
-  assign head_ready2 = (fill_level[8:1] != 8'd0);
-  assign head_mark   = (mark_seen != mark_taken) && (read_ptr == mark_addr);
-  assign read_next   = read_ptr + 9'd1;
+  assign read_next = read_ptr + 9'd1;
+
+  // READER FLAGS
+  // The fill level and the mark compare are registered from the pointers'
+  // next values, with both outcomes of the pop worked out ahead. The pop
+  // then only selects one, which keeps the pointer arithmetic out of the
+  // slot timer's decision path.
+  logic [8:0] mark_addr_next;
+  logic [8:0] fill_hold;
+  logic [8:0] fill_pop;
+  logic       ready_flag;
+  logic       ready2_flag;
+  logic       at_mark_flag;
+
+  assign mark_addr_next = (mark_toggle_core != mark_seen) ? mark_addr_iq : mark_addr;
+  assign fill_hold      = write_decoded - read_ptr;
+  assign fill_pop       = write_decoded - read_next;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ready_flag   <= 1'b0;
+      ready2_flag  <= 1'b0;
+      at_mark_flag <= 1'b0;
+    end else if (flush) begin
+      ready_flag   <= 1'b0;
+      ready2_flag  <= 1'b0;
+      at_mark_flag <= (mark_addr_next == 9'd0);
+    end else if (pop) begin
+      ready_flag   <= (fill_pop != 9'd0);
+      ready2_flag  <= (fill_pop[8:1] != 8'd0);
+      at_mark_flag <= (read_next == mark_addr_next);
+    end else begin
+      ready_flag   <= (fill_hold != 9'd0);
+      ready2_flag  <= (fill_hold[8:1] != 8'd0);
+      at_mark_flag <= (read_ptr == mark_addr_next);
+    end
+  end
+
+  assign head_ready  = ready_flag;
+  assign head_ready2 = ready2_flag;
+  assign head_mark   = (mark_seen != mark_taken) && at_mark_flag;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
