@@ -159,16 +159,21 @@ module cfg_cdc (
           iq_req <= ~iq_req;
           iq_need <= 1'b0;
         end
-      end else if (!transfer_busy) begin
-        if (commit_sent) begin
+      end else begin
+        if (commit_sent & ~transfer_busy) begin
           commit_sent <= 1'b0;
           commit_done <= 1'b1;
         end
-        if (core_need & core_up_apb) begin
+
+        // A re-send waits only for its own domain. The held set cannot change
+        // meanwhile, because a new commit waits for both domains, and so a
+        // core coming out of reset gets its set before the iq side has
+        // applied a commit made during the reset.
+        if (core_need & core_up_apb & ~core_wait) begin
           core_req <= ~core_req;
           core_need <= 1'b0;
         end
-        if (iq_need & iq_up_apb) begin
+        if (iq_need & iq_up_apb & ~iq_wait) begin
           iq_req <= ~iq_req;
           iq_need <= 1'b0;
         end

@@ -14,7 +14,7 @@ module rst_sync #(
   logic [LENGTH-1:0] stage;
   logic              stage_copy;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
+  (* keep *) always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       stage <= '0;
     end else begin
@@ -25,8 +25,9 @@ module rst_sync #(
   // A second last stage drives only the clock-gate enables. Fed from the
   // reset tree, an enable would carry the tree's delay into the gate's setup
   // window; this flop switches on the same edge as the last stage and has a
-  // fanout of four.
-  always_ff @(posedge clk or negedge rst_n_in) begin
+  // fanout of four. Both flops are kept, because synthesis would otherwise
+  // merge the two into one.
+  (* keep *) always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       stage_copy <= 1'b0;
     end else begin
