@@ -76,7 +76,8 @@
       "+test=stalls",
       "+test=races",
       "+test=queue",
-      "+test=symbols"
+      "+test=symbols",
+      "+test=handover"
     ]
   },
   "spec": "doc/plan.rst",

@@ -33,6 +33,7 @@ module cedch_tb;
   localparam logic [7:0] OP_READ_RANGE = 8'h15;
   localparam logic [7:0] OP_POWER_WINDOW = 8'h16;
   localparam logic [7:0] OP_BYPASS_RESETS = 8'h17;
+  localparam logic [7:0] OP_READY_AT = 8'h18;
 
   localparam int LINK_AI = 1;
   localparam int LINK_GRANT = 2;
@@ -552,6 +553,8 @@ module cedch_tb;
       if (status[1] !== 1'b1 || status[13:8] !== 6'd0 || error !== 1'b0) begin
         fail($sformatf("STATUS %h during the core reset", status));
       end
+      // A commit of the unchanged set is taken and held for the core until its reset ends.
+      if (status[0] === 1'b0) apb_write(ADDR_COMMIT, 32'h1, 1'b0);
       repeat (cycles - 60) @(negedge core_clk);
     end else begin
       repeat (cycles) @(negedge core_clk);
@@ -622,6 +625,7 @@ module cedch_tb;
       repeat (4) @(posedge apb_clk);
       apb_read(12'h034, status, error);
       if (status[2] !== 1'b1 || error !== 1'b0) fail($sformatf("STATUS %h during the iq reset", status));
+      if (status[0] === 1'b0) apb_write(ADDR_COMMIT, 32'h1, 1'b0);
     end
     wait (iq_reset_done);
   endtask
@@ -685,6 +689,10 @@ module cedch_tb;
           endcase
         end
         OP_READY: ready_mode[a] = int'(b);
+        OP_READY_AT: begin
+          repeat (int'(c)) @(posedge core_clk);
+          ready_mode[a] = int'(b);
+        end
         OP_COMMIT_EDGE: begin
           target = sample_time(int'(a));
           forever begin

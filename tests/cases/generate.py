@@ -63,6 +63,7 @@ OP_META = 0x14
 OP_READ_RANGE = 0x15
 OP_POWER_WINDOW = 0x16
 OP_BYPASS_RESETS = 0x17
+OP_READY_AT = 0x18
 
 LINK_AI = 1
 LINK_GRANT = 2
@@ -428,6 +429,7 @@ class Case:
         """Retunes the second path so that two antenna-0 paths differ by less than 2^7 in energy.
 
         kind picks which path is larger (bit 0) and the value of bit 7 of the larger energy (bit 1).
+        With bit 1 set the smaller energy is also sought with bit 7 clear under the same upper bits.
         """
         fields = job["fields"]
         start = job["start"]
@@ -457,15 +459,25 @@ class Case:
             if coarse is None or (coarse[2] and gap < coarse[0]):
                 coarse = (gap, trial, True)
             if not trials and coarse[2]:
-                # Fine search around the closest coarse weight
-                trials = list(np.linspace(coarse[1] - 0.003, coarse[1] + 0.003, 241))
+                # Fine search around the closest coarse weight, also turning the second path's phase,
+                # because the truncated sums move in steps of about a thousand along one phase alone
+                trials = [abs(coarse[1]) * np.exp(1j * angle) + step
+                          for angle in (0.0, 0.04, -0.04, 0.08, -0.08, 0.12, -0.12, 0.16, -0.16, 0.2, -0.2,
+                                        0.24, -0.24, 0.28, -0.28, 0.32, -0.32)
+                          for step in np.linspace(-0.003, 0.003, 61)]
                 coarse = (coarse[0], coarse[1], False)
             larger = max(main, second)
+            smaller = min(main, second)
             wanted = (main > second) == bool(kind & 1) and (larger >> 7 & 1) == (kind >> 1 & 1)
-            # Prefer the wanted order and bit 7, else take the closest pair
-            score = (0 if wanted else 1, gap)
+            # With bit 7 set in the larger energy, the smaller one should have it clear under the same
+            # upper bits, so that the order rests on bit 7 against the lower bits
+            straddle = (smaller >> 7 & 1) == 0 and larger >> 8 == smaller >> 8
+            # Prefer a gap under 2^7, then the wanted order and bits, then the closest pair
+            score = (gap >= 128, 0 if wanted and (straddle or not kind & 2) else 1 if wanted else 2, gap)
             if best is None or score < best[2]:
                 best = (gap, trial, score)
+            if not coarse[2] and score[:2] == (False, 0):
+                break
         if best is None or best[0] >= 128:
             return False
         delta = (best[1] - weight) * np.array(job["gains"])
@@ -589,8 +601,8 @@ class Case:
         self.event(index + 0.3, "check_mismatch")
 
     def _check_mismatch(self, time):
-        # Only held resources are compared, because the flag of a free resource is left open.
-        self.op(int(time), OP_READ, ADDRESS["MISMATCH"], self.manager.mismatch_word(), self.manager.held_mask())
+        # A released resource keeps its flag until it is allocated again, so every bit is compared.
+        self.op(int(time), OP_READ, ADDRESS["MISMATCH"], self.manager.mismatch_word(), 0xFFFFFFFF)
 
     # RESETS OF ONE DOMAIN
 
@@ -762,6 +774,14 @@ def workload(slots=36):
             case.header(second, resource, ernti ^ 0x5A5A)
         elif kind == 3 and number + 4 < slots:
             case.header(made[number + 4]["start"] + 600, resource, ernti)
+        if kind == 0 and number == 12:
+            # This user's headers stream across the boundary that releases the user of slot 11, so a
+            # header in flight there must still be taken and restart only its own timeout
+            stream_from = made[number + 3]["start"] - 40
+            data = (resource << 16) | ernti
+            case.op(stream_from, OP_HEADER_STREAM, 0, data, 64 * 16)
+            case.event(stream_from + 0.25, "header", data)
+            case.event(stream_from + 63.5, "header", data)
 
     case.on_allocation = allocated
     for slot in made[1:]:
@@ -1224,15 +1244,68 @@ def symbols():
     startup(case, bench_config(dpcch_chips=40, symbols=3, path_thresh=40, timeout=4, thresh=255), guarded)
     fields = case.staged
     made, end = case.layout(0, 8, fields, {2: (2, 7), 4: (13, 90), 6: (9, 119)})
-    follow_users(case, repeat=False)
+    follow_users(case, repeat=False, dpcch=False)
+
+    # Together with the workload's paths these sets put a path on every offset of both antennas
+    path_sets = [[(-2, 1.0), (-8, 0.9), (-6, 0.8), (-4, 0.75)],
+                 [(1, 1.0), (-7, 0.9), (-3, 0.8), (5, 0.75)],
+                 [(2, 1.0), (-1, 0.9), (4, 0.8), (7, 0.75)]]
+    follow = case.on_allocation
+    sent = []
+
+    def allocated(case, slot, resource, signature, delay, time):
+        job = slot["job"]
+        if job.get("start") is not None:
+            case.transmit_dpcch(job, path_sets[len(sent) % len(path_sets)])
+            sent.append(resource)
+        follow(case, slot, resource, signature, delay, time)
+
+    case.on_allocation = allocated
     periodic_checks(case, made[1:])
     finish(case, total - 64)
     return case
 
 
+HANDOVER_CHIPS = 432
+HANDOVER_DELAY = 70
+HANDOVER_CYCLES = 27
+
+
+def handover():
+    total = 7 * 1024 + 64
+    case = Case("handover", 1111, total, "+test=handover")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
+    startup(case, bench_config(dpcch_chips=HANDOVER_CHIPS, timeout=6), guarded)
+    fields = case.staged
+    made, end = case.layout(0, 7, fields, {2: (3, 20), 3: (10, HANDOVER_DELAY), 4: (6, 90)})
+    follow_users(case, repeat=False)
+
+    # The AI link is held over the allocations of slots 2 and 3, so the result of slot 4 waits in the
+    # result register. The release is timed so that this allocation pushes its search job in the cycle
+    # in which the job of slot 3 starts and leaves the queue. The cycle count was found on the current
+    # RTL, and a later change of its latency only makes the two events miss each other.
+    release = made[4]["start"] + 2 * HANDOVER_CHIPS + HANDOVER_DELAY - 8
+    case.op(made[2]["start"] + 100, OP_READY, LINK_AI, READY_LOW)
+    case.op(release, OP_READY_AT, LINK_AI, READY_HIGH, HANDOVER_CYCLES)
+    case.ai_release = release
+
+    def block(case, time):
+        case.ai_blocked = True
+        case.allocate_in_block = 3
+
+    def unblock(case, time):
+        case.ai_blocked = False
+
+    case.at(made[2]["start"] + 100.2, block)
+    case.at(release + 0.2, unblock)
+    periodic_checks(case, made[1:])
+    finish(case, end)
+    return case
+
+
 BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset_iq": reset_iq,
             "reset_apb": reset_apb, "limits": limits, "stalls": stalls, "races": races,
-            "queue": queue, "symbols": symbols}
+            "queue": queue, "symbols": symbols, "handover": handover}
 
 
 def main():
