@@ -468,7 +468,7 @@ proc tree_sinks {net} {
     foreach current $nets {
       foreach iterm [net_loads $current] {
         set inst [$iterm getInst]
-        if {[is_buffer $inst]} {
+        if {[is_buffer $inst] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
           set out [[$inst findITerm X] getNet]
           if {$out ne "NULL"} {
             lappend next $out
@@ -554,8 +554,104 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   estimate_parasitics -placement
 }
-detailed_placement
-estimate_parasitics -placement
+
+# LEAF BALANCING
+# Within one tap the tree builder leaves up to 0.8 ns between its leaves,
+# more than the whole window allows. Every leaf buffer whose sinks all come
+# early gets delay cells in front of it, until its earliest sink lies within
+# leaf_window of the latest sink of core_clk. The estimates are on the slow
+# side, so a pass falls short rather than overshoots, and the next pass
+# fills the rest.
+set leaf_window 0.30                    ;# ns
+set leaf_delay_cells {sg13g2_dlygate4sd3_1 0.80 sg13g2_dlygate4sd1_1 0.42 sg13g2_buf_2 0.14 sg13g2_buf_1 0.10}
+
+proc leaf_nets {} {
+  global core_trees block
+  set leaves [dict create]
+  set nets [list]
+  foreach name [dict keys $core_trees] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  while {[llength $nets] > 0} {
+    set next [list]
+    foreach net $nets {
+      set sinks [list]
+      set buffered 0
+      foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_buffer $inst] || [string match sg13g2_dlygate* $master]} {
+          # Dummy loads (clkload*) drive nothing and do not count.
+          set out [[$inst findITerm X] getNet]
+          if {$out ne "NULL"} {
+            lappend next $out
+            set buffered 1
+          }
+        } else {
+          lappend sinks [pin_name $iterm]
+        }
+      }
+      if {[llength $sinks] > 0 && !$buffered} {
+        dict set leaves [$net getName] $sinks
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc pick_leaf_cell {shortfall} {
+  global leaf_delay_cells
+  foreach {cell delay} $leaf_delay_cells {
+    if {$delay <= $shortfall} {
+      return [list $cell $delay]
+    }
+  }
+  return ""
+}
+
+set leaf_index 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set leaves [leaf_nets]
+  set earliest [dict create]
+  set latest -1e9
+  dict for {net pins} $leaves {
+    lassign [arrival_range $pins] low high
+    dict set earliest $net $low
+    set latest [expr {max($latest, $high)}]
+  }
+  set floor [expr {$latest - $leaf_window}]
+  set added 0
+  dict for {net low} $earliest {
+    set shortfall [expr {$floor - $low}]
+    set leaf [net_driver [$block findNet $net]]
+    if {$leaf eq "" || $shortfall < 0.10} {
+      continue
+    }
+    while {[set choice [pick_leaf_cell $shortfall]] ne ""} {
+      lassign $choice cell delay
+      set leaf_input [$leaf findITerm A]
+      set feed [$leaf_input getNet]
+      lassign [pin_xy $leaf_input] x y
+      set delay_inst [create_placed $cell clk_leaf_delay$leaf_index $x $y]
+      set delayed [odb::dbNet_create $block clk_leaf_delay$leaf_index]
+      $delayed setSigType CLOCK
+      $leaf_input disconnect
+      [$delay_inst findITerm A] connect $feed
+      [$delay_inst findITerm X] connect $delayed
+      $leaf_input connect $delayed
+      set shortfall [expr {$shortfall - $delay}]
+      incr leaf_index
+      incr added
+    }
+  }
+  puts [format "balance: leaf pass %d, latest sink %.3f ns, %d delay cells added" $pass $latest $added]
+  detailed_placement -max_displacement {2000 400}
+  estimate_parasitics -placement
+}
 
 # TREE REPORT
 proc report_clock_trees {} {

@@ -39,3 +39,43 @@ cell area without fill, and the SRAMs add 1.395 mm2 to every row.
      - not run
      - 1.70
      - r02_setup_repair.rst
+   * - r03
+     - b49b7cb
+     - detailed placement with setup repair
+     - -1.452
+     - -74.889
+     - not run
+     - not run
+     - not run
+     - 1.75
+     - r03_reader_path.rst
+   * - r04
+     - 5bff970
+     - detailed placement with setup repair
+     - -0.337
+     - -0.337
+     - not run
+     - not run
+     - not run
+     - 1.75
+     - r07_placement_in_budget.rst
+   * - r05
+     - 5bff970 + reset copy kept
+     - detailed placement with setup repair
+     - -0.286
+     - -0.610
+     - not run
+     - not run
+     - not run
+     - 1.75
+     - r07_placement_in_budget.rst
+   * - r07
+     - ec80deb
+     - detailed placement with setup repair
+     - -0.394
+     - -0.504
+     - not run
+     - not run
+     - not run
+     - 1.75
+     - r07_placement_in_budget.rst
