@@ -58,7 +58,8 @@ own-checks: final
 	-$(MAKE) check-clock
 	-$(MAKE) check-power
 	-$(MAKE) check-scan
-	-$(MAKE) four_state
+	-$(MAKE) check-four-state
+	-$(MAKE) check-final-floorplan
 
 clean:
 	rm -rf build/*

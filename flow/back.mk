@@ -3,15 +3,15 @@ PROJECT_ROOT ?= $(abspath $(BACK_DIR)/..)
 FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
 BACK_BUILD ?= $(PROJECT_ROOT)/build/back
 FLOW_HOME ?= /opt/orfs/flow
-BACK_THREADS ?= 6
-BACK_CPUS ?= 8-13
+BACK_THREADS ?= 8
+BACK_CPUS ?= 0-7
 
 BACK_OPENROAD = FLOW_HOME=$(FLOW_HOME) BACK_BUILD=$(BACK_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
   taskset -c $(BACK_CPUS) openroad -no_init -exit -threads $(BACK_THREADS)
 BACK_SETTINGS = $(BACK_DIR)/settings.tcl
 BACK_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 
-.PHONY: tree cts route final FORCE
+.PHONY: tree cts route eco final FORCE
 
 # CONTENT STAMPS
 # As in the front stages, a stamp holds the hashes of a stage's inputs and
@@ -27,7 +27,8 @@ $(eval $(call back_stamp,start,,$(FLOW_BUILD)/5_3_place.odb))
 $(eval $(call back_stamp,tree,$(BACK_DIR)/cts.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/5_3_place.odb))
 $(eval $(call back_stamp,cts,$(BACK_DIR)/cts_repair.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/6_1_tree.odb))
 $(eval $(call back_stamp,route,$(BACK_DIR)/route.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/6_2_cts.odb))
-$(eval $(call back_stamp,final,$(BACK_DIR)/finish.tcl $(BACK_SETTINGS),$(BACK_BUILD)/7_2_route.odb))
+$(eval $(call back_stamp,eco,$(BACK_DIR)/eco.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_route.odb))
+$(eval $(call back_stamp,final,$(BACK_DIR)/finish.tcl $(BACK_SETTINGS),$(BACK_BUILD)/7_3_eco.odb))
 
 # PLACED DATABASE
 $(BACK_BUILD)/5_3_place.odb: $(BACK_BUILD)/start.inputs
@@ -47,6 +48,11 @@ $(BACK_BUILD)/7_2_route.odb: $(BACK_BUILD)/route.inputs
 	$(BACK_OPENROAD) $(BACK_DIR)/route.tcl > $(BACK_BUILD)/logs/7_route.log 2>&1
 	grep '^groute:\|^route:' $(BACK_BUILD)/logs/7_route.log
 
+# ROUTED ECO
+$(BACK_BUILD)/7_3_eco.odb: $(BACK_BUILD)/eco.inputs
+	$(BACK_OPENROAD) $(BACK_DIR)/eco.tcl > $(BACK_BUILD)/logs/7_3_eco.log 2>&1
+	grep '^eco' $(BACK_BUILD)/logs/7_3_eco.log
+
 # FILL AND STREAM
 $(BACK_BUILD)/final/cedch.gds: $(BACK_BUILD)/final.inputs
 	$(BACK_OPENROAD) $(BACK_DIR)/finish.tcl > $(BACK_BUILD)/logs/8_final.log 2>&1
@@ -55,4 +61,5 @@ $(BACK_BUILD)/final/cedch.gds: $(BACK_BUILD)/final.inputs
 tree: $(BACK_BUILD)/6_1_tree.odb
 cts: $(BACK_BUILD)/6_2_cts.odb
 route: $(BACK_BUILD)/7_2_route.odb
+eco: $(BACK_BUILD)/7_3_eco.odb
 final: $(BACK_BUILD)/final/cedch.gds

@@ -82,6 +82,8 @@ proc inserted {prefix} {
   return [$block findInst [get_full_name [get_cells ${prefix}*]]]
 }
 
+# A net never takes its driver's name, since a Verilog module cannot declare
+# both, so the nets made below end in _net.
 proc create_placed {master_name name x y} {
   global block db dbu
   set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
@@ -179,6 +181,46 @@ foreach inst [$block getInsts] {
 # their positions), and each group gets a tap buffer at its centre and a tree
 # of its own.
 set tap_group_size 700
+
+# TRUNKS
+# Each tap gets a chain of its own from the region driver: one repeater beside
+# the driver, then one every trunk_step along an L-shaped path, first north
+# and then east or west. A shared star of long wires on one driver (as the
+# tree builder's wire repair left it) cost 0.3 ns a stage and up to 1.8 ns to
+# the farthest tap; a chain with one short load a stage is faster and the same
+# for every tap.
+set trunk_step 400.0                    ;# um between trunk repeaters
+proc build_trunk {net name tx ty} {
+  global trunk_step block
+  set driver [net_driver $net]
+  lassign [pin_xy [$driver findITerm X]] x y
+  set points [list [list $x [expr {$y + 12.0}]]]
+  set rise [expr {$ty - $y}]
+  set run [expr {$tx - $x}]
+  set length [expr {abs($rise) + abs($run)}]
+  for {set d $trunk_step} {$d < $length - 0.5 * $trunk_step} {set d [expr {$d + $trunk_step}]} {
+    if {$d <= abs($rise)} {
+      lappend points [list $x [expr {$y + ($rise < 0 ? -$d : $d)}]]
+    } else {
+      set along [expr {$d - abs($rise)}]
+      lappend points [list [expr {$x + ($run < 0 ? -$along : $along)}] $ty]
+    }
+  }
+  set feed $net
+  set index 0
+  foreach point $points {
+    lassign $point px py
+    set repeater [create_placed sg13g2_buf_16 ${name}_$index $px $py]
+    set out [odb::dbNet_create $block ${name}_${index}_net]
+    $out setSigType CLOCK
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm X] connect $out
+    set feed $out
+    incr index
+  }
+  puts [format "trunk: %s %d repeaters over %.0f um" $name $index $length]
+  return $feed
+}
 proc split_into_taps {net tag} {
   global tap_group_size block
   set sinks [list]
@@ -225,9 +267,9 @@ proc split_into_taps {net tag} {
     }
     lassign [lindex $centres $group] cx cy
     set tap [create_placed sg13g2_buf_16 clk_${tag}_tap$group $cx $cy]
-    set tap_net [odb::dbNet_create $block clk_${tag}_tap$group]
+    set tap_net [odb::dbNet_create $block clk_${tag}_tap${group}_net]
     $tap_net setSigType CLOCK
-    [$tap findITerm A] connect $net
+    [$tap findITerm A] connect [build_trunk $net clk_${tag}_trunk$group $cx $cy]
     foreach sink $group_sinks {
       set iterm [lindex $sink 0]
       $iterm disconnect
@@ -246,25 +288,29 @@ dict for {region driver} $region_drivers {
     dict set core_trees $tap_net $region
   }
 }
-detailed_placement
+# Trunk repeaters that fell on an SRAM move to the nearest free row.
+detailed_placement -max_displacement {2000 400}
 
 # TREES
 # Clock wires are estimated on Metal4, where the router is told to keep them,
-# instead of the platform's Metal2-like figure. With it the repeaters stand
-# 800 um apart, which takes about a nanosecond off the farthest sinks at the
-# slow corner. Leaves keep the kit's fanout limit of 8.
+# instead of the platform's Metal2-like figure. The trunks are built above, so
+# the trees below the taps are compact. With buffers at most 150 um apart the
+# trees below the taps took five levels and 0.4 ns more than with 800 um; the
+# wide nets that 800 um leaves (a root buffer with up to 34 loads, against
+# the cell library's fanout limit of 8) are split further down instead.
 set_wire_rc -clock -layer Metal4
-set tree_buffer_distance 800.0          ;# um of trunk between repeaters
+set tree_buffer_distance 800.0          ;# um between buffers inside a tap's tree
+set tree_wire_limit 800.0               ;# um, longest clock wire left unbuffered
 set tree_nets [concat [dict keys $core_trees] iq_clk apb_clk]
 clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_8 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_enable \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers $tree_buffer_distance -apply_ndr none
 
-# The trunks from the region drivers to their taps run up to 1.5 mm.
+# Any clock wire still longer than the limit gets repeaters.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length $tree_buffer_distance
+repair_clock_nets -max_wire_length $tree_wire_limit
 
 # A few tree buffers land deep inside the bank rows, further from a free row
 # than the legaliser looks by default.
@@ -414,7 +460,7 @@ proc hang_sram_clock {inst clock_pins ports tag} {
   set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set new_parent [create_placed $parent_master clk_${tag}_parent $centre_x $centre_y]
-  set parent_net [odb::dbNet_create $block clk_${tag}_parent]
+  set parent_net [odb::dbNet_create $block clk_${tag}_parent_net]
   $parent_net setSigType CLOCK
   [$new_parent findITerm A] connect $feed
   [$new_parent findITerm X] connect $parent_net
@@ -426,7 +472,7 @@ proc hang_sram_clock {inst clock_pins ports tag} {
     set gx [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
     set gy [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
     set leaf [create_placed $leaf_master clk_${tag}_leaf$group $gx $gy]
-    set net [odb::dbNet_create $block clk_${tag}_leaf$group]
+    set net [odb::dbNet_create $block clk_${tag}_leaf${group}_net]
     $net setSigType CLOCK
     [$leaf findITerm A] connect $parent_net
     [$leaf findITerm X] connect $net
@@ -501,20 +547,107 @@ proc report_tree {label pins} {
   puts [format "latency: %-8s sinks %5d  min %.3f  max %.3f  mean %.3f  spread %.3f" $label [llength $pins] $low $high $mean [expr {$high - $low}]]
 }
 
-# BALANCING
-# The taps' trees are built apart, so their midpoints are brought together
-# with delay cells in front of each tap.
-set delay_cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.10}
+# FANOUT AND MIXED NETS
+# The cell library's fanout limit of 8 holds on clock nets too. A tree net
+# that drives more loads is split behind new buffers of eight loads each.
+# Sinks that share a net with buffers of a deeper level come a stage early
+# and cannot take delay cells of their own, so they move behind a buffer.
+set split_index 0
+proc place_group_buffer {net loads} {
+  global split_index block
+  set xs [lmap iterm $loads {lindex [pin_xy $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [pin_xy $iterm] 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set buffer [create_placed sg13g2_buf_8 clk_split$split_index $x $y]
+  set out [odb::dbNet_create $block clk_split${split_index}_net]
+  $out setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  incr split_index
+}
 
-proc tree_midpoint {net} {
+proc chunks_by_x {loads size} {
+  set ranked [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [pin_xy $iterm] 0]}]]
+  set groups [list]
+  set count [expr {([llength $ranked] + $size - 1) / $size}]
+  set each [expr {([llength $ranked] + $count - 1) / $count}]
+  for {set start 0} {$start < [llength $ranked]} {incr start $each} {
+    lappend groups [lmap entry [lrange $ranked $start [expr {$start + $each - 1}]] {lindex $entry 0}]
+  }
+  return $groups
+}
+
+proc tidy_tree {roots} {
+  global block
+  set split 0
+  set mixed 0
+  set nets $roots
+  while {[llength $nets] > 0} {
+    set next [list]
+    foreach net $nets {
+      set buffers [list]
+      set sinks [list]
+      foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+          set out [[$inst findITerm X] getNet]
+          if {$out ne "NULL"} {
+            lappend buffers $iterm
+            lappend next $out
+          } else {
+            lappend sinks $iterm
+          }
+        } else {
+          lappend sinks $iterm
+        }
+      }
+      set real_sinks [lsearch -all -inline -not -glob [lmap iterm $sinks {pin_name $iterm}] clkload*]
+      if {[llength $buffers] > 0 && [llength $real_sinks] > 0} {
+        foreach group [chunks_by_x $sinks 8] {
+          place_group_buffer $net $group
+          incr mixed
+        }
+      }
+      while {[llength [net_loads $net]] > 8} {
+        foreach group [chunks_by_x [net_loads $net] 8] {
+          place_group_buffer $net $group
+        }
+        incr split
+      }
+    }
+    set nets $next
+  }
+  puts "tidy: $split nets split, $mixed sink groups moved off mixed nets"
+}
+
+set tidy_roots [lmap name [concat [dict keys $core_trees] iq_clk apb_clk] {$block findNet $name}]
+tidy_tree $tidy_roots
+detailed_placement -max_displacement {2000 400}
+
+# BALANCING
+# The taps' trees are built apart, so their latest sinks are brought
+# together with delay cells in front of each tap. Aligning the midpoints
+# instead pushed the latest sink of a wide tap 0.6 ns past the latest before
+# balancing.
+# Delays as read in front of a tap's sg13g2_buf_16 at the slow corner; a
+# cell is added only while it fits the shortfall, so a pass falls short and
+# the next fills the rest (lower figures overshot the target by 0.13 ns).
+set delay_cells {sg13g2_dlygate4sd3_1 0.72 sg13g2_dlygate4sd1_1 0.36 sg13g2_buf_2 0.12}
+
+proc tree_latest {net} {
   lassign [arrival_range [tree_sinks $net]] low high
-  return [expr {($low + $high) / 2.0}]
+  return $high
 }
 
 proc pick_delay_cell {shortfall} {
   global delay_cells
   foreach {cell delay} $delay_cells {
-    if {$delay <= $shortfall + 0.03} {
+    if {$delay <= $shortfall} {
       return $cell
     }
   }
@@ -525,24 +658,24 @@ estimate_parasitics -placement
 set target -1e9
 foreach net [dict keys $core_trees] {
   report_tree $net [tree_sinks [$block findNet $net]]
-  set target [expr {max($target, [tree_midpoint [$block findNet $net]])}]
+  set target [expr {max($target, [tree_latest [$block findNet $net]])}]
 }
-puts [format "balance: target midpoint %.3f ns" $target]
+puts [format "balance: target latest sink %.3f ns" $target]
 
-# Two passes, the second one correcting the first, because a timing update
+# Three passes, each correcting the one before, because a timing update
 # after every cell is too slow at this size.
 set delay_index 0
-for {set pass 0} {$pass < 2} {incr pass} {
+for {set pass 0} {$pass < 3} {incr pass} {
   dict for {net_name region} $core_trees {
     set net [$block findNet $net_name]
     set tap [net_driver $net]
-    set shortfall [expr {$target - [tree_midpoint $net]}]
+    set shortfall [expr {$target - [tree_latest $net]}]
     while {[set cell [pick_delay_cell $shortfall]] ne ""} {
       set tap_input [$tap findITerm A]
       set feed [$tap_input getNet]
       lassign [pin_xy $tap_input] x y
       set delay [create_placed $cell clk_delay$delay_index $x [expr {$y + 4.0}]]
-      set delayed [odb::dbNet_create $block clk_delay$delay_index]
+      set delayed [odb::dbNet_create $block clk_delay${delay_index}_net]
       $delayed setSigType CLOCK
       $tap_input disconnect
       [$delay findITerm A] connect $feed
@@ -562,7 +695,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # leaf_window of the latest sink of core_clk. The estimates are on the slow
 # side, so a pass falls short rather than overshoots, and the next pass
 # fills the rest.
-set leaf_window 0.30                    ;# ns
+# A leaf is left alone when it lacks less than the smallest cell's 0.10 ns,
+# so the window comes out up to 0.10 ns wider than leaf_window.
+set leaf_window 0.24                    ;# ns
 set leaf_delay_cells {sg13g2_dlygate4sd3_1 0.80 sg13g2_dlygate4sd1_1 0.42 sg13g2_buf_2 0.14 sg13g2_buf_1 0.10}
 
 proc leaf_nets {} {
@@ -614,7 +749,7 @@ proc pick_leaf_cell {shortfall} {
 }
 
 set leaf_index 0
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 4} {incr pass} {
   set leaves [leaf_nets]
   set earliest [dict create]
   set latest -1e9
@@ -637,7 +772,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       set feed [$leaf_input getNet]
       lassign [pin_xy $leaf_input] x y
       set delay_inst [create_placed $cell clk_leaf_delay$leaf_index $x $y]
-      set delayed [odb::dbNet_create $block clk_leaf_delay$leaf_index]
+      set delayed [odb::dbNet_create $block clk_leaf_delay${leaf_index}_net]
       $delayed setSigType CLOCK
       $leaf_input disconnect
       [$delay_inst findITerm A] connect $feed

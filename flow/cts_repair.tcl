@@ -42,13 +42,41 @@ proc report_corner_slack {stage} {
 # TIMING REPAIR
 estimate_parasitics -placement
 report_corner_slack tree
-repair_design -match_cell_footprint
-repair_timing -setup -skip_last_gasp -repair_tns 10 -match_cell_footprint
+# Cells may change footprint here, since legalisation follows. With
+# footprints held, the reset fanout kept its smallest buffers, whose slews
+# reached 1.3 ns once global-route wires replaced the placement estimate.
+# The margins leave room for that difference.
+repair_design -slew_margin 20 -cap_margin 20
+
+# SLOW BUFFERS
+# The kit sets no slew limit, only 0.3 pF of load, so a buf_1 in the reset
+# fanout drove 0.18 pF with 1.1 ns of slew. A design-wide slew limit made
+# repair_design run for over 20 minutes (11,500 pins above 0.6 ns, most of
+# them logic), so only data buffers above the limit are upsized here.
+foreach round {1 2} {
+  set resized 0
+  foreach inst [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
+    if {[string match clk_* [get_full_name $inst]] || [string match clkbuf_* [get_full_name $inst]]} {
+      continue
+    }
+    if {![regexp {^sg13g2_buf_(1|2|4)$} [get_property $inst ref_name] -> size]} {
+      continue
+    }
+    set output [get_pins -of_objects $inst -filter "direction==output"]
+    if {[get_property $output slew_max] > $max_signal_slew} {
+      replace_cell $inst sg13g2_buf_[dict get {1 4 2 4 4 8} $size]
+      incr resized
+    }
+  }
+  estimate_parasitics -placement
+  puts "cts: round $round, $resized slow buffers upsized"
+}
+repair_timing -setup -skip_last_gasp -repair_tns 10
 
 # A hold margin of 0.1 ns is kept because slack read here shrank to nothing
 # at sign-off with a margin of 0.03 ns. Both corners are loaded, so the bank
 # inputs are padded for the slow corner, where they need the most.
-repair_timing -hold -hold_margin 0.1 -match_cell_footprint
+repair_timing -hold -hold_margin 0.1
 
 # LEGALISATION
 detailed_placement

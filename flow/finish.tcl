@@ -6,7 +6,7 @@ if {[info exists ::env(BACK_BUILD)]} {
 }
 set final_dir [file join $back_dir final]
 file mkdir $final_dir
-read_db [file join $back_dir 7_2_route.odb]
+read_db [file join $back_dir 7_3_eco.odb]
 
 # FILL
 # Plain fill cells only, since the kit's decap cells break M1.b beside
@@ -20,6 +20,11 @@ write_db [file join $final_dir cedch.odb]
 write_def [file join $final_dir cedch.def]
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} \
   [file join $final_dir cedch.v]
+
+# PARASITICS
+# The own clock-tree and idle-power checks read these wires.
+extract_parasitics -ext_model_file [file join $platform_dir IHP_rcx_patterns.rules]
+write_spef [file join $final_dir cedch.spef]
 
 # GDS
 # The layer properties list their LEF files relative to the DEF's folder, and

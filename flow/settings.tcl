@@ -60,6 +60,9 @@ set signal_layer_bottom Metal2
 set signal_layer_top Metal5
 set routing_adjustment 0.3
 
+# REPAIR
+set max_signal_slew 0.6                ;# ns, flow only, the kit sets none
+
 # POWER GRID
 set rail_width 0.44
 set top_strap_width 2.2

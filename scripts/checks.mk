@@ -7,7 +7,7 @@ POWER_NETLIST ?= $(FINAL_NETLIST)
 POWER_SPEF ?= $(FINAL_SPEF)
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 
-.PHONY: check-clock check-power check-scan
+.PHONY: check-clock check-power check-scan check-four-state check-final-floorplan
 
 # CLOCK TREE
 check-clock:
@@ -20,3 +20,11 @@ check-power:
 # SCAN SHIFT
 check-scan:
 	scripts/scan_shift.sh $(SCAN_NETLIST)
+
+# FOUR-STATE RESET ON THE NETLIST
+check-four-state:
+	bash tests/four_state/run.sh $(FINAL_NETLIST)
+
+# FLOORPLAN, UTILIZATION AND SCAN RULES ON THE FINAL DATABASE
+check-final-floorplan:
+	CHECK_DB=$(FINAL_ODB) openroad -no_init -exit scripts/check_floorplan.tcl

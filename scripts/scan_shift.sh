@@ -2,7 +2,7 @@
 set -uo pipefail
 
 input=${1:-build/flow/final/cedch.v}
-build=build/checks/scan
+build=${SCAN_BUILD:-build/checks/scan}
 mkdir -p "$build"
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
@@ -21,7 +21,7 @@ case $input in
   *.odb)
     netlist=$build/cedch.v
     echo "read_db $input
-write_verilog $netlist" > "$build/write_netlist.tcl"
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $netlist" > "$build/write_netlist.tcl"
     openroad -no_init -exit "$build/write_netlist.tcl" > "$build/write_netlist.log" 2>&1 ||
       fail "openroad could not write a netlist from $input"
     ;;
@@ -59,7 +59,7 @@ timeout 3600 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -W
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tests/scan/scan_tb.sv > "$build/verilator.log" 2>&1 ||
-  fail "verilator could not build the bench, see $build/verilator.log"
+  fail "verilator could not build the bench ($(grep -m1 '^%Error' "$build/verilator.log")), see $build/verilator.log"
 
 timeout 1800 "$build/obj/scan_tb" $plusargs > "$build/sim.log" 2>&1
 status=$?

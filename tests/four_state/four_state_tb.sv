@@ -6,9 +6,10 @@ module four_state_tb;
   logic core_clk = 1'b0;
   logic iq_clk = 1'b0;
   logic apb_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic iq_rst_n = 1'b0;
-  logic apb_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic iq_rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
+  logic clocks_running = 1'b0;
   logic smp_valid = 1'b0;
   logic [31:0] smp_data = 32'h0;
   logic apb_psel = 1'b0;
@@ -34,9 +35,9 @@ module four_state_tb;
   logic [20:0] maci_data = 21'h0;
   wire [7:0] scan_out;
 
-  always #4.069 core_clk = ~core_clk;
-  always #16.276 iq_clk = ~iq_clk;
-  always #10.0 apb_clk = ~apb_clk;
+  always #4.069 if (clocks_running) core_clk = ~core_clk;
+  always #16.276 if (clocks_running) iq_clk = ~iq_clk;
+  always #10.0 if (clocks_running) apb_clk = ~apb_clk;
 
   cedch dut (
     .core_clk(core_clk), .core_rst_n(core_rst_n), .iq_clk(iq_clk), .iq_rst_n(iq_rst_n),
@@ -119,6 +120,21 @@ module four_state_tb;
   end
 
   initial begin
+    // Reset before any clock edge
+    // The control outputs are checked with the clocks stopped, so a flop that
+    // only clears by loading zeros on an edge cannot pass for a reset one.
+    #1;
+    apb_rst_n = 1'b0;
+    iq_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    #1;
+    if ({path_valid, ai_valid, grant_valid, maci_ready, apb_pready, apb_pslverr, apb_irq} !== 7'b0) begin
+      unknown = unknown + 1;
+      $display("FOUR-STATE FAIL in reset before the first clock edge: path_valid %b ai_valid %b grant_valid %b maci_ready %b apb_pready %b apb_pslverr %b apb_irq %b",
+               path_valid, ai_valid, grant_valid, maci_ready, apb_pready, apb_pslverr, apb_irq);
+    end
+    clocks_running = 1'b1;
+
     repeat (4) @(negedge apb_clk);
     apb_rst_n = 1'b1;
     iq_rst_n = 1'b1;
@@ -162,7 +178,7 @@ module four_state_tb;
     apb_read(12'h038);
     $display("FOUR-STATE checked %0d core cycles, EVENTS %h", checked, read_data);
     if (unknown == 0) $display("FOUR-STATE PASS");
-    else $display("FOUR-STATE FAIL %0d unknown samples", unknown);
+    else $display("FOUR-STATE FAIL %0d bad samples", unknown);
     $finish;
   end
 
