@@ -11,7 +11,7 @@ BACK_OPENROAD = FLOW_HOME=$(FLOW_HOME) BACK_BUILD=$(BACK_BUILD) FLOW_BUILD=$(FLO
 BACK_SETTINGS = $(BACK_DIR)/settings.tcl
 BACK_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 
-.PHONY: tree cts route eco final FORCE
+.PHONY: tree cts groute route eco final FORCE
 
 # CONTENT STAMPS
 # As in the front stages, a stamp holds the hashes of a stage's inputs and
@@ -25,9 +25,10 @@ endef
 
 $(eval $(call back_stamp,start,,$(FLOW_BUILD)/5_3_place.odb))
 $(eval $(call back_stamp,tree,$(BACK_DIR)/cts.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/5_3_place.odb))
-$(eval $(call back_stamp,cts,$(BACK_DIR)/cts_repair.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/6_1_tree.odb))
-$(eval $(call back_stamp,route,$(BACK_DIR)/route.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/6_2_cts.odb))
-$(eval $(call back_stamp,eco,$(BACK_DIR)/eco.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_route.odb))
+$(eval $(call back_stamp,cts,$(BACK_DIR)/cts_repair.tcl $(BACK_DIR)/upsize.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/6_1_tree.odb))
+$(eval $(call back_stamp,groute,$(BACK_DIR)/groute.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/6_2_cts.odb))
+$(eval $(call back_stamp,route,$(BACK_DIR)/route.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_1_groute.odb))
+$(eval $(call back_stamp,eco,$(BACK_DIR)/eco.tcl $(BACK_DIR)/upsize.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_route.odb))
 $(eval $(call back_stamp,final,$(BACK_DIR)/finish.tcl $(BACK_SETTINGS),$(BACK_BUILD)/7_3_eco.odb))
 
 # PLACED DATABASE
@@ -44,9 +45,13 @@ $(BACK_BUILD)/6_2_cts.odb: $(BACK_BUILD)/cts.inputs
 	grep '^tree:\|^cts:' $(BACK_BUILD)/logs/6_2_cts.log
 
 # ROUTING
+$(BACK_BUILD)/7_1_groute.odb: $(BACK_BUILD)/groute.inputs
+	$(BACK_OPENROAD) $(BACK_DIR)/groute.tcl > $(BACK_BUILD)/logs/7_1_groute.log 2>&1
+	grep '^groute:' $(BACK_BUILD)/logs/7_1_groute.log
+
 $(BACK_BUILD)/7_2_route.odb: $(BACK_BUILD)/route.inputs
-	$(BACK_OPENROAD) $(BACK_DIR)/route.tcl > $(BACK_BUILD)/logs/7_route.log 2>&1
-	grep '^groute:\|^route:' $(BACK_BUILD)/logs/7_route.log
+	$(BACK_OPENROAD) $(BACK_DIR)/route.tcl > $(BACK_BUILD)/logs/7_2_route.log 2>&1
+	grep '^route:' $(BACK_BUILD)/logs/7_2_route.log
 
 # ROUTED ECO
 $(BACK_BUILD)/7_3_eco.odb: $(BACK_BUILD)/eco.inputs
@@ -60,6 +65,7 @@ $(BACK_BUILD)/final/cedch.gds: $(BACK_BUILD)/final.inputs
 
 tree: $(BACK_BUILD)/6_1_tree.odb
 cts: $(BACK_BUILD)/6_2_cts.odb
+groute: $(BACK_BUILD)/7_1_groute.odb
 route: $(BACK_BUILD)/7_2_route.odb
 eco: $(BACK_BUILD)/7_3_eco.odb
 final: $(BACK_BUILD)/final/cedch.gds

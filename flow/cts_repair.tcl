@@ -48,28 +48,12 @@ report_corner_slack tree
 # The margins leave room for that difference.
 repair_design -slew_margin 20 -cap_margin 20
 
-# SLOW BUFFERS
-# The kit sets no slew limit, only 0.3 pF of load, so a buf_1 in the reset
-# fanout drove 0.18 pF with 1.1 ns of slew. A design-wide slew limit made
-# repair_design run for over 20 minutes (11,500 pins above 0.6 ns, most of
-# them logic), so only data buffers above the limit are upsized here.
+# SLOW DRIVERS
+source [file join [file dirname [info script]] upsize.tcl]
 foreach round {1 2} {
-  set resized 0
-  foreach inst [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
-    if {[string match clk_* [get_full_name $inst]] || [string match clkbuf_* [get_full_name $inst]]} {
-      continue
-    }
-    if {![regexp {^sg13g2_buf_(1|2|4)$} [get_property $inst ref_name] -> size]} {
-      continue
-    }
-    set output [get_pins -of_objects $inst -filter "direction==output"]
-    if {[get_property $output slew_max] > $max_signal_slew} {
-      replace_cell $inst sg13g2_buf_[dict get {1 4 2 4 4 8} $size]
-      incr resized
-    }
-  }
+  set resized [upsize_slow_drivers $max_signal_slew]
   estimate_parasitics -placement
-  puts "cts: round $round, $resized slow buffers upsized"
+  puts "cts: round $round, $resized slow drivers upsized"
 }
 repair_timing -setup -skip_last_gasp -repair_tns 10
 

@@ -78,6 +78,8 @@ foreach key [dict keys $worst] {
 if {$misses > 0} {
   set before [cell_state]
   global_route -start_incremental
+  source [file join [file dirname [info script]] upsize.tcl]
+  puts "eco: [upsize_slow_drivers $max_signal_slew] slow drivers upsized"
   # Hold first with a small margin at both corners, then setup, which does not
   # undo the hold cells.
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
@@ -112,13 +114,11 @@ if {$misses > 0} {
   puts "eco: [dict size $touched] nets rerouted, $changed_cells cells added"
   global_route -end_incremental
   detailed_route -output_drc [file join $back_dir 7_3_eco_drc.rpt] \
-    -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
     -droute_end_iter 64 -verbose 1
   check_antennas
   if {[ant::antenna_violation_count] > 0} {
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
     detailed_route -output_drc [file join $back_dir 7_3_eco_drc.rpt] \
-      -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
       -droute_end_iter 64 -verbose 1
     check_antennas
   }
