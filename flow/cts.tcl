@@ -292,13 +292,13 @@ dict for {region driver} $region_drivers {
 detailed_placement -max_displacement {2000 400}
 
 # TREES
-# Clock wires are estimated on Metal4, where the router is told to keep them,
-# instead of the platform's Metal2-like figure. The trunks are built above, so
-# the trees below the taps are compact. With buffers at most 150 um apart the
-# trees below the taps took five levels and 0.4 ns more than with 800 um; the
-# wide nets that 800 um leaves (a root buffer with up to 34 loads, against
-# the cell library's fanout limit of 8) are split further down instead.
-set_wire_rc -clock -layer Metal4
+# Clock wires are estimated with the platform's correlated clock figures. An
+# estimate on Metal4 alone (a quarter of the resistance) balanced r08 to
+# 0.32 ns at placement, and its routed clock then spread over 1.45 ns and
+# came up to 1.2 ns later. The trunks are built above, so the trees below the
+# taps are compact. The wide nets that 800 um between buffers leaves (a root
+# buffer with up to 34 loads, against the cell library's fanout limit of 8)
+# are split further down.
 set tree_buffer_distance 800.0          ;# um between buffers inside a tap's tree
 set tree_wire_limit 800.0               ;# um, longest clock wire left unbuffered
 set tree_nets [concat [dict keys $core_trees] iq_clk apb_clk]
@@ -571,15 +571,24 @@ proc place_group_buffer {net loads} {
   incr split_index
 }
 
-proc chunks_by_x {loads size} {
-  set ranked [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [pin_xy $iterm] 0]}]]
-  set groups [list]
-  set count [expr {([llength $ranked] + $size - 1) / $size}]
-  set each [expr {([llength $ranked] + $count - 1) / $count}]
-  for {set start 0} {$start < [llength $ranked]} {incr start $each} {
-    lappend groups [lmap entry [lrange $ranked $start [expr {$start + $each - 1}]] {lindex $entry 0}]
+# Loads are halved along the longer side of their box until each group holds
+# at most size, so every group stays compact. Groups made by x alone spanned
+# a tap's whole height and read 0.43 pF at global route.
+proc compact_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
   }
-  return $groups
+  set points [lmap iterm $loads {list $iterm {*}[pin_xy $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set groups [expr {([llength $loads] + $size - 1) / $size}]
+  set split [expr {(($groups + 1) / 2) * [llength $loads] / $groups}]
+  set first [lmap point [lrange $sorted 0 [expr {$split - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $sorted $split end] {lindex $point 0}]
+  return [concat [compact_groups $first $size] [compact_groups $second $size]]
 }
 
 proc tidy_tree {roots} {
@@ -608,13 +617,13 @@ proc tidy_tree {roots} {
       }
       set real_sinks [lsearch -all -inline -not -glob [lmap iterm $sinks {pin_name $iterm}] clkload*]
       if {[llength $buffers] > 0 && [llength $real_sinks] > 0} {
-        foreach group [chunks_by_x $sinks 8] {
+        foreach group [compact_groups $sinks 8] {
           place_group_buffer $net $group
           incr mixed
         }
       }
       while {[llength [net_loads $net]] > 8} {
-        foreach group [chunks_by_x [net_loads $net] 8] {
+        foreach group [compact_groups [net_loads $net] 8] {
           place_group_buffer $net $group
         }
         incr split

@@ -25,7 +25,6 @@ set ::test_ports_free 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
-set_wire_rc -clock -layer Metal4
 set_dont_use $dont_use_cells
 
 proc report_corner_slack {stage} {

@@ -82,8 +82,11 @@ if {$misses > 0} {
   puts "eco: [upsize_slow_drivers $max_signal_slew] slow drivers upsized"
   # Hold first with a small margin at both corners, then setup, which does not
   # undo the hold cells.
+  repair_design
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
-  repair_timing -setup -skip_last_gasp -repair_tns 100
+  # Rebuffering crashed the resizer on r08's routed database (RSZ-0075, then
+  # a segmentation fault), so setup is repaired by sizing and swaps only.
+  repair_timing -setup -skip_last_gasp -skip_buffering -skip_gate_cloning -repair_tns 100
   detailed_placement
   connect_supplies
 

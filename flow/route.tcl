@@ -57,6 +57,12 @@ write_db [file join $back_dir 7_2_route.odb]
 # ROUTED TIMING
 # The database is written first, because extraction drops the router's
 # patches.
+# Extraction is read back through a SPEF for each corner, since the
+# extractor's own annotation left clock wires at zero in r08 and read setup
+# 1.7 ns better than the SPEF.
 extract_parasitics -ext_model_file [file join $platform_dir IHP_rcx_patterns.rules]
+write_spef [file join $back_dir 7_2_route.spef]
+read_spef -corner slow [file join $back_dir 7_2_route.spef]
+read_spef -corner fast [file join $back_dir 7_2_route.spef]
 report_corner_slack route
 report_design_area

@@ -274,11 +274,19 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [lsearch $layer_order [[$shape getTechLayer] getName]] > 4} {
-        incr high_signal
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  # The wire is read through its decoder, since dbWire lists no shapes here.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_ITERM $::odb::dbWireDecoder_BTERM]} {
+      continue
+    }
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [lsearch $layer_order [$layer getName]] > 4} {
+      incr high_signal
     }
   }
 }
@@ -318,7 +326,8 @@ proc sinks_of {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    # Hold repair puts delay cells into the chains as well as buffers.
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       set out [$inst findITerm X]
       if {[$out getNet] ne "NULL"} {
         lappend found {*}[sinks_of [$out getNet]]
