@@ -28,7 +28,7 @@ $(eval $(call back_stamp,tree,$(BACK_DIR)/cts.tcl $(BACK_SETTINGS) $(BACK_SDC),$
 $(eval $(call back_stamp,cts,$(BACK_DIR)/cts_repair.tcl $(BACK_DIR)/upsize.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/6_1_tree.odb))
 $(eval $(call back_stamp,groute,$(BACK_DIR)/groute.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/6_2_cts.odb))
 $(eval $(call back_stamp,route,$(BACK_DIR)/route.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_1_groute.odb))
-$(eval $(call back_stamp,eco,$(BACK_DIR)/eco.tcl $(BACK_DIR)/upsize.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_route.odb))
+$(eval $(call back_stamp,eco,$(BACK_DIR)/eco.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_route.odb))
 $(eval $(call back_stamp,final,$(BACK_DIR)/finish.tcl $(BACK_SETTINGS),$(BACK_BUILD)/7_3_eco.odb))
 
 # PLACED DATABASE

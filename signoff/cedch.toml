@@ -36,6 +36,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; in functional mode scan_en and test_mode are low"
 
+# ALLOWED
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[31]"]
+reason = "registers are word addressed, so the byte address bits are ignored, and no register holds bit 31"
+
 # POWER
 
 [power]
