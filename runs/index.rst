@@ -3,8 +3,10 @@ Runs of cedch
 
 Each row is one run of the flow on the full design. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty.
-Placement rows use ideal clocks and placement parasitics. Area is the standard
-cell area without fill, and the SRAMs add 1.395 mm2 to every row.
+Placement rows use ideal clocks and placement parasitics, and routed rows are
+the sign-off's figures from its own extraction at the worst corner. Area is
+the standard cell area without fill, and the SRAMs add 1.395 mm2 to every
+row.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +81,23 @@ cell area without fill, and the SRAMs add 1.395 mm2 to every row.
      - not run
      - 1.75
      - r07_placement_in_budget.rst
+   * - r08
+     - ec80deb
+     - routed GDS, full sign-off, no routed ECO
+     - -1.954
+     - -201.4
+     - -1.019
+     - 0
+     - clean
+     - 1.92
+     - r08_tree_to_gds.rst
+   * - r09
+     - ec80deb
+     - routed GDS, full sign-off, no routed ECO
+     - -2.315
+     - -227.3
+     - -0.466 (shift mode -1.368)
+     - 0
+     - clean
+     - 1.94
+     - r09_tree_estimate.rst

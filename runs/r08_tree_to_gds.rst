@@ -155,9 +155,11 @@ ir and lvs passed their items. The misses:
 
 The rtl item is not a functional miss as far as the other checks reach: equiv
 (synthesized against final netlist) and gatesim (the bench on the final
-netlist) pass. The unpartnered registers are where synthesis merged equal
-registers (for example ``u_dpcch_search.snap_q[17:14][13]``), and we have not
-yet read the unproved points to confirm that each one follows from a merge.
+netlist) pass. The unproved points lie in register arrays (for example
+``u_dpcch_search.energy``, ``window``, ``snap_i`` and ``snap_q``,
+``u_peak_search.antenna0`` and the lanes' tap registers), whose netlist
+names do not pair with the RTL's. How they should pair has not been worked
+out.
 
 Own checks on the r08 final database
 ------------------------------------
