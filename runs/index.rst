@@ -8,6 +8,10 @@ the sign-off's figures from its own extraction at the worst corner. Area is
 the standard cell area without fill, and the SRAMs add 1.395 mm2 to every
 row.
 
+The RTL is frozen at ec80deb, the RTL of r07, r08 and r09. A later RTL
+change needs a reason from a report, a review finding or a failing test, and
+its run record names it.
+
 .. list-table::
    :header-rows: 1
 
