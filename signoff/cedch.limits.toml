@@ -80,3 +80,16 @@ min = 8.0
 [[goal]]
 figure = "bench_handoffs_per_slot"
 min = 1.0
+
+# OUTLINE
+# Frozen with the RTL: 53% utilization of cells and SRAMs at 1.4:1.
+
+[[goal]]
+figure = "die_area_um2"
+max = 6204300
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.39
+max = 1.41
