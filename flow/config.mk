@@ -26,3 +26,4 @@ export ABC_CLOCK_PERIOD_IN_PS = 8138
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 0
 export REMOVE_ABC_BUFFERS = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_names.tcl

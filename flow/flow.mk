@@ -29,7 +29,7 @@ $(FLOW_BUILD)/$(1).inputs: FORCE | $(3)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/unbuffer.tcl $(SETTINGS) $(FUNC_SDC),))
+$(eval $(call stamp,synth,$(RTL_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth_names.tcl $(FLOW_DIR)/unbuffer.tcl $(SETTINGS) $(FUNC_SDC),))
 $(eval $(call stamp,floorplan,$(FLOW_DIR)/floorplan.tcl $(SETTINGS) $(FUNC_SDC),$(FLOW_BUILD)/1_synth.v))
 $(eval $(call stamp,scan,$(FLOW_DIR)/scan.tcl $(SETTINGS) $(FUNC_SDC),$(FLOW_BUILD)/2_floorplan.odb))
 $(eval $(call stamp,pdn,$(FLOW_DIR)/pdn.tcl $(SETTINGS) $(FUNC_SDC),$(FLOW_BUILD)/3_scan.odb))
