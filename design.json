@@ -77,7 +77,8 @@
       "+test=races",
       "+test=queue",
       "+test=symbols",
-      "+test=handover"
+      "+test=handover",
+      "+test=rollover"
     ]
   },
   "spec": "doc/plan.rst",

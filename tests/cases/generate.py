@@ -1303,9 +1303,52 @@ def handover():
     return case
 
 
+ROLLOVER_QUIET_SLOTS = 101
+ROLLOVER_PERIOD = 448
+
+
+def rollover():
+    busy_slots = 28
+    total = ROLLOVER_QUIET_SLOTS * 2 * ROLLOVER_PERIOD + busy_slots * 2 * BENCH_PERIOD + 64
+    case = Case("rollover", 1212, total, "+test=rollover")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_OVERFLOW) | \
+        (1 << mg.EVENT_SLOT_LOST)
+
+    # Search off at the shortest period, to bring the slot sequence number near 128 quickly
+    startup(case, bench_config(period=ROLLOVER_PERIOD, search_en=0), guarded)
+    made_quiet, start = case.layout(0, ROLLOVER_QUIET_SLOTS, case.staged, {})
+    periodic_checks(case, [made_quiet[1], made_quiet[50], made_quiet[-1]])
+    switch_at = made_quiet[-1]["start"] + 600
+    case.configure(switch_at, CTRL=1, TIMING=timing_word(BENCH_LOG_L, BENCH_PERIOD))
+    case.commit(switch_at)
+
+    # Resources 0 to 19 in successive slots, then resource 20 after an empty slot. Resource 20 is
+    # then the only one held in the slots before its timeout, with no header or result to keep the
+    # manager's clock running, and its release must still come at the third boundary
+    preambles = random_preambles(case, range(20))
+    preambles[21] = (7, 45)
+
+    # The user allocated in slot 127 starts DPCCH in slot 128, where the sequence number carries into bit 7
+    last = busy_slots - 2
+    preambles[last] = (12, 90)
+
+    # No user sends a header, so nothing restarts a timeout
+    def allocated(case, slot, resource, signature, delay, time):
+        if slot["number"] == 127:
+            case.transmit_dpcch(slot["job"], multipath(case))
+
+    case.on_allocation = allocated
+    made_busy, end = case.layout(start, busy_slots, config_fields(case.apb), preambles)
+    if made_busy[last]["number"] != 127:
+        raise AssertionError("rollover: the last preamble is not in slot 127")
+    periodic_checks(case, made_busy)
+    finish(case, end)
+    return case
+
+
 BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset_iq": reset_iq,
             "reset_apb": reset_apb, "limits": limits, "stalls": stalls, "races": races,
-            "queue": queue, "symbols": symbols, "handover": handover}
+            "queue": queue, "symbols": symbols, "handover": handover, "rollover": rollover}
 
 
 def main():
