@@ -2,16 +2,21 @@ FINAL_ODB ?= build/back/final/cedch.odb
 FINAL_NETLIST ?= build/back/final/cedch.v
 FINAL_SPEF ?= build/back/final/cedch.spef
 CLOCK_ODB ?= $(FINAL_ODB)
-CLOCK_SPEF ?= $(FINAL_SPEF)
+CLOCK_SPEF ?=
+CLOCK_OUT ?= build/checks
 POWER_NETLIST ?= $(FINAL_NETLIST)
 POWER_SPEF ?= $(FINAL_SPEF)
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 
-.PHONY: check-clock check-power check-scan check-four-state check-final-floorplan
+.PHONY: check-clock check-clock-bad check-power check-scan check-four-state check-final-floorplan
 
 # CLOCK TREE
+# Without CLOCK_SPEF the database is extracted afresh as sign-off extracts it.
 check-clock:
-	scripts/clock_tree.sh $(CLOCK_ODB) $(CLOCK_SPEF)
+	CLOCK_OUT=$(CLOCK_OUT) scripts/clock_tree.sh $(CLOCK_ODB) $(CLOCK_SPEF)
+
+check-clock-bad:
+	CLOCK_OUT=$(CLOCK_OUT) bash tests/cases/clock_tree_bad_db.sh $(CLOCK_ODB) $(CLOCK_SPEF)
 
 # IDLE POWER
 check-power:
