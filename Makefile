@@ -9,6 +9,7 @@ all: place
 # FLOW STAGES
 include flow/flow.mk
 include flow/back.mk
+include flow/views.mk
 include scripts/checks.mk
 
 # FUNCTION
@@ -46,12 +47,12 @@ ci-function:
 ci-early-placed: place
 	$(SIGNOFF) --early build/flow/place/cedch.odb --out build/signoff/early
 
-ci-check: check
+ci-check: check check-correlation-bad
 
 check: check-floorplan
 
 # FULL SIGN-OFF
-signoff: final
+signoff: final views
 	$(SIGNOFF) --out build/signoff/full
 
 own-checks: final
@@ -60,6 +61,9 @@ own-checks: final
 	-$(MAKE) check-scan
 	-$(MAKE) check-four-state
 	-$(MAKE) check-final-floorplan
+
+# HAND-OFF VIEWS
+views: final
 
 clean:
 	rm -rf build/*

@@ -33,3 +33,13 @@ check-four-state:
 # FLOORPLAN, UTILIZATION AND SCAN RULES ON THE FINAL DATABASE
 check-final-floorplan:
 	CHECK_DB=$(FINAL_ODB) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# FLOW AGAINST SIGN-OFF TIMING
+CORRELATION_TSV ?= build/back/7_3_eco_endpoints.tsv
+CORRELATION_TIMING ?= build/signoff/full/timing
+check-correlation:
+	python3 scripts/correlation.py $(CORRELATION_TSV) $(CORRELATION_TIMING)
+
+# The bad case reads a setup slack 0.3 ns away from sign-off's.
+check-correlation-bad:
+	! python3 scripts/correlation.py tests/cases/correlation_bad/flow.tsv tests/cases/correlation_bad
