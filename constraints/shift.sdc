@@ -33,6 +33,17 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [get_ports *]
 
+# ELECTRICAL LIMITS
+# The cell library's fanout limit of 8 binds clock nets too. Data slew and
+# load are held below the library's limits (2.5 ns and 0.3 pF at the slow
+# corner), so that placement and repair buffer long nets with room left for
+# the routed wires. The clock-path slew allows for the slow corner, where a
+# clock pin that meets 150 ps at typical reads about a third more.
+set_max_fanout 8 [current_design]
+set_max_transition 2.0 [current_design]
+set_max_transition -clock_path 0.25 [all_clocks]
+set_max_capacitance 0.25 [current_design]
+
 # SCAN PORTS
 # Chain 0 shifts on iq_clk, chain 1 on apb_clk and chains 2 to 7 on core_clk.
 source /opt/signoff/sdc.tcl

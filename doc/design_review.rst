@@ -5,7 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults they could show. The first round
 found DR1 to DR11. A second round over the corrected plan found DR12 to DR17.
-Every fix listed here is part of the specification.
+Every fix listed here is part of the specification. A third round, DR18 to
+DR28, covers the rebuilt clock tree of the plan's clocking section. It was
+given only the requirements and that section, and its fixes are listed with
+what the flow does about each.
 
 We rate a case serious when the block would give wrong results or miss a limit
 in normal operation, moderate when it fails in a corner case or on a margin,
@@ -173,3 +176,111 @@ and rejected when the case does not fail.
        makes its staged set active on the flagged mark. Both are sent again
        after an iq reset.
      - races (commit in the last cycle before a boundary), reset_iq
+
+Clock tree review
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR18
+     - In shift mode one test clock drives all three ports. With the iq and
+       apb trees delayed to the core window, the Gray pointer from
+       ``iq_clk`` into its ``core_clk`` synchroniser misses hold by about
+       0.36 ns at the slow corner (early launch against late capture, and 5%
+       derates on 2.5 ns of unshared tree), and the read pointer from
+       ``core_clk`` into ``iq_clk`` by about 0.40 ns. The functional
+       constraints cut hold between the clocks, so functional repair never
+       sees these paths.
+     - serious
+     - The flow repairs hold against the shift constraints at both corners
+       after the tree, on every crossing in both directions. The functional
+       bounds of one destination period leave room for the added delay.
+     - sign-off hold in shift mode
+   * - DR19
+     - A bank clock pin at the late end of the window and its write register
+       at the early end need about 1.3 ns of hold delay on each input, and
+       the bank read path loses the window from its 0.64 ns of slack.
+     - moderate
+     - Not adopted: bank clock pins are sinks of their tap like any register,
+       so they sit inside the tap's spread (about 0.02 ns at placement), not
+       across the whole window. Bank input hold is repaired at both corners.
+     - sign-off setup and hold
+   * - DR20
+     - Chains that all run north first put 21 to 23 double-width chains into
+       the 40 um spine and land repeaters on banks, up to 225 um from a row.
+     - moderate
+     - Chains to the west column and the east strip run along the south
+       strip first, so only the lanes' chains use the spine. Repeaters are
+       legalised before the tree is timed. Double-cut vias on trunk nets are
+       not specified.
+     - tree stage log (chain lengths), global-route clock wire report
+   * - DR21
+     - A trim buffer moved 250 to 450 um by legalisation drives the wire back
+       to its tap, slowing that tap by 0.2 to 0.37 ns.
+     - moderate
+     - Trims are ``sg13g2_buf_4`` and are timed after legalisation, in three
+       passes. They are not timed again on global-route wires.
+     - tree stage log, own clock check on the final database
+   * - DR22
+     - The ungated branch has clusters far apart, and two groups by count
+       join them across 2.2 mm, with 800 um branches under one tap.
+     - moderate
+     - Tap groups are split further while one spans more than 800 um, up to
+       eight.
+     - tree stage log (taps of the ungated branch)
+   * - DR23
+     - With a chain for every tap, two flops in different regions share only
+       the port and the root buffer. The 5% derates on about 2 ns of
+       unshared tree take about 0.2 ns of setup from cross-tap paths and 0.1
+       ns of hold at the fast corner.
+     - moderate
+     - Not adopted: the tree stays at its natural insertion (about 1.7 ns at
+       placement, not the plan's 2.8 ns), which keeps the unshared part
+       short, and setup and hold are repaired with the derates applied.
+     - sign-off setup and hold
+   * - DR24
+     - The tap and upper-level nets use the default rule on Metal3 to Metal5,
+       and a detour on one of them moves its tap by 0.1 to 0.2 ns with no
+       action after global route.
+     - moderate
+     - The tree is timed on global-route wires before detailed routing and
+       the clock wires' routed lengths are listed. A re-trim at global route
+       is not part of the flow.
+     - global-route stage log, own clock check on the final database
+   * - DR25
+     - The stated reason against delay cells was that their delay moves more
+       between corners than a buffer's. The library shows slow-to-fast ratios
+       of 0.44 to 0.49 for both.
+     - minor
+     - The reason is corrected: a delay cell adds up to 0.8 ns that two
+       communicating flops do not share, and the derates act on it.
+     - plan
+   * - DR26
+     - Exactly four levels under every tap leave the tap and its top buffer
+       driving one or two loads, about 0.3 ns of nearly idle insertion.
+     - minor
+     - Not adopted: equal depth keeps taps alike across corners, and the
+       insertion stays well inside its limit.
+     - own clock check
+   * - DR27
+     - The region driver's net, carrying the first 650 um of eight chains,
+       reads about 274 fF at the slow corner, above the 0.25 pF limit.
+     - minor
+     - Every chain starts with a repeater beside its region driver.
+     - sign-off electrical
+   * - DR28
+     - The section said the regions overlap over most of the die, against
+       the floorplan, and planned ``iq_clk`` and ``apb_clk`` insertion below
+       1.5 ns, against its own root delay.
+     - minor
+     - The section now says where the placed registers spread, and the
+       table gives the iq and apb insertion as within one trim stage of
+       ``core_clk``.
+     - plan

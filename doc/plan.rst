@@ -544,18 +544,59 @@ not move further north.
 Clock tree
 ~~~~~~~~~~
 
-The ``core_clk`` port drives one root buffer. Its net has five sinks placed
-within 150 um of the port: ``u_gate_lanes``, ``u_gate_peak``,
-``u_gate_search``, ``u_gate_mgr`` and the buffer that starts the ungated
-branch. We build this net by hand, because the tree builder would otherwise
-treat the gates as ordinary sinks. Trees are then built below the gates and
-the ungated buffer and balanced together. The lanes' trunk runs up the spine.
+The ``core_clk`` port drives one root buffer (``sg13g2_buf_16``). Its net
+has five sinks placed within 150 um of the port: ``u_gate_lanes``,
+``u_gate_peak``, ``u_gate_search``, ``u_gate_mgr`` and the buffer that starts
+the ungated branch. Each gate drives one ``sg13g2_buf_16`` beside it, the
+region driver. We build the whole tree ourselves, as a fixed structure, and
+use the tree builder for nothing:
+
+- Each region's sinks (flops and SRAM clock pins) are split into compact
+  groups by k-means on their positions, about 700 sinks to a group, and more
+  groups while one spans more than 800 um, up to eight. Every group gets a
+  tap (``sg13g2_buf_16``) at its centre. In the placed design the searcher's
+  and the peak search's registers spread well beyond their strips, and the
+  ungated branch has clusters in the south-west, the south centre and the
+  east, so most regions have taps far apart.
+- Below a tap, the sinks are split along the longer side of their box into
+  groups of at most eight, and each group gets a buffer at its centre. The
+  buffers are grouped the same way, level by level, for exactly four levels
+  (``sg13g2_buf_8`` at the two lower levels, ``sg13g2_buf_16`` above). Every
+  net keeps the kit's fanout limit of 8, and every leaf net stays within its
+  group of nearby sinks.
+- Each tap hangs on a chain of its own from the region driver. The chain
+  starts with a repeater beside the driver, so the driver's net stays short,
+  and then has the same number of repeaters on every chain of the clock,
+  spaced evenly along its length (three for ``core_clk``, set by the longest
+  chain at one repeater every 600 um). Chains to taps above the banks run
+  north up the spine and then along the tap's channel. Chains to the west
+  column and the east strip run along the south strip first, so only the
+  lanes' chains use the spine. Every ``core_clk`` sink therefore sits behind
+  the same cells: root buffer, gate or ungated buffer, region driver, four
+  repeaters, tap and four levels. Near taps differ from far ones only by
+  wire.
+- What the wire leaves between taps is trimmed with ``sg13g2_buf_4`` stages
+  (about 0.12 ns each at the slow corner) in front of the early taps,
+  aligning their latest sinks. No delay cell is used in the clock network,
+  because each would add up to 0.8 ns of delay that two communicating flops
+  do not share, and the 5% derates act on it from both sides.
+- The root net, the region drivers' nets and the chain nets take a
+  non-default rule of double width and spacing on Metal4 and Metal5. All
+  clock nets route on Metal3 to Metal5.
+- ``iq_clk`` and ``apb_clk`` get the same structure from a root buffer
+  beside their port. In shift mode one test clock drives all three ports and
+  the Gray pointers cross from ``iq_clk`` into ``core_clk``, so both trees
+  are delayed at their roots by ``sg13g2_buf_4`` stages until their latest
+  sink is within one stage of the latest ``core_clk`` sink, and never past
+  2.7 ns. What remains on the crossings, in both directions, is repaired for
+  hold against the shift constraints at both corners, because the functional
+  constraints cut hold between the clocks.
 
 All ``core_clk`` sinks, SRAM clock pins included, fall in one insertion window
-of at most 0.45 ns. Bank clock pins may sit early in that window, which helps
-the bank read path and the SRAM input hold, but never outside it. A bank's
-clock pin and its read registers share a parent buffer one level above the
-leaves, because clock nets keep the kit's fanout limit of 8.
+of at most 0.45 ns. The tree is timed with sign-off's wire figures (20 ohm a
+cut, capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one)
+at placement, again on global-route wires before detailed routing, and on the
+extracted wires of the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +615,7 @@ leaves, because clock nets keep the kit's fanout limit of 8.
      - 0.5
    * - ``iq_clk`` and ``apb_clk`` insertion
      - 2.7
-     - below 1.5
+     - within 0.12 of the latest ``core_clk`` sink
    * - ``iq_clk`` and ``apb_clk`` skew
      - 0.5
      - 0.2

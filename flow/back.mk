@@ -8,10 +8,11 @@ BACK_CPUS ?= 0-7
 
 BACK_OPENROAD = FLOW_HOME=$(FLOW_HOME) BACK_BUILD=$(BACK_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
   taskset -c $(BACK_CPUS) openroad -no_init -exit -threads $(BACK_THREADS)
-BACK_SETTINGS = $(BACK_DIR)/settings.tcl
+BACK_SETTINGS = $(BACK_DIR)/settings.tcl $(BACK_DIR)/corners.tcl $(BACK_DIR)/tree.tcl
 BACK_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+SHIFT_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
 
-.PHONY: tree cts groute route eco final FORCE
+.PHONY: tree cts shift groute route eco final FORCE
 
 # CONTENT STAMPS
 # As in the front stages, a stamp holds the hashes of a stage's inputs and
@@ -25,8 +26,9 @@ endef
 
 $(eval $(call back_stamp,start,,$(FLOW_BUILD)/5_3_place.odb))
 $(eval $(call back_stamp,tree,$(BACK_DIR)/cts.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/5_3_place.odb))
-$(eval $(call back_stamp,cts,$(BACK_DIR)/cts_repair.tcl $(BACK_DIR)/upsize.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/6_1_tree.odb))
-$(eval $(call back_stamp,groute,$(BACK_DIR)/groute.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/6_2_cts.odb))
+$(eval $(call back_stamp,cts,$(BACK_DIR)/cts_repair.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/6_1_tree.odb))
+$(eval $(call back_stamp,shift,$(BACK_DIR)/shift_hold.tcl $(BACK_SETTINGS) $(BACK_SDC) $(SHIFT_SDC),$(BACK_BUILD)/6_2_cts.odb))
+$(eval $(call back_stamp,groute,$(BACK_DIR)/groute.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/6_3_shift.odb))
 $(eval $(call back_stamp,route,$(BACK_DIR)/route.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_1_groute.odb))
 $(eval $(call back_stamp,eco,$(BACK_DIR)/eco.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_route.odb))
 $(eval $(call back_stamp,final,$(BACK_DIR)/finish.tcl $(BACK_SETTINGS),$(BACK_BUILD)/7_3_eco.odb))
@@ -43,6 +45,10 @@ $(BACK_BUILD)/6_1_tree.odb: $(BACK_BUILD)/tree.inputs
 $(BACK_BUILD)/6_2_cts.odb: $(BACK_BUILD)/cts.inputs
 	$(BACK_OPENROAD) $(BACK_DIR)/cts_repair.tcl > $(BACK_BUILD)/logs/6_2_cts.log 2>&1
 	grep '^tree:\|^cts:' $(BACK_BUILD)/logs/6_2_cts.log
+
+$(BACK_BUILD)/6_3_shift.odb: $(BACK_BUILD)/shift.inputs
+	$(BACK_OPENROAD) $(BACK_DIR)/shift_hold.tcl > $(BACK_BUILD)/logs/6_3_shift.log 2>&1
+	grep '^shift:' $(BACK_BUILD)/logs/6_3_shift.log
 
 # ROUTING
 $(BACK_BUILD)/7_1_groute.odb: $(BACK_BUILD)/groute.inputs
@@ -65,6 +71,7 @@ $(BACK_BUILD)/final/cedch.gds: $(BACK_BUILD)/final.inputs
 
 tree: $(BACK_BUILD)/6_1_tree.odb
 cts: $(BACK_BUILD)/6_2_cts.odb
+shift: $(BACK_BUILD)/6_3_shift.odb
 groute: $(BACK_BUILD)/7_1_groute.odb
 route: $(BACK_BUILD)/7_2_route.odb
 eco: $(BACK_BUILD)/7_3_eco.odb

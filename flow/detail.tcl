@@ -3,6 +3,11 @@ set_thread_count $thread_count
 read_stage 5_2_stitch
 set_dont_use $dont_use_cells
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own, so that the block's
+# port timing does not hang on the logic behind it.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # ELECTRICAL REPAIR
 # Buffers go onto scan_en, the chain outputs and long nets before the cells
 # are legalised.

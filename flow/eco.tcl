@@ -1,56 +1,27 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 if {[info exists ::env(BACK_BUILD)]} {
   set back_dir [file normalize $::env(BACK_BUILD)]
 } else {
   set back_dir [file join $project_root build back]
 }
 
-# ROUTED ECO
-# Setup and hold are read on the routed database with parasitics extracted
-# from its wires.
-
 # LIBRARIES
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-set fast_libs [list [file join $platform_dir lib sg13g2_stdcell_fast_1p32V_m40C.lib]]
-foreach master $sram_masters {
-  lappend fast_libs [file join $sram_dir lib ${master}_fast_1p32V_m55C.lib]
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_corner_libraries
 read_db [file join $back_dir 7_2_route.odb]
 set ::clock_tree_built 1
 set ::test_ports_free 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-source [file join $platform_dir setRC.tcl]
+set_corner_rc
 set_dont_use $dont_use_cells
+set block [ord::get_db_block]
 
-proc report_corner_slack {stage} {
-  set worst [dict create]
-  foreach corner {slow fast} {
-    foreach check {max min} {
-      set path [lindex [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1 -sort_by_slack] 0]
-      set slack [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
-      puts [format "%s: %s %s %.3f" $stage $corner [expr {$check eq "max" ? "setup" : "hold"}] $slack]
-      dict set worst $corner,$check $slack
-    }
-  }
-  report_tns -digits 3
-  return $worst
+# ROUTED TIMING
+# The routing stage extracted these wires already.
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $back_dir 7_2_route.$corner.spef]
 }
-
-# The database is written first, because extraction drops the router's
-# patches. Both corners read the same extracted wires, since the kit's
-# extraction rules hold one process corner.
-write_db [file join $back_dir 7_3_eco.odb]
-extract_parasitics -ext_model_file [file join $platform_dir IHP_rcx_patterns.rules]
-write_spef [file join $back_dir 7_3_eco.spef]
-read_spef -corner slow [file join $back_dir 7_3_eco.spef]
-read_spef -corner fast [file join $back_dir 7_3_eco.spef]
 set worst [report_corner_slack eco]
 set misses 0
 foreach key [dict keys $worst] {
@@ -58,12 +29,90 @@ foreach key [dict keys $worst] {
     incr misses
   }
 }
+if {$misses == 0} {
+  puts "eco: no corner check misses, routed database kept"
+  write_db [file join $back_dir 7_3_eco.odb]
+  write_endpoint_slacks [file join $back_dir 7_3_eco_endpoints.tsv]
+  exit
+}
 
 # REPAIR
-# No repair is made on the routed database yet, and the database passes
-# through. On r08 the resizer crashed while rebuffering (RSZ-0075, then a
-# segmentation fault). On r09 hold and sizing repair ran (1,021 hold buffers,
-# 96 cells resized, 511 slow drivers upsized), but detailed routing of the
-# 7,644 nets it touched stopped with DRT-1010 on a port net whose old wire
-# was kept.
-puts "eco: $misses of 4 corner checks miss, routed database kept"
+# Setup is repaired by sizing and pin swaps alone, since the resizer crashed
+# while rebuffering on r08 (RSZ-0075, then a segmentation fault). Port nets
+# keep their wires and get no buffer, because a port net repaired on r09
+# kept its old wire and stopped detailed routing with DRT-1010.
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+
+global_route -start_incremental
+repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -setup_margin 0.0
+repair_timing -hold -hold_margin 0.02
+
+# Only new and resized cells move in legalisation.
+set moved [list]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend moved $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net with a new, resized or moved cell loses its wire and is routed
+# again.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [dict get $places $name] eq [$inst getLocation]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc [file join $back_dir 7_3_eco_drc.rpt] -droute_end_iter 64 -verbose 1
+
+check_antennas
+for {set round 0} {$round < 3 && [ant::antenna_violation_count] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  detailed_route -output_drc [file join $back_dir 7_3_eco_drc.rpt] \
+    -droute_end_iter 64 -verbose 1
+  check_antennas
+}
+connect_supplies
+write_db [file join $back_dir 7_3_eco.odb]
+
+# ECO TIMING
+read_signoff_parasitics [file join $back_dir 7_3_eco.spef]
+report_corner_slack eco
+write_endpoint_slacks [file join $back_dir 7_3_eco_endpoints.tsv]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 if {[info exists ::env(BACK_BUILD)]} {
   set back_dir [file normalize $::env(BACK_BUILD)]
 } else {
@@ -23,8 +24,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 
 # PARASITICS
 # The own clock-tree and idle-power checks read these wires.
-extract_parasitics -ext_model_file [file join $platform_dir IHP_rcx_patterns.rules]
-write_spef [file join $final_dir cedch.spef]
+write_signoff_spef [file join $final_dir cedch.spef]
 
 # GDS
 # The layer properties list their LEF files relative to the DEF's folder, and

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] tree.tcl]
 if {[info exists ::env(BACK_BUILD)]} {
   set back_dir [file normalize $::env(BACK_BUILD)]
 } else {
@@ -6,35 +8,14 @@ if {[info exists ::env(BACK_BUILD)]} {
 }
 
 # LIBRARIES
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-set fast_libs [list [file join $platform_dir lib sg13g2_stdcell_fast_1p32V_m40C.lib]]
-foreach master $sram_masters {
-  lappend fast_libs [file join $sram_dir lib ${master}_fast_1p32V_m55C.lib]
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_db [file join $back_dir 6_2_cts.odb]
+read_corner_libraries
+read_db [file join $back_dir 6_3_shift.odb]
 set ::clock_tree_built 1
 set ::test_ports_free 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-source [file join $platform_dir setRC.tcl]
+set_corner_rc
 set_dont_use $dont_use_cells
-
-proc report_corner_slack {stage} {
-  foreach corner {slow fast} {
-    foreach check {max min} {
-      set path [lindex [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1 -sort_by_slack] 0]
-      set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
-      puts "$stage: $corner [expr {$check eq "max" ? "setup" : "hold"}] $slack"
-    }
-  }
-  report_tns -digits 3
-}
 
 # LAYERS
 # Signals stay on Metal2 to Metal5, because Metal5 and TopMetal1 carry the
@@ -55,20 +36,46 @@ global_route -congestion_iterations 50 \
   -congestion_report_file [file join $back_dir 7_1_congestion.rpt] -verbose
 estimate_parasitics -global_routing
 report_corner_slack groute
+report_tree_latency groute
 
-# SLEW AND LOAD AT GLOBAL ROUTE
-# Routed wires are longer than the placement estimate, so slew and load are
-# repaired again and the new cells routed incrementally. Setup and hold are
-# not repaired here: on r07 the worst hold miss at global route came from
-# clock wires read 0.2 to 0.3 ns longer than at placement, which extraction
-# of the routed clock nets is expected to take back, and cells added for it
-# now would stay in the path.
+# CLOCK WIRES
+set clock_nets [list]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets [$net getName]
+  }
+}
+report_wire_length -net $clock_nets -global_route -file [file join $back_dir 7_1_clock_wires.rpt]
+
+# TRIM AND REPAIR AT GLOBAL ROUTE
+# The taps are trimmed again on global-route wires, which read some clock
+# nets far longer than placement did. Slew, load, setup and hold are then
+# repaired on the same wires, timed with sign-off's cut resistance and
+# capacitance scale.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Here the trims go in through the resizer, which keeps the incremental
+# router's state. Cells and nets made in the database directly stopped
+# repair_design with EST-0104 on r11.
+proc insert_trim {input offset prefix} {
+  lassign [pin_xy $input] x y
+  insert_buffer -load_pins [get_pins [pin_name $input]] -buffer_cell sg13g2_buf_4 \
+    -buffer_name $prefix -net_name ${prefix}_net -location [list $x [expr {$y + $offset}]]
+}
+
 global_route -start_incremental
+lassign [trim_taps [find_taps] clk_gtrim] targets added
+delay_roots $targets clk_gtrim
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_last_gasp -repair_tns 10 -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $back_dir 7_1_congestion_repair.rpt]
 estimate_parasitics -global_routing
 report_corner_slack groute
+report_tree_latency groute
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
@@ -76,11 +83,8 @@ check_placement -verbose
 connect_supplies
 
 # Detailed routing starts only when setup at global route is within
-# groute_setup_floor. Global-route parasitics read the tap trees' clock wires
-# longer than placement did (r08: a leaf net of eight sinks at 0.31 pF), so
-# setup reads worse here than after extraction, and what remains is repaired
-# on the extracted database (eco.tcl).
-set groute_setup_floor -1.5             ;# ns
+# groute_setup_floor, since what remains is left to a small routed ECO.
+set groute_setup_floor -0.4             ;# ns
 set worst [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
 set worst_slack [get_property $worst slack]
 puts [format "groute: worst setup %.3f ns before detailed routing" $worst_slack]

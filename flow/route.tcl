@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 if {[info exists ::env(BACK_BUILD)]} {
   set back_dir [file normalize $::env(BACK_BUILD)]
 } else {
@@ -6,35 +7,14 @@ if {[info exists ::env(BACK_BUILD)]} {
 }
 
 # LIBRARIES
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-set fast_libs [list [file join $platform_dir lib sg13g2_stdcell_fast_1p32V_m40C.lib]]
-foreach master $sram_masters {
-  lappend fast_libs [file join $sram_dir lib ${master}_fast_1p32V_m55C.lib]
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_corner_libraries
 read_db [file join $back_dir 7_1_groute.odb]
 set ::clock_tree_built 1
 set ::test_ports_free 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-source [file join $platform_dir setRC.tcl]
+set_corner_rc
 set_dont_use $dont_use_cells
-
-proc report_corner_slack {stage} {
-  foreach corner {slow fast} {
-    foreach check {max min} {
-      set path [lindex [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1 -sort_by_slack] 0]
-      set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
-      puts "$stage: $corner [expr {$check eq "max" ? "setup" : "hold"}] $slack"
-    }
-  }
-  report_tns -digits 3
-}
 
 # LAYERS
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock Metal3-$signal_layer_top
@@ -43,9 +23,11 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock Metal3-
 detailed_route -output_drc [file join $back_dir 7_2_route_drc.rpt] \
   -droute_end_iter 64 -verbose 1
 
-# Each round of diode repair reroutes only the nets it touched.
+# Each round of diode repair reroutes only the nets it touched. On r09 a
+# single round left smp_word[11], a long Metal4 run, at a ratio of 359, so
+# up to three rounds are run.
 check_antennas
-if {[ant::antenna_violation_count] > 0} {
+for {set round 0} {$round < 3 && [ant::antenna_violation_count] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
   detailed_route -output_drc [file join $back_dir 7_2_route_drc.rpt] \
     -droute_end_iter 64 -verbose 1
@@ -55,14 +37,13 @@ connect_supplies
 write_db [file join $back_dir 7_2_route.odb]
 
 # ROUTED TIMING
-# The database is written first, because extraction drops the router's
-# patches.
-# Extraction is read back through a SPEF for each corner, since the
-# extractor's own annotation left clock wires at zero in r08 and read setup
-# 1.7 ns better than the SPEF.
-extract_parasitics -ext_model_file [file join $platform_dir IHP_rcx_patterns.rules]
-write_spef [file join $back_dir 7_2_route.spef]
-read_spef -corner slow [file join $back_dir 7_2_route.spef]
-read_spef -corner fast [file join $back_dir 7_2_route.spef]
+# Timing is read as sign-off reads it, and the correlation table of the run
+# record comes from these reports.
+read_signoff_parasitics [file join $back_dir 7_2_route.spef]
 report_corner_slack route
+write_endpoint_slacks [file join $back_dir 7_2_route_endpoints.tsv]
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end \
+  > [file join $back_dir 7_2_route_setup.rpt]
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end \
+  > [file join $back_dir 7_2_route_hold.rpt]
 report_design_area

@@ -60,9 +60,6 @@ set signal_layer_bottom Metal2
 set signal_layer_top Metal5
 set routing_adjustment 0.3
 
-# REPAIR
-set max_signal_slew 0.6                ;# ns, flow only, the kit sets none
-
 # POWER GRID
 set rail_width 0.44
 set top_strap_width 2.2
@@ -105,4 +102,9 @@ proc read_stage {name} {
   read_db [file join $build_dir $name.odb]
   read_sdc $func_sdc
   source [file join $platform_dir setRC.tcl]
+
+  # Placement reads the slow corner alone, with sign-off's 12% more wire
+  # capacitance there.
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * 1.12}]
+  set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * 1.12}]
 }
