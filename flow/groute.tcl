@@ -47,27 +47,14 @@ foreach net [[ord::get_db_block] getNets] {
 }
 report_wire_length -net $clock_nets -global_route -file [file join $back_dir 7_1_clock_wires.rpt]
 
-# TRIM AND REPAIR AT GLOBAL ROUTE
-# The taps are trimmed again on global-route wires, which read some clock
-# nets far longer than placement did. Slew, load, setup and hold are then
-# repaired on the same wires, timed with sign-off's cut resistance and
-# capacitance scale.
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-
-# Here the trims go in through the resizer, which keeps the incremental
-# router's state. Cells and nets made in the database directly stopped
-# repair_design with EST-0104 on r11.
-proc insert_trim {input offset prefix} {
-  lassign [pin_xy $input] x y
-  insert_buffer -load_pins [get_pins [pin_name $input]] -buffer_cell sg13g2_buf_4 \
-    -buffer_name $prefix -net_name ${prefix}_net -location [list $x [expr {$y + $offset}]]
-}
-
+# REPAIR AT GLOBAL ROUTE
+# Slew, load, setup and hold are repaired on global-route wires, timed with
+# sign-off's cut resistance and capacitance scale. The taps are not trimmed
+# again here: on r11 a trim pass at this stage moved the window only from
+# 0.98 to 0.94 ns, since most of it lies inside the taps, and trims made in
+# the database stopped repair_design with EST-0104, while insert_buffer
+# crashed in the detailed placer (pointOffMacro).
 global_route -start_incremental
-lassign [trim_taps [find_taps] clk_gtrim] targets added
-delay_roots $targets clk_gtrim
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -repair_tns 10 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
@@ -76,6 +63,10 @@ global_route -end_incremental -congestion_report_file [file join $back_dir 7_1_c
 estimate_parasitics -global_routing
 report_corner_slack groute
 report_tree_latency groute
+set block [ord::get_db_block]
+dict for {name region} [find_taps] {
+  report_tree $name [tree_sinks [[[$block findInst $name] findITerm X] getNet]]
+}
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
