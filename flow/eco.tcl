@@ -22,41 +22,45 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $back_dir 7_2_route.$corner.spef]
 }
-set worst [report_corner_slack eco]
-set misses 0
-foreach key [dict keys $worst] {
-  if {[dict get $worst $key] < 0.0} {
-    incr misses
-  }
-}
-if {$misses == 0} {
-  puts "eco: no corner check misses, routed database kept"
-  write_db [file join $back_dir 7_3_eco.odb]
-  write_endpoint_slacks [file join $back_dir 7_3_eco_endpoints.tsv]
-  exit
-}
+report_corner_slack eco
+
+# Shift mode times the sample inputs from 0 ns, where the functional budget
+# starts at 1 ns, and on r11 twelve of them missed hold into the sample RAM
+# in shift mode alone. Their hold is repaired here against 0 ns.
+set outside [at_mean_arrival iq_clk]
+set_input_delay {*}$outside -min 0.0 [get_ports {smp_valid smp_data[*]}]
 
 # REPAIR
-# Setup is repaired by sizing and pin swaps alone, since the resizer crashed
-# while rebuffering on r08 (RSZ-0075, then a segmentation fault). Port nets
-# keep their wires and get no buffer, because a port net repaired on r09
-# kept its old wire and stopped detailed routing with DRT-1010.
+# Slew and load are repaired on the extracted wires, where r11 read 114
+# pins over 300 fF and 16 over 2.5 ns after repair at global route. Setup is
+# repaired by sizing and pin swaps alone, since the resizer crashed while
+# rebuffering on r08 (RSZ-0075, then a segmentation fault). Port nets keep
+# their wires and get no buffer, because a port net repaired on r09 kept its
+# old wire and stopped detailed routing with DRT-1010. The supply nets,
+# which have ports too, stay free, or global_connect skips them (ODB-0379).
 set masters [dict create]
 set places [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set places [$inst getName] [$inst getLocation]
 }
+set port_nets [list]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL"} {
-    set_dont_touch [get_nets [$net getName]]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    $net setDoNotTouch true
+    lappend port_nets $net
   }
 }
 
 global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -setup_margin 0.0
 repair_timing -hold -hold_margin 0.02
+foreach net $port_nets {
+  $net setDoNotTouch false
+}
+set_input_delay {*}$outside -min 1.0 [get_ports {smp_valid smp_data[*]}]
 
 # Only new and resized cells move in legalisation.
 set moved [list]
