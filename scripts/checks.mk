@@ -7,8 +7,11 @@ CLOCK_OUT ?= build/checks
 POWER_NETLIST ?= $(FINAL_NETLIST)
 POWER_SPEF ?= $(FINAL_SPEF)
 SCAN_NETLIST ?= $(FINAL_NETLIST)
+FOUR_STATE_NETLIST ?= $(FINAL_NETLIST)
+BAD_OUT ?= build/checks_bad
 
-.PHONY: check-clock check-clock-bad check-power check-scan check-four-state check-final-floorplan
+.PHONY: check-clock check-clock-bad check-power check-power-bad check-scan check-scan-bad check-four-state \
+  check-four-state-bad check-final-floorplan
 
 # CLOCK TREE
 # Without CLOCK_SPEF the database is extracted afresh as sign-off extracts it.
@@ -22,13 +25,22 @@ check-clock-bad:
 check-power:
 	scripts/idle_power.sh $(POWER_NETLIST) "$(POWER_SPEF)"
 
+check-power-bad:
+	BAD_OUT=$(BAD_OUT) bash tests/cases/idle_power_bad_netlist.sh $(POWER_NETLIST) "$(POWER_SPEF)"
+
 # SCAN SHIFT
 check-scan:
 	scripts/scan_shift.sh $(SCAN_NETLIST)
 
+check-scan-bad:
+	BAD_OUT=$(BAD_OUT) bash tests/cases/scan_shift_bad_netlist.sh $(SCAN_NETLIST)
+
 # FOUR-STATE RESET ON THE NETLIST
 check-four-state:
-	bash tests/four_state/run.sh $(FINAL_NETLIST)
+	bash tests/four_state/run.sh $(FOUR_STATE_NETLIST)
+
+check-four-state-bad:
+	BAD_OUT=$(BAD_OUT) bash tests/cases/four_state_bad_netlist.sh $(FOUR_STATE_NETLIST)
 
 # FLOORPLAN, UTILIZATION AND SCAN RULES ON THE FINAL DATABASE
 check-final-floorplan:
