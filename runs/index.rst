@@ -8,9 +8,10 @@ the sign-off's figures from its own extraction at the worst corner. Area is
 the standard cell area without fill, and the SRAMs add 1.395 mm2 to every
 row.
 
-The RTL is frozen at ec80deb, the RTL of r07, r08 and r09. A later RTL
-change needs a reason from a report, a review finding or a failing test, and
-its run record names it.
+The RTL is frozen at ec80deb, the RTL of r07 to r11. A later RTL change
+needs a reason from a report, a review finding or a failing test, and its
+run record names it. From r10 on, synthesis maps register arrays to flops
+first, and every timing figure of the flow uses sign-off's wire figures.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +106,33 @@ its run record names it.
      - clean
      - 1.94
      - r09_tree_estimate.rst
+   * - r10
+     - ec80deb
+     - global route, stopped at its setup floor
+     - -0.303 (global route)
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - r10_structured_tree.rst
+   * - r11
+     - ec80deb
+     - routed GDS, routed ECO, partial sign-off
+     - 0.005 (flow, sign-off's extraction)
+     - 0.000
+     - 0.005 (shift mode -0.193 at sign-off)
+     - 0
+     - not run
+     - 1.90
+     - r11_routed_tree.rst
+   * - r13
+     - ec80deb
+     - global route, stopped by EST-0104 in repair
+     - -0.980 (global route, before repair)
+     - not recorded
+     - -0.086 (fast, before repair)
+     - 0
+     - not run
+     - not recorded
+     - r13_global_route_trim.rst
