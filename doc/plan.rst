@@ -558,12 +558,14 @@ use the tree builder for nothing:
   and the peak search's registers spread well beyond their strips, and the
   ungated branch has clusters in the south-west, the south centre and the
   east, so most regions have taps far apart.
-- Below a tap, the sinks are split along the longer side of their box into
-  groups of at most eight, and each group gets a buffer at its centre. The
-  buffers are grouped the same way, level by level, for exactly four levels
-  (``sg13g2_buf_8`` at the two lower levels, ``sg13g2_buf_16`` above). Every
-  net keeps the kit's fanout limit of 8, and every leaf net stays within its
-  group of nearby sinks.
+- Below a tap, the sinks are split at the widest gap along the longer side
+  of their box into groups of at most eight that span at most 100 um, and
+  each group gets a buffer at its centre. The buffers are grouped the same
+  way, level by level (at most 300 um at level 2 and 800 um at level 3),
+  for four levels, and a fifth where more than eight groups remain
+  (``sg13g2_buf_8`` at the two lower levels, ``sg13g2_buf_16`` above).
+  Every net keeps the kit's fanout limit of 8, and every leaf net stays
+  within its group of nearby sinks.
 - Each tap hangs on a chain of its own from the region driver. The chain
   starts with a repeater beside the driver, so the driver's net stays short,
   and then has the same number of repeaters on every chain of the clock,

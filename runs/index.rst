@@ -126,6 +126,16 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - not run
      - 1.90
      - r11_routed_tree.rst
+   * - r12
+     - ec80deb
+     - ``make signoff`` from an empty build folder (commit b4cb382)
+     - -0.102
+     - -0.102
+     - 0.018 (shift mode, fast)
+     - 0
+     - clean
+     - 1.92
+     - r12_clean_signoff.rst
    * - r13
      - ec80deb
      - global route, stopped by EST-0104 in repair
