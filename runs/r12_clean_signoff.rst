@@ -31,7 +31,7 @@ The flow from synthesis to the final database took 75 minutes (02:12 to
 - ``signoff run signoff/cedch.toml --release``, started at 03:41 in the
   same checkout, ran every check in 27 minutes (see Release);
 - ``make signoff`` with ``--record`` again, once the release run had
-  ended, which is the verdict of record: @RECORDRUN@.
+  ended (04:37 to 05:21 UTC), which is the verdict of record: ``SIGNOFF OPEN cedch (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record``.
 
 Routed ECO
 ----------
@@ -64,8 +64,8 @@ proved, 4 bits of ``u_res_mgr.st_held`` by 20,000 random cycles),
 structure, crossings, placement, macros, grid, routing (no violation),
 antenna, power (121.2 mW on the workload), ir (0.097%, 1.17 mV), corners,
 parasitics, constrained, exceptions, sdc, clocks (clock-pin slew 41.7 ps
-at typical, port registers within their window), drc (590 rules, SRAMs as
-black boxes, the kit's extra rules and density not run) and lvs (280,452
+at typical, port registers within their window), drc (862 rules with the
+kit's extra rules, SRAMs as black boxes, density not checked) and lvs (280,452
 instances compared, no open or short), and the goals (die 6,204,203 um2,
 core aspect 1.400, both goals of the bench).
 
