@@ -209,7 +209,8 @@ Clock tree review
        the bank read path loses the window from its 0.64 ns of slack.
      - moderate
      - Not adopted: bank clock pins are sinks of their tap like any register,
-       so they sit inside the tap's spread (about 0.02 ns at placement), not
+       so they sit inside the tap's spread (at most 0.1 ns at placement on
+       r12, but up to 0.62 ns at global route), not
        across the whole window. Bank input hold is repaired at both corners.
      - sign-off setup and hold
    * - DR20
