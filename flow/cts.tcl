@@ -170,9 +170,153 @@ proc tap_groups {loads} {
 # cut by count alone spanned up to 870 um at the leaves on r10's first
 # tree, across bank rows, and their wires read up to 1.4 ns late at global
 # route.
+#
+# A group is also cut while its net, estimated as its minimum spanning tree
+# from the buffer at its centre, would load its driver beyond net_budget at
+# the slow corner. On r12 upper-level nets of eight sg13g2_buf_16 inputs over
+# up to 2,000 um read up to 375 fF at typical against the SDC's 250 fF, and
+# one level-2 net of 298 fF made a launch clock 0.72 ns late. Level 3 takes
+# sg13g2_buf_8, whose input is half the load of sg13g2_buf_16's.
 set tap_levels 4
-set level_cells {1 sg13g2_buf_8 2 sg13g2_buf_8 3 sg13g2_buf_16 4 sg13g2_buf_16 5 sg13g2_buf_16}
+set level_cells {1 sg13g2_buf_8 2 sg13g2_buf_8 3 sg13g2_buf_8 4 sg13g2_buf_16 5 sg13g2_buf_16}
 set level_spans {1 100.0 2 300.0 3 800.0 4 2000.0 5 2000.0}   ;# um, longest side of a group
+set net_budget 0.190                    ;# pF at the slow corner, against 0.25 in the SDC
+# Metal3 and Metal4 at the slow corner (0.205 and 0.186 fF/um), with a
+# fifth more for the routed wire over its spanning tree.
+set wire_cap_per_um 0.00024             ;# pF/um
+set pin_caps {sg13g2_buf_16 0.0171 sg13g2_buf_8 0.0086 sg13g2_buf_4 0.0037}
+set default_pin_cap 0.0040              ;# pF, flops, gates and SRAM clock pins
+
+proc pin_cap {iterm} {
+  global pin_caps default_pin_cap
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[dict exists $pin_caps $master]} {
+    return [dict get $pin_caps $master]
+  }
+  return $default_pin_cap
+}
+
+# Prim's tree over the loads and the driver at their centre, in Manhattan
+# distance.
+proc spanning_length {points} {
+  set count [llength $points]
+  if {$count < 2} {
+    return 0.0
+  }
+  set inside [list [lindex $points 0]]
+  set outside [lrange $points 1 end]
+  set best [lmap point $outside {expr {1e18}}]
+  set total 0.0
+  set last [lindex $points 0]
+  while {[llength $outside] > 0} {
+    lassign $last lx ly
+    set pick 0
+    set pick_distance 1e18
+    for {set i 0} {$i < [llength $outside]} {incr i} {
+      lassign [lindex $outside $i] x y
+      set distance [expr {min([lindex $best $i], abs($x - $lx) + abs($y - $ly))}]
+      lset best $i $distance
+      if {$distance < $pick_distance} {
+        set pick $i
+        set pick_distance $distance
+      }
+    }
+    set total [expr {$total + $pick_distance}]
+    set last [lindex $outside $pick]
+    set outside [lreplace $outside $pick $pick]
+    set best [lreplace $best $pick $pick]
+  }
+  return $total
+}
+
+proc net_estimate {loads} {
+  global wire_cap_per_um
+  set points [lmap iterm $loads {pin_xy $iterm}]
+  lassign [centre_of $loads] x y
+  lappend points [free_point $x $y]
+  set cap [expr {[spanning_length $points] * $wire_cap_per_um}]
+  foreach iterm $loads {
+    set cap [expr {$cap + [pin_cap $iterm]}]
+  }
+  return $cap
+}
+
+# FREE SITES
+# A buffer placed at its group's centre may fall on an SRAM, its halo or a
+# blockage; legalisation then moved it up to 400 um on r12, after the level
+# above had been grouped by the old place. Each buffer therefore goes to the
+# nearest point of a row outside every placement blockage (free_point gives
+# the cell's origin there), and the next level is grouped from there.
+set row_height 3.78
+set free_rows [dict create]
+set blockage_boxes [lmap blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y0 [expr {double([$box yMin]) / $dbu}]
+  set y1 [expr {double([$box yMax]) / $dbu}]
+  set segments [list [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]]
+  foreach blocked $blockage_boxes {
+    lassign $blocked bx0 by0 bx1 by1
+    if {$by0 >= $y1 || $by1 <= $y0} {
+      continue
+    }
+    set cut [list]
+    foreach segment $segments {
+      lassign $segment sx0 sx1
+      if {$bx1 <= $sx0 || $bx0 >= $sx1} {
+        lappend cut $segment
+        continue
+      }
+      if {$bx0 > $sx0} {
+        lappend cut [list $sx0 $bx0]
+      }
+      if {$bx1 < $sx1} {
+        lappend cut [list $bx1 $sx1]
+      }
+    }
+    set segments $cut
+  }
+  set band [expr {int(floor(($y0 - $core_y) / $row_height + 0.5))}]
+  foreach segment $segments {
+    # The buffer's origin keeps 4 um inside the segment's ends.
+    lassign $segment sx0 sx1
+    if {$sx1 - $sx0 > 10.0} {
+      dict lappend free_rows $band [list [expr {$sx0 + 1.0}] [expr {$sx1 - 9.0}] $y0]
+    }
+  }
+}
+set band_count [expr {int(ceil(([$core yMax] / double($dbu) - $core_y) / $row_height))}]
+
+proc free_point {x y} {
+  global free_rows row_height core_y band_count
+  set home [expr {int(floor(($y - $core_y) / $row_height))}]
+  set best_cost 1e18
+  set best [list $x $y]
+  for {set step 0} {$step < $band_count} {incr step} {
+    if {$step * $row_height - $row_height > $best_cost} {
+      break
+    }
+    foreach band [lsort -unique [list [expr {$home - $step}] [expr {$home + $step}]]] {
+      if {![dict exists $free_rows $band]} {
+        continue
+      }
+      foreach segment [dict get $free_rows $band] {
+        lassign $segment sx0 sx1 sy
+        set px [expr {min(max($x, $sx0), $sx1)}]
+        set cost [expr {abs($px - $x) + abs($sy + $row_height / 2.0 - $y)}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $px $sy]
+        }
+      }
+    }
+  }
+  return $best
+}
 
 proc compact_groups {loads size span} {
   set points [lmap iterm $loads {list $iterm {*}[pin_xy $iterm]}]
@@ -182,7 +326,9 @@ proc compact_groups {loads size span} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set count [llength $loads]
   if {$count <= $size && max($width, $height) <= $span} {
-    return [list $loads]
+    if {$count < 2 || [net_estimate $loads] <= $::net_budget} {
+      return [list $loads]
+    }
   }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $points]
@@ -225,6 +371,7 @@ proc centre_of {loads} {
 proc drive_group {master name loads} {
   global block
   lassign [centre_of $loads] x y
+  lassign [free_point $x $y] x y
   set buffer [create_placed $master $name $x $y]
   set out [odb::dbNet_create $block ${name}_net]
   $out setSigType CLOCK

@@ -8,7 +8,7 @@ if {[info exists ::env(BACK_BUILD)]} {
 
 # LIBRARIES
 read_corner_libraries
-read_db [file join $back_dir 7_2_route.odb]
+read_db [file join $back_dir 7_2_trim.odb]
 set ::clock_tree_built 1
 set ::test_ports_free 1
 read_sdc $func_sdc
@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 # ROUTED TIMING
 # The routing stage extracted these wires already.
 foreach corner {slow fast} {
-  read_spef -corner $corner [file join $back_dir 7_2_route.$corner.spef]
+  read_spef -corner $corner [file join $back_dir 7_2_trim.$corner.spef]
 }
 report_corner_slack eco
 
@@ -54,7 +54,7 @@ foreach bterm [$block getBTerms] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 10 -cap_margin 15
 repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -setup_margin 0.0
 repair_timing -hold -hold_margin 0.02
 foreach net $port_nets {

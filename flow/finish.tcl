@@ -7,7 +7,7 @@ if {[info exists ::env(BACK_BUILD)]} {
 }
 set final_dir [file join $back_dir final]
 file mkdir $final_dir
-read_db [file join $back_dir 7_3_eco.odb]
+read_db [file join $back_dir 7_4_shift.odb]
 
 # FILL
 # Plain fill cells only, since the kit's decap cells break M1.b beside

@@ -54,8 +54,13 @@ report_wire_length -net $clock_nets -global_route -file [file join $back_dir 7_1
 # 0.98 to 0.94 ns, since most of it lies inside the taps, and trims made in
 # the database stopped repair_design with EST-0104, while insert_buffer
 # crashed in the detailed placer (pointOffMacro).
+#
+# Load is repaired to three quarters of the SDC's limit: on r12 the routed
+# ECO found 413 pins over 250 fF on the extracted wires after repair here at
+# a tenth below it, and cleared too few of them, since the resizer's own
+# wire estimate read them as within the limit.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 25
 repair_timing -setup -skip_last_gasp -repair_tns 10 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -63,6 +68,8 @@ global_route -end_incremental -congestion_report_file [file join $back_dir 7_1_c
 estimate_parasitics -global_routing
 report_corner_slack groute
 report_tree_latency groute
+puts [format "groute: %d slew, %d load and %d fanout violations after repair" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 set block [ord::get_db_block]
 dict for {name region} [find_taps] {
   report_tree $name [tree_sinks [[[$block findInst $name] findITerm X] getNet]]

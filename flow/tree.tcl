@@ -3,6 +3,11 @@ proc is_buffer {inst} {
   string match sg13g2_buf_* [[$inst getMaster] getName]
 }
 
+# Antenna diodes that repair puts on clock nets are loads, not sinks.
+proc is_diode {inst} {
+  string match sg13g2_antenna* [[$inst getMaster] getName]
+}
+
 proc is_register {inst} {
   regexp {^sg13g2_s?df} [[$inst getMaster] getName]
 }
@@ -73,7 +78,7 @@ proc tree_sinks {net} {
           if {$out ne "NULL"} {
             lappend next $out
           }
-        } elseif {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        } elseif {![string match sg13g2_inv_* [[$inst getMaster] getName]] && ![is_diode $inst]} {
           lappend sinks [pin_name $iterm]
         }
       }
