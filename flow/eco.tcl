@@ -63,9 +63,8 @@ global_route -start_incremental
 # sg13g2_buf_1 fanout buffers from repair at global route, the first of them
 # driving 157 fF of routed wire at 0.99 ns of slew. Sizing that one buffer
 # to sg13g2_buf_4 by hand moved the path from -0.566 to +0.040 ns on the
-# extracted wires, where repair_timing's own sizing, which reads the changed
-# nets without their extracted wires, resized four cells and left -0.566.
-# Here every driver on a path within size_slack of failing that carries
+# extracted wires; repair_timing's sizing alone resized four cells there,
+# and setup read -0.037 ns after rerouting. Here every driver on a path within size_slack of failing that carries
 # more than size_load steps up in drive: buffers and inverters to the
 # smallest size that drives at most size_per_drive per unit, other cells to
 # their next size. A resized cell keeps its nets and their extracted wires,
