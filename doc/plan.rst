@@ -563,9 +563,14 @@ use the tree builder for nothing:
   each group gets a buffer at its centre. The buffers are grouped the same
   way, level by level (at most 300 um at level 2 and 800 um at level 3),
   for four levels, and a fifth where more than eight groups remain
-  (``sg13g2_buf_8`` at the two lower levels, ``sg13g2_buf_16`` above).
-  Every net keeps the kit's fanout limit of 8, and every leaf net stays
-  within its group of nearby sinks.
+  (``sg13g2_buf_8`` at the three lower levels, ``sg13g2_buf_16`` above).
+  A group is also cut while its net, estimated as a spanning tree from the
+  buffer at its centre, would load the buffer beyond 190 fF at the slow
+  corner, against the 250 fF load limit. Each buffer goes to the nearest
+  free point of a row before the next level is grouped, so that no level is
+  grouped from a place on an SRAM that legalisation would change. Every net
+  keeps the kit's fanout limit of 8, and every leaf net stays within its
+  group of nearby sinks.
 - Each tap hangs on a chain of its own from the region driver. The chain
   starts with a repeater beside the driver, so the driver's net stays short,
   and then has the same number of repeaters on every chain of the clock,
@@ -579,7 +584,14 @@ use the tree builder for nothing:
   wire.
 - What the wire leaves between taps is trimmed with ``sg13g2_buf_4`` stages
   (about 0.12 ns each at the slow corner) in front of the early taps,
-  aligning their latest sinks. No delay cell is used in the clock network,
+  aligning their latest sinks at placement. After detailed routing the tree
+  is trimmed again on the extracted wires, in a stage of its own: early taps
+  and, level by level below them, early subtrees get ``sg13g2_buf_4``
+  stages in front (about 0.15 ns each there), each aligned to the latest
+  sink of its parent, and only the nets whose pins changed are routed
+  again. Placement and global-route estimates do not show the spread inside
+  the taps that routing gives (0.18 ns at placement, 0.82 ns routed before
+  this trim on r14), so the routed wires are where it is balanced. No delay cell is used in the clock network,
   because each would add up to 0.8 ns of delay that two communicating flops
   do not share, and the 5% derates act on it from both sides.
 - The root net, the region drivers' nets and the chain nets take a

@@ -146,3 +146,33 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - not run
      - not recorded
      - r13_global_route_trim.rst
+   * - r14
+     - ec80deb
+     - routed GDS with routed trim and drive-sizing ECO, sign-off in the project's build folder (flow of 60d6121, see the record)
+     - 0.075
+     - 0.000
+     - 0.044 (fast, both modes)
+     - 0
+     - not ended when recorded
+     - 1.93
+     - r14_routed_trim.rst
+   * - r15
+     - ec80deb
+     - global route, stopped at the -0.4 ns floor (level 4 as sg13g2_buf_8)
+     - -0.472 (global route, after repair)
+     - not recorded
+     - 0.054 (fast)
+     - 0
+     - not run
+     - not recorded
+     - r14_routed_trim.rst
+   * - r16
+     - ec80deb
+     - global route, stopped at the -0.4 ns floor (SRAM crossings weighted in the tree's load estimate)
+     - -0.463 (global route, after repair)
+     - not recorded
+     - 0.046 (fast)
+     - 0
+     - not run
+     - not recorded
+     - r14_routed_trim.rst
