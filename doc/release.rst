@@ -50,12 +50,13 @@ final database. The integration notes give how the models are used.
 Open
 ----
 
-- setup: -0.102 ns at the slow corner on one endpoint, where the launch
-  clock comes late through an overloaded level-2 clock buffer;
-- electrical: 316 pins over the SDC's 250 fF load limit and 2 over its
-  2.0 ns slew limit at the slow corner;
-- the ``core_clk`` window: 0.740 ns against 0.45 ns (own clock check),
-  after three attempts;
+As of r14 (``runs/r14_routed_trim.rst``), the best routed database, whose
+setup, hold and ``core_clk`` window now meet their limits:
+
+- electrical: 208 pins over the SDC's 250 fF load limit and 50 over its
+  2.0 ns slew limit at the slow corner, so a release run would still fail;
+- r14 ran in the project's build folder; the clean-checkout run of the same
+  flow (r17) had not ended when this was written;
 - placed slack at -0.157 ns against 0 ns, and corner keep-outs not yet
   re-sized for the rebuilt tree.
 

@@ -139,7 +139,7 @@ Sign-off of ECO (c)
 -------------------
 
 ``signoff run signoff/cedch.toml`` on r14's final database with ECO (c),
-in a checkout of bb9198c's parent whose build folder held r14's synthesis
+in a checkout of 60d6121 whose build folder held r14's synthesis
 netlist and final database. When this record was written every check had
 ended but drc and the goals:
 
