@@ -176,3 +176,13 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - not run
      - not recorded
      - r14_routed_trim.rst
+   * - r17
+     - ec80deb
+     - ``make signoff`` from an empty build folder (ce05a94, moved to bb9198c before the ECO); drc not ended when recorded
+     - 0.075
+     - 0.000
+     - 0.044 (fast, both modes)
+     - 0
+     - not ended when recorded
+     - 1.93
+     - r14_routed_trim.rst

@@ -161,8 +161,22 @@ Own checks on the same database and netlist: clock tree PASS
 on 8 chains), four-state PASS, floorplan and scan rules PASS (utilization
 54.5%, cells 1,929,990 um2).
 
-r17, ``make signoff`` from a clean checkout, started at ce05a94 and moved
-to 60d6121 and then bb9198c while detailed routing and the ECO ran (eco.tcl
-and signoff/pending changed, no stage before the ECO); its synthesis,
-global-route, routed, trim and ECO figures equalled r14's line for line as
-far as it had run.
+r14's sign-off was stopped during drc so that it would not run beside
+r17's (two sign-offs at once ran out of memory on r12).
+
+r17
+---
+
+r17 is ``make signoff`` with ``--record`` from a clean checkout into an
+empty build folder, at 8 threads on CPUs 8 to 14, started at 07:55 UTC at
+ce05a94. The checkout moved to 60d6121 and then bb9198c while detailed
+routing ran, before its ECO stage started (eco.tcl and signoff/pending
+changed; no earlier stage's input did). Its synthesis netlist equalled
+r14's byte for byte, and its global-route (-0.248 ns), routed (-0.515 ns),
+trim (168 stages, 242 nets) and ECO (+0.075 ns setup, +0.021 ns hold fast)
+figures equalled r14's line for line. Its sign-off, as far as it had run
+at 12:50 UTC: passed lock, design, size, bench, placement, structure,
+antenna, grid, coverage, crossings, equiv, parasitics, corners, slack (42
+of 42 items), macros, gatesim, constrained, clocks, exceptions, sdc, power,
+mutants, routing, ir, lvs and rtl; electrical open with r14's figures
+(208 load and 50 slew pins at the slow corner); drc still running.
