@@ -12,7 +12,7 @@ BACK_SETTINGS = $(BACK_DIR)/settings.tcl $(BACK_DIR)/corners.tcl $(BACK_DIR)/tre
 BACK_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 SHIFT_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
 
-.PHONY: tree cts shift groute route trim eco shift-eco final FORCE
+.PHONY: tree cts shift groute route trim elec eco shift-eco final FORCE
 
 # CONTENT STAMPS
 # As in the front stages, a stamp holds the hashes of a stage's inputs and
@@ -31,7 +31,8 @@ $(eval $(call back_stamp,shift,$(BACK_DIR)/shift_hold.tcl $(BACK_SETTINGS) $(BAC
 $(eval $(call back_stamp,groute,$(BACK_DIR)/groute.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/6_3_shift.odb))
 $(eval $(call back_stamp,route,$(BACK_DIR)/route.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_1_groute.odb))
 $(eval $(call back_stamp,trim,$(BACK_DIR)/trim.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_route.odb))
-$(eval $(call back_stamp,eco,$(BACK_DIR)/eco.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_trim.odb))
+$(eval $(call back_stamp,elec,$(BACK_DIR)/eco_elec.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_trim.odb))
+$(eval $(call back_stamp,eco,$(BACK_DIR)/eco.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_elec.odb))
 $(eval $(call back_stamp,shift_eco,$(BACK_DIR)/eco_shift.tcl $(BACK_SETTINGS) $(SHIFT_SDC),$(BACK_BUILD)/7_3_eco.odb))
 $(eval $(call back_stamp,final,$(BACK_DIR)/finish.tcl $(BACK_SETTINGS),$(BACK_BUILD)/7_4_shift.odb))
 
@@ -66,6 +67,11 @@ $(BACK_BUILD)/7_2_trim.odb: $(BACK_BUILD)/trim.inputs
 	$(BACK_OPENROAD) $(BACK_DIR)/trim.tcl > $(BACK_BUILD)/logs/7_2_trim.log 2>&1
 	grep '^trim:' $(BACK_BUILD)/logs/7_2_trim.log
 
+# SLEW AND LOAD ON THE ROUTED WIRES
+$(BACK_BUILD)/7_2_elec.odb: $(BACK_BUILD)/elec.inputs
+	$(BACK_OPENROAD) $(BACK_DIR)/eco_elec.tcl > $(BACK_BUILD)/logs/7_2_elec.log 2>&1
+	grep '^eco_elec\|^elec:' $(BACK_BUILD)/logs/7_2_elec.log
+
 # ROUTED ECO
 $(BACK_BUILD)/7_3_eco.odb: $(BACK_BUILD)/eco.inputs
 	$(BACK_OPENROAD) $(BACK_DIR)/eco.tcl > $(BACK_BUILD)/logs/7_3_eco.log 2>&1
@@ -87,6 +93,7 @@ shift: $(BACK_BUILD)/6_3_shift.odb
 groute: $(BACK_BUILD)/7_1_groute.odb
 route: $(BACK_BUILD)/7_2_route.odb
 trim: $(BACK_BUILD)/7_2_trim.odb
+elec: $(BACK_BUILD)/7_2_elec.odb
 eco: $(BACK_BUILD)/7_3_eco.odb
 shift-eco: $(BACK_BUILD)/7_4_shift.odb
 final: $(BACK_BUILD)/final/cedch.gds

@@ -23,14 +23,24 @@ proc read_corner_libraries {} {
 set corner_cap_scale {slow 1.12 fast 0.88}
 set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
+#
+# The layer capacitances are fitted to extraction, not the platform's. On
+# r14's final database scripts/wire_lengths.py and scripts/fit_layer_cap.py
+# fitted the extracted totals of 40,672 routed signal nets over 20 um to
+# their routed length per layer (17.7% rms): Metal5 carries 1.76e-4 pF/um,
+# 2.06 times the platform's 8.57e-5, and Metal2 to Metal4 0.84 to 0.94
+# times theirs. With the platform's figures the nets over 150 fF read 1.46
+# times their estimate once extracted (median of 808 nets), so repair at
+# global route left 208 pins over the 250 fF limit at sign-off on r14; with
+# the fitted figures the same nets read 1.09 times.
 proc set_corner_rc {} {
   global corner_cap_scale cut_ohms
   set layers {
     Metal1 8.54576E-03 1e-10
-    Metal2 2.53519E-03 1.69121E-04
-    Metal3 1.54329E-03 1.82832E-04
-    Metal4 6.31424E-04 1.66454E-04
-    Metal5 6.84051E-04 8.57431E-05
+    Metal2 2.53519E-03 1.421E-04
+    Metal3 1.54329E-03 1.546E-04
+    Metal4 6.31424E-04 1.564E-04
+    Metal5 6.84051E-04 1.764E-04
   }
   dict for {corner scale} $corner_cap_scale {
     foreach {layer resistance capacitance} $layers {

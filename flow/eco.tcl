@@ -8,7 +8,7 @@ if {[info exists ::env(BACK_BUILD)]} {
 
 # LIBRARIES
 read_corner_libraries
-read_db [file join $back_dir 7_2_trim.odb]
+read_db [file join $back_dir 7_2_elec.odb]
 set ::clock_tree_built 1
 set ::test_ports_free 1
 read_sdc $func_sdc
@@ -18,9 +18,9 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # ROUTED TIMING
-# The routing stage extracted these wires already.
+# The slew and load stage extracted these wires already.
 foreach corner {slow fast} {
-  read_spef -corner $corner [file join $back_dir 7_2_trim.$corner.spef]
+  read_spef -corner $corner [file join $back_dir 7_2_elec.$corner.spef]
 }
 report_corner_slack eco
 
@@ -31,7 +31,7 @@ set outside [at_mean_arrival iq_clk]
 set_input_delay {*}$outside -min 0.0 [get_ports {smp_valid smp_data[*]}]
 
 # REPAIR
-# Slew and load are not repaired here. On r14 repair_design on the extracted
+# Slew and load are not repaired here but in the stage before. On r14 repair_design on the extracted
 # wires found 498 pins within 15% of the load limit and inserted 88 buffers,
 # some of them sg13g2_buf_1 on routed wires of 275 fF: their new nets carry
 # no parasitics in this session, so setup repair saw them as free, and

@@ -81,8 +81,12 @@ check_placement -verbose
 connect_supplies
 
 # Detailed routing starts only when setup at global route is within
-# groute_setup_floor, since what remains is left to a small routed ECO.
-set groute_setup_floor -0.4             ;# ns
+# groute_setup_floor, since what remains is left to a small routed ECO. On
+# r14 the routed ECO's drive sizing closed setup from -0.515 ns on the
+# extracted wires (-0.248 ns here, on the platform's layer capacitances,
+# which read Metal5 at half its extracted figure); with the fitted figures
+# this stage reads nearer the routed wires, so the floor is set at -0.6 ns.
+set groute_setup_floor -0.6             ;# ns
 set worst [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
 set worst_slack [get_property $worst slack]
 puts [format "groute: worst setup %.3f ns before detailed routing" $worst_slack]
