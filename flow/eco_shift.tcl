@@ -14,6 +14,13 @@ if {[info exists ::env(BACK_BUILD)]} {
 # on the extracted wires, and repairs hold only where shift-mode hold falls
 # below shift_hold_floor, with the same routed ECO steps as the functional
 # one.
+#
+# It also steps up, by one size, the driver of every pin still over the
+# slew limit: on r18 the slew and load stage left two pins of one net at
+# 2.03 ns against 2.0 (_171766_/Y driving _171791_/B), whose driver keeps
+# the nearer loads and the wire to the first buffer of its split. Both
+# modes share the slew and load limits. A resized cell keeps its nets, which
+# are routed again like those of the hold repair.
 set shift_hold_floor 0.02               ;# ns
 
 read_corner_libraries
@@ -30,7 +37,47 @@ foreach corner {slow fast} {
 set worst [report_corner_slack shift]
 set hold [expr {min([dict get $worst slow,min], [dict get $worst fast,min])}]
 
-if {$hold < $shift_hold_floor} {
+# The pins over the slew limit in the functional mode, from a session of
+# its own (flow/slew_violators.tcl), since shift mode leaves slews off much
+# of the logic: on r14's routed ECO it listed 2 pins, sign-off 50.
+set slew_script [file join [file dirname [info script]] slew_violators.tcl]
+proc slew_violators {} {
+  global back_dir slew_script
+  exec openroad -no_init -exit -threads 8 $slew_script >@ stdout 2>@ stderr
+  set file [open [file join $back_dir 7_3_eco_slew.txt]]
+  set pins [split [string trim [read $file]] "\n"]
+  close $file
+  return [lmap pin $pins {expr {$pin eq "" ? [continue] : $pin}}]
+}
+
+proc db_iterm {name} {
+  global block
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$iterm eq "NULL"} {
+    error "eco_shift: no pin $name in the database"
+  }
+  return $iterm
+}
+
+set db [ord::get_db]
+set slow_drivers [dict create]
+foreach name [slew_violators] {
+  set net [[db_iterm $name] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set slow_drivers [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+puts "eco_shift: [dict size $slow_drivers] drivers of pins over the slew limit"
+
+if {$hold < $shift_hold_floor || [dict size $slow_drivers] > 0} {
   set masters [dict create]
   set places [dict create]
   foreach inst [$block getInsts] {
@@ -46,13 +93,34 @@ if {$hold < $shift_hold_floor} {
     }
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin 0.05
+  dict for {name inst} $slow_drivers {
+    set master [[$inst getMaster] getName]
+    set bigger ""
+    if {[regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base size]} {
+      foreach step {1 2 4 8 16} {
+        if {$step > $size && [$db findMaster ${base}_$step] ne "NULL"} {
+          set bigger ${base}_$step
+          break
+        }
+      }
+    }
+    if {$bigger ne ""} {
+      $inst swapMaster [$db findMaster $bigger]
+      puts "eco_shift: slew, driver $name from $master to $bigger"
+    } else {
+      puts "eco_shift: slew, driver $name ($master) has no bigger size"
+    }
+  }
+  if {$hold < $shift_hold_floor} {
+    repair_timing -hold -hold_margin 0.05
+  }
   foreach net $port_nets {
     $net setDoNotTouch false
   }
   set moved [list]
   foreach inst [$block getInsts] {
-    if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend moved $inst
     }
@@ -97,6 +165,6 @@ if {$hold < $shift_hold_floor} {
   read_signoff_parasitics [file join $back_dir 7_4_shift.spef]
   report_corner_slack shift
 } else {
-  puts [format "eco_shift: shift-mode hold %.3f ns meets %.2f ns, database unchanged" $hold $shift_hold_floor]
+  puts [format "eco_shift: shift-mode hold %.3f ns meets %.2f ns and no pin is over the slew limit, database unchanged" $hold $shift_hold_floor]
   write_db [file join $back_dir 7_4_shift.odb]
 }
