@@ -610,7 +610,16 @@ All ``core_clk`` sinks, SRAM clock pins included, fall in one insertion window
 of at most 0.45 ns. The tree is timed with sign-off's wire figures (20 ohm a
 cut, capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one)
 at placement, again on global-route wires before detailed routing, and on the
-extracted wires of the routed database.
+extracted wires of the routed database. The estimates' layer capacitances are
+fitted to the extraction of a routed database of this block (Metal5 carries
+about twice the platform's figure), so that repair at global route sees long
+nets at their routed load.
+
+After the routed trim, one stage mends slew and load on the extracted wires:
+a net still over the load limit gets a chain of buffers spread along its
+routed path, and a clock net over it has its loads split into two equal
+groups behind a buffer each, so that every sink below it gains the same
+delay. The setup ECO then sizes on that stage's own extraction.
 
 .. list-table::
    :header-rows: 1

@@ -395,7 +395,19 @@ foreach inst [$block getInsts] {
 }
 set split_nets [dict create]
 set chain_index 0
-dict for {name load} [violating_pins capacitance] {
+# The timer lists the pins over load_floor with the load limit set there
+# for this list alone, and the SDC's limit back after it. On r18 only pins
+# over the SDC's limit were listed, and wire22145/X, under it on the flow's
+# extraction before fill, read 250.7 fF at sign-off.
+if {![regexp {set_max_capacitance ([0-9.]+) \[current_design\]} [read [set sdc_file [open $func_sdc]]] -> sdc_load_limit]} {
+  error "eco_elec: no set_max_capacitance for the design in $func_sdc"
+}
+close $sdc_file
+set_max_capacitance $load_floor [current_design]
+set heavy_pins [violating_pins capacitance]
+set_max_capacitance $sdc_load_limit [current_design]
+puts "eco_elec: [dict size $heavy_pins] pins over $load_floor pF"
+dict for {name load} $heavy_pins {
   set driver [db_iterm $name]
   set net [$driver getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [dict exists $split_nets [$net getName]]

@@ -108,7 +108,40 @@ if {$hold < $shift_hold_floor || [dict size $slow_drivers] > 0} {
       $inst swapMaster [$db findMaster $bigger]
       puts "eco_shift: slew, driver $name from $master to $bigger"
     } else {
-      puts "eco_shift: slew, driver $name ($master) has no bigger size"
+      # No larger cell in the kit (r18: _171766_, sg13g2_a221oi_1): an
+      # sg13g2_buf_4 beside the driver takes over the whole net.
+      set net ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+          set pin $iterm
+        }
+      }
+      if {$net eq ""} {
+        error "eco_shift: driver $name drives no net"
+      }
+      set index 0
+      while {[$block findInst eslew$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eslew$index]
+      lassign [$pin getAvgXY] found x y
+      if {!$found} {
+        lassign [$inst getLocation] x y
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set out [odb::dbNet_create $block eslew${index}_net]
+      $out setSigType SIGNAL
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $pin} {
+          $iterm disconnect
+          $iterm connect $out
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out
+      puts "eco_shift: slew, driver $name ($master) has no bigger size, eslew$index in front of its loads"
     }
   }
   if {$hold < $shift_hold_floor} {
