@@ -50,13 +50,14 @@ final database. The integration notes give how the models are used.
 Open
 ----
 
-As of r14 (``runs/r14_routed_trim.rst``), the best routed database, whose
-setup, hold and ``core_clk`` window now meet their limits:
+As of r18 (``runs/r18_fitted_caps.rst``), ``make signoff`` from a clean
+checkout into an empty build folder, the best routed database, whose setup,
+hold and ``core_clk`` window meet their limits:
 
-- electrical: 208 pins over the SDC's 250 fF load limit and 50 over its
-  2.0 ns slew limit at the slow corner, so a release run would still fail;
-- r14 ran in the project's build folder; the clean-checkout run of the same
-  flow (r17) had not ended when this was written;
+- electrical: 2 pins of one net over the SDC's 2.0 ns slew limit
+  (2.033 ns) and 1 pin over its 250 fF load limit (250.7 fF) at the slow
+  corner, so a release run would still fail (r14: 50 and 208);
+- the ``core_clk`` window meets its limit by 0.011 ns (0.439 ns);
 - placed slack at -0.157 ns against 0 ns, and corner keep-outs not yet
   re-sized for the rebuilt tree.
 

@@ -186,3 +186,13 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - not ended when recorded
      - 1.93
      - r14_routed_trim.rst
+   * - r18
+     - ec80deb
+     - ``make signoff`` from an empty build folder (e8f46ad, its slew and load stage and later stages at 7e748ef and 1728bfc); fitted layer capacitances, slew and load stage
+     - 0.061
+     - 0.000
+     - 0.050 (fast, shift mode; 0.051 functional)
+     - 0
+     - see r18_fitted_caps.rst
+     - not recorded
+     - r18_fitted_caps.rst

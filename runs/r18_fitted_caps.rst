@@ -151,6 +151,13 @@ the slew and load stage put ``clk_lanes5_tap_net``'s loads behind two
 ``sg13g2_buf_16`` after the trim: the lanes region's latest sink moved from
 2.737 to 2.813 ns. It passes by 0.011 ns.
 
+The other own checks (same run of ``make own-checks``)::
+
+    PASS idle_power 13.3% (idle 14.555 mW, workload 109.066 mW, 1557288 ns windows)
+    PASS scan_shift 16098 flops on 8 chains, longest 2568, every chain shifted its pattern at 40 ns
+    FOUR-STATE PASS (10066 core cycles)
+    check_floorplan: all passed (utilization 54.7%, cells 1940318 um2, macros 1394648 um2)
+
 Changes after r18, in trial runs only
 -------------------------------------
 
