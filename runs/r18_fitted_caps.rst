@@ -161,13 +161,43 @@ The other own checks (same run of ``make own-checks``)::
 Changes after r18, in trial runs only
 -------------------------------------
 
-Two changes answer what r18's sign-off left; each was run once, by itself,
-on r18's own databases in a build folder of its own at 4 threads, and
-neither is in a full run or a sign-off:
+Two changes answer what r18's sign-off left. Each was started once, by
+itself, on r18's own databases in a build folder of its own at 4 threads,
+and each was stopped during its antenna rounds, before its database and
+extraction were written, to leave the cores to r18's DRC; neither is in a
+full run or a sign-off, and what they do to slack, load and slew after
+routing is not known:
 
 - the slew and load stage lists every pin over 225 fF (the timer's load
   limit set there for the list alone), not only those over the SDC's
-  250 fF: on r18's trimmed database it split 141 nets with 144 buffers;
+  250 fF: on r18's trimmed database it split 141 nets with 144 buffers
+  and routed 285 nets again (39 antenna nets in its first round);
 - the shift-mode stage puts an ``sg13g2_buf_4`` beside a slew driver that
   has no larger size, in front of all its loads: on r18's ECO database it
-  placed ``eslew0`` in front of ``_171766_``'s loads.
+  placed ``eslew0`` in front of ``_171766_``'s loads and routed 206 nets
+  again with its hold repair.
+
+Sign-off of r18
+---------------
+
+``signoff run signoff/cedch.toml --record``, run by ``make signoff`` in
+r18's checkout on its final database. Its pending row for electrical still
+held r14's text, as committed when the run started. When this record was
+written every check had ended but drc and the goals:
+
+- passed: lock, design, size, bench, placement, structure, antenna, grid,
+  coverage, equiv, parasitics, slack (42 of 42 items), corners, crossings,
+  macros, constrained, clocks, exceptions, sdc, gatesim, routing, mutants,
+  power, ir, lvs, rtl;
+- slack: setup +0.061 ns slow, +1.654 typical, +2.445 fast; hold +0.134
+  slow, +0.094 typical, +0.051 fast; shift mode setup +21.007 ns and hold
+  +0.050 ns fast;
+- electrical open, 15 of 19 items::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst _171791_/B 2.033 ns (at most 2), _171766_/Y 2.032 ns (at most 2)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst wire22145/X 250.7 fF (at most 250)
+    fail slew/shift/slow_1p08V_125C: the same two pins
+    fail capacitance/shift/slow_1p08V_125C: the same pin
+
+The flow's reading of slack agrees with sign-off's: +0.061 ns setup and
++0.051 ns hold on both.
