@@ -30,9 +30,9 @@ $(eval $(call back_stamp,cts,$(BACK_DIR)/cts_repair.tcl $(BACK_SETTINGS) $(BACK_
 $(eval $(call back_stamp,shift,$(BACK_DIR)/shift_hold.tcl $(BACK_SETTINGS) $(BACK_SDC) $(SHIFT_SDC),$(BACK_BUILD)/6_2_cts.odb))
 $(eval $(call back_stamp,groute,$(BACK_DIR)/groute.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/6_3_shift.odb))
 $(eval $(call back_stamp,route,$(BACK_DIR)/route.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_1_groute.odb))
-$(eval $(call back_stamp,trim,$(BACK_DIR)/trim.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_route.odb))
-$(eval $(call back_stamp,elec,$(BACK_DIR)/eco_elec.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_trim.odb))
-$(eval $(call back_stamp,eco,$(BACK_DIR)/eco.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_elec.odb))
+$(eval $(call back_stamp,elec,$(BACK_DIR)/eco_elec.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_route.odb))
+$(eval $(call back_stamp,trim,$(BACK_DIR)/trim.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_elec.odb))
+$(eval $(call back_stamp,eco,$(BACK_DIR)/eco.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_trim.odb))
 $(eval $(call back_stamp,shift_eco,$(BACK_DIR)/eco_shift.tcl $(BACK_SETTINGS) $(SHIFT_SDC),$(BACK_BUILD)/7_3_eco.odb))
 $(eval $(call back_stamp,final,$(BACK_DIR)/finish.tcl $(BACK_SETTINGS),$(BACK_BUILD)/7_4_shift.odb))
 
@@ -62,15 +62,18 @@ $(BACK_BUILD)/7_2_route.odb: $(BACK_BUILD)/route.inputs
 	$(BACK_OPENROAD) $(BACK_DIR)/route.tcl > $(BACK_BUILD)/logs/7_2_route.log 2>&1
 	grep '^route:' $(BACK_BUILD)/logs/7_2_route.log
 
+# SLEW AND LOAD ON THE ROUTED WIRES
+# Ahead of the trim, so that the trim also balances the clock nets that this
+# stage splits (on r18, where it ran after the trim, one split tap net moved
+# its sinks 0.08 ns later and left the core_clk window at 0.439 ns).
+$(BACK_BUILD)/7_2_elec.odb: $(BACK_BUILD)/elec.inputs
+	$(BACK_OPENROAD) $(BACK_DIR)/eco_elec.tcl > $(BACK_BUILD)/logs/7_2_elec.log 2>&1
+	grep '^eco_elec\|^elec:' $(BACK_BUILD)/logs/7_2_elec.log
+
 # ROUTED TREE TRIM
 $(BACK_BUILD)/7_2_trim.odb: $(BACK_BUILD)/trim.inputs
 	$(BACK_OPENROAD) $(BACK_DIR)/trim.tcl > $(BACK_BUILD)/logs/7_2_trim.log 2>&1
 	grep '^trim:' $(BACK_BUILD)/logs/7_2_trim.log
-
-# SLEW AND LOAD ON THE ROUTED WIRES
-$(BACK_BUILD)/7_2_elec.odb: $(BACK_BUILD)/elec.inputs
-	$(BACK_OPENROAD) $(BACK_DIR)/eco_elec.tcl > $(BACK_BUILD)/logs/7_2_elec.log 2>&1
-	grep '^eco_elec\|^elec:' $(BACK_BUILD)/logs/7_2_elec.log
 
 # ROUTED ECO
 $(BACK_BUILD)/7_3_eco.odb: $(BACK_BUILD)/eco.inputs

@@ -8,7 +8,7 @@ if {[info exists ::env(BACK_BUILD)]} {
 
 # LIBRARIES
 read_corner_libraries
-read_db [file join $back_dir 7_2_elec.odb]
+read_db [file join $back_dir 7_2_trim.odb]
 set ::clock_tree_built 1
 set ::test_ports_free 1
 read_sdc $func_sdc
@@ -18,9 +18,9 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # ROUTED TIMING
-# The slew and load stage extracted these wires already.
+# The trim stage extracted these wires already.
 foreach corner {slow fast} {
-  read_spef -corner $corner [file join $back_dir 7_2_elec.$corner.spef]
+  read_spef -corner $corner [file join $back_dir 7_2_trim.$corner.spef]
 }
 report_corner_slack eco
 

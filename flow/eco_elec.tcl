@@ -14,9 +14,12 @@ if {[info exists ::env(BACK_BUILD)]} {
 # them sg13g2_buf_1 long-wire buffers from that repair driving Metal5 runs
 # whose capacitance the platform's layer figures read at half (the layer
 # figures are now fitted, see flow/corners.tcl). This stage mends what
-# remains on the trimmed database, timed on its extracted wires, and routes
-# again the nets that it changed; the setup ECO then sizes on this stage's
-# own extraction, so every cell placed here is timed with its routed wire.
+# remains on the routed database, timed on its extracted wires, and routes
+# again the nets that it changed. The routed tree trim runs after it (since
+# r19; on r18 it ran before, and the clock net that this stage split there
+# widened the core_clk window by 0.071 ns after the trim), so that the trim
+# balances the split clock nets too; the setup ECO then sizes on the trim's
+# extraction, so every cell placed here is timed with its routed wire.
 #
 # The resizer does not serve here. On r14's trimmed database
 # repair_design -cap_margin 25 -slew_margin 20 on the extracted wires
@@ -53,7 +56,7 @@ set signal_split_cell sg13g2_buf_4
 set clock_split_cell sg13g2_buf_16
 
 read_corner_libraries
-read_db [file join $back_dir 7_2_trim.odb]
+read_db [file join $back_dir 7_2_route.odb]
 set ::clock_tree_built 1
 set ::test_ports_free 1
 read_sdc $func_sdc
@@ -65,7 +68,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 foreach corner {slow fast} {
-  read_spef -corner $corner [file join $back_dir 7_2_trim.$corner.spef]
+  read_spef -corner $corner [file join $back_dir 7_2_route.$corner.spef]
 }
 
 # Pins over the slew and load limits at any corner, as report_check_types

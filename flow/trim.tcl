@@ -22,10 +22,13 @@ if {[info exists ::env(BACK_BUILD)]} {
 # 168 stages in front of 86 buffers brought the clock pins within 2.40 to
 # 2.75 ns. Trims are made in the database in a session that runs no repair
 # (repair in the same session as such cells stopped with EST-0104 on r11).
+# It reads the slew and load stage's database, so that the clock nets which
+# that stage splits along their routed wires are trimmed as well: the walk
+# below takes their sg13g2_buf_16 as one more level of the subtree.
 
 # LIBRARIES
 read_corner_libraries
-read_db [file join $back_dir 7_2_route.odb]
+read_db [file join $back_dir 7_2_elec.odb]
 set ::clock_tree_built 1
 set ::test_ports_free 1
 read_sdc $func_sdc
@@ -38,7 +41,7 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock Metal3-$signal_layer_top
 
 foreach corner {slow fast} {
-  read_spef -corner $corner [file join $back_dir 7_2_route.$corner.spef]
+  read_spef -corner $corner [file join $back_dir 7_2_elec.$corner.spef]
 }
 
 proc arrival {pin} {
