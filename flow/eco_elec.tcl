@@ -97,17 +97,10 @@ proc electrical_violations {stage} {
     }
   }
   puts "eco_elec: $stage: $slew slew and $load load violations"
-  return [expr {$slew + $load}]
+  return [list $slew $load]
 }
 report_corner_slack elec
 set before [electrical_violations "extracted wires before repair"]
-
-set masters [dict create]
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set places [$inst getName] [$inst getLocation]
-}
 
 proc centre_of {loads} {
   set xs [lmap iterm $loads {lindex [pin_xy $iterm] 0}]
@@ -384,10 +377,7 @@ proc bigger_master {master} {
   return ""
 }
 
-# The router follows every change from here on.
-global_route -start_incremental
-
-# LOAD
+# The SRAMs' outlines, which no buffer of a split may fall on.
 set macro_boxes [list]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -396,8 +386,6 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   }
 }
-set split_nets [dict create]
-set chain_index 0
 # The timer lists the pins over load_floor with the load limit set there
 # for this list alone, and the SDC's limit back after it. On r18 only pins
 # over the SDC's limit were listed, and wire22145/X, under it on the flow's
@@ -406,130 +394,203 @@ if {![regexp {set_max_capacitance ([0-9.]+) \[current_design\]} [read [set sdc_f
   error "eco_elec: no set_max_capacitance for the design in $func_sdc"
 }
 close $sdc_file
-set_max_capacitance $load_floor [current_design]
-set heavy_pins [violating_pins capacitance]
-set_max_capacitance $sdc_load_limit [current_design]
-puts "eco_elec: [dict size $heavy_pins] pins over $load_floor pF"
-dict for {name load} $heavy_pins {
-  set driver [db_iterm $name]
-  set net [$driver getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [dict exists $split_nets [$net getName]]
-      || [$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  if {$load <= $load_floor} {
-    continue
-  }
-  set loads [lmap iterm [net_loads $net] {expr {[is_diode [$iterm getInst]] ? [continue] : $iterm}}]
-  if {[llength $loads] == 0} {
-    continue
-  }
-  dict set split_nets [$net getName] 1
-  set driver_xy [pin_xy $driver]
-  lassign $driver_xy dx dy
-  set groups [expr {[llength $loads] < 2 ? [list $loads] : [two_groups $loads]}]
-  if {[$net getSigType] eq "CLOCK"} {
-    foreach group $groups {
-      chain_group $net $group $clock_split_cell clk_esplit 2 $driver_xy
-    }
-    set moved [llength $loads]
-    set count 2
-  } else {
-    set far [lindex $groups 0]
-    set far_d -1.0
-    foreach group $groups {
-      lassign [centre_of $group] cx cy
-      set d [expr {abs($cx - $dx) + abs($cy - $dy)}]
-      if {$d > $far_d} {
-        set far_d $d
-        set far $group
+set chain_index 0
+
+# The antenna diodes on a net that is split go with the group of the load
+# nearest to each. On r19's first pass they all stayed on the driver's net,
+# which still had to reach the far end for them: five drivers read 254 to
+# 294 fF after their split, each with a diode beside its far load.
+proc attach_diodes {net groups} {
+  set diodes [lmap iterm [net_loads $net] {expr {[is_diode [$iterm getInst]] ? $iterm : [continue]}}]
+  foreach diode $diodes {
+    lassign [pin_xy $diode] x y
+    set best 0
+    set best_d 1e18
+    for {set k 0} {$k < [llength $groups]} {incr k} {
+      foreach iterm [lindex $groups $k] {
+        lassign [pin_xy $iterm] lx ly
+        set d [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$d < $best_d} {
+          set best_d $d
+          set best $k
+        }
       }
     }
-    set count [expr {max(2, int(ceil($load / $segment_load)))}]
-    chain_group $net $far $signal_split_cell esplit $count $driver_xy
-    set moved [llength $far]
+    lset groups $best [concat [lindex $groups $best] [list $diode]]
   }
-  puts [format "eco_elec: %s net %s at %.3f pF, %d of %d loads behind %d buffers" \
-    [string tolower [$net getSigType]] [$net getName] $load $moved [llength $loads] \
-    [expr {[$net getSigType] eq "CLOCK" ? [llength $groups] : $count - 1}]]
-}
-puts "eco_elec: [dict size $split_nets] nets split, $chain_index buffers"
-
-# SLEW
-set stepped 0
-foreach name [dict keys [violating_pins slew]] {
-  set iterm [db_iterm $name]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [dict exists $split_nets [$net getName]]} {
-    continue
-  }
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    continue
-  }
-  set master [bigger_master [[$driver getMaster] getName]]
-  dict set split_nets [$net getName] 1
-  if {$master ne ""} {
-    $driver swapMaster [$db findMaster $master]
-    puts "eco_elec: slew at $name, driver [$driver getName] to $master"
-    incr stepped
-  }
-}
-puts "eco_elec: $stepped drivers stepped up for slew"
-
-# Only new and resized cells move in legalisation.
-set locked [list]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  return $groups
 }
 
-# Every net with a new, resized or moved cell loses its wire and is routed
-# again.
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [dict get $places $name] eq [$inst getLocation]} {
-    continue
+# One round: split the nets over load_floor, step up the drivers of pins
+# over the slew limit, legalise the new and resized cells, route the
+# changed nets again with their antenna rounds, and extract. A net whose
+# driver is still over load_floor after a round (its nearer group far from
+# it, on r19 one driver with both its loads over 600 um away) is split
+# again in the next round.
+proc elec_round {round} {
+  global block db load_floor sdc_load_limit segment_load chain_index back_dir \
+    signal_split_cell clock_split_cell
+  set masters [dict create]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
+  # The router follows every change from here on.
+  global_route -start_incremental
+
+  # LOAD
+  set split_nets [dict create]
+  set first_buffer $chain_index
+  set_max_capacitance $load_floor [current_design]
+  set heavy_pins [violating_pins capacitance]
+  set_max_capacitance $sdc_load_limit [current_design]
+  puts "eco_elec: round $round: [dict size $heavy_pins] pins over $load_floor pF"
+  dict for {name load} $heavy_pins {
+    set driver [db_iterm $name]
+    set net [$driver getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [dict exists $split_nets [$net getName]]
+        || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {$load <= $load_floor} {
+      continue
+    }
+    set loads [lmap iterm [net_loads $net] {expr {[is_diode [$iterm getInst]] ? [continue] : $iterm}}]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    dict set split_nets [$net getName] 1
+    set driver_xy [pin_xy $driver]
+    lassign $driver_xy dx dy
+    set groups [expr {[llength $loads] < 2 ? [list $loads] : [two_groups $loads]}]
+    if {[$net getSigType] eq "CLOCK"} {
+      set groups [attach_diodes $net $groups]
+      foreach group $groups {
+        chain_group $net $group $clock_split_cell clk_esplit 2 $driver_xy
+      }
+      set moved [llength $loads]
+      set count 2
+    } else {
+      set far 0
+      set far_d -1.0
+      for {set k 0} {$k < [llength $groups]} {incr k} {
+        lassign [centre_of [lindex $groups $k]] cx cy
+        set d [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        if {$d > $far_d} {
+          set far_d $d
+          set far $k
+        }
+      }
+      set moved [llength [lindex $groups $far]]
+      set groups [attach_diodes $net $groups]
+      set count [expr {max(2, int(ceil($load / $segment_load)))}]
+      chain_group $net [lindex $groups $far] $signal_split_cell esplit $count $driver_xy
+    }
+    puts [format "eco_elec: %s net %s at %.3f pF, %d of %d loads behind %d buffers" \
+      [string tolower [$net getSigType]] [$net getName] $load $moved [llength $loads] \
+      [expr {[$net getSigType] eq "CLOCK" ? [llength $groups] : $count - 1}]]
+  }
+  puts "eco_elec: round $round: [dict size $split_nets] nets split, [expr {$chain_index - $first_buffer}] buffers"
+
+  # SLEW
+  set stepped 0
+  foreach name [dict keys [violating_pins slew]] {
+    set iterm [db_iterm $name]
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [dict exists $split_nets [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set master [bigger_master [[$driver getMaster] getName]]
+    dict set split_nets [$net getName] 1
+    if {$master ne ""} {
+      $driver swapMaster [$db findMaster $master]
+      puts "eco_elec: slew at $name, driver [$driver getName] to $master"
+      incr stepped
     }
   }
+  puts "eco_elec: round $round: $stepped drivers stepped up for slew"
+
+  # Only new and resized cells move in legalisation.
+  set locked [list]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Every net with a new, resized or moved cell, and every net that lost
+  # a diode, loses its wire and is routed again.
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $places $name] eq [$inst getLocation]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach name [dict keys $split_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco_elec: round $round: $changed cells new, resized or moved, [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc [file join $back_dir 7_2_elec_drc.rpt] -droute_end_iter 64 -verbose 1
+
+  check_antennas
+  for {set pass 0} {$pass < 3 && [ant::antenna_violation_count] > 0} {incr pass} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    detailed_route -output_drc [file join $back_dir 7_2_elec_drc.rpt] -droute_end_iter 64 -verbose 1
+    check_antennas
+  }
+  connect_supplies
+
+  # REPAIRED TIMING
+  read_signoff_parasitics [file join $back_dir 7_2_elec.spef]
+  report_corner_slack elec
+  return [dict size $split_nets]
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# Up to three rounds, while a pin is over load_floor on the extracted
+# wires of the round before.
+for {set round 1} {$round <= 3} {incr round} {
+  if {[elec_round $round] == 0} {
+    break
+  }
+  set_max_capacitance $load_floor [current_design]
+  set over [dict size [violating_pins capacitance]]
+  set_max_capacitance $sdc_load_limit [current_design]
+  lassign [electrical_violations "extracted wires after round $round"] slew load
+  puts "eco_elec: round $round: $over pins over $load_floor pF, $load over the SDC's limit"
+  if {$over == 0} {
+    break
   }
 }
-puts "eco_elec: $changed cells new, resized or moved, [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc [file join $back_dir 7_2_elec_drc.rpt] -droute_end_iter 64 -verbose 1
-
-check_antennas
-for {set round 0} {$round < 3 && [ant::antenna_violation_count] > 0} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-  detailed_route -output_drc [file join $back_dir 7_2_elec_drc.rpt] -droute_end_iter 64 -verbose 1
-  check_antennas
-}
-connect_supplies
 write_db [file join $back_dir 7_2_elec.odb]
-
-# REPAIRED TIMING
-read_signoff_parasitics [file join $back_dir 7_2_elec.spef]
-report_corner_slack elec
-electrical_violations "extracted wires after repair"
