@@ -615,11 +615,17 @@ fitted to the extraction of a routed database of this block (Metal5 carries
 about twice the platform's figure), so that repair at global route sees long
 nets at their routed load.
 
-After the routed trim, one stage mends slew and load on the extracted wires:
-a net still over the load limit gets a chain of buffers spread along its
-routed path, and a clock net over it has its loads split into two equal
-groups behind a buffer each, so that every sink below it gains the same
-delay. The setup ECO then sizes on that stage's own extraction.
+Before the routed trim, one stage mends slew and load on the extracted
+wires: a net over 225 fF (the load limit less a tenth, for the fill that
+sign-off's extraction adds) gets a chain of buffers spread along its routed
+path, its antenna diodes going with the group of their nearest load, and a
+clock net over it has its loads split into two equal groups behind a
+buffer each. The stage runs in rounds, each routed and extracted, until no
+pin is over 225 fF. The trim comes after it, so that it balances the split
+clock nets with the rest of the tree, and the setup ECO then sizes on the
+trim's extraction. A driver still over the slew limit after the ECO steps
+up one size, or, with no larger size in the kit, gets an ``sg13g2_buf_4``
+beside it in front of all its loads.
 
 .. list-table::
    :header-rows: 1

@@ -55,8 +55,16 @@ set segment_load 0.16                   ;# pF of extracted load per net of a spl
 set signal_split_cell sg13g2_buf_4
 set clock_split_cell sg13g2_buf_16
 
+# Each round is a session of its own, which reads the database that the
+# round before wrote (the first, the routed one) and writes it again before
+# extracting: on r19's first run of the rounds in one session, the database
+# written after the extraction stopped the trim's router with DRT-1010
+# (non-orthogonal wires on untouched nets, port nets among them).
+set elec_script [file normalize [info script]]
+set round [expr {[info exists ::env(ELEC_ROUND)] ? $::env(ELEC_ROUND) : 1}]
+set source_stage [expr {$round == 1 ? "7_2_route" : "7_2_elec"}]
 read_corner_libraries
-read_db [file join $back_dir 7_2_route.odb]
+read_db [file join $back_dir $source_stage.odb]
 set ::clock_tree_built 1
 set ::test_ports_free 1
 read_sdc $func_sdc
@@ -68,7 +76,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 foreach corner {slow fast} {
-  read_spef -corner $corner [file join $back_dir 7_2_route.$corner.spef]
+  read_spef -corner $corner [file join $back_dir $source_stage.$corner.spef]
 }
 
 # Pins over the slew and load limits at any corner, as report_check_types
@@ -394,7 +402,13 @@ if {![regexp {set_max_capacitance ([0-9.]+) \[current_design\]} [read [set sdc_f
   error "eco_elec: no set_max_capacitance for the design in $func_sdc"
 }
 close $sdc_file
+# New buffers are numbered on from those of earlier rounds.
 set chain_index 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(?:clk_)?esplit([0-9]+)$} [$inst getName] -> index]} {
+    set chain_index [expr {max($chain_index, $index + 1)}]
+  }
+}
 
 # The antenna diodes on a net that is split go with the group of the load
 # nearest to each. On r19's first pass they all stayed on the driver's net,
@@ -571,6 +585,7 @@ proc elec_round {round} {
     check_antennas
   }
   connect_supplies
+  write_db [file join $back_dir 7_2_elec.odb]
 
   # REPAIRED TIMING
   read_signoff_parasitics [file join $back_dir 7_2_elec.spef]
@@ -579,18 +594,15 @@ proc elec_round {round} {
 }
 
 # Up to three rounds, while a pin is over load_floor on the extracted
-# wires of the round before.
-for {set round 1} {$round <= 3} {incr round} {
-  if {[elec_round $round] == 0} {
-    break
-  }
+# wires of the round before; the next round runs in a session of its own.
+if {[elec_round $round] > 0} {
   set_max_capacitance $load_floor [current_design]
   set over [dict size [violating_pins capacitance]]
   set_max_capacitance $sdc_load_limit [current_design]
   lassign [electrical_violations "extracted wires after round $round"] slew load
   puts "eco_elec: round $round: $over pins over $load_floor pF, $load over the SDC's limit"
-  if {$over == 0} {
-    break
+  if {$over > 0 && $round < 3} {
+    exec env ELEC_ROUND=[expr {$round + 1}] openroad -no_init -exit -threads [sta::thread_count] \
+      $elec_script >@ stdout 2>@ stderr
   }
 }
-write_db [file join $back_dir 7_2_elec.odb]
