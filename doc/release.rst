@@ -1,13 +1,16 @@
 Aventurine-CEDCH release 1.0
 ============================
 
-Release 1.0 was prepared from commit b4cb382, whose ``make signoff`` from an
-empty build folder is run r12 (``runs/r12_clean_signoff.rst``). The block is
-not signed off, and 1.0 is not released: ``signoff run signoff/cedch.toml
---release`` on that checkout ended in ``SIGNOFF FAIL`` (slack and electrical
-open, and the record of figures not yet renewed when it ran). The views
-below are built from r12's final database, the best routed database so far,
-and integration may use them for planning only.
+Release 1.0 is made from run r19 (``runs/r19_elec_rounds.rst``): ``make
+signoff --record`` from a clean checkout into an empty build folder, started
+at c280008, its slew and load stage and every later stage run at d4220eb,
+and sign-off at c7cc1b0 with ``signoff/pending`` empty. Its verdict was
+``SIGNOFF PASS cedch: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record``. The views below are built from r19's final database.
+
+The release run, ``signoff run signoff/cedch.toml --release`` in r19's
+checkout on the same database, was started at 02:18 UTC; its result is
+recorded under Release run below once it has ended.
 
 Views
 -----
@@ -50,15 +53,14 @@ final database. The integration notes give how the models are used.
 Open
 ----
 
-As of r18 (``runs/r18_fitted_caps.rst``), ``make signoff`` from a clean
-checkout into an empty build folder, the best routed database, whose setup,
-hold and ``core_clk`` window meet their limits:
+Nothing is open at sign-off. Open against our own targets, and listed in
+the README with their figures:
 
-- electrical: 2 pins of one net over the SDC's 2.0 ns slew limit
-  (2.033 ns) and 1 pin over its 250 fF load limit (250.7 fF) at the slow
-  corner, so a release run would still fail (r14: 50 and 208);
-- the ``core_clk`` window meets its limit by 0.011 ns (0.439 ns);
-- placed slack at -0.157 ns against 0 ns, and corner keep-outs not yet
-  re-sized for the rebuilt tree.
+- placed slack at -0.157 ns against the 0 ns we set for placement (routed
+  slack meets its limit: +0.063 ns setup, +0.030 ns hold);
+- the corner keep-outs were not re-sized for the rebuilt tree.
 
-Each is listed in ``signoff/pending`` or the README with its figure.
+Release run
+-----------
+
+Not ended when this note was written.

@@ -196,3 +196,13 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - see r18_fitted_caps.rst
      - not recorded
      - r18_fitted_caps.rst
+   * - r19
+     - ec80deb
+     - ``make signoff --record`` from an empty build folder (started at c280008; slew and load stage and later at d4220eb); slew and load stage in rounds ahead of the trim; SIGNOFF PASS
+     - 0.063
+     - 0.000
+     - 0.030 (fast, shift mode; 0.051 functional)
+     - 0
+     - clean
+     - 1.94
+     - r19_elec_rounds.rst
