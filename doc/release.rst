@@ -9,8 +9,9 @@ and sign-off at c7cc1b0 with ``signoff/pending`` empty. Its verdict was
 faults, record``. The views below are built from r19's final database.
 
 The release run, ``signoff run signoff/cedch.toml --release`` in r19's
-checkout on the same database, was started at 02:18 UTC; its result is
-recorded under Release run below once it has ended.
+checkout on the same database, ended in ``SIGNOFF PASS cedch: 30 passed``,
+so 1.0 is released at commit c7cc1b0, the commit that r19's sign-off ran
+at; the commits after it add only this note and r19's records.
 
 Views
 -----
@@ -63,4 +64,13 @@ the README with their figures:
 Release run
 -----------
 
-Not ended when this note was written.
+``signoff run signoff/cedch.toml --release`` in r19's checkout, from 02:18
+to 02:49 UTC, on r19's final database and views::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cedch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its report marks the run as a release run with nothing left out. ``make
+check-views`` on r19's views, run after it, passed (abstract 2941.44 x
+2109.24 um with 230 signal pins on the outline; model against flat timing
+within 0.050 ns on every port group, against limits of 0.163 to 0.651 ns).

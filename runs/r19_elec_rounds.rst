@@ -166,3 +166,13 @@ The clock-tree excerpt is ``runs/r19_clock_tree.txt``.
 
 Still open after r19: placed slack (-0.157 ns against 0 ns) and the corner
 keep-outs, not re-sized for the rebuilt tree.
+
+Release run on r19
+------------------
+
+``signoff run signoff/cedch.toml --release`` in r19's checkout, 02:18 to
+02:49 UTC: ``SIGNOFF PASS cedch: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`` (its record check compared the 20 items of
+``runs/signoff.csv`` that r19 wrote). ``make check-views`` on r19's views
+then passed. CI (``.ci/run`` with an empty HOME, a clone of df928d2, CPUs
+8 to 14): ``ci: 3 passed, 0 failed``.
