@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include flow/back.mk
 include flow/views.mk
+include flow/eco_metal.mk
 include scripts/checks.mk
 
 # FUNCTION

@@ -512,34 +512,92 @@ shared with the power grid. Signals route on Metal1 to Metal5 only.
 Distance from the clock pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No ``core_clk`` flop or SRAM clock pin lies more than 2.5 mm (Manhattan) from
-the ``core_clk`` pin at x 1,305 on the south edge. This keeps the longest
-branch of the tree inside the 2.8 ns insertion plan. The rule cuts off two
-corner triangles of about 0.22 mm² each, above the lines from (0, 1,195) to
-(670, 1,865) and from (1,940, 1,865) to (2,610, 1,195). Only ``apb_clk`` logic
-may be placed there.
+The reach of the ``core_clk`` tree decides how far a sink may lie from the
+``core_clk`` pin (x 1,471 on the south edge). We measured it on the final
+database of r19 with sign-off's slow-corner parasitics (``make reach``, table
+in runs/r19_clock_reach.txt):
+
+- A trunk stage, one ``sg13g2_buf_16`` repeater and its wire on the trunk
+  rule, takes 0.104 ns plus 0.141 ns per mm of Manhattan length. This is a
+  least-squares fit over 90 stages of 71 to 612 um, with a largest residual
+  of 0.038 ns.
+- The rest does not grow with distance. It is 0.62 ns from the port to a
+  gated chain's first repeater (root buffer, gate, region driver) and 0.72
+  to 1.21 ns from a tap to its latest sink, through four or five levels.
+- The trims lift every tap to the latest one. The latest sink read
+  2.742 ns, where the latest tap without its trim stages would have read
+  2.554 ns, so trims and the routed spread add 0.19 ns.
+
+Every chain of ``core_clk`` has the same number of stages n, set by the
+longest chain L at one repeater every trunk step. The latest sink is then
+about
+
+   0.62 + 0.104 n + 0.141 L + 1.21 + 0.19 ns
+
+which gives 2.75 ns for r19 (L = 2.23 mm, n = 4), against 2.742 ns read. To
+keep 0.1 ns below the 3.0 ns insertion target the sum must stay under
+2.9 ns. With four stages that holds up to L = 3.29 mm, and a fifth stage
+would cut the limit to 2.55 mm. We therefore set the trunk step to 800 um,
+which keeps four stages up to L = 3.2 mm. The sinks of a tap lie at least
+0.26 mm beyond its chain (all 26 ``core_clk`` taps of r19), so the reach is
+3.45 mm.
+
+The farthest point of the core is 3.56 mm from the pin. Only two corner
+triangles with legs of about 110 um lie beyond the reach, and they stay
+blocked in 40 um steps. The 2.5 mm keep-outs that they replace covered
+1.16 mm² (18.7% of the core), and the open area, the core less the spine and
+the keep-outs, grows from 4.873 to about 6.02 mm². No placement region was
+needed to hold clocked cells inside the reach, because what remains beyond
+it is too small to hold logic of its own.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare gates sit in the base layers so that a later fix can be made in metal
+alone. They are placed after global placement and the scan stitch, in
+groups on a regular grid over the core (11 x 8 points, 266 x 261 um apart).
+A point that falls on an SRAM, within 20 um of one, on the spine or in a
+corner keep-out moves to the nearest free patch within 150 um, or is
+dropped. A further group is added at any cell that is then more than
+200 um from every group. On the placed trial of r20 the grid alone left no
+cell further than 188 um from its group, so 83 groups were placed.
+
+Every group holds a base mix and two gates chosen for the logic around it:
 
 .. list-table::
    :header-rows: 1
 
-   * - sink
-     - position (um)
-     - distance (mm)
-   * - sample buffer read clock
-     - 137, 337
-     - 1.50
-   * - bank 7 clock, the farthest bank
-     - 1,682, 1,420
-     - 1.80
-   * - context RAM clock
-     - 2,491, 923
-     - 2.11
-   * - topmost context RAM read register
-     - about 2,470, 1,300
-     - 2.46
+   * - cells
+     - count
+   * - ``sg13g2_inv_2``
+     - 2
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_xor2_1``, ``sg13g2_buf_4``
+     - 1 each
+   * - ``sg13g2_dfrbpq_1``
+     - 1, and a second where flops are over a third of the cells served
+   * - the two commonest of NAND2, NOR2, AOI21, OAI21, MUX2 and XOR2 among
+       the cells nearer to this group than to any other
+     - 1 each
+   * - ``sg13g2_tielo``
+     - one for every eight inputs
 
-The context RAM's read registers are the farthest core sinks, so the RAM must
-not move further north.
+Every input is tied low, outputs are left open, and the gates, tie cells
+and tie nets are dont_touch, so no repair step sizes, moves or removes them.
+A spare flop is held in reset by its tied RESET_B. Its clock pin joins the
+clock net of the nearest ``core_clk`` flop before the tree is built, so it
+is a sink of that region's tree and counts in the insertion window, and an
+ECO rewires only its D, RESET_B and Q. Spare flops are not dont_touch, since
+the tree stages must be free to move their clock pins, and they are plain
+``sg13g2_dfrbpq_1``, which the scan stitch never picks up, so no spare
+stands in a chain. The r20 trial placed 1,164 spare cells (85 flops) and 332
+tie cells, 18,600 um² or 1.1% of the standard-cell area.
+
+The flow lists every spare with its group, master and place in a generated
+file (``make spare-list``), which the metal-only ECO stage reads to find the
+cells it may use. The integration notes describe how an ECO reaches them.
 
 Clock tree
 ~~~~~~~~~~
@@ -575,7 +633,8 @@ use the tree builder for nothing:
   starts with a repeater beside the driver, so the driver's net stays short,
   and then has the same number of repeaters on every chain of the clock,
   spaced evenly along its length (three for ``core_clk``, set by the longest
-  chain at one repeater every 600 um). Chains to taps above the banks run
+  chain at one repeater every 800 um, as derived under Distance from the
+  clock pin). Chains to taps above the banks run
   north up the spine and then along the tap's channel. Chains to the west
   column and the east strip run along the south strip first, so only the
   lanes' chains use the spine. Every ``core_clk`` sink therefore sits behind

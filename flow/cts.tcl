@@ -427,7 +427,7 @@ dict for {region driver} $region_drivers {
 # run north up the spine first and then along the tap's channel; chains to
 # the west column and the east strip run along the south strip first, so
 # that only the lanes' chains use the spine.
-set trunk_step 600.0                    ;# um between repeaters on the longest chain
+set trunk_step 800.0                    ;# um between repeaters on the longest chain
 set bank_xs [list]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $bank_master} {
@@ -484,6 +484,13 @@ dict for {name region} $taps {
 }
 puts "trunk: repeaters per chain after the first $repeater_counts"
 
+# The clock reach of the floorplan is derived for at most three repeaters
+# after the first on core_clk. A fourth adds a stage to every chain and
+# takes the latest sink past 2.9 ns.
+if {[dict get $repeater_counts core_clk] > 3} {
+  error "core_clk chains need [dict get $repeater_counts core_clk] repeaters after the first, over the three that the clock reach allows"
+}
+
 set trunk_nets [list]
 dict for {name region} $taps {
   set tap [$block findInst $name]
@@ -531,7 +538,7 @@ estimate_parasitics -placement
 
 # TRUNK WIRES
 # Trunks take double width and spacing on Metal4 and Metal5, which halves
-# their resistance and coupling over runs of up to 600 um. create_ndr
+# their resistance and coupling over runs of up to 800 um. create_ndr
 # rejects a list of three layers (ODB-1006), and Metal3 keeps its own rule.
 create_ndr -name clock_trunk -width {Metal4:0.4 Metal5:0.4} -spacing {Metal4:0.42 Metal5:0.42}
 foreach net [concat $trunk_nets [list $root_net]] {

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
-read_stage 5_2_stitch
+read_stage 5_2_spare
 set_dont_use $dont_use_cells
 
 # PORT BUFFERS
@@ -23,7 +23,7 @@ report_design_area
 repair_timing -setup -skip_last_gasp -repair_tns 10 -match_cell_footprint
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 4 -match_cell_footprint
+repair_timing -setup -repair_tns 100 -max_passes 10 -setup_margin 0.05 -match_cell_footprint
 report_design_area
 
 # LEGALISATION

@@ -35,7 +35,8 @@ $(eval $(call stamp,scan,$(FLOW_DIR)/scan.tcl $(SETTINGS) $(FUNC_SDC),$(FLOW_BUI
 $(eval $(call stamp,pdn,$(FLOW_DIR)/pdn.tcl $(SETTINGS) $(FUNC_SDC),$(FLOW_BUILD)/3_scan.odb))
 $(eval $(call stamp,global,$(FLOW_DIR)/place.tcl $(SETTINGS) $(FUNC_SDC),$(FLOW_BUILD)/4_pdn.odb))
 $(eval $(call stamp,stitch,$(FLOW_DIR)/stitch.tcl $(SETTINGS) $(FUNC_SDC),$(FLOW_BUILD)/5_1_global.odb))
-$(eval $(call stamp,detail,$(FLOW_DIR)/detail.tcl $(SETTINGS) $(FUNC_SDC),$(FLOW_BUILD)/5_2_stitch.odb))
+$(eval $(call stamp,spare,$(FLOW_DIR)/spares.tcl $(SETTINGS) $(FUNC_SDC),$(FLOW_BUILD)/5_2_stitch.odb))
+$(eval $(call stamp,detail,$(FLOW_DIR)/detail.tcl $(SETTINGS) $(FUNC_SDC),$(FLOW_BUILD)/5_2_spare.odb))
 
 # SYNTHESIS
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.inputs
@@ -66,6 +67,10 @@ $(FLOW_BUILD)/5_1_global.odb: $(FLOW_BUILD)/global.inputs
 $(FLOW_BUILD)/5_2_stitch.odb: $(FLOW_BUILD)/stitch.inputs
 	$(OPENROAD) $(FLOW_DIR)/stitch.tcl > $(FLOW_BUILD)/logs/5_2_stitch.log 2>&1
 	grep '^scan:' $(FLOW_BUILD)/logs/5_2_stitch.log
+
+$(FLOW_BUILD)/5_2_spare.odb: $(FLOW_BUILD)/spare.inputs
+	$(OPENROAD) $(FLOW_DIR)/spares.tcl > $(FLOW_BUILD)/logs/5_2_spare.log 2>&1
+	grep '^spares:' $(FLOW_BUILD)/logs/5_2_spare.log
 
 $(FLOW_BUILD)/5_3_place.odb: $(FLOW_BUILD)/detail.inputs
 	$(OPENROAD) $(FLOW_DIR)/detail.tcl > $(FLOW_BUILD)/logs/5_3_place.log 2>&1

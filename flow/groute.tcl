@@ -61,7 +61,7 @@ report_wire_length -net $clock_nets -global_route -file [file join $back_dir 7_1
 # wire estimate read them as within the limit.
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 25
-repair_timing -setup -skip_last_gasp -repair_tns 10 -setup_margin 0.05
+repair_timing -setup -repair_tns 100 -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $back_dir 7_1_congestion_repair.rpt]

@@ -43,7 +43,7 @@ set channel_height 300.0              ;# four lanes along the bank pin edges
 set spine_width 40.0
 set macro_halo 5.0
 set context_ram_bottom 525.0
-set clock_reach 2500.0                ;# Manhattan distance of any core_clk flop from the port
+set clock_reach 3380.0                ;# um, Manhattan, from the core_clk port (plan, Distance from the clock pin)
 set corner_step 40.0                  ;# staircase of the top-corner keep-outs
 
 # PINS

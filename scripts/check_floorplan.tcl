@@ -72,6 +72,19 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
 report [expr {$utilization <= $utilization_target + $utilization_tolerance && $utilization >= $utilization_target - 3 * $utilization_tolerance}] \
   [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), target %.0f%%" $utilization $cell_area $macro_area $utilization_target]
 
+# OPEN AREA
+# The core less its placement blockages (spine and corner keep-outs),
+# which do not overlap.
+set blocked_area 0.0
+foreach blockage [$block getBlockages] {
+  lassign [box_of [$blockage getBBox]] x0 y0 x1 y1
+  set blocked_area [expr {$blocked_area + ($x1 - $x0) * ($y1 - $y0)}]
+}
+set open_area [expr {$width * $height - $blocked_area}]
+puts [format "INFO open area %.3f mm2 of %.3f mm2, blockages %.3f mm2, utilization %.1f%% over the open area" \
+  [expr {$open_area / 1e6}] [expr {$width * $height / 1e6}] [expr {$blocked_area / 1e6}] \
+  [expr {100.0 * ($cell_area + $macro_area) / $open_area}]]
+
 # MACROS
 set banks [list]
 set others [dict create]

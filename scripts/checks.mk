@@ -10,7 +10,7 @@ SCAN_NETLIST ?= $(FINAL_NETLIST)
 FOUR_STATE_NETLIST ?= $(FINAL_NETLIST)
 BAD_OUT ?= build/checks_bad
 
-.PHONY: check-clock check-clock-bad check-power check-power-bad check-scan check-scan-bad check-four-state \
+.PHONY: reach spare-list spare-list-bad check-clock check-clock-bad check-power check-power-bad check-scan check-scan-bad check-four-state \
   check-four-state-bad check-final-floorplan
 
 # CLOCK TREE
@@ -55,3 +55,29 @@ check-correlation:
 # The bad case reads a setup slack 0.3 ns away from sign-off's.
 check-correlation-bad:
 	! python3 scripts/correlation.py tests/cases/correlation_bad/flow.tsv tests/cases/correlation_bad
+
+# CLOCK REACH
+# Trunk delay per stage and per mm, and each tap's insertion against its
+# sinks' distance from the core_clk port, at the slow corner.
+REACH_ODB ?= $(FINAL_ODB)
+REACH_SPEF ?= build/signoff/full/parasitics/slow_1p08V_125C.spef
+reach:
+	@mkdir -p $(CLOCK_OUT)
+	REACH_DB=$(REACH_ODB) REACH_SPEF=$(REACH_SPEF) openroad -no_init -exit -threads 4 \
+	  scripts/clock_reach.tcl > $(CLOCK_OUT)/clock_reach.log 2>&1 || { tail -3 $(CLOCK_OUT)/clock_reach.log; exit 1; }
+	grep '^reach: \(port\|fit\|tap\)' $(CLOCK_OUT)/clock_reach.log
+
+# SPARE CELLS
+# Lists every spare for the metal-only ECO stage and checks that each is
+# unused, tied, dont_touch where a gate, clocked where a flop, outside the
+# scan chains, and within 200 um of every cell.
+SPARE_ODB ?= $(FINAL_ODB)
+SPARE_LIST ?= $(CLOCK_OUT)/spares.csv
+spare-list:
+	@mkdir -p $(dir $(SPARE_LIST))
+	SPARE_DB=$(SPARE_ODB) SPARE_LIST=$(SPARE_LIST) openroad -no_init -exit scripts/spare_list.tcl \
+	  > $(CLOCK_OUT)/spare_list.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) spares|^spares:' $(CLOCK_OUT)/spare_list.log; exit $$status
+
+spare-list-bad:
+	BAD_OUT=$(BAD_OUT) bash tests/cases/spare_list_bad_db.sh $(SPARE_ODB)

@@ -1,0 +1,27 @@
+ECO_STAGE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(ECO_STAGE_DIR)/..)
+BACK_BUILD ?= $(PROJECT_ROOT)/build/back
+FLOW_HOME ?= /opt/orfs/flow
+BACK_THREADS ?= 8
+BACK_CPUS ?= 0-7
+
+# METAL-ONLY ECO
+# The change file has no default, so that a bare 'make eco-metal' stops in
+# the stage instead of routing an empty change.
+ECO_BUILD ?= $(PROJECT_ROOT)/build/eco_metal
+ECO_BASE ?= $(ECO_BUILD)/base/cedch.odb
+ECO_SPARES ?= $(ECO_BUILD)/base/cedch_spares.csv
+ECO_CHANGE ?=
+ECO_OUT ?= $(ECO_BUILD)/result
+
+.PHONY: eco-metal
+
+eco-metal:
+	@mkdir -p $(ECO_OUT)
+	@status=0; \
+	FLOW_HOME=$(FLOW_HOME) ECO_BASE=$(ECO_BASE) ECO_SPARES=$(ECO_SPARES) \
+	  ECO_CHANGE=$(ECO_CHANGE) ECO_OUT=$(ECO_OUT) \
+	  taskset -c $(BACK_CPUS) openroad -no_init -exit -threads $(BACK_THREADS) \
+	  $(ECO_STAGE_DIR)/eco_metal.tcl > $(ECO_OUT)/eco_metal.log 2>&1 || status=$$?; \
+	grep '^eco_metal' $(ECO_OUT)/eco_metal.log; \
+	exit $$status
