@@ -62,6 +62,7 @@ own-checks: final
 	-$(MAKE) check-scan
 	-$(MAKE) check-four-state
 	-$(MAKE) check-final-floorplan
+	-$(MAKE) spare-list
 
 # HAND-OFF VIEWS
 views: final

@@ -8,7 +8,13 @@ found DR1 to DR11. A second round over the corrected plan found DR12 to DR17.
 Every fix listed here is part of the specification. A third round, DR18 to
 DR28, covers the rebuilt clock tree of the plan's clocking section. It was
 given only the requirements and that section, and its fixes are listed with
-what the flow does about each.
+what the flow does about each. A fourth round, DR29 to DR38, covers the
+re-sized corner keep-outs and the spare cells of release 1.1. It was given
+the requirements, the floorplan and clocking sections of the plan and the
+reach measurement of r19, and ran no flow. It also worked four cases that
+did not fail: slew on an 800 um trunk stage (about 0.11 ns), spare cells
+beside the SRAMs (at most 194 um from a group), eight inputs on one tie cell
+(the kit's fanout limit), and equivalence and idle power with the spares in.
 
 We rate a case serious when the block would give wrong results or miss a limit
 in normal operation, moderate when it fails in a corner case or on a margin,
@@ -284,4 +290,98 @@ Clock tree review
      - The section now says where the placed registers spread, and the
        table gives the iq and apb insertion as within one trim stage of
        ``core_clk``.
+     - plan
+
+Keep-out and spare cell review
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR29
+     - The macro table, the strip list and the channel mouths still gave the
+       planned 2,610 x 1,865 um outline (west banks at x 600, spine at 1,285,
+       context RAM at 2,491), while the flow builds the frozen 2,921 x
+       2,087 um one (755.0, 1,440.5 and 2,802.2).
+     - serious
+     - The sections are written again from the built floorplan, in core
+       coordinates, with the clock pin's die coordinate called so.
+     - plan, floorplan check of r20
+   * - DR30
+     - The reach took the sinks of a tap to lie 0.26 mm beyond its chain over
+       26 taps. The measurement has 30 taps and ``clk_peak6_tap`` lies
+       0.18 mm beyond. A 3.27 mm chain then fits a 3.45 mm reach, needs a
+       fifth stage and gives 3.00 ns, with nothing left of the 0.1 ns.
+     - serious
+     - The reach is 3.2 + 0.18 = 3.38 mm, and the tree stage stops when a
+       ``core_clk`` chain would need a fifth stage.
+     - tree stage and clock-tree check of r20
+   * - DR31
+     - The derivation keeps the latest sink under 2.9 ns, while the clock
+       tree table planned at most 2.8 ns.
+     - moderate
+     - The table's plan figure is 2.9 ns, the one the derivation uses.
+     - plan, clock-tree check of r20
+   * - DR32
+     - 800 um stages lie beyond the fitted 71 to 612 um. A quadratic fit
+       gives 0.10 ns more over four stages, and an 800 um stage loads its
+       repeater with about 200 fF, so a stage that legalisation stretches
+       by a third reaches the 225 fF at which the slew and load stage splits
+       it.
+     - moderate
+     - Stated in the plan as extrapolation. The step stays at 800 um, since
+       700 um would add a stage to every chain at the reach. A split trunk
+       net gets its buffer from the slew and load stage and is balanced by
+       the routed trim.
+     - ``make reach`` and sign-off's electrical checks on r20
+   * - DR33
+     - The spine was said to be open to clock buffers, but it is a hard
+       blockage, and the lanes' repeaters are legalised beside it into
+       stages of 78 to 612 um.
+     - moderate
+     - The text says what the flow does. Moving the repeaters into the
+       channels was not done for this release.
+     - plan
+   * - DR34
+     - A spare flop took the clock of the nearest ``core_clk`` flop, so one
+       in the east strip could sit on the searcher's gated clock while the
+       manager logic it would join runs on another, and no spare sat on
+       ``iq_clk`` or ``apb_clk``.
+     - moderate
+     - A spare flop takes the clock net used by most flops that its group
+       serves, over all three clocks, and the spare list gives that net.
+     - spare list of r20
+   * - DR35
+     - Full scan is planned, but the spare flops stand in no chain, so one
+       that an ECO uses is neither controlled nor observed.
+     - moderate
+     - The scan section states the exception, and an ECO that uses a spare
+       flop lists it as a flop outside scan.
+     - plan, scan-shift check of r20 (scan flops only)
+   * - DR36
+     - The 200 um was measured in a straight line. On the 266 x 261 um grid
+       a cell can be 264 um from a group in Manhattan distance.
+     - minor
+     - The plan says straight line and gives the Manhattan bound.
+     - spare list of r20
+   * - DR37
+     - Only 2 of 83 groups got a second flop, since flops rarely pass a third
+       of a group's cells, which left 85 spare flops for 16,103.
+     - minor
+     - Every group holds two flops.
+     - spare stage of r20
+   * - DR38
+     - The old keep-outs were 19.1% of the core, not 18.7%. The chain text
+       fixed the repeater count at three. The size section said the
+       specification planned 64,000 cells, and the scan section kept the
+       plan's 12,400 flops.
+     - minor
+     - Corrected. The claim that clock nets route on Metal3 to Metal5 stands,
+       since global routing sets that range for them.
      - plan

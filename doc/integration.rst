@@ -423,6 +423,52 @@ shifts. A chip that joins chains of several instances must join only chains of
 the same clock. The chain lengths are those of the run of record. Capture is
 not a constrained mode of the block.
 
+Spare cells
+-----------
+
+The base layers hold spare gates for fixes made in metal alone. They stand
+in groups on an 11 x 8 grid over the core, 266 x 261 um apart, with groups
+that fall on an SRAM or the spine moved to the nearest free rows. No
+standard cell is more than 200 um in a straight line from a group, as the
+spare list of the run of record measures it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of one group
+     - count
+   * - ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_xor2_1``, ``sg13g2_buf_4``
+     - 1 each
+   * - ``sg13g2_dfrbpq_1``, held in reset and clocked
+     - 2
+   * - two more of NAND2, NOR2, AOI21, OAI21, MUX2 or XOR2, after the logic
+       around the group
+     - 1 each
+   * - ``sg13g2_tielo``, one for every eight spare inputs
+     - 4 or 5
+
+Spare cells are named ``spare_g<group>_<cell>_<n>`` (for example
+``spare_g012_nand2_2_0``), and their tie cells ``spare_g<group>_tie_<n>``.
+Every input is on a tie net, every output is open, and the gates, tie cells
+and tie nets are dont_touch. A spare flop's clock pin is already a sink of
+the tree, on the clock net that most flops around it use. ``make
+spare-list`` writes the list of every spare with its master, group, origin
+and clock net (runs/r20_spares.csv holds the list of the run of record).
+
+A metal-only ECO is made with ``make eco-metal`` on the routed database. The
+change is a Tcl file of ``spare_connect``, ``spare_release``,
+``net_connect`` and ``net_disconnect`` commands that name spares from the
+list. The stage checks that no cell is added, moved or resized, takes the
+used pins off their tie nets, routes only the nets whose pins changed,
+keeps the fill, and writes the database, DEF and netlist. A spare flop may
+join only logic on its own clock net, and one put to use stands outside the
+scan chains. The stage was tried on a throw-away change only
+(runs/eco_metal_trial.rst), and an ECO made with it is signed off again in
+full.
+
 Keep-out
 --------
 

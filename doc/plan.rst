@@ -332,7 +332,10 @@ SRAM access is asserted in RTL to fall in a cycle in which its gate is enabled.
 Floorplan, clocking and budgets
 -------------------------------
 
-The block is one flat rectangle of 2,610 x 1,865 um. The eight banks stand in
+The block's core is one flat rectangle of 2,921 x 2,087 um, fixed from the
+first synthesis (see Size after synthesis), and the die adds 10 um on each side
+for the pins. Positions in this section are from the core's origin unless
+they are called die coordinates. The eight banks stand in
 the middle as four rows of two, and each pair of rows faces a lane channel.
 The sample buffer and the peak search fill the west column. The searcher, the
 manager, the links and the context RAM fill the east strip. The clock root,
@@ -407,8 +410,8 @@ each unit alone.
 
 The searcher carries most of the difference, because each of its 32
 hypotheses holds two 18-bit sums for I and Q, their symbol-end copy, the
-registered chip terms and a 32-bit energy. The specification plans 64,000
-cells for sign-off, and the synthesized netlist holds 1.26 times that.
+registered chip terms and a 32-bit energy. The synthesized netlist holds
+about 2.5 times the 32,000 cells that the plan counted.
 
 The outline was fixed from the first synthesis at 53% and 1.4:1 (2,921.28 x
 2,086.56 um, 6.095 mm², with a die margin for the pins). The RTL of r03 would
@@ -432,19 +435,19 @@ outline.
      - pins face
    * - banks 0 and 4
      - MX
-     - 600, 150 and 1,325, 150
+     - 755.0, 151.2 and 1,480.8, 151.2
      - north, into channel AC
    * - banks 1 and 5
      - R0
-     - 600, 670 and 1,325, 670
+     - 755.0, 672.8 and 1,480.8, 672.8
      - south, into channel AC
    * - banks 2 and 6
      - MX
-     - 600, 900 and 1,325, 900
+     - 755.0, 895.9 and 1,480.8, 895.9
      - north, into channel BD
    * - banks 3 and 7
      - R0
-     - 600, 1,420 and 1,325, 1,420
+     - 755.0, 1,417.5 and 1,480.8, 1,417.5
      - south, into channel BD
    * - ``u_smp_ram``
      - R90
@@ -452,30 +455,30 @@ outline.
      - east
    * - ``u_ctx_ram``
      - R270
-     - 2,491, 525
+     - 2,802.2, 525.0
      - west
 
-The backs of rows 1 and 2 are 10 um apart. From south to north the core is
-split as follows:
+Bank rows snap up to the 3.78 um row grid, so the backs of rows 1 and 2 are
+3.25 um apart. From south to north the core is split as follows:
 
-- south strip, y 0 to 150
-- bank row 0, y 150 to 370
-- channel AC, y 370 to 670
-- bank rows 1 and 2, y 670 to 1,120
-- channel BD, y 1,120 to 1,420
-- bank row 3, y 1,420 to 1,640
-- north strip, y 1,640 to 1,865
+- south strip, y 0 to 151
+- bank row 0, y 151 to 371
+- channel AC, y 371 to 673
+- bank rows 1 and 2, y 673 to 1,116
+- channel BD, y 1,116 to 1,418
+- bank row 3, y 1,418 to 1,637
+- north strip, y 1,637 to 2,087
 
-From west to east it holds the west column (x 0 to 600), the west banks (600 to
-1,285), the spine (1,285 to 1,325), the east banks (1,325 to 2,010) and the
-east strip (2,010 to 2,610).
+From west to east it holds the west column (x 0 to 755), the west banks (755
+to 1,440), the spine (1,440 to 1,481), the east banks (1,481 to 2,166) and the
+east strip (2,166 to 2,921).
 
 The sample buffer stands against the west edge in the south-west corner, at
 x 0 to 137 and y 0 to 703, with its pins facing east. The sample pins are on
 the south edge beside it, west of ``core_clk``. The peak search sits above the
 buffer, next to the west mouths of both channels.
 
-The context RAM stands against the east edge at y 525 to 1,310, pins facing
+The context RAM stands against the east edge at y 525 to 1,309, pins facing
 west, with the manager in front of them. The searcher and the link registers
 fill the rest of the east strip, and the link pins are low on the east edge,
 at y 50 to 500. The APB pins are at the centre of the north edge, above the APB
@@ -501,12 +504,15 @@ If a channel's density exceeds 65% after placement, the window slices move to
 the channel mouths.
 
 The spine is the 40 um gap between the west and east banks. It is a placement
-blockage except for clock buffers, and carries the lanes' clock trunk and the
-sample chain from the south strip to both channels. At 0.48 um pitch it offers
+blockage for every cell, and carries the wires of the lanes' clock trunk and
+of the sample chain from the south strip to both channels. The trunk
+repeaters of the lanes' chains are created on the spine and legalised to
+the nearest free sites beside it, so those chains are not spaced evenly
+(r19 stages of 78 to 612 um). At 0.48 um pitch it offers
 82 vertical tracks on each of Metal2 and Metal4.
 
 The banks block Metal1 to Metal4. A signal that crosses a bank row uses the
-spine, a channel mouth at x 600 or x 2,010, or Metal5, which over the banks is
+spine, a channel mouth at x 755 or x 2,166, or Metal5, which over the banks is
 shared with the power grid. Signals route on Metal1 to Metal5 only.
 
 Distance from the clock pin
@@ -515,7 +521,7 @@ Distance from the clock pin
 The reach of the ``core_clk`` tree decides how far a sink may lie from the
 ``core_clk`` pin (x 1,471 on the south edge). We measured it on the final
 database of r19 with sign-off's slow-corner parasitics (``make reach``, table
-in runs/r19_clock_reach.txt):
+in runs/r19_clock_reach.txt, 30 taps):
 
 - A trunk stage, one ``sg13g2_buf_16`` repeater and its wire on the trunk
   rule, takes 0.104 ns plus 0.141 ns per mm of Manhattan length. This is a
@@ -536,17 +542,26 @@ about
 
 which gives 2.75 ns for r19 (L = 2.23 mm, n = 4), against 2.742 ns read. To
 keep 0.1 ns below the 3.0 ns insertion target the sum must stay under
-2.9 ns. With four stages that holds up to L = 3.29 mm, and a fifth stage
-would cut the limit to 2.55 mm. We therefore set the trunk step to 800 um,
-which keeps four stages up to L = 3.2 mm. The sinks of a tap lie at least
-0.26 mm beyond its chain (all 26 ``core_clk`` taps of r19), so the reach is
-3.45 mm.
+2.9 ns, which is the plan figure in the table under Clock tree. With four
+stages that holds up to L = 3.29 mm, and a fifth stage would cut the limit
+to 2.55 mm. We therefore set the trunk step to 800 um, which keeps four
+stages up to L = 3.2 mm, and the tree stage stops if any ``core_clk`` chain
+would need a fifth. The sinks of a tap lie at least 0.18 mm beyond its
+chain (``clk_peak6_tap``, 677 um of chain for sinks 858 um out), so the
+reach is 3.2 + 0.18 = 3.38 mm.
+
+Two parts of this are extrapolated. Stages of up to 800 um lie beyond the
+fitted 71 to 612 um, and a quadratic fit to the same stages gives 0.025 ns
+more per 800 um stage than the line, or 0.10 ns over four. An 800 um stage
+also loads its repeater with about 200 fF against the 225 fF at which the
+slew and load stage splits a net. Both are judged on the routed database of
+r20 by ``make reach`` and by sign-off's electrical checks.
 
 The farthest point of the core is 3.56 mm from the pin. Only two corner
-triangles with legs of about 110 um lie beyond the reach, and they stay
+triangles with legs of about 180 um lie beyond the reach, and they stay
 blocked in 40 um steps. The 2.5 mm keep-outs that they replace covered
-1.16 mm² (18.7% of the core), and the open area, the core less the spine and
-the keep-outs, grows from 4.873 to about 6.02 mm². No placement region was
+1.16 mm² (19.1% of the core), and the open area, the core less the spine and
+the keep-outs, grows from 4.873 to about 6.0 mm². No placement region was
 needed to hold clocked cells inside the reach, because what remains beyond
 it is too small to hold logic of its own.
 
@@ -557,10 +572,13 @@ Spare gates sit in the base layers so that a later fix can be made in metal
 alone. They are placed after global placement and the scan stitch, in
 groups on a regular grid over the core (11 x 8 points, 266 x 261 um apart).
 A point that falls on an SRAM, within 20 um of one, on the spine or in a
-corner keep-out moves to the nearest free patch within 150 um, or is
+corner keep-out moves to the nearest free patch within 300 um, or is
 dropped. A further group is added at any cell that is then more than
-200 um from every group. On the placed trial of r20 the grid alone left no
-cell further than 188 um from its group, so 83 groups were placed.
+200 um in a straight line from every group. Cells that global placement
+left over an SRAM are not counted there, since legalisation moves them to
+its edge. The grid covers the core within 186 um in a straight line, but a
+cell can be up to 264 um away in Manhattan distance, which is what an ECO
+wire runs. ``make spare-list`` measures it again on the final database.
 
 Every group holds a base mix and two gates chosen for the logic around it:
 
@@ -577,27 +595,37 @@ Every group holds a base mix and two gates chosen for the logic around it:
        ``sg13g2_xor2_1``, ``sg13g2_buf_4``
      - 1 each
    * - ``sg13g2_dfrbpq_1``
-     - 1, and a second where flops are over a third of the cells served
+     - 2
    * - the two commonest of NAND2, NOR2, AOI21, OAI21, MUX2 and XOR2 among
        the cells nearer to this group than to any other
      - 1 each
    * - ``sg13g2_tielo``
-     - one for every eight inputs
+     - one for every eight inputs, the kit's fanout limit
 
 Every input is tied low, outputs are left open, and the gates, tie cells
 and tie nets are dont_touch, so no repair step sizes, moves or removes them.
 A spare flop is held in reset by its tied RESET_B. Its clock pin joins the
-clock net of the nearest ``core_clk`` flop before the tree is built, so it
-is a sink of that region's tree and counts in the insertion window, and an
-ECO rewires only its D, RESET_B and Q. Spare flops are not dont_touch, since
-the tree stages must be free to move their clock pins, and they are plain
-``sg13g2_dfrbpq_1``, which the scan stitch never picks up, so no spare
-stands in a chain. The r20 trial placed 1,164 spare cells (85 flops) and 332
-tie cells, 18,600 um² or 1.1% of the standard-cell area.
+clock net that most flops served by its group use (any of the three
+clocks, gated or not), before the tree is built, so it is a sink of that
+region's tree and counts in its insertion window. An ECO then rewires only
+D, RESET_B and Q, and must use a spare flop on the same clock net as the
+logic it joins. The spare list gives that net. Spare flops are not
+dont_touch, since the tree stages must be free to move their clock pins,
+and they are plain ``sg13g2_dfrbpq_1``, which the scan stitch never picks
+up, so no spare stands in a chain.
 
-The flow lists every spare with its group, master and place in a generated
-file (``make spare-list``), which the metal-only ECO stage reads to find the
-cells it may use. The integration notes describe how an ECO reaches them.
+Two flops a group give 176 spare flops for 16,103 (about 1%), so a
+multi-bit fix of up to eight bits finds its flops within four neighbouring
+groups. On the placed trial r20a the stage placed 88 groups, 1,320 spare
+cells (176 flops) and 352 tie cells, 23,900 um² or 1.4% of the
+standard-cell area, above the usual 1% because of the second flop. The
+figures of the run of record are in the integration notes.
+
+The flow lists every spare with its group, master, place and clock in a
+generated file (``make spare-list``), which the metal-only ECO stage reads
+to find the cells it may use. The same target checks that every spare is
+unused, tied, dont_touch where a gate, clocked where a flop, outside the
+scan chains and within 200 um of every cell.
 
 Clock tree
 ~~~~~~~~~~
@@ -632,14 +660,13 @@ use the tree builder for nothing:
 - Each tap hangs on a chain of its own from the region driver. The chain
   starts with a repeater beside the driver, so the driver's net stays short,
   and then has the same number of repeaters on every chain of the clock,
-  spaced evenly along its length (three for ``core_clk``, set by the longest
-  chain at one repeater every 800 um, as derived under Distance from the
-  clock pin). Chains to taps above the banks run
+  spaced evenly along its length. The count follows the longest chain at
+  one repeater every 800 um, as derived under Distance from the clock pin. Chains to taps above the banks run
   north up the spine and then along the tap's channel. Chains to the west
   column and the east strip run along the south strip first, so only the
   lanes' chains use the spine. Every ``core_clk`` sink therefore sits behind
-  the same cells: root buffer, gate or ungated buffer, region driver, four
-  repeaters, tap and four levels. Near taps differ from far ones only by
+  the same cells: root buffer, gate or ungated buffer, region driver, the
+  repeaters, tap and its levels. Near taps differ from far ones only by
   wire.
 - What the wire leaves between taps is trimmed with ``sg13g2_buf_4`` stages
   (about 0.12 ns each at the slow corner) in front of the early taps,
@@ -694,7 +721,7 @@ beside it in front of all its loads.
      - plan (ns)
    * - ``core_clk`` insertion, flops and SRAM clock pins
      - 3.0
-     - at most 2.8
+     - at most 2.9
    * - ``core_clk`` skew, flops and SRAM clock pins
      - 0.5
      - window of 0.35, never above 0.45
@@ -797,8 +824,10 @@ Scan
 
 Full scan uses eight chains. Chain 0 holds the ``iq_clk`` flops, chain 1 the
 ``apb_clk`` flops, and chains 2 to 7 the ``core_clk`` flops, balanced. With
-12,400 flops in all, a core chain holds at most about 2,070, so one load at
-25 MHz takes at most 83 us.
+16,103 flops after synthesis, a core chain holds about 2,570, so one load at
+25 MHz takes about 103 us. The spare flops are plain ``sg13g2_dfrbpq_1`` and
+stand in no chain (see Spare cells). A spare flop that an ECO puts to use is
+then neither controlled nor observed by scan, and the ECO lists it so.
 
 - No chain changes clock domain, so no lockup latch is needed.
 - No chain ends on the first stage of a synchroniser.

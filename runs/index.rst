@@ -206,3 +206,13 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - clean
      - 1.94
      - r19_elec_rounds.rst
+   * - r20a
+     - ec80deb
+     - global route, trial in a build folder of its own; corner keep-outs re-sized to the measured clock reach, spare groups, fuller setup repair at placement and global route (placed WNS +0.049)
+     - 0.012
+     - 0.000
+     - 0.025 (fast)
+     - 0
+     - not run
+     - 1.77 (placed)
+     - r20a_keepouts_spares.rst

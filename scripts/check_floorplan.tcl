@@ -326,10 +326,21 @@ foreach clock {iq_clk apb_clk core_clk} {
 set scan_flops [lmap inst $cells {
   expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
 }]
-set plain_flops [llength [lmap inst $cells {
-  expr {[string match sg13g2_df* [[$inst getMaster] getName]] ? 1 : [continue]}
-}]]
-report [expr {$plain_flops == 0 && [llength $scan_flops] > 0}] "[llength $scan_flops] scan flops, $plain_flops flops without scan"
+# Spare flops stay out of the chains by design (plan, Spare cells), so
+# they are counted apart.
+set plain_flops 0
+set spare_flops 0
+foreach inst $cells {
+  if {[string match sg13g2_df* [[$inst getMaster] getName]]} {
+    if {[string match spare_g* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr plain_flops
+    }
+  }
+}
+report [expr {$plain_flops == 0 && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan flops, $plain_flops flops without scan besides $spare_flops spare flops"
 
 # Loads of a net, looking through buffers that repair added.
 proc sinks_of {net} {

@@ -22,6 +22,7 @@ if {$inverter eq "NULL" || $gate eq "NULL"} {
 }
 $inverter setDoNotTouch 0
 $gate setDoNotTouch 0
+[[$gate findITerm A] getNet] setDoNotTouch 0
 set net [odb::dbNet_create $block spare_bad_net]
 [$inverter findITerm Y] connect $net
 [$gate findITerm A] disconnect
