@@ -48,7 +48,7 @@ ci-function:
 ci-early-placed: place
 	$(SIGNOFF) --early build/flow/place/cedch.odb --out build/signoff/early
 
-ci-check: check check-correlation-bad
+ci-check: check check-correlation-bad check-split-bad
 
 check: check-floorplan
 

@@ -34,7 +34,7 @@ $(eval $(call back_stamp,elec,$(BACK_DIR)/eco_elec.tcl $(BACK_SETTINGS) $(BACK_S
 $(eval $(call back_stamp,trim,$(BACK_DIR)/trim.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_elec.odb))
 $(eval $(call back_stamp,eco,$(BACK_DIR)/eco.tcl $(BACK_SETTINGS) $(BACK_SDC),$(BACK_BUILD)/7_2_trim.odb))
 $(eval $(call back_stamp,shift_eco,$(BACK_DIR)/eco_shift.tcl $(BACK_SETTINGS) $(SHIFT_SDC),$(BACK_BUILD)/7_3_eco.odb))
-$(eval $(call back_stamp,final,$(BACK_DIR)/finish.tcl $(BACK_SETTINGS),$(BACK_BUILD)/7_4_shift.odb))
+$(eval $(call back_stamp,final,$(BACK_DIR)/finish.tcl $(BACK_DIR)/split_nets.tcl $(PROJECT_ROOT)/scripts/spef_opens.py $(BACK_SETTINGS),$(BACK_BUILD)/7_4_shift.odb))
 
 # PLACED DATABASE
 $(BACK_BUILD)/5_3_place.odb: $(BACK_BUILD)/start.inputs

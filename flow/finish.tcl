@@ -9,6 +9,56 @@ set final_dir [file join $back_dir final]
 file mkdir $final_dir
 read_db [file join $back_dir 7_4_shift.odb]
 
+# SPLIT NETS
+# The router can leave a branch that meets the rest of its net by overlap
+# alone, and the extraction then reads the net as open (r20:
+# spare_g020_tie_1_net, from the first detailed route on). Such nets are
+# found on an extraction like sign-off's and routed again. Each extraction
+# runs in a session of its own, since a router that follows an extraction
+# in one session stops with DRT-1010.
+set flow_dir [file dirname [info script]]
+proc split_nets {database} {
+  global back_dir flow_dir
+  set log [exec -ignorestderr env SPLIT_DB=$database SPLIT_SPEF=[file join $back_dir 8_split.spef] \
+    openroad -no_init -exit -threads [sta::thread_count] [file join $flow_dir split_nets.tcl]]
+  if {![regexp {spef_opens: \d+ of \d+ nets split} $log]} {
+    error "the split-net check gave no result"
+  }
+  set nets [list]
+  foreach line [split $log "\n"] {
+    if {[regexp {^open (\S+) } $line -> name]} {
+      lappend nets $name
+    }
+  }
+  return $nets
+}
+
+set split [split_nets [file join $back_dir 7_4_shift.odb]]
+puts "finish: [llength $split] nets split on the extraction: $split"
+if {[llength $split] > 0} {
+  set block [ord::get_db_block]
+  set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock Metal3-$signal_layer_top
+  global_route -start_incremental
+  foreach name $split {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [file join $back_dir 8_split_drc.rpt] -droute_end_iter 64 -verbose 1
+  check_antennas
+  if {[ant::antenna_violation_count] > 0} {
+    error "[ant::antenna_violation_count] antenna violations after the split nets were routed again"
+  }
+  write_db [file join $back_dir 8_split.odb]
+  set still [split_nets [file join $back_dir 8_split.odb]]
+  if {[llength $still] > 0} {
+    error "[llength $still] nets still split after routing again: $still"
+  }
+  puts "finish: split nets routed again, none left"
+}
+
 # FILL
 # Plain fill cells only, since the kit's decap cells break M1.b beside
 # routed wires.

@@ -81,3 +81,8 @@ spare-list:
 
 spare-list-bad:
 	BAD_OUT=$(BAD_OUT) bash tests/cases/spare_list_bad_db.sh $(SPARE_ODB)
+
+# SPLIT NETS
+# The bad case holds one net whose second load hangs on a wire of its own.
+check-split-bad:
+	python3 scripts/spef_opens.py tests/cases/split_net.spef | grep -q '^open split_net 3 pins in 2 parts'
