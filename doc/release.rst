@@ -1,76 +1,37 @@
-Aventurine-CEDCH release 1.0
+Aventurine-CEDCH release 1.1
 ============================
 
-Release 1.0 is made from run r19 (``runs/r19_elec_rounds.rst``): ``make
-signoff --record`` from a clean checkout into an empty build folder, started
-at c280008, its slew and load stage and every later stage run at d4220eb,
-and sign-off at c7cc1b0 with ``signoff/pending`` empty. Its verdict was
-``SIGNOFF PASS cedch: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record``. The views below are built from r19's final database.
+Release 1.1 is made from run r20 (``runs/r20_spares_keepouts.rst``) at
+commit 31ea557: ``make signoff --record`` from a clean checkout into an
+empty build folder ended there in ``SIGNOFF PASS cedch: 29 passed`` with
+``signoff/pending`` empty. The commits after it add only records and
+notes. The RTL (ec80deb), the outline, the modes, the constraints and every
+target are those of 1.0.
 
-The release run, ``signoff run signoff/cedch.toml --release`` in r19's
-checkout on the same database, ended in ``SIGNOFF PASS cedch: 30 passed``,
-so 1.0 is released at commit c7cc1b0, the commit that r19's sign-off ran
-at; the commits after it add only this note and r19's records.
+Changes against 1.0
+-------------------
 
-Views
------
-
-``make views`` writes the views from the final database into build/views.
-None of them is committed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-     - corners
-   * - layout with the SRAM layouts merged
-     - ``cedch.gds``
-     - -
-   * - abstract (outline, pins, obstructions on Metal1 to Metal5, supply
-       pins on TopMetal1)
-     - ``cedch.lef``
-     - -
-   * - timing models, functional mode
-     - ``cedch_slow_1p08V_125C.lib``, ``cedch_typ_1p20V_25C.lib``,
-       ``cedch_fast_1p32V_m40C.lib``
-     - slow, typical, fast
-   * - netlists, without and with supply pins
-     - ``cedch.v``, ``cedch.pg.v``
-     - -
-   * - parasitics, extracted as sign-off extracts them
-     - ``cedch_slow_1p08V_125C.spef``, ``cedch_typ_1p20V_25C.spef``,
-       ``cedch_fast_1p32V_m40C.spef``
-     - slow (maximum RC), typical, fast (minimum RC)
-   * - constraints of both modes, as committed and as written after the tree
-     - ``cedch_func.sdc``, ``cedch_shift.sdc``, ``cedch_func_tree.sdc``,
-       ``cedch_shift_tree.sdc``
-     - -
-
-``make check-views`` times the slow model in a wrapper against the flat
-final database. The integration notes give how the models are used.
+- The top-corner keep-outs are re-sized from the clock reach measured on
+  r19 (3.38 mm, plan section Distance from the clock pin), from 1.16 mm² to
+  0.039 mm², with a trunk step of 800 um and a tree stage that stops past
+  three repeaters.
+- Spare cells: 88 groups of gates, two flops and tie cells on an
+  11 x 8 grid, listed by ``make spare-list`` (``runs/r20_spares.csv``), and
+  a metal-only ECO stage, ``make eco-metal`` (integration notes, Spare
+  cells).
+- Fuller setup repair at placement and global route. Placed slack is
+  +0.044 ns and global-route setup +0.147 ns.
+- The final stage reroutes any net that the extraction reads as split.
 
 Open
 ----
 
-Nothing is open at sign-off. Open against our own targets, and listed in
-the README with their figures:
+Listed in the README: the rerun of some own checks on the final database
+of 31ea557, ``make reach`` on r20, ``make check-views`` and the release run
+(``signoff run signoff/cedch.toml --release``), which were not run for 1.1.
 
-- placed slack at -0.157 ns against the 0 ns we set for placement (routed
-  slack meets its limit: +0.063 ns setup, +0.030 ns hold);
-- the corner keep-outs were not re-sized for the rebuilt tree.
-
-Release run
+Release 1.0
 -----------
 
-``signoff run signoff/cedch.toml --release`` in r19's checkout, from 02:18
-to 02:49 UTC, on r19's final database and views::
-
-    PASS  record       20 of 20 items passed, 0 s
-    SIGNOFF PASS cedch: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-Its report marks the run as a release run with nothing left out. ``make
-check-views`` on r19's views, run after it, passed (abstract 2941.44 x
-2109.24 um with 230 signal pins on the outline; model against flat timing
-within 0.050 ns on every port group, against limits of 0.163 to 0.651 ns).
+Release 1.0 is commit c7cc1b0 (tag v1.0). It is rebuilt by ``make signoff``
+in a clean checkout of that commit into an empty build folder.

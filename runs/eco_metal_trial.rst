@@ -189,5 +189,6 @@ Not checked
 - No GDS was written, and the DRC, LVS and antenna decks were not run on
   the result. Connectivity rests on the router's report alone.
 - The change itself was not simulated or checked for equivalence.
-- The fragment is run with ``make -f flow/eco_metal.mk`` until the
-  Makefile includes it.
+- The trial's spare list had no clock column. The stage now wants the
+  header that ``make spare-list`` writes (with ``clock``), and was not run
+  again on a list of that form.

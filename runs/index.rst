@@ -216,3 +216,13 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - not run
      - 1.77 (placed)
      - r20a_keepouts_spares.rst
+   * - r20
+     - ec80deb
+     - ``make signoff --record`` from an empty build folder (started at 11b04ea; final stage, views and sign-off at 31ea557); keep-outs re-sized, spare cells, split-net repair in the final stage; SIGNOFF PASS
+     - 0.171
+     - 0.000
+     - 0.041
+     - 0
+     - clean
+     - 1.96
+     - r20_spares_keepouts.rst
