@@ -26,8 +26,7 @@ Changes against 1.0
 Open
 ----
 
-Listed in the README: the rerun of some own checks on the final database
-of 31ea557, ``make reach`` on r20, ``make check-views`` and the release run
+Listed in the README: ``make reach`` on r20, ``make check-views`` and the release run
 (``signoff run signoff/cedch.toml --release``), which were not run for 1.1.
 
 Release 1.0

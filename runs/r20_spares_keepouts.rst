@@ -79,11 +79,11 @@ Results
      - none
      - 1,319 cells, 176 flops, 352 ties, 1.42%
 
-Own checks on the final database of 31ea557: clock tree passed
-(``runs/r20_clock_tree.txt``). The idle-power, scan-shift, four-state,
-floorplan and spare-list checks passed on the final database of de00e02,
-which has the same cells and netlist and differs in the wire of one tie
-net (``runs/r20_idle_power.txt``, ``runs/r20_spares.csv``). Their rerun on
-31ea557 was started but had not ended when this record was written.
-The per-mode and per-corner slack breakdown of sign-off, ``make reach``
-on r20, ``make check-views`` and the release run were not run.
+Own checks on the final database and netlist of 31ea557 (``make
+own-checks`` targets, 14:11 to 14:40 UTC) all passed: clock tree
+(``runs/r20_clock_tree.txt``), idle power 13.9% (``runs/r20_idle_power.txt``),
+scan shift on 8 chains, four-state reset, floorplan and scan rules
+(utilization 55.1% of the core, 56.0% of the 5.997 mm² open area), and the
+spare list (``runs/r20_spares.csv``, farthest cell 194 um). The per-mode
+and per-corner slack breakdown of sign-off, ``make reach`` on r20,
+``make check-views`` and the release run were not run.
