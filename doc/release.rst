@@ -32,5 +32,5 @@ Listed in the README: ``make reach`` on r20, ``make check-views`` and the releas
 Release 1.0
 -----------
 
-Release 1.0 is commit c7cc1b0 (tag v1.0). It is rebuilt by ``make signoff``
+Release 1.0 is commit c7cc1b0. It is rebuilt by ``make signoff``
 in a clean checkout of that commit into an empty build folder.

@@ -351,7 +351,9 @@ lappend figures [format "gates %.3f ns (insertion/window at slow, parasitics fro
 
 # REPORT
 set summary [list]
-lappend summary "Clock tree of $db_path, parasitics from $parasitics_source, capacitance scaled for each corner"
+# Paths in the report are given from the project's root
+set db_shown [string map [list "[pwd]/" ""] $db_path]
+lappend summary "Clock tree of $db_shown, parasitics from $parasitics_source, capacitance scaled for each corner"
 lappend summary ""
 lappend summary "Arrivals (ns) at the slow corner, clock-pin slew (ps) at the typical corner."
 lappend summary "Levels count the cells from the port to a sink, the region gate included."

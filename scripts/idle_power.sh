@@ -16,9 +16,9 @@ fail() {
 [ -f "$netlist" ] || fail "netlist $netlist is missing"
 if [ -n "$spef" ]; then
   [ -f "$spef" ] || fail "SPEF $spef is missing"
-  basis="$netlist with $spef"
+  basis="${netlist#"$PWD"/} with ${spef#"$PWD"/}"
 else
-  basis="$netlist without parasitics"
+  basis="${netlist#"$PWD"/} without parasitics"
 fi
 
 # Activity files of an earlier run may be given as the third and fourth
