@@ -333,6 +333,19 @@ alone at any time. At power-up we recommend this order:
 The core must be out of reset when the stream starts, because samples are
 dropped while it is in reset and the timebase would then start late.
 
+In functional mode a pulse of one cycle of the domain's own clock is enough.
+With ``test_mode`` high the chip's test controller must keep to the rules of
+the interface note (Resets with test_mode high), because the stretches that
+order the domains' releases are bypassed:
+
+- hold every reset low for at least 97.7 ns (three ``iq_clk`` periods);
+- assert ``core_rst_n`` only while ``iq_rst_n`` and ``apb_rst_n`` are low too;
+- expect the first sample after an iq release at edge 26, not 32.
+
+A reset in test mode that breaks the first two rules is cleared by a reset of
+all three domains under them and a commit. Scan shift holds the three resets
+high and needs none of this.
+
 Sample stream
 -------------
 

@@ -58,7 +58,31 @@ edge on, the domain's logic runs.
 
 The sample port drops every sample up to edge 31 after an iq reset, because the
 configuration of the slot timebase is sent again from the APB side in that time.
-``test_mode`` high bypasses all three synchronisers and stretches.
+In functional mode a reset pulse of one cycle of the domain's own clock has the
+full effect of a long one.
+
+Resets with ``test_mode`` high
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` high bypasses all three synchronisers and stretches, so each
+domain leaves reset at its port's release. The other domains then no longer
+see a reset before the domain restarts, and the crossings lose the order that
+the stretches keep in functional mode. With ``test_mode`` high the block works
+normally after a reset only under these rules:
+
+- every reset is held low for at least three ``iq_clk`` periods (97.7 ns), so
+  that each domain's clock has an edge in it;
+- ``core_rst_n`` is asserted only while ``iq_rst_n`` and ``apb_rst_n`` are
+  low as well, because the core would otherwise restart ahead of the status and
+  sample crossings;
+- after the iq release the sample port drops every sample up to edge 25 and
+  takes sample 0 of the timebase at edge 26 or later, since the stretch of four
+  edges is bypassed too.
+
+A reset that breaks the first or second rule can leave the configuration set,
+EVENTS, the counters and the timebase wrong. A reset of all three domains under
+the rules, followed by a commit, brings the block back to normal operation.
+Scan shift holds the three resets high and is not affected.
 
 Sample input (south edge, ``iq_clk``)
 -------------------------------------
@@ -372,4 +396,7 @@ in that order, all released at the reset, so none is allocated for GUARD slots.
 
 A resource is held from its allocation until its timeout release. The timeout
 counts slot boundaries, restarts at the allocation and at each header with the
-recorded E-RNTI, and releases the resource when it reaches the POOL timeout.
+recorded E-RNTI, and releases the resource when it reaches the POOL timeout. A
+timeout of 0 acts as a timeout of 1, so the resource is released at the first
+boundary after its allocation. The count saturates at 255, and a timeout of 255
+releases the resource at the 255th boundary.

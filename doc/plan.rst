@@ -298,6 +298,12 @@ Resets of one domain
        is sent to the core and iq domains, where it takes effect at the next
        slot boundary. Core state, resources and counters are kept
 
+A pulse of one cycle of the domain's own clock has the full effect. With
+``test_mode`` high the stretches are bypassed, and the table holds only under
+the rules of the interface note (Resets with test_mode high): every reset at
+least three ``iq_clk`` periods long, a core reset only inside resets of the
+other two domains, and the first sample after an iq reset at edge 26.
+
 Clock regions
 -------------
 
