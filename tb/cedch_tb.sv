@@ -34,6 +34,7 @@ module cedch_tb;
   localparam logic [7:0] OP_POWER_WINDOW = 8'h16;
   localparam logic [7:0] OP_BYPASS_RESETS = 8'h17;
   localparam logic [7:0] OP_READY_AT = 8'h18;
+  localparam logic [7:0] OP_TEST_RESET = 8'h19;
 
   localparam int LINK_AI = 1;
   localparam int LINK_GRANT = 2;
@@ -82,6 +83,14 @@ module cedch_tb;
     #0.002;
     forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
   end
+
+  realtime core_rise = 0;
+  realtime iq_rise = 0;
+  realtime apb_rise = 0;
+
+  always @(posedge core_clk) core_rise = $realtime;
+  always @(posedge iq_clk) iq_rise = $realtime;
+  always @(posedge apb_clk) apb_rise = $realtime;
 
   // DUT
 
@@ -215,7 +224,7 @@ module cedch_tb;
       smp_valid <= 1'b0;
     end else if (gap == 0 || (position >= burst_first && position < burst_end)) begin
       smp_valid <= 1'b1;
-      smp_data <= sample_mem[position];
+      smp_data <= position < SAMPLE_DEPTH ? sample_mem[position] : 32'h0;
       last_drive_time = $realtime;
       position <= position + 1;
       gap <= 3;
@@ -614,6 +623,82 @@ module cedch_tb;
     test_mode = 1'b0;
   endtask
 
+  // A reset of one domain with test_mode high. The pulse is placed between two rising edges of each
+  // clock in avoid (bit 0 core, 1 iq, 2 apb), so that a pulse shorter than its period goes unseen there,
+  // and over a rising edge of each clock in seen.
+  function automatic bit clear_of(input realtime last, input real period, input realtime from, input realtime upto);
+    return last < from - 0.5 && last + period > upto + 0.5;
+  endfunction
+
+  function automatic bit spans(input realtime last, input real period, input realtime from, input realtime upto);
+    return last + period > from + 0.5 && last + period < upto - 0.5;
+  endfunction
+
+  task automatic test_reset(input int domain, input int cycles, input int avoid, input int seen, input int gap,
+                            input bit with_header, input logic [20:0] header);
+    real period;
+    realtime from;
+    realtime upto;
+    int tries;
+    int edges;
+    test_mode = 1'b1;
+    period = domain == 0 ? core_period : domain == 1 ? iq_period : APB_PERIOD;
+    tries = 0;
+    forever begin
+      if (domain == 0) @(negedge core_clk);
+      else if (domain == 1) @(negedge iq_clk);
+      else @(negedge apb_clk);
+      from = $realtime;
+      upto = from + real'(cycles) * period;
+      if ((!avoid[0] || clear_of(core_rise, core_period, from, upto)) &&
+          (!avoid[1] || clear_of(iq_rise, iq_period, from, upto)) &&
+          (!avoid[2] || clear_of(apb_rise, APB_PERIOD, from, upto)) &&
+          (!seen[1] || spans(iq_rise, iq_period, from, upto)) &&
+          (!seen[2] || spans(apb_rise, APB_PERIOD, from, upto))) break;
+      tries++;
+      if (tries > 4000) begin
+        fail("no place found for a short reset between the other clocks' edges");
+        break;
+      end
+    end
+
+    // The sample driver owns iq_rst_n, so an iq reset goes through it and starts at its next edge.
+    if (domain == 1) begin
+      reset_iq(cycles);
+    end else if (domain == 0) begin
+      core_rst_n = 1'b0;
+      repeat (cycles) @(negedge core_clk);
+      core_rst_n = 1'b1;
+    end else begin
+      apb_rst_n = 1'b0;
+      repeat (cycles) @(negedge apb_clk);
+      apb_rst_n = 1'b1;
+    end
+
+    if (with_header) begin
+      if (domain != 0) @(negedge core_clk);
+      repeat (gap) @(negedge core_clk);
+      maci_valid = 1'b1;
+      maci_data = header;
+      edges = 0;
+      @(posedge core_clk);
+      while (maci_ready !== 1'b1) begin
+        edges++;
+        if (edges > 4) begin
+          fail("header after a bypassed reset not taken within 4 cycles");
+          break;
+        end
+        @(posedge core_clk);
+      end
+      @(negedge core_clk);
+      maci_valid = 1'b0;
+    end
+
+    // Every synchroniser has filled with ones by now, so test_mode can fall without a reset edge.
+    repeat (64) @(negedge core_clk);
+    test_mode = 1'b0;
+  endtask
+
   task automatic reset_iq(input int cycles);
     logic [31:0] status;
     logic error;
@@ -753,6 +838,7 @@ module cedch_tb;
         OP_WAIT: repeat (a) @(posedge apb_clk);
         OP_IRQ_GUARD: irq_guard = a[0];
         OP_BYPASS_RESETS: bypassed_resets(b[20:0]);
+        OP_TEST_RESET: test_reset(int'(a[1:0]), int'(b[7:0]), int'(a[6:4]), int'(a[10:8]), int'(b[15:8]), b[16], c[20:0]);
         OP_POWER_WINDOW: begin
           if (a == 0) $display("FIGURE power_from_ns %0d", longint'($realtime));
           else $display("FIGURE power_to_ns %0d", longint'($realtime));
@@ -787,6 +873,9 @@ module cedch_tb;
     entry_t entry;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
+
+    // A stream may run on past its stored samples with zeros, for long runs with the search off.
+    for (int index = 0; index < SAMPLE_DEPTH; index++) sample_mem[index] = '0;
     $readmemh($sformatf("tests/cases/%s_samples.memh", test_name), sample_mem);
     $readmemh($sformatf("tests/cases/%s_script.memh", test_name), script_mem);
     $readmemh($sformatf("tests/cases/%s_expect.memh", test_name), expect_mem);
