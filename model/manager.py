@@ -64,6 +64,10 @@ class ResourceManager:
 
     def result(self, signature, delay, guard, queue_room=True):
         """Returns the allocated resource, or None when not allocated."""
+        if not self.pool:
+            # Every resource is held
+            self._count("alloc", EVENT_NOT_ALLOCATED)
+            return None
         head, released_at = self.pool[0]
         if self.boundary - released_at < guard or not queue_room:
             self._count("alloc", EVENT_NOT_ALLOCATED)
