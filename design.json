@@ -78,7 +78,17 @@
       "+test=queue",
       "+test=symbols",
       "+test=handover",
-      "+test=rollover"
+      "+test=rollover",
+      "+test=probe_reset_short",
+      "+test=probe_bypass_core",
+      "+test=probe_bypass_iq_apb",
+      "+test=probe_bypass_header",
+      "+test=probe_pool_full",
+      "+test=probe_timeout",
+      "+test=probe_timing_edge",
+      "+test=probe_offset_max",
+      "+test=probe_shrink_period",
+      "+test=probe_counter_max"
     ]
   },
   "spec": "doc/plan.rst",

@@ -64,6 +64,7 @@ OP_READ_RANGE = 0x15
 OP_POWER_WINDOW = 0x16
 OP_BYPASS_RESETS = 0x17
 OP_READY_AT = 0x18
+OP_TEST_RESET = 0x19
 
 LINK_AI = 1
 LINK_GRANT = 2
@@ -155,6 +156,7 @@ class Case:
         self.ahead = []
         self.commit_pending = None
         self.status_uncertain = False
+        self.stored = total
 
     # SCRIPT
 
@@ -634,7 +636,10 @@ class Case:
         for job in self.jobs:
             if job.get("start") is not None and job["start"] + 512 * job["fields"]["symbols"] + 16 > time:
                 job["killed"] = True
-        self.manager.slot_lost()
+        # Only a slot still in fill or accumulation is lost, since a readout runs on through the reset
+        if any(slot["fields"]["search_en"] and slot["start"] < time < slot["start"] + 2 * slot["fields"]["L"] + 128
+               for slot in self.slots):
+            self.manager.slot_lost()
         self.uncertain |= (1 << mg.EVENT_OVERFLOW) | (1 << mg.EVENT_COMMIT)
 
     def apb_reset(self, index, cycles):
@@ -661,7 +666,7 @@ class Case:
         words = self.samples & 0xFF
         with open(os.path.join(directory, f"{self.name}_samples.memh"), "w") as handle:
             handle.write(header)
-            for index in range(self.total):
+            for index in range(min(self.total, self.stored)):
                 value = (words[index, 1, 1] << 24) | (words[index, 1, 0] << 16) | (words[index, 0, 1] << 8) | words[index, 0, 0]
                 handle.write(f"{value:08x}\n")
         script = sorted(self.script, key=lambda item: (item[0], item[2]))
@@ -1346,9 +1351,342 @@ def rollover():
     return case
 
 
+# PROBES AT THE LIMITS
+
+CLOCK_CORE = 1
+CLOCK_IQ = 2
+CLOCK_APB = 4
+
+
+def test_reset(case, index, domain, cycles, avoid=0, seen=0, header=None, gap=0):
+    """Reset of one domain with test_mode high, optionally with a header gap cycles after it."""
+    flags = cycles | gap << 8 | (0 if header is None else 1 << 16)
+    case.op(index, OP_TEST_RESET, domain | avoid << 4 | seen << 8, flags, header or 0)
+    if domain == DOMAIN_CORE:
+        case.event(index + 0.1, "core_reset")
+    elif domain == DOMAIN_IQ:
+        case.event(index + 0.1, "iq_reset")
+    else:
+        case.apb = dict(DEFAULTS)
+        case.irq_en = 0
+        case.staged = config_fields(DEFAULTS)
+        case.event(index + 0.1, "apb_reset")
+    if header is not None:
+        case.event(index + 0.25, "header", header)
+
+
+def apb_defaults_then_recommit(case, reset_at, start, config, guarded):
+    """After an APB reset: defaults read back, one long slot at the defaults, then the set again."""
+    long_period = DEFAULTS["TIMING"] & 0xFFFF
+    check_at = reset_at + 8
+    for name in CONFIG_NAMES + ["IRQ_EN"]:
+        case.op(check_at, OP_READ, ADDRESS[name], DEFAULTS.get(name, 0), 0xFFFFFFFF)
+    case.check_status(check_at, ("STATUS", "CNT_HEADER", "CNT_RESULT", "CNT_LOST", "CNT_ALLOC", "LAST_DET"))
+    case.check_events(reset_at + 100)
+    long_slot = case.slot(start, config_fields(DEFAULTS), (3, 50))
+    recommit = long_slot["start"] + 1000
+    case.write(recommit, "IRQ_EN", guarded)
+    case.configure(recommit, **config)
+    case.commit(recommit)
+    case.check_status(long_slot["start"] + 2000)
+    case.check_events(long_slot["start"] + 2000)
+    return start + 2 * long_period
+
+
+# A slot offset keeps the first slot after an iq reset clear of the reset itself
+RESET_OFFSET = 53
+
+
+def probe_reset_short():
+    long_period = DEFAULTS["TIMING"] & 0xFFFF
+    total = 10 * 1024 + 2 * long_period + 4 * RESET_OFFSET + 64
+    case = Case("probe_reset_short", 1301, total, "+test=probe_reset_short")
+    config = bench_config(guard=2, timeout=3, offset=RESET_OFFSET)
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, config, guarded)
+    fields = case.staged
+    users = follow_users(case, dpcch=False)
+
+    # One iq_clk cycle of iq reset in the middle of an accumulation, with no DPCCH search running
+    made_a, _ = case.layout(2 * RESET_OFFSET, 4, fields, {1: (9, 31), 3: (4, 77)})
+    iq_at = made_a[3]["start"] + 600
+    case.iq_reset(iq_at, 1)
+    periodic_checks(case, made_a[1:3])
+
+    # One core_clk cycle of core reset, with a header in the first cycle the port takes one
+    made_b, start = case.layout(iq_at + 2 * RESET_OFFSET, 4, fields, {0: (12, 5), 1: (1, 120), 2: (7, 64), 3: (3, 90)})
+    core_at = made_b[2]["start"] + 500
+    case.at(core_at - 1, lambda case, time: case.core_reset(core_at, 1, (0 << 16) | users.get(0, 0x4321)))
+    periodic_checks(case, made_b[:2])
+    periodic_checks(case, made_b[3:4], AFTER_CORE_RESET)
+
+    # One apb_clk cycle of APB reset
+    apb_at = made_b[3]["start"] + 600
+    case.apb_reset(apb_at, 1)
+    start = apb_defaults_then_recommit(case, apb_at, start, config, guarded)
+    made_c, end = case.layout(start, 2, fields, {0: (13, 3), 1: (0, 20)})
+    periodic_checks(case, made_c)
+    finish(case, end)
+    return case
+
+
+def probe_bypass_core():
+    case = Case("probe_bypass_core", 1302, 9 * 1024 + 64, "+test=probe_bypass_core")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, bench_config(guard=2, timeout=3), guarded)
+    fields = case.staged
+    preambles = {2: (5, 40), 3: (11, 90), 4: (2, 17), 6: (8, 66), 7: (14, 101), 8: (0, 3)}
+    made, end = case.layout(0, 9, fields, preambles)
+    follow_users(case)
+    periodic_checks(case, made[1:5])
+
+    # Two core_clk cycles with test_mode high, between two apb_clk edges and over an iq_clk edge
+    test_reset(case, made[4]["start"] + 500, DOMAIN_CORE, 2, avoid=CLOCK_APB, seen=CLOCK_IQ)
+    periodic_checks(case, made[5:9], AFTER_CORE_RESET)
+    finish(case, end)
+    return case
+
+
+def probe_bypass_iq_apb():
+    long_period = DEFAULTS["TIMING"] & 0xFFFF
+    total = 9 * 1024 + 2 * long_period + 4 * RESET_OFFSET + 64
+    case = Case("probe_bypass_iq_apb", 1313, total, "+test=probe_bypass_iq_apb")
+    config = bench_config(guard=2, timeout=2, offset=RESET_OFFSET)
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, config, guarded)
+    fields = case.staged
+
+    # One apb_clk cycle with test_mode high, between two iq_clk edges. No resource is held then and no
+    # DPCCH search runs, so the default set that follows changes nothing but the search.
+    made_a, start = case.layout(2 * RESET_OFFSET, 4, fields, {1: (10, 90)})
+    periodic_checks(case, made_a[1:4])
+    apb_at = made_a[3]["start"] + 900
+    test_reset(case, apb_at, DOMAIN_APB, 1, avoid=CLOCK_IQ)
+    start = apb_defaults_then_recommit(case, apb_at, start, config, guarded)
+    made_b, _ = case.layout(start, 2, fields, {0: (13, 3)})
+    periodic_checks(case, made_b)
+
+    # One iq_clk cycle with test_mode high, once that user's DPCCH search has ended
+    iq_at = made_b[1]["start"] + 900
+    test_reset(case, iq_at, DOMAIN_IQ, 1)
+    made_c, end = case.layout(iq_at + 2 * RESET_OFFSET, 3, fields, {0: (2, 100), 1: (15, 0), 2: (6, 127)})
+    periodic_checks(case, made_c)
+    finish(case, end)
+    return case
+
+
+def probe_bypass_header():
+    case = Case("probe_bypass_header", 1304, 5 * 1024 + 64, "+test=probe_bypass_header")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, bench_config(guard=2, timeout=3), guarded)
+    fields = case.staged
+    made, end = case.layout(0, 5, fields, {2: (4, 44)})
+    periodic_checks(case, made[1:3])
+
+    # Two core_clk cycles with test_mode high, seen by both other domains, and a header for a free
+    # resource in the first cycle after the release
+    reset_at = made[3]["start"] + 300
+    test_reset(case, reset_at, DOMAIN_CORE, 2, seen=CLOCK_IQ | CLOCK_APB, header=(31 << 16) | 0x0031, gap=0)
+    case.check_status(reset_at + 60, ("STATUS", "CNT_HEADER", "CNT_RESULT", "CNT_ALLOC"))
+    case.check_events(reset_at + 80)
+    periodic_checks(case, made[4:5], AFTER_CORE_RESET)
+    finish(case, end)
+    return case
+
+
+POOL_SLOTS = 37
+
+
+def probe_pool_full():
+    case = Case("probe_pool_full", 1305, POOL_SLOTS * 1024 + 64, "+test=probe_pool_full")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
+
+    # Every resource is taken in slots 2 to 33 and held 33 boundaries, so slot 34 finds none free and the
+    # release at the start of slot 35 is allocated again in that slot, with no guard time
+    startup(case, bench_config(guard=0, timeout=33), guarded)
+    fields = case.staged
+    preambles = random_preambles(case, range(2, POOL_SLOTS))
+    made, end = case.layout(0, POOL_SLOTS, fields, preambles)
+    periodic_checks(case, [made[number] for number in (1, 2, 3, 17, 33, 34, 35, 36)])
+    case.read(made[34]["start"] + 1000, "STATUS")
+    case.read(made[34]["start"] + 1000, "CNT_ALLOC")
+    case.read(made[35]["start"] + 1000, "LAST_DET")
+    finish(case, end)
+    return case
+
+
+TIMEOUT_LONG = 255
+
+
+def probe_timeout():
+    quiet_period = 448
+    quiet_slots = TIMEOUT_LONG + 1
+    total = 7 * 1024 + quiet_slots * 2 * quiet_period + 64
+    case = Case("probe_timeout", 1306, total, "+test=probe_timeout")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
+
+    # Timeout 0: released at the first boundary after the allocation
+    startup(case, bench_config(guard=2, timeout=0), guarded)
+    made_a, start = case.layout(0, 4, case.staged, {2: (3, 33)})
+    periodic_checks(case, made_a[1:4])
+    case.read(made_a[2]["start"] + 960, "STATUS")
+
+    # Timeout 1, the same
+    case.write(made_a[3]["start"] + 500, "POOL", pool_word(2, 1))
+    case.commit(made_a[3]["start"] + 500)
+    made_b, start = case.layout(start, 2, config_fields(case.apb), {0: (9, 70)})
+    periodic_checks(case, made_b)
+    case.read(made_b[0]["start"] + 960, "STATUS")
+
+    # Timeout 255: one allocation, then the search off at the shortest period until the release
+    case.write(made_b[1]["start"] + 500, "POOL", pool_word(2, TIMEOUT_LONG))
+    case.commit(made_b[1]["start"] + 500)
+    made_c, start = case.layout(start, 1, config_fields(case.apb), {0: (14, 101)})
+    case.read(made_c[0]["start"] + 960, "STATUS")
+    case.configure(made_c[0]["start"] + 1000, CTRL=0, TIMING=timing_word(0, quiet_period))
+    case.commit(made_c[0]["start"] + 1000)
+    made_d, end = case.layout(start, quiet_slots, config_fields(case.apb), {})
+    case.stored = start
+    allocated_in = made_c[0]["number"]
+    for slot in made_d:
+        if slot["number"] - allocated_in in (1, 100, TIMEOUT_LONG - 1, TIMEOUT_LONG):
+            periodic_checks(case, [slot])
+    finish(case, end)
+    return case
+
+
+def probe_timing_edge():
+    total = 3 * 896 + 2 * 8576 + 64
+    case = Case("probe_timing_edge", 1307, total, "+test=probe_timing_edge")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_OVERFLOW) | \
+        (1 << mg.EVENT_SLOT_LOST)
+
+    # P = L + 192 is taken at every coherent length and P = L + 191 is refused
+    for log_l in range(5):
+        shortest = (256 << log_l) + 192
+        case.op(0, OP_WRITE, ADDRESS["TIMING"], timing_word(log_l, shortest - 1), 1)
+        case.op(0, OP_WRITE, ADDRESS["TIMING"], timing_word(log_l, shortest), 0)
+        case.op(0, OP_READ, ADDRESS["TIMING"], timing_word(log_l, shortest), 0xFFFFFFFF)
+    for log_l in range(5, 8):
+        case.op(0, OP_WRITE, ADDRESS["TIMING"], timing_word(log_l, 0xFFFF), 1)
+    case.op(0, OP_READ, ADDRESS["TIMING"], timing_word(4, 4288), 0xFFFFFFFF)
+    case.apb["TIMING"] = timing_word(4, 4288)
+
+    # Back-to-back detections at both lengths, at the first and last delay
+    startup(case, bench_config(period=448, log_l=0, timeout=6), guarded)
+    follow_users(case, repeat=False, dpcch=False)
+    made_a, start = case.layout(0, 3, case.staged, {1: (7, 127), 2: (12, 0)})
+    periodic_checks(case, made_a[1:], offset=300)
+    case.write(made_a[2]["start"] + 300, "TIMING", timing_word(4, 4288))
+    case.commit(made_a[2]["start"] + 300)
+    made_b, end = case.layout(start, 2, config_fields(case.apb), {0: (5, 127), 1: (10, 0)})
+    for slot in made_b:
+        case.read(slot["start"] + 8500, "ACC_UPDATES")
+        case.read(slot["start"] + 8500, "ACC_CYCLES")
+    periodic_checks(case, made_b, offset=300)
+    finish(case, end)
+    return case
+
+
+def probe_offset_max():
+    period = BENCH_PERIOD
+    offset = period - 1
+    total = 2 * 2 * offset + 7 * 1024 + 64
+    case = Case("probe_offset_max", 1308, total, "+test=probe_offset_max")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    case.op(0, OP_WRITE, ADDRESS["TIMING"], timing_word(BENCH_LOG_L, period), 0)
+    case.op(0, OP_WRITE, ADDRESS["SLOT_OFFSET"], period, 1)
+    case.op(0, OP_READ, ADDRESS["SLOT_OFFSET"], 0, 0xFFFFFFFF)
+    startup(case, bench_config(guard=2, timeout=3, offset=offset), guarded)
+    fields = case.staged
+    follow_users(case, repeat=False)
+
+    # The first slot starts 2 (P - 1) samples after the first sample, here and after an iq reset that
+    # comes once the last DPCCH search has ended
+    made_a, _ = case.layout(2 * offset, 4, fields, {1: (8, 120), 2: (1, 7)})
+    reset_at = made_a[3]["start"] + 900
+    case.iq_reset(reset_at, 3)
+    periodic_checks(case, made_a[:3])
+    made_b, end = case.layout(reset_at + 2 * offset, 3, fields, {0: (11, 2), 1: (4, 126), 2: (9, 55)})
+    periodic_checks(case, made_b)
+    finish(case, end)
+    return case
+
+
+def probe_shrink_period():
+    long_period = 1024
+    short_period = 448
+    total = 3 * 2 * long_period + 3 * 2 * short_period + 64
+    case = Case("probe_shrink_period", 1309, total, "+test=probe_shrink_period")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_OVERFLOW) | \
+        (1 << mg.EVENT_SLOT_LOST)
+    startup(case, bench_config(period=long_period, timeout=4), guarded)
+    follow_users(case, repeat=False, dpcch=False)
+    made_a, start = case.layout(0, 3, case.staged, {1: (6, 20), 2: (13, 111)})
+    periodic_checks(case, made_a[1:], offset=300)
+
+    # The commit lands at position 1500 of slot 2, past the end of a slot at the new period
+    commit_at = made_a[2]["start"] + 1500
+    case.write(commit_at, "TIMING", timing_word(0, short_period))
+    case.commit(commit_at)
+    case.op(commit_at + 200, OP_READ, ADDRESS["STATUS"], 1, 1)
+    made_b, end = case.layout(start, 3, config_fields(case.apb), {0: (2, 50), 1: (8, 127), 2: (0, 1)})
+    periodic_checks(case, made_b, offset=300)
+    finish(case, end)
+    return case
+
+
+COUNTER_FILL = 0xFFFF - 2
+
+# The copies are refreshed every 16 apb_clk cycles, and the word crosses in a few more
+COPY_WAIT = 32
+
+
+def probe_counter_max():
+    case = Case("probe_counter_max", 1310, 6 * 1024 + 64, "+test=probe_counter_max")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, bench_config(guard=2, timeout=3), guarded)
+    made, end = case.layout(0, 6, case.staged, {})
+    periodic_checks(case, made[1:2])
+
+    # Headers for a free resource in every cycle, two short of saturation
+    fill_at = made[2]["start"] + 100
+    data = (17 << 16) | 0x0017
+    case.op(fill_at, OP_HEADER_STREAM, 0, data, COUNTER_FILL)
+
+    def filled(case, time):
+        case.manager.counters["header"] += COUNTER_FILL
+        case.manager.events |= 1 << mg.EVENT_HEADER_DROPPED
+
+    case.at(fill_at + 0.25, filled)
+    case.op(fill_at + 10, OP_WAIT, COPY_WAIT)
+    case.check_status(fill_at + 10, ("CNT_HEADER",))
+    case.check_events(fill_at + 10)
+
+    # Two in successive cycles reach 0xFFFF, and a third stays there
+    pair_at = fill_at + 40
+    case.header_pair(pair_at, data, data)
+    case.op(pair_at + 10, OP_WAIT, COPY_WAIT)
+    case.check_status(pair_at + 10, ("CNT_HEADER",))
+    case.check_events(pair_at + 10)
+    case.header(pair_at + 20, 17, 0x0017)
+    case.header(pair_at + 21, 17, 0x0018)
+    case.op(pair_at + 30, OP_WAIT, COPY_WAIT)
+    case.check_status(pair_at + 30, ("CNT_HEADER", "STATUS"))
+    case.check_events(pair_at + 30)
+    periodic_checks(case, made[3:6])
+    finish(case, end)
+    return case
+
+
 BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset_iq": reset_iq,
             "reset_apb": reset_apb, "limits": limits, "stalls": stalls, "races": races,
-            "queue": queue, "symbols": symbols, "handover": handover, "rollover": rollover}
+            "queue": queue, "symbols": symbols, "handover": handover, "rollover": rollover,
+            "probe_reset_short": probe_reset_short, "probe_bypass_core": probe_bypass_core,
+            "probe_bypass_iq_apb": probe_bypass_iq_apb, "probe_bypass_header": probe_bypass_header,
+            "probe_pool_full": probe_pool_full, "probe_timeout": probe_timeout,
+            "probe_timing_edge": probe_timing_edge, "probe_offset_max": probe_offset_max,
+            "probe_shrink_period": probe_shrink_period, "probe_counter_max": probe_counter_max}
 
 
 def main():
