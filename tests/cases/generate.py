@@ -1679,6 +1679,78 @@ def probe_counter_max():
     return case
 
 
+
+def cut_dpcch(case, job, stop):
+    """Takes the job's DPCCH out of the stream from sample stop on."""
+    first = job["start"] + 8
+    for extra, weight in job["dpcch"]:
+        begin = first + extra
+        late = begin + 2 * np.arange(len(job["chips"])) >= stop
+        case.add(begin, np.where(late, job["chips"], 0), [-weight * gain for gain in job["gains"]])
+
+
+def probe_iq_reset_search():
+    slots_a, slots_b = 4, 4
+    total = (slots_a + slots_b) * 1024 + 4 * RESET_OFFSET + 64
+    case = Case("probe_iq_reset_search", 1311, total, "+test=probe_iq_reset_search")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, bench_config(guard=2, timeout=3, offset=RESET_OFFSET), guarded)
+    fields = case.staged
+
+    # The user of slot 2 is searched from position 224 of slot 3, and the iq reset comes 226 samples later
+    made_a, _ = case.layout(2 * RESET_OFFSET, slots_a, fields, {2: (6, 40)})
+    reset_at = made_a[3]["start"] + 450
+    case.iq_reset(reset_at, 3)
+    periodic_checks(case, made_a[1:3])
+
+    # The stream after the reset is a new frame, so that user's DPCCH does not go on in it
+    follow_users(case)
+    transmit = case.on_allocation
+
+    def allocated(case, slot, resource, signature, delay, time):
+        transmit(case, slot, resource, signature, delay, time)
+        job = slot["job"]
+        if job.get("dpcch") is not None and job["start"] < reset_at < job["end"]:
+            cut_dpcch(case, job, reset_at)
+
+    case.on_allocation = allocated
+
+    # Users after the reset are searched in their own slots
+    made_b, end = case.layout(reset_at + 2 * RESET_OFFSET, slots_b, fields, {1: (11, 70), 2: (3, 15)})
+    periodic_checks(case, made_b)
+    finish(case, end)
+    return case
+
+
+def probe_iq_reset_queued():
+    slots_a, slots_b = 6, 8
+    total = (slots_a + slots_b) * 1024 + 4 * RESET_OFFSET + 64
+    case = Case("probe_iq_reset_queued", 1312, total, "+test=probe_iq_reset_queued")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, bench_config(guard=2, timeout=3, dpcch_slots=2, offset=RESET_OFFSET), guarded)
+    fields = case.staged
+
+    # The user of slot 4 is queued for slot 6, and the iq reset comes in slot 5. Slot 6 of the old
+    # timebase never comes, and the new one counts its slots from 0 again.
+    made_a, _ = case.layout(2 * RESET_OFFSET, slots_a, fields, {4: (9, 52)})
+    reset_at = made_a[5]["start"] + 600
+    case.iq_reset(reset_at, 3)
+    periodic_checks(case, made_a[1:5])
+
+    def allocated(case, slot, resource, signature, delay, time):
+        job = slot["job"]
+        if job.get("start") is not None and slot["start"] > reset_at:
+            case.transmit_dpcch(job, multipath(case))
+
+    case.on_allocation = allocated
+
+    # Users of new slots 1 and 2 are searched in new slots 3 and 4, well before a new slot 6
+    made_b, end = case.layout(reset_at + 2 * RESET_OFFSET, slots_b, fields, {1: (2, 88), 2: (14, 9)})
+    periodic_checks(case, made_b)
+    finish(case, end)
+    return case
+
+
 BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset_iq": reset_iq,
             "reset_apb": reset_apb, "limits": limits, "stalls": stalls, "races": races,
             "queue": queue, "symbols": symbols, "handover": handover, "rollover": rollover,
@@ -1686,7 +1758,8 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_bypass_iq_apb": probe_bypass_iq_apb, "probe_bypass_header": probe_bypass_header,
             "probe_pool_full": probe_pool_full, "probe_timeout": probe_timeout,
             "probe_timing_edge": probe_timing_edge, "probe_offset_max": probe_offset_max,
-            "probe_shrink_period": probe_shrink_period, "probe_counter_max": probe_counter_max}
+            "probe_shrink_period": probe_shrink_period, "probe_counter_max": probe_counter_max,
+            "probe_iq_reset_search": probe_iq_reset_search, "probe_iq_reset_queued": probe_iq_reset_queued}
 
 
 def main():
