@@ -157,6 +157,7 @@ class Case:
         self.commit_pending = None
         self.status_uncertain = False
         self.stored = total
+        self.timeout_before = None
 
     # SCRIPT
 
@@ -348,10 +349,12 @@ class Case:
         if self.commit_pending is not None and slot["start"] > self.commit_pending + 8:
             self.apb_events |= 1 << mg.EVENT_COMMIT
             self.commit_pending = None
+        # Releases at a boundary are judged with the timeout of the set active before it
+        timeout = slot["fields"]["timeout"] if self.timeout_before is None else self.timeout_before
+        self.timeout_before = slot["fields"]["timeout"]
         if self.core_in_reset:
             return
-        fields = slot["fields"]
-        self.manager.slot_boundary(fields["timeout"])
+        self.manager.slot_boundary(timeout)
 
     def _accumulated(self, time, slot):
         if not self.core_in_reset and not slot.get("killed"):
@@ -1751,6 +1754,27 @@ def probe_iq_reset_queued():
     return case
 
 
+
+def probe_timeout_commit():
+    case = Case("probe_timeout_commit", 1314, 14 * 1024 + 64, "+test=probe_timeout_commit")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
+    startup(case, bench_config(guard=2, timeout=6), guarded)
+
+    # Timeout 6 to 3: the user of slot 2 counts 3 at the boundary of slot 5, where the new set starts
+    made_a, start = case.layout(0, 5, case.staged, {2: (7, 30)})
+    case.write(made_a[4]["start"] + 300, "POOL", pool_word(2, 3))
+    case.commit(made_a[4]["start"] + 300)
+
+    # Timeout 3 to 6: the user of slot 7 counts 3 at the boundary of slot 10, where the next set starts
+    made_b, start = case.layout(start, 5, config_fields(case.apb), {2: (12, 85)})
+    case.write(made_b[4]["start"] + 300, "POOL", pool_word(2, 6))
+    case.commit(made_b[4]["start"] + 300)
+    made_c, end = case.layout(start, 4, config_fields(case.apb), {})
+    periodic_checks(case, made_a[1:] + made_b + made_c)
+    finish(case, end)
+    return case
+
+
 BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset_iq": reset_iq,
             "reset_apb": reset_apb, "limits": limits, "stalls": stalls, "races": races,
             "queue": queue, "symbols": symbols, "handover": handover, "rollover": rollover,
@@ -1759,7 +1783,8 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_pool_full": probe_pool_full, "probe_timeout": probe_timeout,
             "probe_timing_edge": probe_timing_edge, "probe_offset_max": probe_offset_max,
             "probe_shrink_period": probe_shrink_period, "probe_counter_max": probe_counter_max,
-            "probe_iq_reset_search": probe_iq_reset_search, "probe_iq_reset_queued": probe_iq_reset_queued}
+            "probe_iq_reset_search": probe_iq_reset_search, "probe_iq_reset_queued": probe_iq_reset_queued,
+            "probe_timeout_commit": probe_timeout_commit}
 
 
 def main():
