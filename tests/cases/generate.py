@@ -1754,7 +1754,6 @@ def probe_iq_reset_queued():
     return case
 
 
-
 def probe_timeout_commit():
     case = Case("probe_timeout_commit", 1314, 14 * 1024 + 64, "+test=probe_timeout_commit")
     guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
