@@ -1728,7 +1728,7 @@ def probe_iq_reset_search():
 def probe_iq_reset_queued():
     slots_a, slots_b = 6, 8
     total = (slots_a + slots_b) * 1024 + 4 * RESET_OFFSET + 64
-    case = Case("probe_iq_reset_queued", 1312, total, "+test=probe_iq_reset_queued")
+    case = Case("probe_iq_reset_queued", 1317, total, "+test=probe_iq_reset_queued")
     guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
     startup(case, bench_config(guard=2, timeout=3, dpcch_slots=2, offset=RESET_OFFSET), guarded)
     fields = case.staged
@@ -1743,12 +1743,13 @@ def probe_iq_reset_queued():
     def allocated(case, slot, resource, signature, delay, time):
         job = slot["job"]
         if job.get("start") is not None and slot["start"] > reset_at:
-            case.transmit_dpcch(job, multipath(case))
+            case.transmit_dpcch(job, multipath(case), interference=False)
 
     case.on_allocation = allocated
 
-    # Users of new slots 1 and 2 are searched in new slots 3 and 4, well before a new slot 6
-    made_b, end = case.layout(reset_at + 2 * RESET_OFFSET, slots_b, fields, {1: (2, 88), 2: (14, 9)})
+    # Users of new slots 1 to 4 are searched in new slots 3 to 6, and each takes a place in the queue of four
+    made_b, end = case.layout(reset_at + 2 * RESET_OFFSET, slots_b, fields,
+                              {1: (2, 88), 2: (14, 9), 3: (5, 61), 4: (10, 117)})
     periodic_checks(case, made_b)
     finish(case, end)
     return case
