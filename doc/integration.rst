@@ -314,7 +314,8 @@ synchronisers and stretches.
      - 6 of ``iq_clk``
      - samples are dropped
      - the buffer is flushed, the slot in progress is lost, and the timebase
-       restarts at the first sample accepted at edge 32 or later
+       restarts at the first sample accepted at edge 32 or later. Every DPCCH
+       search job, queued or running, is dropped without a path list.
    * - ``apb_rst_n``
      - 10 of ``apb_clk``
      - ``apb_pready`` is low

@@ -399,4 +399,6 @@ counts slot boundaries, restarts at the allocation and at each header with the
 recorded E-RNTI, and releases the resource when it reaches the POOL timeout. A
 timeout of 0 acts as a timeout of 1, so the resource is released at the first
 boundary after its allocation. The count saturates at 255, and a timeout of 255
-releases the resource at the 255th boundary.
+releases the resource at the 255th boundary. At the slot boundary where a committed set
+becomes active, releases are still judged with the previous POOL timeout, and
+the new timeout applies from the next boundary on.

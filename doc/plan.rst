@@ -257,6 +257,12 @@ offset first on a tie, among those whose energy >> 12, saturated to 15 bits, is
 at least the path threshold. The manager writes the list into the context RAM
 and sends it on the path link. A job that finds no path sends one empty entry.
 
+An iq reset drops every queued job and stops a collection in progress, with no
+list. The searcher clears its queue, its collection and its busy flag while
+the stream is not aligned to the new timebase (``smp_aligned`` low), which
+lasts from the flush to the first mark after the reset. A search whose last
+chip was taken before the reset ends normally and sends its list.
+
 Configuration and status crossings
 ----------------------------------
 
@@ -292,7 +298,9 @@ Resets of one domain
    * - iq
      - samples are dropped, the buffer is flushed, the timebase restarts at the
        first sample accepted after the reset (edge 32), and the slot in progress
-       in the core is lost
+       in the core is lost. Every DPCCH search job, queued or running, is
+       dropped without a path list, because its slot and position belong to
+       the old timebase
    * - apb
      - the registers return to their defaults and the default set (search off)
        is sent to the core and iq domains, where it takes effect at the next
