@@ -58,8 +58,12 @@ module dpcch_search (
   assign pop = start | passed;
   assign push_slot = pop ? queue_count - 3'd1 : queue_count;
 
+  // An iq reset restarts the timebase, so queued jobs and a collection in progress
+  // belong to slots that no longer come. They are dropped while smp_aligned is low.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
+      queue_count <= 3'd0;
+    end else if (!smp_aligned) begin
       queue_count <= 3'd0;
     end else begin
       queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
@@ -157,6 +161,8 @@ module dpcch_search (
       last_symbol_end <= 1'b0;
       if (start) begin
         collecting <= 1'b1;
+      end else if (!smp_aligned) begin
+        collecting <= 1'b0;
       end
       if (start_q) begin
         fill_count <= 5'd1;
@@ -576,6 +582,8 @@ module dpcch_search (
     end else begin
       if (start) begin
         busy <= 1'b1;
+      end else if (collecting & ~smp_aligned) begin
+        busy <= 1'b0;
       end
       if (search_done) begin
         plist_valid <= 1'b1;
