@@ -69,26 +69,16 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=reset_core",
-      "+test=reset_iq",
-      "+test=reset_apb",
-      "+test=limits",
-      "+test=stalls",
-      "+test=races",
-      "+test=queue",
-      "+test=symbols",
-      "+test=handover",
+      "+test=reset_core,probe_bypass_core,probe_bypass_header",
+      "+test=reset_iq,probe_bypass_iq_apb",
+      "+test=reset_apb,probe_reset_short",
+      "+test=limits,probe_timing_edge,probe_offset_max,probe_shrink_period",
+      "+test=races,probe_counter_max",
+      "+test=queue,probe_pool_full",
       "+test=rollover",
-      "+test=probe_reset_short",
-      "+test=probe_bypass_core",
-      "+test=probe_bypass_iq_apb",
-      "+test=probe_bypass_header",
-      "+test=probe_pool_full",
       "+test=probe_timeout",
-      "+test=probe_timing_edge",
-      "+test=probe_offset_max",
-      "+test=probe_shrink_period",
-      "+test=probe_counter_max"
+      "+test=stalls",
+      "+test=symbols,handover"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,6 +9,7 @@ module cedch_tb;
   localparam int SCRIPT_DEPTH = 4096;
   localparam int EXPECT_DEPTH = 4096;
   localparam real APB_PERIOD = 20.0;
+  localparam int ERROR_LIMIT = 12;
 
   localparam logic [7:0] OP_START = 8'h01;
   localparam logic [7:0] OP_WRITE = 8'h02;
@@ -52,6 +53,7 @@ module cedch_tb;
   logic [127:0] script_mem [SCRIPT_DEPTH];
   logic [127:0] expect_mem [EXPECT_DEPTH];
   string test_name;
+  realtime case_start = 0;
   int total_samples;
   int script_length;
   int expect_length;
@@ -168,11 +170,8 @@ module cedch_tb;
 
   task automatic fail(input string message);
     errors++;
-    $display("BENCH FAIL %0t ns sample %0d: %s", $realtime, position, message);
-    if (errors >= 12) begin
-      $display("BENCH FAIL stopping after %0d errors", errors);
-      $finish;
-    end
+    $display("BENCH FAIL %s %0.3f ns sample %0d: %s", test_name, $realtime - case_start, position, message);
+    if (errors == ERROR_LIMIT) $display("BENCH FAIL %s stopping after %0d errors", test_name, errors);
   endtask
 
   // SAMPLE DRIVER
@@ -325,7 +324,7 @@ module cedch_tb;
     bit matched;
     entry_t head;
     matched = 1'b0;
-    if (verbose) $display("BENCH %0t ns sample %0d: %s %h", $realtime, position, link_name[link], data);
+    if (verbose) $display("BENCH %0.3f ns sample %0d: %s %h", $realtime - case_start, position, link_name[link], data);
     skip_other_variants(link);
     while (!matched && queue_size(link) > 0) begin
       head = queue_entry(link, 0);
@@ -866,22 +865,27 @@ module cedch_tb;
     fail("script ended without its end operation");
   endtask
 
-  // RUN
+  // CASE LOADING
 
-  initial begin
+  task automatic load_case(output bit loaded);
     int link;
     entry_t entry;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    verbose = $test$plusargs("verbose");
+    for (int index = 0; index < SAMPLE_DEPTH; index++) sample_mem[index] = '0;
+    for (int index = 0; index < SCRIPT_DEPTH; index++) script_mem[index] = '0;
+    for (int index = 0; index < EXPECT_DEPTH; index++) expect_mem[index] = '0;
+    ai_queue.delete();
+    grant_queue.delete();
+    path_queue.delete();
+    variant_known = 1'b1;
 
     // A stream may run on past its stored samples with zeros, for long runs with the search off.
-    for (int index = 0; index < SAMPLE_DEPTH; index++) sample_mem[index] = '0;
     $readmemh($sformatf("tests/cases/%s_samples.memh", test_name), sample_mem);
     $readmemh($sformatf("tests/cases/%s_script.memh", test_name), script_mem);
     $readmemh($sformatf("tests/cases/%s_expect.memh", test_name), expect_mem);
     if (script_mem[0][95:88] !== OP_META) begin
-      $display("BENCH FAIL case %s could not be read", test_name);
-      $finish;
+      fail("case files could not be read");
+      loaded = 1'b0;
+      return;
     end
     total_samples = int'(script_mem[0][83:64]);
     watchdog_us = longint'(script_mem[0][63:32]);
@@ -890,8 +894,9 @@ module cedch_tb;
     for (int slot = 1; slot <= expect_length; slot++) begin
       link = int'(expect_mem[slot][127:120]);
       if (link < 1 || link > 3) begin
-        $display("BENCH FAIL bad expected entry %0d in case %s", slot, test_name);
-        $finish;
+        fail($sformatf("bad expected entry %0d", slot));
+        loaded = 1'b0;
+        return;
       end
       entry.data = expect_mem[slot][95:64];
       entry.flags = expect_mem[slot][119:112];
@@ -902,30 +907,163 @@ module cedch_tb;
     end
     $display("BENCH case %s: %0d samples, %0d operations, %0d expected outputs, core period %0.3f ns",
              test_name, total_samples, script_length - 1, expect_length, core_period);
+    loaded = 1'b1;
+  endtask
 
-    // Power-up reset of all three domains
-    repeat (8) @(negedge apb_clk);
-    apb_rst_n = 1'b1;
-    @(negedge iq_clk);
-    iq_rst_n = 1'b1;
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    repeat (IQ_FIRST_SAMPLE_EDGE) @(posedge iq_clk);
+  // BETWEEN CASES
 
-    play();
-    if (errors == 0 && finished) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %s with %0d errors", test_name, errors);
+  function automatic longint greatest_divisor(input longint first, input longint second);
+    longint rest;
+    while (second != 0) begin
+      rest = first % second;
+      first = second;
+      second = rest;
     end
-    $finish;
-  end
+    return first;
+  endfunction
+
+  // Delays are whole picoseconds, so every clock is back in its phase of time zero after this time.
+  function automatic longint common_period_ps();
+    longint core_ps;
+    longint iq_ps;
+    longint apb_ps;
+    longint common;
+    core_ps = 2 * longint'(core_period * 500.0);
+    iq_ps = 2 * longint'(iq_period * 500.0);
+    apb_ps = 2 * longint'(APB_PERIOD * 500.0);
+    common = core_ps / greatest_divisor(core_ps, iq_ps) * iq_ps;
+    return common / greatest_divisor(common, apb_ps) * apb_ps;
+  endfunction
+
+  // All three resets are asserted in functional mode and the bench returns to its state at time zero.
+  // The next case then starts at a multiple of the common clock period, so that it meets the clocks in
+  // the phases of a run of its own.
+  task automatic restart_bench();
+    realtime now;
+    longint now_ps;
+    longint next_ps;
+    @(negedge iq_clk);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_rst_n = 1'b0;
+    iq_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    stream_on = 1'b0;
+    iq_reset_cycles = 0;
+    iq_phase = 0;
+    maci_valid = 1'b0;
+    maci_data = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    core_start_edges = 0;
+    apb_start_edges = 0;
+    repeat (8) @(negedge apb_clk);
+
+    // Sample driver, between its edges
+    @(negedge iq_clk);
+    smp_valid = 1'b0;
+    smp_data = '0;
+    position = 0;
+    gap = 0;
+    iq_count = 0;
+    burst_first = -1;
+    burst_end = -1;
+    iq_reset_done = 1'b0;
+    last_drive_time = 0;
+
+    // Links, monitors and script state
+    ready_mode = '{1, 1, 1};
+    variant = 0;
+    path_lists = 0;
+    irq_guard = 1'b0;
+    unexpected_valid = '{0, 0, 0};
+    ai_queue.delete();
+    grant_queue.delete();
+    path_queue.delete();
+
+    // A cast of $realtime inside an expression drops its fraction in this simulator, so it is copied first.
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    next_ps = (now_ps / common_period_ps() + 1) * common_period_ps();
+    #(real'(next_ps - now_ps) / 1000.0 + 0.003);
+    case_start = real'(next_ps) / 1000.0;
+    ready_lfsr = 16'hACE1;
+    ai_ready = 1'b0;
+    grant_ready = 1'b0;
+    path_ready = 1'b0;
+    core_start_edges = 0;
+    apb_start_edges = 0;
+  endtask
+
+  // RUN
+
+  string case_names [$];
+  string failed_cases [$];
+
+  task automatic run_case(input string name, input bit first);
+    bit loaded;
+    test_name = name;
+    errors = 0;
+    finished = 1'b0;
+    if (!first) restart_bench();
+    load_case(loaded);
+    if (loaded) begin
+      fork
+        begin
+          // Power-up reset of all three domains
+          repeat (8) @(negedge apb_clk);
+          apb_rst_n = 1'b1;
+          @(negedge iq_clk);
+          iq_rst_n = 1'b1;
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+          repeat (IQ_FIRST_SAMPLE_EDGE) @(posedge iq_clk);
+          play();
+        end
+        begin
+          #(real'(watchdog_us) * 1000.0);
+          fail($sformatf("watchdog after %0d us at sample %0d of %0d", watchdog_us, position, total_samples));
+        end
+        wait (errors >= ERROR_LIMIT);
+      join_any
+      disable fork;
+    end
+    if (errors == 0 && finished) begin
+      $display("BENCH case %s passed", name);
+    end else begin
+      $display("BENCH FAIL %s with %0d errors", name, errors);
+      failed_cases.push_back(name);
+    end
+  endtask
 
   initial begin
-    #1;
-    wait (watchdog_us > 0);
-    #(real'(watchdog_us) * 1000.0);
-    $display("BENCH FAIL watchdog after %0d us at sample %0d of %0d", watchdog_us, position, total_samples);
+    string list;
+    int from;
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+    verbose = $test$plusargs("verbose");
+
+    // A run plays a comma list of cases in order
+    from = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        if (index > from) case_names.push_back(list.substr(from, index - 1));
+        from = index + 1;
+      end
+    end
+
+    foreach (case_names[number]) run_case(case_names[number], number == 0);
+    if (failed_cases.size() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      string names;
+      names = failed_cases[0];
+      for (int number = 1; number < failed_cases.size(); number++) names = {names, ", ", failed_cases[number]};
+      $display("BENCH FAIL %0d of %0d cases failed: %s", failed_cases.size(), case_names.size(), names);
+    end
     $finish;
   end
 
