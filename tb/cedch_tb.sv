@@ -36,6 +36,7 @@ module cedch_tb;
   localparam logic [7:0] OP_BYPASS_RESETS = 8'h17;
   localparam logic [7:0] OP_READY_AT = 8'h18;
   localparam logic [7:0] OP_TEST_RESET = 8'h19;
+  localparam logic [7:0] OP_TEST_RESET_ALL = 8'h1A;
 
   localparam int LINK_AI = 1;
   localparam int LINK_GRANT = 2;
@@ -43,6 +44,7 @@ module cedch_tb;
 
   localparam int CORE_RESET_EDGES = 18;
   localparam int IQ_FIRST_SAMPLE_EDGE = 32;
+  localparam int IQ_TEST_FIRST_SAMPLE_EDGE = 26;  // test_mode high, synchroniser and stretch bypassed
   localparam int APB_RESET_EDGES = 10;
 
   localparam logic [11:0] ADDR_COMMIT = 12'h030;
@@ -187,6 +189,7 @@ module cedch_tb;
   int gap = 0;
   int iq_phase = 0;
   int iq_count = 0;
+  int first_edge = IQ_FIRST_SAMPLE_EDGE;
 
   always @(posedge iq_clk) begin
     if (iq_phase == 0 && iq_reset_cycles > 0) begin
@@ -201,15 +204,17 @@ module cedch_tb;
         iq_rst_n <= 1'b1;
         iq_count <= 0;
         iq_phase <= 2;
+        first_edge <= test_mode ? IQ_TEST_FIRST_SAMPLE_EDGE : IQ_FIRST_SAMPLE_EDGE;
       end
     end else if (iq_phase == 2) begin
-      // Edge 31 after the release gets a sample that must be dropped, edge 32 the timebase's sample 0.
+      // The edge before the first-sample edge gets a sample that must be dropped, the first-sample
+      // edge the timebase's sample 0. The mode at the release decides which edge that is.
       iq_count <= iq_count + 1;
       smp_valid <= 1'b0;
-      if (iq_count + 1 == IQ_FIRST_SAMPLE_EDGE - 2) begin
+      if (iq_count + 1 == first_edge - 2) begin
         smp_valid <= 1'b1;
         smp_data <= 32'h7F80_7F80;
-      end else if (iq_count + 1 == IQ_FIRST_SAMPLE_EDGE - 1) begin
+      end else if (iq_count + 1 == first_edge - 1) begin
         smp_valid <= 1'b1;
         smp_data <= sample_mem[position];
         last_drive_time = $realtime;
@@ -639,7 +644,6 @@ module cedch_tb;
     realtime from;
     realtime upto;
     int tries;
-    int edges;
     test_mode = 1'b1;
     period = domain == 0 ? core_period : domain == 1 ? iq_period : APB_PERIOD;
     tries = 0;
@@ -676,24 +680,61 @@ module cedch_tb;
 
     if (with_header) begin
       if (domain != 0) @(negedge core_clk);
-      repeat (gap) @(negedge core_clk);
-      maci_valid = 1'b1;
-      maci_data = header;
-      edges = 0;
-      @(posedge core_clk);
-      while (maci_ready !== 1'b1) begin
-        edges++;
-        if (edges > 4) begin
-          fail("header after a bypassed reset not taken within 4 cycles");
-          break;
-        end
-        @(posedge core_clk);
-      end
-      @(negedge core_clk);
-      maci_valid = 1'b0;
+      header_after_release(gap, header);
     end
 
     // Every synchroniser has filled with ones by now, so test_mode can fall without a reset edge.
+    repeat (64) @(negedge core_clk);
+    test_mode = 1'b0;
+  endtask
+
+  // Called at the falling core_clk edge of a core release.
+  task automatic header_after_release(input int gap, input logic [20:0] header);
+    int edges;
+    repeat (gap) @(negedge core_clk);
+    maci_valid = 1'b1;
+    maci_data = header;
+    edges = 0;
+    @(posedge core_clk);
+    while (maci_ready !== 1'b1) begin
+      edges++;
+      if (edges > 4) begin
+        fail("header after a bypassed reset not taken within 4 cycles");
+        break;
+      end
+      @(posedge core_clk);
+    end
+    @(negedge core_clk);
+    maci_valid = 1'b0;
+  endtask
+
+  // A reset of all three domains with test_mode high. The core reset lies inside the iq and APB resets,
+  // because with the synchronisers bypassed a core that restarts alone runs ahead of the status and
+  // sample crossings. The core is released first, then APB, and the iq domain last.
+  task automatic test_reset_all(input int cycles, input int gap, input bit with_header, input logic [20:0] header);
+    int iq_cycles;
+    if (real'(cycles) * core_period < 3.0 * iq_period) fail("bypassed reset of all domains shorter than three iq_clk periods");
+    test_mode = 1'b1;
+
+    // The iq reset outlasts the core reset, the header and the APB release
+    iq_cycles = (cycles + gap + 16) / 4 + 2;
+
+    iq_reset_done = 1'b0;
+    iq_reset_cycles = iq_cycles;
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    wait (iq_rst_n === 1'b0);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    if (with_header) header_after_release(gap, header);
+    @(negedge apb_clk);
+    if (iq_rst_n !== 1'b0) fail("iq reset ended before the core and APB resets of a bypassed reset of all domains");
+    apb_rst_n = 1'b1;
+    wait (iq_reset_done);
+
     repeat (64) @(negedge core_clk);
     test_mode = 1'b0;
   endtask
@@ -838,6 +879,7 @@ module cedch_tb;
         OP_IRQ_GUARD: irq_guard = a[0];
         OP_BYPASS_RESETS: bypassed_resets(b[20:0]);
         OP_TEST_RESET: test_reset(int'(a[1:0]), int'(b[7:0]), int'(a[6:4]), int'(a[10:8]), int'(b[15:8]), b[16], c[20:0]);
+        OP_TEST_RESET_ALL: test_reset_all(int'(b[7:0]), int'(b[15:8]), b[16], c[20:0]);
         OP_POWER_WINDOW: begin
           if (a == 0) $display("FIGURE power_from_ns %0d", longint'($realtime));
           else $display("FIGURE power_to_ns %0d", longint'($realtime));
@@ -970,6 +1012,7 @@ module cedch_tb;
     position = 0;
     gap = 0;
     iq_count = 0;
+    first_edge = IQ_FIRST_SAMPLE_EDGE;
     burst_first = -1;
     burst_end = -1;
     iq_reset_done = 1'b0;
