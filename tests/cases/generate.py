@@ -65,6 +65,7 @@ OP_POWER_WINDOW = 0x16
 OP_BYPASS_RESETS = 0x17
 OP_READY_AT = 0x18
 OP_TEST_RESET = 0x19
+OP_TEST_RESET_ALL = 0x1A
 
 LINK_AI = 1
 LINK_GRANT = 2
@@ -654,6 +655,35 @@ class Case:
         self.apb_events = 0
         self.status_uncertain = True
         self.uncertain |= 1 << mg.EVENT_COMMIT
+
+    def all_reset(self, index, cycles, header=None, gap=0):
+        """Reset of all three domains with test_mode high, optionally with a header gap cycles after the core release."""
+        flags = cycles | gap << 8 | (0 if header is None else 1 << 16)
+        self.op(index, OP_TEST_RESET_ALL, 0, flags, header or 0)
+        self.apb = dict(DEFAULTS)
+        self.irq_en = 0
+        self.staged = config_fields(DEFAULTS)
+        self.event(index + 0.1, "all_reset")
+        if header is not None:
+            self.event(index + 0.25, "header", header)
+
+    def _all_reset(self, time):
+        # Core part
+        self.manager.reset()
+        self.acc = (0, 0)
+        for job in self.jobs:
+            job["killed"] = True
+        for slot in self.slots:
+            if slot["start"] < time < slot["start"] + 2 * slot["fields"]["L"] + 384 + 1:
+                slot["killed"] = True
+
+        # The iq domain is in reset for as long as the core is, and the core has no slot in progress when
+        # it sees the iq reset, so no slot is counted as lost and no sample as an overflow.
+        # APB part: events and copies start again from the defaults.
+        self.apb_events = 0
+        self.commit_pending = None
+        self.status_uncertain = True
+        self.uncertain = 1 << mg.EVENT_COMMIT
 
     def read_range(self, index, name, low, high):
         self.op(index, OP_READ_RANGE, ADDRESS[name], low, high)
@@ -1430,19 +1460,34 @@ def probe_reset_short():
     return case
 
 
-def probe_bypass_core():
-    case = Case("probe_bypass_core", 1302, 9 * 1024 + 64, "+test=probe_bypass_core")
-    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
-    startup(case, bench_config(guard=2, timeout=3), guarded)
-    fields = case.staged
-    preambles = {2: (5, 40), 3: (11, 90), 4: (2, 17), 6: (8, 66), 7: (14, 101), 8: (0, 3)}
-    made, end = case.layout(0, 9, fields, preambles)
-    follow_users(case)
-    periodic_checks(case, made[1:5])
+# Core cycles of a reset of all three domains with test_mode high, above three iq_clk periods (97.7 ns)
+TEST_RESET_CYCLES = 13
 
-    # Two core_clk cycles with test_mode high, between two apb_clk edges and over an iq_clk edge
-    test_reset(case, made[4]["start"] + 500, DOMAIN_CORE, 2, avoid=CLOCK_APB, seen=CLOCK_IQ)
-    periodic_checks(case, made[5:9], AFTER_CORE_RESET)
+
+def probe_bypass_core():
+    long_period = DEFAULTS["TIMING"] & 0xFFFF
+    total = 5 * 1024 + 2 * long_period + 4 * 1024 + 64
+    case = Case("probe_bypass_core", 1302, total, "+test=probe_bypass_core")
+    config = bench_config(guard=2, timeout=3)
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, config, guarded)
+    fields = case.staged
+    made_a, _ = case.layout(0, 5, fields, {2: (5, 40), 3: (11, 90), 4: (2, 17)})
+    follow_users(case)
+    periodic_checks(case, made_a[1:5])
+
+    # Two core_clk cycles with test_mode high, between two apb_clk edges and over an iq_clk edge. The pulse
+    # is too short and the other domains are not in reset with it, so nothing is checked until a reset of
+    # all three domains has followed.
+    pulse_at = made_a[4]["start"] + 500
+    test_reset(case, pulse_at, DOMAIN_CORE, 2, avoid=CLOCK_APB, seen=CLOCK_IQ)
+
+    # Reset of all three domains with test_mode high, then the set again
+    reset_at = pulse_at + 20
+    case.all_reset(reset_at, TEST_RESET_CYCLES)
+    start = apb_defaults_then_recommit(case, reset_at, reset_at, config, guarded)
+    made_b, end = case.layout(start, 4, fields, {1: (8, 66), 2: (14, 101), 3: (0, 3)})
+    periodic_checks(case, made_b)
     finish(case, end)
     return case
 
@@ -1456,19 +1501,20 @@ def probe_bypass_iq_apb():
     startup(case, config, guarded)
     fields = case.staged
 
-    # One apb_clk cycle with test_mode high, between two iq_clk edges. No resource is held then and no
-    # DPCCH search runs, so the default set that follows changes nothing but the search.
+    # Five apb_clk cycles (100 ns) with test_mode high. No resource is held then and no DPCCH search runs,
+    # so the default set that follows changes nothing but the search.
     made_a, start = case.layout(2 * RESET_OFFSET, 4, fields, {1: (10, 90)})
     periodic_checks(case, made_a[1:4])
     apb_at = made_a[3]["start"] + 900
-    test_reset(case, apb_at, DOMAIN_APB, 1, avoid=CLOCK_IQ)
+    test_reset(case, apb_at, DOMAIN_APB, 5)
     start = apb_defaults_then_recommit(case, apb_at, start, config, guarded)
     made_b, _ = case.layout(start, 2, fields, {0: (13, 3)})
     periodic_checks(case, made_b)
 
-    # One iq_clk cycle with test_mode high, once that user's DPCCH search has ended
+    # Three iq_clk cycles with test_mode high, once that user's DPCCH search has ended. The bench sends a
+    # sample that must be dropped at edge 25 and the timebase's sample 0 at edge 26.
     iq_at = made_b[1]["start"] + 900
-    test_reset(case, iq_at, DOMAIN_IQ, 1)
+    test_reset(case, iq_at, DOMAIN_IQ, 3)
     made_c, end = case.layout(iq_at + 2 * RESET_OFFSET, 3, fields, {0: (2, 100), 1: (15, 0), 2: (6, 127)})
     periodic_checks(case, made_c)
     finish(case, end)
@@ -1476,20 +1522,29 @@ def probe_bypass_iq_apb():
 
 
 def probe_bypass_header():
-    case = Case("probe_bypass_header", 1304, 5 * 1024 + 64, "+test=probe_bypass_header")
+    long_period = DEFAULTS["TIMING"] & 0xFFFF
+    total = 4 * 1024 + 2 * long_period + 2 * 1024 + 64
+    case = Case("probe_bypass_header", 1304, total, "+test=probe_bypass_header")
+    config = bench_config(guard=2, timeout=3)
     guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
-    startup(case, bench_config(guard=2, timeout=3), guarded)
+    startup(case, config, guarded)
     fields = case.staged
-    made, end = case.layout(0, 5, fields, {2: (4, 44)})
-    periodic_checks(case, made[1:3])
+    made_a, _ = case.layout(0, 4, fields, {2: (4, 44)})
+    periodic_checks(case, made_a[1:3])
 
     # Two core_clk cycles with test_mode high, seen by both other domains, and a header for a free
-    # resource in the first cycle after the release
-    reset_at = made[3]["start"] + 300
-    test_reset(case, reset_at, DOMAIN_CORE, 2, seen=CLOCK_IQ | CLOCK_APB, header=(31 << 16) | 0x0031, gap=0)
-    case.check_status(reset_at + 60, ("STATUS", "CNT_HEADER", "CNT_RESULT", "CNT_ALLOC"))
-    case.check_events(reset_at + 80)
-    periodic_checks(case, made[4:5], AFTER_CORE_RESET)
+    # resource in the first cycle after the release. The other domains are not in reset with the core, so
+    # the outcome is not checked.
+    pulse_at = made_a[3]["start"] + 300
+    test_reset(case, pulse_at, DOMAIN_CORE, 2, seen=CLOCK_IQ | CLOCK_APB, header=(31 << 16) | 0x0031, gap=0)
+
+    # Reset of all three domains with test_mode high and a header for a free resource in the first cycle
+    # after the core release, while APB is still in reset. CNT_HEADER is 1 and EVENTS[2] the only event.
+    reset_at = pulse_at + 20
+    case.all_reset(reset_at, TEST_RESET_CYCLES, header=(30 << 16) | 0x0030, gap=0)
+    start = apb_defaults_then_recommit(case, reset_at, reset_at, config, guarded)
+    made_b, end = case.layout(start, 2, fields, {1: (9, 58)})
+    periodic_checks(case, made_b)
     finish(case, end)
     return case
 
