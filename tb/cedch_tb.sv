@@ -9,6 +9,7 @@ module cedch_tb;
   localparam int SCRIPT_DEPTH = 4096;
   localparam int EXPECT_DEPTH = 4096;
   localparam real APB_PERIOD = 20.0;
+  localparam int ERROR_LIMIT = 12;
 
   localparam logic [7:0] OP_START = 8'h01;
   localparam logic [7:0] OP_WRITE = 8'h02;
@@ -35,6 +36,7 @@ module cedch_tb;
   localparam logic [7:0] OP_BYPASS_RESETS = 8'h17;
   localparam logic [7:0] OP_READY_AT = 8'h18;
   localparam logic [7:0] OP_TEST_RESET = 8'h19;
+  localparam logic [7:0] OP_TEST_RESET_ALL = 8'h1A;
 
   localparam int LINK_AI = 1;
   localparam int LINK_GRANT = 2;
@@ -42,6 +44,7 @@ module cedch_tb;
 
   localparam int CORE_RESET_EDGES = 18;
   localparam int IQ_FIRST_SAMPLE_EDGE = 32;
+  localparam int IQ_TEST_FIRST_SAMPLE_EDGE = 26;  // test_mode high, synchroniser and stretch bypassed
   localparam int APB_RESET_EDGES = 10;
 
   localparam logic [11:0] ADDR_COMMIT = 12'h030;
@@ -52,6 +55,7 @@ module cedch_tb;
   logic [127:0] script_mem [SCRIPT_DEPTH];
   logic [127:0] expect_mem [EXPECT_DEPTH];
   string test_name;
+  realtime case_start = 0;
   int total_samples;
   int script_length;
   int expect_length;
@@ -168,11 +172,8 @@ module cedch_tb;
 
   task automatic fail(input string message);
     errors++;
-    $display("BENCH FAIL %0t ns sample %0d: %s", $realtime, position, message);
-    if (errors >= 12) begin
-      $display("BENCH FAIL stopping after %0d errors", errors);
-      $finish;
-    end
+    $display("BENCH FAIL %s %0.3f ns sample %0d: %s", test_name, $realtime - case_start, position, message);
+    if (errors == ERROR_LIMIT) $display("BENCH FAIL %s stopping after %0d errors", test_name, errors);
   endtask
 
   // SAMPLE DRIVER
@@ -188,6 +189,7 @@ module cedch_tb;
   int gap = 0;
   int iq_phase = 0;
   int iq_count = 0;
+  int first_edge = IQ_FIRST_SAMPLE_EDGE;
 
   always @(posedge iq_clk) begin
     if (iq_phase == 0 && iq_reset_cycles > 0) begin
@@ -202,15 +204,17 @@ module cedch_tb;
         iq_rst_n <= 1'b1;
         iq_count <= 0;
         iq_phase <= 2;
+        first_edge <= test_mode ? IQ_TEST_FIRST_SAMPLE_EDGE : IQ_FIRST_SAMPLE_EDGE;
       end
     end else if (iq_phase == 2) begin
-      // Edge 31 after the release gets a sample that must be dropped, edge 32 the timebase's sample 0.
+      // The edge before the first-sample edge gets a sample that must be dropped, the first-sample
+      // edge the timebase's sample 0. The mode at the release decides which edge that is.
       iq_count <= iq_count + 1;
       smp_valid <= 1'b0;
-      if (iq_count + 1 == IQ_FIRST_SAMPLE_EDGE - 2) begin
+      if (iq_count + 1 == first_edge - 2) begin
         smp_valid <= 1'b1;
         smp_data <= 32'h7F80_7F80;
-      end else if (iq_count + 1 == IQ_FIRST_SAMPLE_EDGE - 1) begin
+      end else if (iq_count + 1 == first_edge - 1) begin
         smp_valid <= 1'b1;
         smp_data <= sample_mem[position];
         last_drive_time = $realtime;
@@ -325,7 +329,7 @@ module cedch_tb;
     bit matched;
     entry_t head;
     matched = 1'b0;
-    if (verbose) $display("BENCH %0t ns sample %0d: %s %h", $realtime, position, link_name[link], data);
+    if (verbose) $display("BENCH %0.3f ns sample %0d: %s %h", $realtime - case_start, position, link_name[link], data);
     skip_other_variants(link);
     while (!matched && queue_size(link) > 0) begin
       head = queue_entry(link, 0);
@@ -640,7 +644,6 @@ module cedch_tb;
     realtime from;
     realtime upto;
     int tries;
-    int edges;
     test_mode = 1'b1;
     period = domain == 0 ? core_period : domain == 1 ? iq_period : APB_PERIOD;
     tries = 0;
@@ -677,24 +680,61 @@ module cedch_tb;
 
     if (with_header) begin
       if (domain != 0) @(negedge core_clk);
-      repeat (gap) @(negedge core_clk);
-      maci_valid = 1'b1;
-      maci_data = header;
-      edges = 0;
-      @(posedge core_clk);
-      while (maci_ready !== 1'b1) begin
-        edges++;
-        if (edges > 4) begin
-          fail("header after a bypassed reset not taken within 4 cycles");
-          break;
-        end
-        @(posedge core_clk);
-      end
-      @(negedge core_clk);
-      maci_valid = 1'b0;
+      header_after_release(gap, header);
     end
 
     // Every synchroniser has filled with ones by now, so test_mode can fall without a reset edge.
+    repeat (64) @(negedge core_clk);
+    test_mode = 1'b0;
+  endtask
+
+  // Called at the falling core_clk edge of a core release.
+  task automatic header_after_release(input int gap, input logic [20:0] header);
+    int edges;
+    repeat (gap) @(negedge core_clk);
+    maci_valid = 1'b1;
+    maci_data = header;
+    edges = 0;
+    @(posedge core_clk);
+    while (maci_ready !== 1'b1) begin
+      edges++;
+      if (edges > 4) begin
+        fail("header after a bypassed reset not taken within 4 cycles");
+        break;
+      end
+      @(posedge core_clk);
+    end
+    @(negedge core_clk);
+    maci_valid = 1'b0;
+  endtask
+
+  // A reset of all three domains with test_mode high. The core reset lies inside the iq and APB resets,
+  // because with the synchronisers bypassed a core that restarts alone runs ahead of the status and
+  // sample crossings. The core is released first, then APB, and the iq domain last.
+  task automatic test_reset_all(input int cycles, input int gap, input bit with_header, input logic [20:0] header);
+    int iq_cycles;
+    if (real'(cycles) * core_period < 3.0 * iq_period) fail("bypassed reset of all domains shorter than three iq_clk periods");
+    test_mode = 1'b1;
+
+    // The iq reset outlasts the core reset, the header and the APB release
+    iq_cycles = (cycles + gap + 16) / 4 + 2;
+
+    iq_reset_done = 1'b0;
+    iq_reset_cycles = iq_cycles;
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    wait (iq_rst_n === 1'b0);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    if (with_header) header_after_release(gap, header);
+    @(negedge apb_clk);
+    if (iq_rst_n !== 1'b0) fail("iq reset ended before the core and APB resets of a bypassed reset of all domains");
+    apb_rst_n = 1'b1;
+    wait (iq_reset_done);
+
     repeat (64) @(negedge core_clk);
     test_mode = 1'b0;
   endtask
@@ -839,6 +879,7 @@ module cedch_tb;
         OP_IRQ_GUARD: irq_guard = a[0];
         OP_BYPASS_RESETS: bypassed_resets(b[20:0]);
         OP_TEST_RESET: test_reset(int'(a[1:0]), int'(b[7:0]), int'(a[6:4]), int'(a[10:8]), int'(b[15:8]), b[16], c[20:0]);
+        OP_TEST_RESET_ALL: test_reset_all(int'(b[7:0]), int'(b[15:8]), b[16], c[20:0]);
         OP_POWER_WINDOW: begin
           if (a == 0) $display("FIGURE power_from_ns %0d", longint'($realtime));
           else $display("FIGURE power_to_ns %0d", longint'($realtime));
@@ -866,22 +907,27 @@ module cedch_tb;
     fail("script ended without its end operation");
   endtask
 
-  // RUN
+  // CASE LOADING
 
-  initial begin
+  task automatic load_case(output bit loaded);
     int link;
     entry_t entry;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    verbose = $test$plusargs("verbose");
+    for (int index = 0; index < SAMPLE_DEPTH; index++) sample_mem[index] = '0;
+    for (int index = 0; index < SCRIPT_DEPTH; index++) script_mem[index] = '0;
+    for (int index = 0; index < EXPECT_DEPTH; index++) expect_mem[index] = '0;
+    ai_queue.delete();
+    grant_queue.delete();
+    path_queue.delete();
+    variant_known = 1'b1;
 
     // A stream may run on past its stored samples with zeros, for long runs with the search off.
-    for (int index = 0; index < SAMPLE_DEPTH; index++) sample_mem[index] = '0;
     $readmemh($sformatf("tests/cases/%s_samples.memh", test_name), sample_mem);
     $readmemh($sformatf("tests/cases/%s_script.memh", test_name), script_mem);
     $readmemh($sformatf("tests/cases/%s_expect.memh", test_name), expect_mem);
     if (script_mem[0][95:88] !== OP_META) begin
-      $display("BENCH FAIL case %s could not be read", test_name);
-      $finish;
+      fail("case files could not be read");
+      loaded = 1'b0;
+      return;
     end
     total_samples = int'(script_mem[0][83:64]);
     watchdog_us = longint'(script_mem[0][63:32]);
@@ -890,8 +936,9 @@ module cedch_tb;
     for (int slot = 1; slot <= expect_length; slot++) begin
       link = int'(expect_mem[slot][127:120]);
       if (link < 1 || link > 3) begin
-        $display("BENCH FAIL bad expected entry %0d in case %s", slot, test_name);
-        $finish;
+        fail($sformatf("bad expected entry %0d", slot));
+        loaded = 1'b0;
+        return;
       end
       entry.data = expect_mem[slot][95:64];
       entry.flags = expect_mem[slot][119:112];
@@ -902,30 +949,164 @@ module cedch_tb;
     end
     $display("BENCH case %s: %0d samples, %0d operations, %0d expected outputs, core period %0.3f ns",
              test_name, total_samples, script_length - 1, expect_length, core_period);
+    loaded = 1'b1;
+  endtask
 
-    // Power-up reset of all three domains
-    repeat (8) @(negedge apb_clk);
-    apb_rst_n = 1'b1;
-    @(negedge iq_clk);
-    iq_rst_n = 1'b1;
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    repeat (IQ_FIRST_SAMPLE_EDGE) @(posedge iq_clk);
+  // BETWEEN CASES
 
-    play();
-    if (errors == 0 && finished) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %s with %0d errors", test_name, errors);
+  function automatic longint greatest_divisor(input longint first, input longint second);
+    longint rest;
+    while (second != 0) begin
+      rest = first % second;
+      first = second;
+      second = rest;
     end
-    $finish;
-  end
+    return first;
+  endfunction
+
+  // Delays are whole picoseconds, so every clock is back in its phase of time zero after this time.
+  function automatic longint common_period_ps();
+    longint core_ps;
+    longint iq_ps;
+    longint apb_ps;
+    longint common;
+    core_ps = 2 * longint'(core_period * 500.0);
+    iq_ps = 2 * longint'(iq_period * 500.0);
+    apb_ps = 2 * longint'(APB_PERIOD * 500.0);
+    common = core_ps / greatest_divisor(core_ps, iq_ps) * iq_ps;
+    return common / greatest_divisor(common, apb_ps) * apb_ps;
+  endfunction
+
+  // All three resets are asserted in functional mode and the bench returns to its state at time zero.
+  // The next case then starts at a multiple of the common clock period, so that it meets the clocks in
+  // the phases of a run of its own.
+  task automatic restart_bench();
+    realtime now;
+    longint now_ps;
+    longint next_ps;
+    @(negedge iq_clk);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_rst_n = 1'b0;
+    iq_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    stream_on = 1'b0;
+    iq_reset_cycles = 0;
+    iq_phase = 0;
+    maci_valid = 1'b0;
+    maci_data = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    core_start_edges = 0;
+    apb_start_edges = 0;
+    repeat (8) @(negedge apb_clk);
+
+    // Sample driver, between its edges
+    @(negedge iq_clk);
+    smp_valid = 1'b0;
+    smp_data = '0;
+    position = 0;
+    gap = 0;
+    iq_count = 0;
+    first_edge = IQ_FIRST_SAMPLE_EDGE;
+    burst_first = -1;
+    burst_end = -1;
+    iq_reset_done = 1'b0;
+    last_drive_time = 0;
+
+    // Links, monitors and script state
+    ready_mode = '{1, 1, 1};
+    variant = 0;
+    path_lists = 0;
+    irq_guard = 1'b0;
+    unexpected_valid = '{0, 0, 0};
+    ai_queue.delete();
+    grant_queue.delete();
+    path_queue.delete();
+
+    // A cast of $realtime inside an expression drops its fraction in this simulator, so it is copied first.
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    next_ps = (now_ps / common_period_ps() + 1) * common_period_ps();
+    #(real'(next_ps - now_ps) / 1000.0 + 0.003);
+    case_start = real'(next_ps) / 1000.0;
+    ready_lfsr = 16'hACE1;
+    ai_ready = 1'b0;
+    grant_ready = 1'b0;
+    path_ready = 1'b0;
+    core_start_edges = 0;
+    apb_start_edges = 0;
+  endtask
+
+  // RUN
+
+  string case_names [$];
+  string failed_cases [$];
+
+  task automatic run_case(input string name, input bit first);
+    bit loaded;
+    test_name = name;
+    errors = 0;
+    finished = 1'b0;
+    if (!first) restart_bench();
+    load_case(loaded);
+    if (loaded) begin
+      fork
+        begin
+          // Power-up reset of all three domains
+          repeat (8) @(negedge apb_clk);
+          apb_rst_n = 1'b1;
+          @(negedge iq_clk);
+          iq_rst_n = 1'b1;
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+          repeat (IQ_FIRST_SAMPLE_EDGE) @(posedge iq_clk);
+          play();
+        end
+        begin
+          #(real'(watchdog_us) * 1000.0);
+          fail($sformatf("watchdog after %0d us at sample %0d of %0d", watchdog_us, position, total_samples));
+        end
+        wait (errors >= ERROR_LIMIT);
+      join_any
+      disable fork;
+    end
+    if (errors == 0 && finished) begin
+      $display("BENCH case %s passed", name);
+    end else begin
+      $display("BENCH FAIL %s with %0d errors", name, errors);
+      failed_cases.push_back(name);
+    end
+  endtask
 
   initial begin
-    #1;
-    wait (watchdog_us > 0);
-    #(real'(watchdog_us) * 1000.0);
-    $display("BENCH FAIL watchdog after %0d us at sample %0d of %0d", watchdog_us, position, total_samples);
+    string list;
+    int from;
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+    verbose = $test$plusargs("verbose");
+
+    // A run plays a comma list of cases in order
+    from = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        if (index > from) case_names.push_back(list.substr(from, index - 1));
+        from = index + 1;
+      end
+    end
+
+    foreach (case_names[number]) run_case(case_names[number], number == 0);
+    if (failed_cases.size() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      string names;
+      names = failed_cases[0];
+      for (int number = 1; number < failed_cases.size(); number++) names = {names, ", ", failed_cases[number]};
+      $display("BENCH FAIL %0d of %0d cases failed: %s", failed_cases.size(), case_names.size(), names);
+    end
     $finish;
   end
 
