@@ -395,6 +395,8 @@ class Case:
         latest = earliest + AI_SLACK if not self.ai_blocked else self.ai_release + AI_SLACK
         self.expect_output(LINK_AI, (resource << 4) | signature, earliest, latest)
         self.queue_job(slot, resource, delay, time)
+        if slot.get("stale"):
+            slot["job"]["killed"] = True
         if self.on_allocation:
             self.on_allocation(self, slot, resource, signature, delay, time)
 
@@ -633,15 +635,20 @@ class Case:
         self.event(index + 0.1, "iq_reset")
 
     def _iq_reset(self, time):
-        for slot in self.slots:
-            if slot["start"] < time < slot["start"] + 2 * slot["fields"]["L"] + 384 + 1:
+        # The sample at the reset's index is the new timebase's first, so a slot that starts there is new
+        before = [slot for slot in self.slots if slot["start"] < int(time)]
+        for slot in before:
+            read_from = slot["start"] + 2 * slot["fields"]["L"] + 128
+            if time < read_from:
                 slot["killed"] = True
+            elif time < slot["start"] + 2 * slot["fields"]["L"] + 384 + 1:
+                # A readout runs on, so its result is allocated, but its DPCCH job belongs to the old timebase
+                slot["stale"] = True
         for job in self.jobs:
             if job.get("start") is not None and job["start"] + 512 * job["fields"]["symbols"] + 16 > time:
                 job["killed"] = True
         # Only a slot still in fill or accumulation is lost, since a readout runs on through the reset
-        if any(slot["fields"]["search_en"] and slot["start"] < time < slot["start"] + 2 * slot["fields"]["L"] + 128
-               for slot in self.slots):
+        if any(slot["fields"]["search_en"] and time < slot["start"] + 2 * slot["fields"]["L"] + 128 for slot in before):
             self.manager.slot_lost()
         self.uncertain |= (1 << mg.EVENT_OVERFLOW) | (1 << mg.EVENT_COMMIT)
 
@@ -1755,6 +1762,35 @@ def probe_iq_reset_queued():
     return case
 
 
+def probe_iq_reset_readout():
+    slots_a, slots_b = 3, 5
+    case = Case("probe_iq_reset_readout", 1320, (slots_a - 1 + slots_b) * 1024 + 720 + 64, "+test=probe_iq_reset_readout")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, bench_config(guard=2, timeout=3), guarded)
+    fields = case.staged
+
+    # The iq reset comes 80 samples into the readout of slot 2, which holds a detection. With SLOT_OFFSET 0
+    # the first sample after the reset is a mark, so the new timebase is aligned before that result arrives.
+    # The slot is not lost, and its user gets an indication and a resource, but no path list.
+    made_a, _ = case.layout(0, slots_a, fields, {2: (13, 6)})
+    reset_at = made_a[2]["start"] + 720
+    case.iq_reset(reset_at, 3)
+    periodic_checks(case, made_a[1:])
+
+    def allocated(case, slot, resource, signature, delay, time):
+        job = slot["job"]
+        if job.get("start") is not None and slot["start"] > reset_at:
+            case.transmit_dpcch(job, multipath(case), interference=False)
+
+    case.on_allocation = allocated
+
+    # Users of new slots 1 and 2 are searched in new slots 2 and 3
+    made_b, end = case.layout(reset_at, slots_b, fields, {1: (4, 37), 2: (9, 101)})
+    periodic_checks(case, made_b)
+    finish(case, end)
+    return case
+
+
 def probe_timeout_commit():
     case = Case("probe_timeout_commit", 1314, 14 * 1024 + 64, "+test=probe_timeout_commit")
     guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
@@ -1784,7 +1820,7 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_timing_edge": probe_timing_edge, "probe_offset_max": probe_offset_max,
             "probe_shrink_period": probe_shrink_period, "probe_counter_max": probe_counter_max,
             "probe_iq_reset_search": probe_iq_reset_search, "probe_iq_reset_queued": probe_iq_reset_queued,
-            "probe_timeout_commit": probe_timeout_commit}
+            "probe_timeout_commit": probe_timeout_commit, "probe_iq_reset_readout": probe_iq_reset_readout}
 
 
 def main():
