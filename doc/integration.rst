@@ -315,7 +315,9 @@ synchronisers and stretches.
      - samples are dropped
      - the buffer is flushed, the slot in progress is lost, and the timebase
        restarts at the first sample accepted at edge 32 or later. Every DPCCH
-       search job, queued or running, is dropped without a path list.
+       search job, queued or running, is dropped without a path list. A slot
+       in readout at the reset is not lost, and its AI is sent, but its
+       job is dropped too.
    * - ``apb_rst_n``
      - 10 of ``apb_clk``
      - ``apb_pready`` is low

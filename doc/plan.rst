@@ -112,6 +112,11 @@ accumulate, or the core sees an iq reset then, that slot is lost and counted (CN
 slot starts at the mark. With SEARCH_EN low every slot goes straight from the
 mark to done, and the lanes, the peak search and their banks stay unclocked.
 
+A slot whose readout is under way at an iq reset is not lost. Its readout
+runs on, and its result is allocated and indicated as usual, but its DPCCH
+search job is dropped without a path list, because its slot and position
+belong to the old timebase.
+
 Sample buffer
 -------------
 
@@ -261,7 +266,11 @@ An iq reset drops every queued job and stops a collection in progress, with no
 list. The searcher clears its queue, its collection and its busy flag while
 the stream is not aligned to the new timebase (``smp_aligned`` low), which
 lasts from the flush to the first mark after the reset. A search whose last
-chip was taken before the reset ends normally and sends its list.
+chip was taken before the reset ends normally and sends its list. The slot
+timer keeps a flag (``read_current``) that is set at a readout's start and
+cleared while the stream is not aligned, and the queue also clears while it is
+low, so the job of a result whose readout started before the reset is dropped
+as well.
 
 Configuration and status crossings
 ----------------------------------
@@ -300,7 +309,8 @@ Resets of one domain
        first sample accepted after the reset (edge 32), and the slot in progress
        in the core is lost. Every DPCCH search job, queued or running, is
        dropped without a path list, because its slot and position belong to
-       the old timebase
+       the old timebase. A slot in readout at the reset is not lost, and its
+       result is allocated and indicated, but its job is dropped too
    * - apb
      - the registers return to their defaults and the default set (search off)
        is sent to the core and iq domains, where it takes effect at the next
