@@ -355,6 +355,7 @@ module cedch
   logic        win_frame;
   logic        win_first;
   logic        peak_start;
+  logic        read_current;
   logic [NUM_LANES-1:0] bank_update;
 
   slot_timer u_slot_timer (
@@ -388,6 +389,7 @@ module cedch
     .en_lanes         (en_lanes),
     .en_peak          (en_peak),
     .peak_start       (peak_start),
+    .read_current     (read_current),
     .bank_update      (bank_update),
     .st_acc_updates   (st_acc_updates),
     .st_acc_cycles    (st_acc_cycles)
@@ -582,6 +584,7 @@ module cedch
     .smp_seq      (smp_seq),
     .smp_pos      (smp_pos),
     .smp_aligned  (smp_aligned),
+    .read_current (read_current),
     .job_valid    (job_valid),
     .job_ready    (job_ready),
     .job_resource (job_resource),

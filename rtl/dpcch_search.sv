@@ -14,6 +14,7 @@ module dpcch_search (
   input  logic [7:0]  smp_seq,
   input  logic [16:0] smp_pos,
   input  logic        smp_aligned,
+  input  logic        read_current,        // the last readout started on the current timebase
 
   input  logic        job_valid,
   output logic        job_ready,
@@ -59,11 +60,12 @@ module dpcch_search (
   assign push_slot = pop ? queue_count - 3'd1 : queue_count;
 
   // An iq reset restarts the timebase, so queued jobs and a collection in progress
-  // belong to slots that no longer come. They are dropped while smp_aligned is low.
+  // belong to slots that no longer come. They are dropped while smp_aligned is low,
+  // and a job from a readout that ran across the reset is dropped too.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 3'd0;
-    end else if (!smp_aligned) begin
+    end else if (!smp_aligned || !read_current) begin
       queue_count <= 3'd0;
     end else begin
       queue_count <= queue_count + {2'd0, push} - {2'd0, pop};

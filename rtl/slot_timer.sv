@@ -42,6 +42,7 @@ module slot_timer
   output logic        en_lanes,
   output logic        en_peak,
   output logic        peak_start,
+  output logic        read_current,        // the last readout started on the current timebase
 
   // accumulation statistics
   input  logic [NUM_LANES-1:0] bank_update,
@@ -279,6 +280,18 @@ module slot_timer
         peak_tail <= peak_tail - 7'd1;
       end
       peak_start <= (phase == READ) && (read_count == 13'(READ_DELAY - 1));
+    end
+  end
+
+  // READOUT ON THE CURRENT TIMEBASE
+  // A readout runs on through an iq reset, but its result belongs to the old
+  // timebase. The flag is set at a readout's start and cleared while the stream
+  // is not aligned, so the searcher drops that result's job.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_current <= 1'b0;
+    end else begin
+      read_current <= smp_aligned & (read_current | peak_start);
     end
   end
 
