@@ -265,8 +265,11 @@ and sends it on the path link. A job that finds no path sends one empty entry.
 An iq reset drops every queued job and stops a collection in progress, with no
 list. The searcher clears its queue, its collection and its busy flag while
 the stream is not aligned to the new timebase (``smp_aligned`` low), which
-lasts from the flush to the first mark after the reset. A search whose last
-chip was taken before the reset ends normally and sends its list. The slot
+lasts from the flush to the first mark after the reset. A search ends
+normally and sends its list only once its last chip has completed, that is,
+when its last sample was broadcast at least three cycles before the flush. A
+chip or symbol event still in flight is cleared with the collection, so the
+gated region stops with none pending. The slot
 timer keeps a flag (``read_current``) that is set at a readout's start and
 cleared while the stream is not aligned, and the queue also clears while it is
 low, so the job of a result whose readout started before the reset is dropped

@@ -191,6 +191,14 @@ module dpcch_search (
           end
         end
       end
+
+      // An aborted search must leave no chip event behind the closing gate,
+      // because the next job to open it would take that event for its own.
+      if (!smp_aligned) begin
+        chip_done <= 1'b0;
+        symbol_end <= 1'b0;
+        last_symbol_end <= 1'b0;
+      end
     end
   end
 
