@@ -16,6 +16,15 @@ did not fail: slew on an 800 um trunk stage (about 0.11 ns), spare cells
 beside the SRAMs (at most 194 um from a group), eight inputs on one tie cell
 (the kit's fanout limit), and equivalence and idle power with the spares in.
 
+A fifth round, DR39 to DR52, probes the RTL of release 1.1 for release 1.2.
+It was given the interface note, the plan and the RTL, had no part in the
+RTL or the bench, and worked concrete cases at limits, resets and mode
+changes. Each case is a bench case, run on the RTL in the bench run named in
+the last column. Two findings of its first ten cases led to three more
+cases around the DPCCH searcher and an iq reset. The searcher fixes were then
+given, with the requirements and the spare cells they use, to two more
+reviewers before the metal-only change was routed (DR48 onwards).
+
 We rate a case serious when the block would give wrong results or miss a limit
 in normal operation, moderate when it fails in a corner case or on a margin,
 and rejected when the case does not fail.
@@ -385,3 +394,134 @@ Keep-out and spare cell review
      - Corrected. The claim that clock nets route on Metal3 to Metal5 stands,
        since global routing sets that range for them.
      - plan
+   * - DR39
+     - With ``test_mode`` high a core reset of two cycles between two
+       ``apb_clk`` edges is never seen by the APB side, which then sends no
+       configuration set, so the search stays off for good (case
+       ``probe_bypass_core``).
+     - moderate
+     - The interface note states the resets in test mode: each at least three
+       ``iq_clk`` periods, a core reset only inside the other two, and a
+       reset of all three domains under these rules restores the block. The
+       case keeps the short pulse unchecked and checks recovery under the
+       rules.
+     - bench run ``reset_core,...``
+   * - DR40
+     - With ``test_mode`` high the iq stretch is bypassed, so the first
+       sample after an iq reset is taken at edge 26, not 32, and every delay
+       reads one sample late (case ``probe_bypass_iq_apb``).
+     - minor
+     - The interface note states edge 26 in test mode, and the bench drives
+       it.
+     - bench run ``reset_iq,...``
+   * - DR41
+     - With ``test_mode`` high a header in the first cycle after a core reset
+       that the APB side has not yet seen loses EVENTS[2], because the core
+       takes a stale acknowledge for its status word (case
+       ``probe_bypass_header``). A 13-cycle core reset alone also flagged a
+       false overflow.
+     - moderate
+     - No logic change, since the crossings rely on the bypassed stretches.
+       The rule that a core reset in test mode lies inside the other two
+       covers it, and the case checks CNT_HEADER and EVENTS[2] under the
+       rule.
+     - bench run ``reset_core,...``
+   * - DR42
+     - No minimum reset pulse is stated for functional mode (case
+       ``probe_reset_short``, one cycle on each port).
+     - rejected
+     - The case passes. The interface note states that one cycle of the
+       domain's clock is enough.
+     - bench run ``reset_apb,...``
+   * - DR43
+     - POOL timeout 0 is not defined (case ``probe_timeout``, timeouts 0, 1
+       and 255).
+     - minor
+     - The interface note states that 0 acts as 1 and that 255 releases at
+       the 255th boundary, as the RTL does.
+     - bench run ``probe_timeout``
+   * - DR44
+     - An iq reset during a DPCCH search: the search ran on chips from before
+       and after the reset and sent an empty path list for a transmitting
+       user (case ``probe_iq_reset_search``).
+     - serious
+     - The searcher clears its collection and busy flag while ``smp_aligned``
+       is low, and the plan says so. Made in metal on spares.
+     - bench run ``reset_iq,...``
+   * - DR45
+     - An iq reset with a search job queued: the job kept its old slot
+       number, blocked the searcher for six slots (up to 128 by reading),
+       lost three path lists and refused a fourth user (case
+       ``probe_iq_reset_queued``).
+     - serious
+     - The queue clears while ``smp_aligned`` is low. Made in metal on
+       spares.
+     - bench run ``reset_iq,...``
+   * - DR46
+     - A commit that changes the POOL timeout, with a resource due at the
+       boundary where the set becomes active: the plan does not say which
+       timeout decides (case ``probe_timeout_commit``).
+     - minor
+     - The interface note states the RTL's rule: the previous timeout decides
+       that boundary. The case model follows it.
+     - bench run ``stalls,...``
+   * - DR47
+     - A slot in readout at an iq reset: its result is allocated and
+       indicated, but its job, pushed after the stream is aligned again,
+       carried the old slot number and blocked the searcher (case
+       ``probe_iq_reset_readout``; also the second reviewer's R1).
+     - serious
+     - A flag ``read_current`` in the slot timer, set at a readout's start
+       and cleared while the stream is not aligned, and the queue also clears
+       while it is low. The plan states that such a slot is not lost and its
+       job is dropped. Made in metal with a spare flop.
+     - bench run ``reset_iq,...``
+   * - DR48
+     - An iq reset one or two cycles after a search's last sample: with the
+       DR44 fix the search was dropped but left ``chip_done`` or
+       ``symbol_end`` and ``last_symbol_end`` at 1 behind the closed region
+       gate, and the next job sent the dropped list and stopped its own
+       search (review of the change, R2).
+     - moderate
+     - The three flops also clear while ``smp_aligned`` is low, and the plan
+       states when a search still ends normally. Case
+       ``probe_iq_reset_last_chip``.
+     - bench run ``reset_iq,...``
+   * - DR49
+     - A result held in the result register across an iq reset because the AI
+       link is not ready until a later readout has started still pushes a job
+       with an old slot number (reviews of the change, R1 and Q1, by reading).
+     - moderate
+     - Not fixed in 1.2. It needs the AI link held off for most of a slot,
+       and a flag carried with each result (one more flop in the manager).
+       Listed as open, with no case.
+     - none
+   * - DR50
+     - GUARD 0 with all 32 resources held, P = L + 192 at every LOG_L,
+       SLOT_OFFSET = P - 1, a commit that shortens P past the slot counter,
+       and CNT_HEADER at 0xFFFF with two headers in successive cycles (cases
+       ``probe_pool_full``, ``probe_timing_edge``, ``probe_offset_max``,
+       ``probe_shrink_period``, ``probe_counter_max``).
+     - rejected
+     - All pass. The reference model counted a detection with the pool empty
+       wrongly and was fixed. CNT_RESULT, CNT_LOST and CNT_ALLOC were not
+       driven to 0xFFFF, since they count at most once a slot.
+     - bench runs ``queue,...``, ``limits,...``, ``races,...``
+   * - DR51
+     - The readout flag's term took ``peak_start`` straight from its flop
+       over 767 um, about 0.12 pF more on a net that also runs to the peak
+       search (review of the change, Q2).
+     - moderate
+     - A spare ``buf_4`` beside the flop (group 7) drives the run, so the
+       flop's own loads are as before.
+     - metal-only change, slack and electrical checks of sign-off
+   * - DR52
+     - The spare flop that holds ``read_current`` stands in no scan chain, so
+       after a scan load its state is unknown and the queue bits capture
+       unknown values whenever ``smp_aligned`` is high (review of the change,
+       Q3).
+     - minor
+     - The integration notes list the flop as outside scan, with the logic it
+       drives. Scan shift is unaffected, and its check covers the chains
+       only.
+     - integration notes

@@ -41,12 +41,15 @@ while {[gets $list_file line] >= 0} {
   }
   if {$header eq ""} {
     set header $line
-    if {$header ne "instance,master,group,x,y,clock"} {
+    if {$header ni {instance,master,group,x,y,clock instance,master,group,x,y,clock,use}} {
       eco_fail "spare list header is '$header'"
     }
     continue
   }
-  lassign [split $line ,] name master group x y clock
+  lassign [split $line ,] name master group x y clock use
+  if {$use eq "used"} {
+    continue
+  }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     eco_fail "spare $name of the list is not in the base"
@@ -429,3 +432,42 @@ puts "eco_metal: [llength $used_spares] spares used, [llength $changed_pins] pin
   [llength $rerouted] nets rerouted, $violations routing violations, $antenna_violations antenna violations,\
   [dict size $cells_before] cells unchanged, slow setup [lindex $after 0] ns (base [lindex $before 0]),\
   slow hold [lindex $after 1] ns (base [lindex $before 1])"
+
+# SPLIT NETS
+# The extraction must read every rerouted net in one piece (r20 met a branch
+# joined by overlap alone). It runs in a session of its own, as in the final
+# stage.
+set flow_dir [file dirname [info script]]
+set split_log [exec -ignorestderr env SPLIT_DB=[file join $out_dir cedch.odb] \
+  SPLIT_SPEF=[file join $out_dir split.spef] \
+  openroad -no_init -exit -threads [sta::thread_count] [file join $flow_dir split_nets.tcl]]
+if {![regexp {spef_opens: (\d+) of \d+ nets split} $split_log -> split_count]} {
+  eco_fail "the split-net check gave no result"
+}
+if {$split_count > 0} {
+  eco_fail "$split_count nets split on the extraction: [regexp -all -inline -line {^open \S+} $split_log]"
+}
+
+# GDS
+# As in the final stage, the layer properties are written beside the DEF so
+# that KLayout resolves the LEF files and keeps the signal vias.
+set util_dir [file join $::env(FLOW_HOME) util]
+set layout_tech [file join $out_dir cedch.lyt]
+set gds_files [list [file join $platform_dir gds sg13g2_stdcell.gds]]
+foreach master $sram_masters {
+  lappend gds_files [file join $sram_dir gds $master.gds]
+}
+exec $::env(PYTHON_EXE) [file join $util_dir generate_klayout_tech.py] \
+  --template [file join $platform_dir sg13g2.lyt] --output $layout_tech \
+  --lef-files {*}$lefs --reference-dir $out_dir \
+  --map-files [file join $platform_dir sg13g2.map] >@ stdout 2>@ stderr
+set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+exec klayout -zz -rd design_name=cedch \
+  -rd in_def=[file join $out_dir cedch.def] \
+  -rd in_files=[join $gds_files " "] \
+  -rd seal_file= \
+  -rd out_file=[file join $out_dir cedch.gds] \
+  -rd tech_file=$layout_tech \
+  -rd layer_map= \
+  -r [file join $util_dir def2stream.py] >@ stdout 2>@ stderr
+puts "eco_metal: [file join $out_dir cedch.gds] [file size [file join $out_dir cedch.gds]] bytes"

@@ -63,12 +63,16 @@ if {[llength $spares] == 0} {
 }
 
 # CONNECTIONS
-# An unused spare has every input on a spare tie net, no load on its
-# output, and dont_touch on every gate. A flop's clock pin is on a driven
-# net and it is no part of a scan chain. That the clock reaches it is
-# judged by the clock-tree check, which counts every flop.
-set loaded 0
-set untied 0
+# A free spare has every input on a spare tie net, no load on its output,
+# and dont_touch on every gate. A spare that an ECO put to use drives a
+# load, and then needs at least one input off its tie (a gate on ties alone
+# drives a constant). A spare with an input off its tie and no load is an
+# unfinished change. A flop's clock pin is on a driven net and it is no
+# part of a scan chain. That the clock reaches it is judged by the
+# clock-tree check, which counts every flop.
+set used [dict create]
+set constant 0
+set unfinished 0
 set touchable 0
 set unclocked 0
 set chained 0
@@ -83,6 +87,8 @@ foreach entry $spares {
     incr touchable
     puts "spares: [$inst getName] is not dont_touch"
   }
+  set loads 0
+  set off_tie 0
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} {
@@ -91,8 +97,7 @@ foreach entry $spares {
     set net [$iterm getNet]
     if {[$iterm isOutputSignal]} {
       if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr loaded
-        puts "spares: [$inst getName]/[$mterm getName] drives [$net getName]"
+        incr loads
       }
       continue
     }
@@ -105,9 +110,22 @@ foreach entry $spares {
     }
     set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
     if {$driver eq "" || ![string match spare_g*_tie_* [$driver getName]]} {
-      incr untied
-      puts "spares: [$inst getName]/[$mterm getName] is not on a spare tie"
+      incr off_tie
+      if {$net eq "NULL" || ![driven $net]} {
+        incr unfinished
+        puts "spares: [$inst getName]/[$mterm getName] is on no driven net"
+      }
     }
+  }
+  if {$loads > 0} {
+    dict set used [$inst getName] 1
+    if {$off_tie == 0} {
+      incr constant
+      puts "spares: [$inst getName] drives a load with every input on its tie"
+    }
+  } elseif {$off_tie > 0} {
+    incr unfinished
+    puts "spares: [$inst getName] has an input off its tie and no load"
   }
   if {$flop && [[$inst findITerm Q] getNet] ne "NULL"} {
     foreach load [[[$inst findITerm Q] getNet] getITerms] {
@@ -117,8 +135,9 @@ foreach entry $spares {
     }
   }
 }
-report [expr {$loaded == 0}] "$loaded spare outputs with a load"
-report [expr {$untied == 0}] "$untied spare inputs off their tie"
+puts "spares: [dict size $used] spares in use: [lsort [dict keys $used]]"
+report [expr {$constant == 0}] "$constant spares in use with every input on its tie"
+report [expr {$unfinished == 0}] "$unfinished spares or inputs left half connected"
 report [expr {$touchable == 0}] "$touchable spare gates without dont_touch"
 report [expr {$unclocked == 0}] "$unclocked spare flops with an undriven clock pin"
 report [expr {$chained == 0}] "$chained spare flops in a scan chain"
@@ -168,7 +187,8 @@ set handle [open $::env(SPARE_LIST) w]
 puts $handle "# Spare cells of [file tail $::env(SPARE_DB)], written by scripts/spare_list.tcl (make spare-list)."
 puts $handle "# x and y are the cell origin in um. Tie cells spare_g*_tie_* hold the inputs low and are not listed."
 puts $handle "# clock is the net on a spare flop's clock pin, as built, and empty for a gate."
-puts $handle "instance,master,group,x,y,clock"
+puts $handle "# use is free, or used where an ECO connected the spare."
+puts $handle "instance,master,group,x,y,clock,use"
 foreach entry [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares] {
   lassign $entry inst group
   lassign [$inst getLocation] x y
@@ -179,8 +199,9 @@ foreach entry [lsort -index 0 -command {apply {{a b} {string compare [$a getName
   if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
     set clock [[$clock_pin getNet] getName]
   }
-  puts $handle [format "%s,%s,%d,%.3f,%.3f,%s" [$inst getName] [$master getName] $group \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $clock]
+  puts $handle [format "%s,%s,%d,%.3f,%.3f,%s,%s" [$inst getName] [$master getName] $group \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $clock \
+    [expr {[dict exists $used [$inst getName]] ? "used" : "free"}]]
 }
 close $handle
 set logic_area 0.0

@@ -4,8 +4,16 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/cedch.v"
-odb = "build/back/final/cedch.odb"
-gds = "build/back/final/cedch.gds"
+odb = "build/eco/final/cedch.odb"
+gds = "build/eco/final/cedch.gds"
+
+# METAL-ONLY CHANGE
+# The change is routed on the base layers of release 1.1, rebuilt from its
+# commit, and only metal and via layers may differ from them.
+
+[frozen]
+start = "build/base/tree/build/back/final/cedch.odb"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # MACROS
 

@@ -9,8 +9,8 @@ trap 'rm -rf "$work"' EXIT
 
 # BAD DATABASE
 # The first spare inverter drives the input of the first spare NAND2, as a
-# careless ECO would leave it: one output gets a load and one input leaves
-# its tie.
+# careless ECO would leave it: the inverter drives a load from its tie alone,
+# and the NAND2 has an input off its tie and no load.
 cat > "$work/bad.tcl" <<'EOF'
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
@@ -35,8 +35,8 @@ GOOD_DB=$good BAD_DB=$work/bad.odb openroad -no_init -exit "$work/bad.tcl" > "$o
 # The check must fail on it, and name both faults.
 SPARE_DB=$work/bad.odb SPARE_LIST=$work/spares.csv openroad -no_init -exit scripts/spare_list.tcl > "$out/check.log" 2>&1
 status=$?
-if [ $status -ne 0 ] && grep -q '^FAIL spares 1 spare outputs with a load' "$out/check.log" \
-    && grep -q '^FAIL spares 1 spare inputs off their tie' "$out/check.log"; then
+if [ $status -ne 0 ] && grep -q '^FAIL spares 1 spares in use with every input on its tie' "$out/check.log" \
+    && grep -q '^FAIL spares 1 spares or inputs left half connected' "$out/check.log"; then
   echo "PASS spare list bad case: the check failed on the bad database"
   exit 0
 fi
