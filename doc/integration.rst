@@ -481,9 +481,32 @@ list. The stage checks that no cell is added, moved or resized, takes the
 used pins off their tie nets, routes only the nets whose pins changed,
 keeps the fill, and writes the database, DEF and netlist. A spare flop may
 join only logic on its own clock net, and one put to use stands outside the
-scan chains. The stage was tried on a throw-away change only
-(runs/eco_metal_trial.rst), and an ECO made with it is signed off again in
-full.
+scan chains. The stage also checks that the extraction reads every net in
+one piece and streams the GDS. An ECO made with it is signed off again in
+full, with [frozen] holding the base layers, placement, clock tree, ports,
+pins and outline of the base.
+
+Release 1.2 used 21 spares in seven groups for the searcher's fixes after an
+iq reset (``flow/changes/search_iq_reset.tcl``). The spare list of the
+release marks them ``used``. One of them is a flop outside every scan chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - holds
+     - clock
+     - drives
+   * - ``spare_g010_dfrbpq_1_0``
+     - ``read_current`` of the slot timer (a readout started on the current
+       timebase)
+     - ungated ``core_clk`` (``clk_free6``)
+     - the keep term of the searcher's ``queue_count`` flops
+
+After a scan load the flop's state is unknown, so a capture in which
+``smp_aligned`` is high loads unknown values into ``queue_count``. A test
+program that captures must mask those three flops, or apply a functional
+core reset before the capture, since the flop is reset with the core domain.
 
 Keep-out
 --------

@@ -158,6 +158,12 @@ energy, with the lower delay first on equal energy. It holds at most four paths
 for each antenna. A list with no path is one entry with empty and last high and
 the other fields zero except the resource.
 
+An iq reset restarts the slot timebase, so a user whose search job was queued
+or under way at the reset, or whose slot was in readout then, gets no path
+list. Its AI has been sent, and its resource stays held until its timeout or
+a header. A search whose last sample was broadcast at least three
+``core_clk`` cycles before the flush still sends its list.
+
 Test ports (west edge)
 ----------------------
 
