@@ -739,10 +739,19 @@ module cedch_tb;
     test_mode = 1'b0;
   endtask
 
-  task automatic reset_iq(input int cycles);
+  // A lag asserts the reset that many core_clk cycles after the iq_clk edge that takes the sample
+  // before the index, a quarter period clear of the core edges, so that the flush can be placed to the
+  // core cycle. The lag must end before the driver's next sample, which is then held back.
+  task automatic reset_iq(input int cycles, input int lag = 0);
     logic [31:0] status;
     logic error;
     iq_reset_done = 1'b0;
+    if (lag > 11) fail($sformatf("iq reset lag of %0d core cycles reaches the next sample", lag));
+    if (lag > 0) begin
+      @(posedge iq_clk);
+      #(real'(lag) * core_period + core_period / 4.0);
+      iq_rst_n = 1'b0;
+    end
     iq_reset_cycles = cycles;
     if (cycles >= 16) begin
       // APB is served while the iq domain is in reset, and STATUS shows it.
@@ -809,7 +818,7 @@ module cedch_tb;
         OP_RESET: begin
           case (a)
             0: reset_core(int'(b), c[20:0]);
-            1: reset_iq(int'(b));
+            1: reset_iq(int'(b), int'(c));
             default: reset_apb(int'(b));
           endcase
         end
