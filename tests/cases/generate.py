@@ -88,6 +88,14 @@ GRANT_SLACK = 24
 NOISE_SIGMA = 2.0
 SEARCH_QUEUE = 4
 
+# Core cycles from the iq_clk edge that takes a sample to the cycle after its broadcast outside the
+# accumulation, and from an iq reset at that edge to the first cycle with smp_aligned low
+SAMPLE_CYCLES = 16
+BROADCAST_CYCLES = 9
+FLUSH_CYCLES = 4
+LAST_CHIP_CYCLES = 3
+FILL_SAMPLES = 126
+
 
 def timing_word(coherent_log, period):
     return (coherent_log << 16) | period
@@ -202,8 +210,10 @@ class Case:
             if first <= earliest < last:
                 latest += extra
         flags = (1 if optional else 0) | (self.variant << 4)
-        self.expect.append((link, flags, data, int(earliest), int(latest), self.order))
+        entry = (link, flags, data, int(earliest), int(latest), self.order)
+        self.expect.append(entry)
         self.order += 1
+        return entry
 
     # SIGNALS
 
@@ -505,8 +515,8 @@ class Case:
         paths = receiver.pick_paths(energy, fields["path_thresh"])
         job["paths"] = paths
         end = start + 512 * fields["symbols"] + 14
-        for word in receiver.path_words(job["resource"], job["delay"], paths):
-            self.expect_output(LINK_PATH, word, end, end + PATH_SLACK, optional=job.get("optional", False))
+        job["expected"] = [self.expect_output(LINK_PATH, word, end, end + PATH_SLACK, optional=job.get("optional", False))
+                           for word in receiver.path_words(job["resource"], job["delay"], paths)]
 
     def _header(self, time, data):
         grant = self.manager.header(data >> 16 & 0x1F, data & 0xFFFF)
@@ -631,11 +641,24 @@ class Case:
                 slot["killed"] = True
         self.uncertain |= (1 << mg.EVENT_OVERFLOW) | (1 << mg.EVENT_SLOT_LOST) | (1 << mg.EVENT_COMMIT)
 
-    def iq_reset(self, index, cycles):
-        self.op(index, OP_RESET, DOMAIN_IQ, cycles)
-        self.event(index + 0.1, "iq_reset")
+    def iq_reset(self, index, cycles, lag=0):
+        """iq reset at the edge that takes sample index - 1, or lag core cycles after it, which keeps that sample."""
+        self.op(index, OP_RESET, DOMAIN_IQ, cycles, lag)
+        self.event(index + 0.1, "iq_reset", lag)
 
-    def _iq_reset(self, time):
+    def broadcast_cycle(self, sample):
+        """Core cycle after the searcher sees a sample, counted from the iq_clk edge that takes sample 0."""
+        cycle = SAMPLE_CYCLES * sample + BROADCAST_CYCLES
+        before = [slot for slot in self.slots if slot["start"] <= sample]
+        if before:
+            slot = max(before, key=lambda item: item["start"])
+            position = sample - slot["start"]
+            if slot["fields"]["search_en"] and FILL_SAMPLES <= position < FILL_SAMPLES + 2 * slot["fields"]["L"]:
+                # A chip pops its pair in two successive cycles once both samples are in the buffer
+                cycle += SAMPLE_CYCLES if position % 2 == 0 else 1
+        return cycle
+
+    def _iq_reset(self, time, lag=0):
         # The sample at the reset's index is the new timebase's first, so a slot that starts there is new
         before = [slot for slot in self.slots if slot["start"] < int(time)]
         for slot in before:
@@ -645,9 +668,17 @@ class Case:
             elif time < slot["start"] + 2 * slot["fields"]["L"] + 384 + 1:
                 # A readout runs on, so its result is allocated, but its DPCCH job belongs to the old timebase
                 slot["stale"] = True
+        # A search ends normally only if its last sample was broadcast LAST_CHIP_CYCLES before the flush.
+        # Its list may already be expected when the reset comes a sample after that one.
+        flush = SAMPLE_CYCLES * (int(time) - 1) + lag + FLUSH_CYCLES
         for job in self.jobs:
-            if job.get("start") is not None and job["start"] + 512 * job["fields"]["symbols"] + 16 > time:
+            if job.get("start") is None:
+                continue
+            last = job["start"] + 512 * job["fields"]["symbols"] + 13
+            if flush - self.broadcast_cycle(last) < LAST_CHIP_CYCLES:
                 job["killed"] = True
+                for entry in job.pop("expected", []):
+                    self.expect.remove(entry)
         # Only a slot still in fill or accumulation is lost, since a readout runs on through the reset
         if any(slot["fields"]["search_en"] and time < slot["start"] + 2 * slot["fields"]["L"] + 128 for slot in before):
             self.manager.slot_lost()
@@ -1846,6 +1877,56 @@ def probe_iq_reset_readout():
     return case
 
 
+# Preamble delay of each swept user and the lag of its reset. Delay 20 ends the search on the second
+# sample of a chip pair and delay 21 on the first, so the flush falls lag - 6 and lag - 5 cycles after
+# the last sample's broadcast.
+LAST_CHIP_SWEEP = [(20, 6), (20, 7), (20, 8), (20, 9), (21, 6), (21, 7), (21, 8), (21, 9)]
+LAST_CHIP_LATER_DELAY = 2
+
+
+def probe_iq_reset_last_chip():
+    period = 2 * BENCH_PERIOD
+    total = (3 * len(LAST_CHIP_SWEEP) + 3) * period + 64
+    case = Case("probe_iq_reset_last_chip", 1323, total, "+test=probe_iq_reset_last_chip")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, bench_config(guard=2, timeout=3, dpcch_chips=4), guarded)
+    fields = case.staged
+    resets = []
+
+    # Every user sends DPCCH, and the stream after a reset is a new frame without it
+    def allocated(case, slot, resource, signature, delay, time):
+        job = slot["job"]
+        if job.get("start") is None:
+            return
+        case.transmit_dpcch(job, multipath(case), interference=False)
+        for reset_at in resets:
+            if job["start"] < reset_at < job["start"] + 2 * len(job["chips"]) + 16:
+                cut_dpcch(case, job, reset_at)
+
+    case.on_allocation = allocated
+
+    # The user of slot 1 is searched from position delay of slot 2, and the reset keeps the chip pair
+    # that holds its last sample. The user of new slot 0 is then searched from position 2 of new slot 1,
+    # about 30 cycles after its job opens the searcher's gate.
+    start = 0
+    for number, (delay, lag) in enumerate(LAST_CHIP_SWEEP):
+        preambles = {1: (number % 16, delay)}
+        if number:
+            preambles[0] = ((number + 7) % 16, LAST_CHIP_LATER_DELAY)
+        made, _ = case.layout(start, 3, fields, preambles)
+        last = made[2]["start"] + delay + 512 + 13
+        pair_end = last + (delay & 1)
+        resets.append(pair_end + 1)
+        case.iq_reset(pair_end + 1, 3, lag)
+        periodic_checks(case, made)
+        start = pair_end + 1
+
+    made, end = case.layout(start, 3, fields, {0: (5, LAST_CHIP_LATER_DELAY)})
+    periodic_checks(case, made)
+    finish(case, end)
+    return case
+
+
 def probe_timeout_commit():
     case = Case("probe_timeout_commit", 1314, 14 * 1024 + 64, "+test=probe_timeout_commit")
     guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
@@ -1875,7 +1956,8 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_timing_edge": probe_timing_edge, "probe_offset_max": probe_offset_max,
             "probe_shrink_period": probe_shrink_period, "probe_counter_max": probe_counter_max,
             "probe_iq_reset_search": probe_iq_reset_search, "probe_iq_reset_queued": probe_iq_reset_queued,
-            "probe_timeout_commit": probe_timeout_commit, "probe_iq_reset_readout": probe_iq_reset_readout}
+            "probe_timeout_commit": probe_timeout_commit, "probe_iq_reset_readout": probe_iq_reset_readout,
+            "probe_iq_reset_last_chip": probe_iq_reset_last_chip}
 
 
 def main():
