@@ -31,8 +31,10 @@ spare_connect spare_g021_buf_4_0 A smp_aligned
 spare_connect spare_g021_buf_4_0 X eco_aligned
 
 # READOUT FLAG, GROUP 10
-# The spare flop is reset with the slot timer's own flops.
-set timer_reset [[[find_pin {u_slot_timer.smp_aligned$_DFFE_PN0P_} RESET_B] getNet] getName]
+# The spare flop is reset with the slot timer's own flops, from a branch of
+# the reset tree with room under the fanout limit of 8 (the branch of
+# smp_aligned already drives 8).
+set timer_reset [[[find_pin {u_slot_timer.smp_seq[4]$_DFFE_PN0P_} RESET_B] getNet] getName]
 # peak_start stands 770 um west of group 10, so a buffer beside its flop
 # drives the run and the flop's own loads stay as they were.
 net_create eco_peak_start
