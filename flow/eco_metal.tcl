@@ -318,6 +318,10 @@ dict for {name edits} $touched {
   if {$drivers == 0 && $loads > 0} {
     eco_fail "net $name has $loads loads and no driver"
   }
+  # Liberty's fanout limit, which sign-off's electrical check holds
+  if {$loads > 8} {
+    eco_fail "net $name has $loads loads, over the fanout limit of 8"
+  }
 }
 
 # WIRES OF THE EDITED NETS
@@ -447,6 +451,7 @@ if {![regexp {spef_opens: (\d+) of \d+ nets split} $split_log -> split_count]} {
 if {$split_count > 0} {
   eco_fail "$split_count nets split on the extraction: [regexp -all -inline -line {^open \S+} $split_log]"
 }
+file delete {*}[glob -nocomplain [file join $out_dir split*.spef]]
 
 # GDS
 # As in the final stage, the layer properties are written beside the DEF so
