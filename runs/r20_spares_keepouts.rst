@@ -84,6 +84,17 @@ own-checks`` targets, 14:11 to 14:40 UTC) all passed: clock tree
 (``runs/r20_clock_tree.txt``), idle power 13.9% (``runs/r20_idle_power.txt``),
 scan shift on 8 chains, four-state reset, floorplan and scan rules
 (utilization 55.1% of the core, 56.0% of the 5.997 mm² open area), and the
-spare list (``runs/r20_spares.csv``, farthest cell 194 um). The per-mode
-and per-corner slack breakdown of sign-off, ``make reach`` on r20,
-``make check-views`` and the release run were not run.
+spare list (``runs/r20_spares.csv``, farthest cell 194 um). The release
+run, ``make check-views`` and ``make reach`` were run later on r21, the
+rebuild of a4bf68f, whose final database equals r20's
+(``runs/r21_release_bars.rst``).
+
+Slack by mode and corner, from ``report.json`` of r20::
+
+    mode   corner            setup (ns)  hold (ns)
+    func   slow_1p08V_125C     +0.171     +0.187
+    func   typ_1p20V_25C       +1.675     +0.100
+    func   fast_1p32V_m40C     +2.484     +0.041
+    shift  slow_1p08V_125C    +20.523     +0.187
+    shift  typ_1p20V_25C      +23.910     +0.100
+    shift  fast_1p32V_m40C    +25.798     +0.041
