@@ -1,5 +1,59 @@
-Aventurine-CEDCH release 1.1
-============================
+Aventurine-CEDCH releases
+=========================
+
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only change on the base layers of release 1.1. A
+probe of the 1.1 RTL at limits, resets and mode changes found three
+defects of the DPCCH searcher after an iq reset, all in functional mode,
+and a review of the fix found a fourth (design review, DR44, DR45, DR47 and
+DR48). Each has a failing bench case:
+
+- ``probe_iq_reset_search``: a search running at the reset ran on chips from
+  both timebases and sent an empty path list for a transmitting user;
+- ``probe_iq_reset_queued``: a job queued before the reset kept its old slot
+  number and blocked the searcher for up to 128 slots, losing later users'
+  lists and refusing detections;
+- ``probe_iq_reset_readout``: a slot in readout at the reset pushed such a
+  job after the stream was aligned again;
+- ``probe_iq_reset_last_chip``: with the first fix alone, a reset one or two
+  cycles after a search's last sample left a chip event behind the closed
+  region gate, and the next job sent the dropped list under its own
+  resource.
+
+The RTL fix (b2b6e13 and the two commits before it) clears the searcher's
+queue, collection, busy flag and chip events while the stream is not
+aligned, and adds a slot-timer flag ``read_current`` that drops the job of a
+readout that ran across the reset. The same change is made in metal on 21
+spare cells in groups 7, 10, 21, 29, 30, 32 and 52, one of them the spare
+flop that holds ``read_current`` (integration notes, Spare cells), by
+``flow/changes/search_iq_reset.tcl``. The other test-mode and limit cases of
+the probe are specification gaps, which the interface note and the plan now
+settle with no logic change (DR39 to DR43, DR46).
+
+``make signoff`` at the release commit rebuilds the 1.1 base layers from
+a4bf68f in ``build/base/tree``, synthesises the 1.2 RTL as the reference of
+equivalence, routes the change on the base and signs off the result with a
+``[frozen]`` section that keeps the base layers, placement, clock tree,
+ports, pins, pin order and outline of the base.
+
+Status
+~~~~~~
+
+The change has been routed and signed off as a trial on the final database
+of r20 (run r22a, ``runs/r22a_metal_eco.rst``), which the flow of a4bf68f
+rebuilds exactly (r21). The trial used 21 spares, added, removed, resized
+and moved no cell, rerouted 52 nets, and kept setup at +0.170 ns (1.1:
++0.171 ns) and hold at +0.041 ns. It passed 30 checks and failed
+``equiv``, because synthesis merged ``lower_valid`` into a different one of
+its 32 equal flops in the base and in the 1.2 reference (README, Open). The
+``rtl`` proof of the same netlist against the 1.2 RTL passed. The run of record, ``make signoff`` with the release bars
+from a clean clone of the release commit, has not been run, and 1.2 is not
+signed off until it passes.
+
+Release 1.1
+-----------
 
 Release 1.1 is made from run r20 (``runs/r20_spares_keepouts.rst``) at
 commit 31ea557: ``make signoff --record`` from a clean checkout into an
@@ -9,7 +63,7 @@ notes. The RTL (ec80deb), the outline, the modes, the constraints and every
 target are those of 1.0.
 
 Changes against 1.0
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 - The top-corner keep-outs are re-sized from the clock reach measured on
   r19 (3.38 mm, plan section Distance from the clock pin), from 1.16 mm² to
@@ -23,14 +77,23 @@ Changes against 1.0
   +0.044 ns and global-route setup +0.147 ns.
 - The final stage reroutes any net that the extraction reads as split.
 
-Open
-----
+Open in 1.1
+~~~~~~~~~~~
 
-Listed in the README: ``make reach`` on r20, ``make check-views`` and the release run
-(``signoff run signoff/cedch.toml --release``), which were not run for 1.1.
+The release run, ``make check-views`` and ``make reach`` were run on r21, a
+rebuild of a4bf68f with the same final database, and passed
+(``runs/r21_release_bars.rst``).
 
 Release 1.0
 -----------
 
 Release 1.0 is commit c7cc1b0. It is rebuilt by ``make signoff``
 in a clean checkout of that commit into an empty build folder.
+
+Rebuilding
+----------
+
+Each release is rebuilt by ``make signoff`` in a clean clone at its commit,
+into an empty build folder: 1.0 at c7cc1b0, 1.1 at 31ea557 (or a4bf68f,
+whose later commits add records only), and 1.2 at its release commit, which
+rebuilds the 1.1 base itself from the clone's history.

@@ -8,9 +8,11 @@ the sign-off's figures from its own extraction at the worst corner. Area is
 the standard cell area without fill, and the SRAMs add 1.395 mm2 to every
 row.
 
-The RTL is frozen at ec80deb, the RTL of r07 to r11. A later RTL change
-needs a reason from a report, a review finding or a failing test, and its
-run record names it. From r10 on, synthesis maps register arrays to flops
+The RTL was frozen at ec80deb, the RTL of r07 to r11, up to release 1.1.
+A later RTL change needs a reason from a report, a review finding or a
+failing test, and its run record names it. Release 1.2 changes the searcher
+and the slot timer (b2b6e13) for failing bench cases, and makes that change
+in metal on the 1.1 base. From r10 on, synthesis maps register arrays to flops
 first, and every timing figure of the flow uses sign-off's wire figures.
 
 .. list-table::
@@ -226,3 +228,23 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - clean
      - 1.96
      - r20_spares_keepouts.rst
+   * - r21
+     - ec80deb
+     - ``make signoff`` with ``--release`` from a clean clone of a4bf68f; final database identical to r20's; check-views and reach; SIGNOFF PASS (30 checks)
+     - 0.171
+     - 0.000
+     - 0.041
+     - 0
+     - clean
+     - 1.96
+     - r21_release_bars.rst
+   * - r22a
+     - b2b6e13
+     - metal-only change on r20's final database (21 spares, 44 nets rerouted) and a trial sign-off; equiv fails on merged registers, every other check run passes
+     - 0.170
+     - 0.000
+     - 0.041
+     - 0
+     - clean
+     - 1.96
+     - r22a_metal_eco.rst
