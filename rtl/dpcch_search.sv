@@ -382,7 +382,6 @@ module dpcch_search (
       pass_last <= 1'b0;
       product_valid <= 1'b0;
       square_valid <= 1'b0;
-      lower_valid <= 1'b0;
       energy_index <= 5'd0;
     end else begin
       copy <= symbol_end;
@@ -396,10 +395,19 @@ module dpcch_search (
       end
       product_valid <= ~pass_count[6] & ~copy & ~pass_count[0];
       square_valid <= product_valid;
-      lower_valid <= square_valid;
       if (lower_valid) begin
         energy_index <= energy_index + 5'd1;
       end
+    end
+  end
+
+  // The ring's turn flops share this flop's input, so it is kept apart from
+  // them, and equivalence finds it under its own name.
+  (* keep *) always_ff @(posedge clk_search or negedge rst_n) begin
+    if (!rst_n) begin
+      lower_valid <= 1'b0;
+    end else begin
+      lower_valid <= square_valid;
     end
   end
 
