@@ -22,7 +22,7 @@ DR48). Each has a failing bench case:
   region gate, and the next job sent the dropped list under its own
   resource.
 
-The RTL fix (b2b6e13 and the two commits before it) clears the searcher's
+The RTL fix (b2b6e13 and the two commits before it, with 3cd76cc for equivalence) clears the searcher's
 queue, collection, busy flag and chip events while the stream is not
 aligned, and adds a slot-timer flag ``read_current`` that drops the job of a
 readout that ran across the reset. The same change is made in metal on 21
@@ -47,8 +47,10 @@ rebuilds exactly (r21). The trial used 21 spares, added, removed, resized
 and moved no cell, rerouted 52 nets, and kept setup at +0.170 ns (1.1:
 +0.171 ns) and hold at +0.041 ns. It passed 30 checks and failed
 ``equiv``, because synthesis merged ``lower_valid`` into a different one of
-its 32 equal flops in the base and in the 1.2 reference (README, Open). The
-``rtl`` proof of the same netlist against the 1.2 RTL passed. The run of record, ``make signoff`` with the release bars
+its 32 equal flops in the base and in the 1.2 reference. The ``rtl`` proof
+of the same netlist against the 1.2 RTL passed, and with ``lower_valid``
+kept in a flop of its own in the RTL (3cd76cc) ``equiv`` passes too, as a
+single check. The run of record, ``make signoff`` with the release bars
 from a clean clone of the release commit, has not been run, and 1.2 is not
 signed off until it passes.
 

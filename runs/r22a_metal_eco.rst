@@ -137,16 +137,23 @@ the shift mode, and no hold. The stage counts 44 nets whose pins changed,
 and sign-off 52 nets whose wires differ, since the router also moved eight
 neighbours.
 
-A second reference synthesis in which ``lower_valid`` stands in a kept block
-of its own, so that it keeps its name, was started at 19:48 to see whether
-``equiv`` then pairs it with the base's merged flop.
+A second reference synthesis, with ``lower_valid`` in a kept block of its
+own so that it keeps its name (3cd76cc, no change of function), was then
+checked against the same final netlist with ``signoff run ... --only
+equiv``::
+
+    PASS  equiv        6 of 6 items passed, 122 s
+
+So the failure came from the reference's merge, and with the RTL of 3cd76cc
+the check pairs ``lower_valid`` with the base's merged flop. A full sign-off
+with that RTL has not been run. The spare list of the result passes and
+marks the 21 spares used (``runs/r22a_spares.csv``).
 
 What was not run
 ----------------
 
 The base and the change were not built by ``make signoff`` from a clean
 clone, the views were not written from the result, and the own checks other
-than the spare list were not run on it. The spare list on the result passes
-and marks the 21 spares used. The change was judged on its routed result,
+than the spare list were not run on it. The change was judged on its routed result,
 since the stage runs the incremental global route and the detailed route in
 one session.
