@@ -488,7 +488,7 @@ pins and outline of the base.
 
 Release 1.2 used 21 spares in seven groups for the searcher's fixes after an
 iq reset (``flow/changes/search_iq_reset.tcl``). The spare list of the
-release marks them ``used``. One of them is a flop outside every scan chain:
+release marks them ``used`` (``runs/r22a_spares.csv``, from the trial r22a). One of them is a flop outside every scan chain:
 
 .. list-table::
    :header-rows: 1
