@@ -145,15 +145,26 @@ equiv``::
     PASS  equiv        6 of 6 items passed, 122 s
 
 So the failure came from the reference's merge, and with the RTL of 3cd76cc
-the check pairs ``lower_valid`` with the base's merged flop. A full sign-off
-with that RTL has not been run. The spare list of the result passes and
+the check pairs ``lower_valid`` with the base's merged flop. The logic group
+was then run again with that RTL (``--only equiv,rtl,size,structure``,
+20:11 UTC): all four pass, ``rtl`` on 7 of 7 items. A full sign-off with
+that RTL has not been run.
+
+Own checks on the result (20:03 to 20:09 UTC, ``make check-clock``,
+``check-scan``, ``check-four-state``, ``check-final-floorplan`` on
+``build/eco/final``) all passed::
+
+    PASS clock_tree core_clk 2.601/0.303, iq_clk 2.316/0.408, apb_clk 2.344/0.182, gates 0.192 ns
+    PASS scan_shift 16098 flops on 8 chains, longest 2568, every chain shifted its pattern at 40 ns
+    FOUR-STATE PASS
+    check_floorplan: all passed The spare list of the result passes and
 marks the 21 spares used (``runs/r22a_spares.csv``).
 
 What was not run
 ----------------
 
 The base and the change were not built by ``make signoff`` from a clean
-clone, the views were not written from the result, and the own checks other
-than the spare list were not run on it. The change was judged on its routed result,
+clone, the views were not written from the result, and the idle-power check had
+not ended on it when this record was written. The change was judged on its routed result,
 since the stage runs the incremental global route and the detailed route in
 one session.
