@@ -157,14 +157,25 @@ Own checks on the result (20:03 to 20:09 UTC, ``make check-clock``,
     PASS clock_tree core_clk 2.601/0.303, iq_clk 2.316/0.408, apb_clk 2.344/0.182, gates 0.192 ns
     PASS scan_shift 16098 flops on 8 chains, longest 2568, every chain shifted its pattern at 40 ns
     FOUR-STATE PASS
-    check_floorplan: all passed The spare list of the result passes and
-marks the 21 spares used (``runs/r22a_spares.csv``).
+    check_floorplan: all passed
+
+The spare list of the result passes and marks the 21 spares used
+(``runs/r22a_spares.csv``).
+
+The idle-power check was started at 20:14 UTC on the result's netlist and
+SPEF and was stopped at about 20:50 UTC, after both gate-level
+simulations had written their activity files. It was run again at 21:16 UTC
+from those two files (``scripts/idle_power.sh`` with the activity files as
+its third and fourth arguments, which skips the simulation)::
+
+    PASS idle_power 13.9% (idle 15.549 mW, workload 112.048 mW, 1557288 ns windows, build/eco/final/cedch.v with build/eco/final/cedch.spef)
+
+against 15.548 mW and 112.045 mW on r20's final netlist.
 
 What was not run
 ----------------
 
 The base and the change were not built by ``make signoff`` from a clean
-clone, the views were not written from the result, and the idle-power check had
-not ended on it when this record was written. The change was judged on its routed result,
-since the stage runs the incremental global route and the detailed route in
+clone, and the views were not written from the result. The change was
+judged on its routed result, since the stage runs the incremental global route and the detailed route in
 one session.
