@@ -668,11 +668,14 @@ class Case:
             elif time < slot["start"] + 2 * slot["fields"]["L"] + 384 + 1:
                 # A readout runs on, so its result is allocated, but its DPCCH job belongs to the old timebase
                 slot["stale"] = True
-        # A search ends normally only if its last sample was broadcast LAST_CHIP_CYCLES before the flush.
-        # Its list may already be expected when the reset comes a sample after that one.
+        # Every job made so far belongs to the old timebase. That includes the job of a result still waiting
+        # for the AI link, which the model allocates at its result time. A search ends normally only if its
+        # last sample was broadcast LAST_CHIP_CYCLES before the flush, and its list may already be expected
+        # when the reset comes a sample after that one.
         flush = SAMPLE_CYCLES * (int(time) - 1) + lag + FLUSH_CYCLES
         for job in self.jobs:
             if job.get("start") is None:
+                job["killed"] = True
                 continue
             last = job["start"] + 512 * job["fields"]["symbols"] + 13
             if flush - self.broadcast_cycle(last) < LAST_CHIP_CYCLES:
@@ -1877,6 +1880,55 @@ def probe_iq_reset_readout():
     return case
 
 
+def probe_iq_reset_held_result():
+    slots_a, slots_b = 6, 7
+    case = Case("probe_iq_reset_held_result", 1326, (slots_a - 1 + slots_b) * 1024 + 150 + 64,
+                "+test=probe_iq_reset_held_result")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+
+    # The model allocates a held result at its result time and the manager at the release, so no resource
+    # times out within the case, and registers are not read while the link is held.
+    startup(case, bench_config(guard=2, timeout=20), guarded)
+    fields = case.staged
+
+    # The AI link is held from slot 2 on. The requests of slots 2 and 3 fill the link, so the result of
+    # slot 4 waits in the result register across the iq reset in the accumulation of slot 5.
+    made_a, _ = case.layout(0, slots_a, fields, {2: (3, 45), 3: (11, 90), 4: (6, 20)})
+    hold_from = made_a[2]["start"] + 100
+    reset_at = made_a[5]["start"] + 150
+    case.iq_reset(reset_at, 3)
+    periodic_checks(case, made_a[1:3])
+
+    def allocated(case, slot, resource, signature, delay, time):
+        job = slot["job"]
+        if job.get("start") is not None and (job["end"] < reset_at or slot["start"] > reset_at):
+            case.transmit_dpcch(job, multipath(case), interference=False)
+
+    case.on_allocation = allocated
+
+    # The link is released after the first readout of the new timebase has started. The held result is
+    # then allocated, and its user gets an indication and a resource, but no path list. Users of new
+    # slots 1 and 2 are searched in new slots 2 and 3.
+    made_b, end = case.layout(reset_at, slots_b, fields, {1: (4, 37), 2: (9, 101)})
+    release = made_b[0]["start"] + 700
+    case.op(hold_from, OP_READY, LINK_AI, READY_LOW)
+    case.op(release, OP_READY, LINK_AI, READY_HIGH)
+    case.ai_release = release
+
+    def block(case, time):
+        case.ai_blocked = True
+        case.allocate_in_block = 3
+
+    def unblock(case, time):
+        case.ai_blocked = False
+
+    case.at(hold_from + 0.2, block)
+    case.at(release + 0.2, unblock)
+    periodic_checks(case, made_b[1:])
+    finish(case, end)
+    return case
+
+
 # Preamble delay of each swept user and the lag of its reset. Delay 20 ends the search on the second
 # sample of a chip pair and delay 21 on the first, so the flush falls lag - 6 and lag - 5 cycles after
 # the last sample's broadcast.
@@ -1957,7 +2009,8 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_shrink_period": probe_shrink_period, "probe_counter_max": probe_counter_max,
             "probe_iq_reset_search": probe_iq_reset_search, "probe_iq_reset_queued": probe_iq_reset_queued,
             "probe_timeout_commit": probe_timeout_commit, "probe_iq_reset_readout": probe_iq_reset_readout,
-            "probe_iq_reset_last_chip": probe_iq_reset_last_chip}
+            "probe_iq_reset_last_chip": probe_iq_reset_last_chip,
+            "probe_iq_reset_held_result": probe_iq_reset_held_result}
 
 
 def main():
