@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 SIGNOFF := signoff run signoff/cedch.toml
 
-.PHONY: all ci bench mutants coverage early signoff model check four_state own-checks clean
+.PHONY: all ci bench mutants coverage early signoff model check four_state open-cases own-checks clean
 
 all: place
 
@@ -38,6 +38,11 @@ model:
 
 four_state:
 	bash tests/four_state/run.sh
+
+# Cases of open review findings fail on the RTL, so they stay out of the
+# sign-off bench until their fix lands.
+open-cases:
+	bash tests/open/run.sh
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the closing line counts

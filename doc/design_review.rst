@@ -490,12 +490,14 @@ Keep-out and spare cell review
    * - DR49
      - A result held in the result register across an iq reset because the AI
        link is not ready until a later readout has started still pushes a job
-       with an old slot number (reviews of the change, R1 and Q1, by reading).
+       with an old slot number (reviews of the change, R1 and Q1). The job
+       blocked the searcher for five slots, lost two path lists and sent an
+       empty list for the old user (case ``probe_iq_reset_held_result``).
      - moderate
      - Not fixed in 1.2. It needs the AI link held off for most of a slot,
        and a flag carried with each result (one more flop in the manager).
-       Listed as open, with no case.
-     - none
+       The case fails on the RTL, so it is played outside the bench.
+     - ``make open-cases``
    * - DR50
      - GUARD 0 with all 32 resources held, P = L + 192 at every LOG_L,
        SLOT_OFFSET = P - 1, a commit that shortens P past the slot counter,
