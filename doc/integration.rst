@@ -336,6 +336,12 @@ alone at any time. At power-up we recommend this order:
 The core must be out of reset when the stream starts, because samples are
 dropped while it is in reset and the timebase would then start late.
 
+Keep ``ai_ready`` high from the assertion of ``iq_rst_n`` to the first slot
+mark after it. In release 1.2 a detection that waits for the AI link across
+an iq reset, and is taken after the first readout of the new timebase has
+started, gets a search job from the old timebase that blocks the searcher for
+up to 128 slots (interface note, Links).
+
 In functional mode a pulse of one cycle of the domain's own clock is enough.
 With ``test_mode`` high the chip's test controller must keep to the rules of
 the interface note (Resets with test_mode high), because the stretches that

@@ -164,6 +164,13 @@ list. Its AI has been sent, and its resource stays held until its timeout or
 a header. A search whose last sample was broadcast at least three
 ``core_clk`` cycles before the flush still sends its list.
 
+A detection whose result is still waiting for ``ai_ready`` at the reset must be
+taken before the first readout of the new timebase starts. If it is taken
+later, release 1.2 gives it a search job with its old slot number, which holds
+the searcher until that number comes round. The user then gets an empty list
+and later users lose theirs. The AI link must therefore not be held
+not-ready from the assertion of ``iq_rst_n`` to the first slot mark after it.
+
 Test ports (west edge)
 ----------------------
 
