@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 SIGNOFF := signoff run signoff/cedch.toml
 
-.PHONY: all ci bench mutants coverage early signoff model check four_state open-cases own-checks clean
+.PHONY: all ci bench mutants coverage early signoff model check four_state open-cases own-checks image clean
 
 all: place
 
@@ -78,6 +78,15 @@ own-checks: eco-final
 	-$(MAKE) check-four-state
 	-$(MAKE) check-final-floorplan
 	-$(MAKE) spare-list
+
+# LAYOUT PICTURE
+IMAGE_LEF_DIR := /opt/orfs/flow/platforms/ihp-sg13g2/lef
+IMAGE_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+IMAGE_LEFS = $(IMAGE_LEF_DIR)/sg13g2_tech.lef,$(IMAGE_LEF_DIR)/sg13g2_stdcell.lef,$(IMAGE_SRAM_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef,$(IMAGE_SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef,$(IMAGE_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+IMAGE_PNG ?= build/routed.png
+image:
+	klayout -b -r flow/image.py -rd lefs=$(IMAGE_LEFS) -rd def_file=$(dir $(FINAL_ODB))cedch.def -rd png_file=$(IMAGE_PNG)
+	test -s $(IMAGE_PNG)
 
 # HAND-OFF VIEWS
 views: eco-final
