@@ -494,7 +494,8 @@ pins and outline of the base.
 
 Release 1.2 used 21 spares in seven groups for the searcher's fixes after an
 iq reset (``flow/changes/search_iq_reset.tcl``). The spare list of the
-release marks them ``used`` (``runs/r22a_spares.csv``, from the trial r22a). One of them is a flop outside every scan chain:
+release marks them ``used`` (``runs/r22_spares.csv``, from its run of
+record r22). One of them is a flop outside every scan chain:
 
 .. list-table::
    :header-rows: 1

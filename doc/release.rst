@@ -38,21 +38,37 @@ equivalence, routes the change on the base and signs off the result with a
 ``[frozen]`` section that keeps the base layers, placement, clock tree,
 ports, pins, pin order and outline of the base.
 
-Status
-~~~~~~
+Sign-off
+~~~~~~~~
 
-The change has been routed and signed off as a trial on the final database
-of r20 (run r22a, ``runs/r22a_metal_eco.rst``), which the flow of a4bf68f
-rebuilds exactly (r21). The trial used 21 spares, added, removed, resized
-and moved no cell, rerouted 52 nets, and kept setup at +0.170 ns (1.1:
-+0.171 ns) and hold at +0.041 ns. It passed 30 checks and failed
-``equiv``, because synthesis merged ``lower_valid`` into a different one of
-its 32 equal flops in the base and in the 1.2 reference. The ``rtl`` proof
-of the same netlist against the 1.2 RTL passed, and with ``lower_valid``
-kept in a flop of its own in the RTL (3cd76cc) ``equiv`` passes too, as a
-single check. The run of record, ``make signoff`` with the release bars
-from a clean clone of the release commit, has not been run, and 1.2 is not
-signed off until it passes.
+Release 1.2 is commit de7810c. Its run of record r22
+(``runs/r22_release_1_2.rst``) is ``make signoff`` with ``--release`` from
+a clean clone of that commit into an empty build folder::
+
+    SIGNOFF PASS cedch: 31 passed; not applicable: rebuilt, levels, faults
+
+The rebuilt base is identical to 1.1's (r20 and r21), and the routed change
+is identical to that of the trial r22a (``runs/r22a_metal_eco.rst``).
+``frozen`` passes with no cell added, removed, resized or moved, and 52
+nets rerouted. Against 1.1 the change costs 1 ps of functional setup (+0.170
+ns at the slow corner), 18 ps of shift setup, and no hold, slew, load,
+fanout or IR drop (``runs/r22_margins.txt``). ``make check-views`` and the
+own checks (clock tree, idle power, scan shift, four-state reset,
+floorplan, spare list) pass on the result. Commits after de7810c add
+records, notes, the comparison script and an open case outside the
+sign-off bench.
+
+Open in 1.2
+~~~~~~~~~~~
+
+- DR49: a result that waits for ``ai_ready`` across an iq reset and is taken
+  after the first readout of the new timebase still pushes a job from the
+  old timebase. Its case ``probe_iq_reset_held_result`` fails on the 1.2 RTL
+  (``make open-cases``). The chip avoids it by keeping ``ai_ready`` high
+  from an iq reset to the next slot mark (integration notes, Resets). The
+  fix needs one more flop and three gates near the result register. Whether
+  the spare groups there can carry it was not tried, and the fix is left to
+  the next release.
 
 Release 1.1
 -----------
@@ -97,5 +113,6 @@ Rebuilding
 
 Each release is rebuilt by ``make signoff`` in a clean clone at its commit,
 into an empty build folder: 1.0 at c7cc1b0, 1.1 at 31ea557 (or a4bf68f,
-whose later commits add records only), and 1.2 at its release commit, which
-rebuilds the 1.1 base itself from the clone's history.
+whose later commits add records only), and 1.2 at de7810c, which rebuilds
+the 1.1 base itself from the clone's history (about four hours on 8
+threads).

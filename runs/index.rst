@@ -248,3 +248,13 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - clean
      - 1.96
      - r22a_metal_eco.rst
+   * - r22
+     - 3cd76cc
+     - ``make signoff`` with ``--release`` from a clean clone of de7810c: 1.1 base rebuilt (identical to r20), metal-only change on 21 spares (identical to r22a), frozen base; check-views and own checks pass; SIGNOFF PASS (31 checks)
+     - 0.170
+     - 0.000
+     - 0.041
+     - 0
+     - clean
+     - 1.96
+     - r22_release_1_2.rst
