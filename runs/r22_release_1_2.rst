@@ -29,6 +29,18 @@ written at 23:56. ``make check-views`` later wrote the base's spare list
 again with the same content (same SHA-256 as the stamp of the change's
 stage).
 
+Lines from the report::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed   (16133 of 16133 registers' next states proved equal to the synthesised netlist)
+    PASS  rtl          7 of 7 items passed   (16104 of 16108 registers' next states proved equal to the RTL)
+    PASS  gatesim      24 of 24 items passed (70 minutes)
+    PASS  mutants      2 of 2 items passed   (93.333 %, 28 of 30 caught; control 85 %, 17 of 20)
+    PASS  record       20 of 20 items passed
+
+``equiv`` now passes with ``lower_valid`` in a flop of its own in the RTL
+(3cd76cc), which is what failed in the trial.
+
 Frozen figures and margins
 --------------------------
 
