@@ -66,9 +66,11 @@ Open in 1.2
   old timebase. Its case ``probe_iq_reset_held_result`` fails on the 1.2 RTL
   (``make open-cases``). The chip avoids it by keeping ``ai_ready`` high
   from an iq reset to the next slot mark (integration notes, Resets). The
-  fix needs one more flop and three gates near the result register. Whether
-  the spare groups there can carry it was not tried, and the fix is left to
-  the next release.
+  fix needs one more flop on the ungated ``core_clk`` and three gates near
+  the result register. Spare groups 10 and 20, 110 to 130 um from the
+  result register, each still hold a free flop on an ungated branch and
+  free gates (``runs/r22_spares.csv``), but the change was not written or
+  routed, and it is left to the next release.
 
 Release 1.1
 -----------
