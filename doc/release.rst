@@ -67,7 +67,7 @@ Open in 1.2
   (``make open-cases``). The chip avoids it by keeping ``ai_ready`` high
   from an iq reset to the next slot mark (integration notes, Resets). The
   fix needs one more flop on the ungated ``core_clk`` and three gates near
-  the result register. Spare groups 10 and 20, 110 to 130 um from the
+  the result register. Spare groups 10 and 20, about 100 to 135 um from the
   result register, each still hold a free flop on an ungated branch and
   free gates (``runs/r22_spares.csv``), but the change was not written or
   routed, and it is left to the next release.
