@@ -78,7 +78,8 @@
       "+test=rollover",
       "+test=probe_timeout",
       "+test=stalls,probe_timeout_commit",
-      "+test=symbols,handover"
+      "+test=symbols,handover",
+      "+test=probe_iq_reset_held_result"
     ]
   },
   "spec": "doc/plan.rst",

@@ -503,6 +503,7 @@ module cedch
 
   logic        job_valid;
   logic        job_ready;
+  logic        job_current;
   logic [4:0]  job_resource;
   logic [6:0]  job_delay;
   logic [7:0]  job_seq;
@@ -533,6 +534,8 @@ module cedch
     .cfg_dpcch_chips (cfg_dpcch_chips),
     .cfg_dpcch_slots (cfg_dpcch_slots),
     .slot_mark       (slot_mark),
+    .smp_aligned     (smp_aligned),
+    .read_current    (read_current),
     .det_strobe      (det_strobe),
     .det_sig         (det_sig),
     .det_delay       (det_delay),
@@ -544,6 +547,7 @@ module cedch
     .job_delay       (job_delay),
     .job_seq         (job_seq),
     .job_pos         (job_pos),
+    .job_current     (job_current),
     .plist_valid     (plist_valid),
     .plist_ready     (plist_ready),
     .plist_data      (plist_data),
@@ -591,6 +595,7 @@ module cedch
     .job_delay    (job_delay),
     .job_seq      (job_seq),
     .job_pos      (job_pos),
+    .job_current  (job_current),
     .plist_valid  (plist_valid),
     .plist_ready  (plist_ready),
     .plist_data   (plist_data),

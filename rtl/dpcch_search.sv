@@ -22,6 +22,7 @@ module dpcch_search (
   input  logic [6:0]  job_delay,
   input  logic [7:0]  job_seq,
   input  logic [16:0] job_pos,
+  input  logic        job_current,         // the job's result comes from the current timebase
 
   output logic        plist_valid,
   input  logic        plist_ready,
@@ -43,11 +44,15 @@ module dpcch_search (
   logic        passed;
   logic        pop;
   logic        push;
+  logic        push_counted;
   logic [7:0]  seq_ahead;
   logic [2:0]  push_slot;
 
   assign job_ready = queue_count != 3'd4;
   assign push = job_valid & job_ready;
+  // A job whose result is from an older timebase is written past the queue's end
+  // and not counted, so it is dropped.
+  assign push_counted = push & job_current;
 
   assign armed = (queue_count != 3'd0) & (queue_seq[0] == smp_seq);
   assign start = armed & smp_aligned & smp_strobe & (smp_pos == queue_pos[0]) & ~busy;
@@ -68,7 +73,7 @@ module dpcch_search (
     end else if (!smp_aligned || !read_current) begin
       queue_count <= 3'd0;
     end else begin
-      queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+      queue_count <= queue_count + {2'd0, push_counted} - {2'd0, pop};
     end
   end
 

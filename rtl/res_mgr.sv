@@ -11,6 +11,8 @@ module res_mgr (
   input  logic [3:0]  cfg_dpcch_slots,
 
   input  logic        slot_mark,
+  input  logic        smp_aligned,
+  input  logic        read_current,        // the last readout started on the current timebase
 
   input  logic        det_strobe,
   input  logic [3:0]  det_sig,
@@ -26,6 +28,7 @@ module res_mgr (
   output logic [6:0]  job_delay,
   output logic [7:0]  job_seq,
   output logic [16:0] job_pos,
+  output logic        job_current,         // the job's result comes from the current timebase
 
   input  logic        plist_valid,
   output logic        plist_ready,
@@ -89,6 +92,21 @@ module res_mgr (
   end
 
   assign ev_result_drop = det_strobe & result_valid & ~result_take;
+
+  // A result can wait in the register across an iq reset while the AI link is not
+  // ready. Its flag is taken from the readout at load and cleared while the stream
+  // is not aligned, so the searcher does not count the job of an older timebase.
+  logic       result_current;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_current <= 1'b0;
+    end else if (!smp_aligned) begin
+      result_current <= 1'b0;
+    end else if (det_strobe & (~result_valid | result_take)) begin
+      result_current <= read_current;
+    end
+  end
 
   // RESOURCE TABLE
 
@@ -292,6 +310,7 @@ module res_mgr (
   assign job_delay = result_delay;
   assign job_seq = result_seq + {4'd0, cfg_dpcch_slots};
   assign job_pos = {cfg_dpcch_chips, 1'b0} + {10'd0, result_delay} - 17'd8;
+  assign job_current = result_current;
 
   assign ev_alloc = alloc_now;
   assign ev_alloc_drop = alloc_drop;

@@ -1,7 +1,23 @@
 #!/bin/bash
 set -uo pipefail
 
-cases=("${@:-probe_iq_reset_held_result}")
+# The cases played are those named on the command line, or else those listed in
+# tests/open/cases.txt.
+list=tests/open/cases.txt
+if [ "$#" -gt 0 ]; then
+  cases=("$@")
+else
+  if [ ! -r "$list" ]; then
+    echo "open: $list is missing" >&2
+    exit 1
+  fi
+  mapfile -t cases < <(sed -e 's/#.*//' -e 's/[[:space:]]//g' "$list" | grep -v '^$')
+fi
+if [ "${#cases[@]}" -eq 0 ]; then
+  echo "open: no open case"
+  exit 0
+fi
+echo "open: playing ${cases[*]}"
 build=build/open
 mkdir -p "$build"
 
