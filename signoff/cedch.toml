@@ -8,11 +8,12 @@ odb = "build/eco/final/cedch.odb"
 gds = "build/eco/final/cedch.gds"
 
 # METAL-ONLY CHANGE
-# The change is routed on the base layers of release 1.1, rebuilt from its
-# commit, and only metal and via layers may differ from them.
+# The change is routed on the result of release 1.2, which is 1.2's change on
+# the base layers of release 1.1. Both are rebuilt from their commits, and
+# only metal and via layers may differ from 1.1's base.
 
 [frozen]
-start = "build/base/tree/build/back/final/cedch.odb"
+start = "build/prev/tree/build/base/tree/build/back/final/cedch.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # MACROS
