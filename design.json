@@ -70,7 +70,7 @@
       "+test=workload",
       "+test=idle",
       "+test=reset_core,probe_bypass_core,probe_bypass_header",
-      "+test=reset_iq,probe_bypass_iq_apb,probe_iq_reset_search,probe_iq_reset_queued,probe_iq_reset_readout,probe_iq_reset_last_chip",
+      "+test=reset_iq,probe_bypass_iq_apb,probe_iq_reset_search,probe_iq_reset_queued,probe_iq_reset_readout,probe_iq_reset_last_chip,probe_iq_reset_held_result",
       "+test=reset_apb,probe_reset_short",
       "+test=limits,probe_timing_edge,probe_offset_max,probe_shrink_period",
       "+test=races,probe_counter_max",
@@ -78,8 +78,7 @@
       "+test=rollover",
       "+test=probe_timeout",
       "+test=stalls,probe_timeout_commit",
-      "+test=symbols,handover",
-      "+test=probe_iq_reset_held_result"
+      "+test=symbols,handover"
     ]
   },
   "spec": "doc/plan.rst",
