@@ -49,6 +49,7 @@ module cedch_tb;
 
   localparam logic [11:0] ADDR_COMMIT = 12'h030;
   localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h034;
   localparam logic [31:0] ID_VALUE = 32'h0CED_C001;
 
   logic [31:0] sample_mem [SAMPLE_DEPTH];
@@ -502,9 +503,10 @@ module cedch_tb;
 
   // MAC-I HEADERS
 
-  task automatic send_header(input logic [20:0] data, input bit dropped);
+  task automatic send_header(input logic [20:0] data, input bit dropped, input int delay = 0);
     int cycles;
     @(negedge core_clk);
+    repeat (delay) @(negedge core_clk);
     maci_valid = 1'b1;
     maci_data = data;
     cycles = 0;
@@ -591,7 +593,9 @@ module cedch_tb;
     maci_valid = 1'b0;
   endtask
 
-  task automatic reset_apb(input int cycles);
+  // With first[0] set, the first transfer after the release is a COMMIT write, which must return
+  // pslverr first[1], and STATUS[0] read right after it must be first[2].
+  task automatic reset_apb(input int cycles, input logic [2:0] first = 3'b000);
     logic [31:0] data;
     logic error;
     @(negedge apb_clk);
@@ -599,6 +603,14 @@ module cedch_tb;
     repeat (cycles) @(negedge apb_clk);
     apb_rst_n = 1'b1;
     repeat (APB_RESET_EDGES) @(posedge apb_clk);
+    if (first[0]) begin
+      apb_write(ADDR_COMMIT, 32'h1, first[1]);
+      apb_read(ADDR_STATUS, data, error);
+      if (data[0] !== first[2] || error !== 1'b0) begin
+        fail($sformatf("STATUS read after a COMMIT in the first cycle after the APB reset gave %h, pslverr %b",
+                       data, error));
+      end
+    end
     apb_read(ADDR_ID, data, error);
     if (data !== ID_VALUE || error !== 1'b0) begin
       fail($sformatf("ID read in the first cycle after the APB reset gave %h, pslverr %b", data, error));
@@ -812,14 +824,14 @@ module cedch_tb;
           end while ((data & c) !== (b & c) && tries < 400000);
           if (tries >= 400000) fail($sformatf("register %h never reached %h under %h", a[11:0], b, c));
         end
-        OP_HEADER: send_header(b[20:0], c[0]);
+        OP_HEADER: send_header(b[20:0], c[0], int'(c[15:8]));
         OP_HEADER_PAIR: send_header_pair(b[20:0], c[20:0]);
         OP_HEADER_STREAM: send_header_stream(b[20:0], int'(c));
         OP_RESET: begin
           case (a)
             0: reset_core(int'(b), c[20:0]);
             1: reset_iq(int'(b), int'(c));
-            default: reset_apb(int'(b));
+            default: reset_apb(int'(b), c[2:0]);
           endcase
         end
         OP_READY: ready_mode[a] = int'(b);

@@ -374,6 +374,10 @@ class Case:
     def _result(self, time, slot):
         if self.core_in_reset or slot.get("killed"):
             return
+        if slot.get("defer", time) > time:
+            # The result waits in the result register and is judged when the AI link takes it
+            self.event(slot["defer"], "result", slot)
+            return
         fields = slot["fields"]
         start = slot["start"]
         self.quantize(start + 2 * fields["L"] + 128)
@@ -1999,6 +2003,229 @@ def probe_timeout_commit():
     return case
 
 
+def hold_link(case, link, start, release):
+    case.op(start, OP_READY, link, READY_LOW)
+    case.op(release, OP_READY, link, READY_HIGH)
+
+
+def held_entries(case, link, start, end):
+    return [entry for entry in case.expect if entry[0] == link and start <= entry[3] < end]
+
+
+def widen_held(case, link, start, release, slack):
+    """Outputs due inside a hold come by release + slack."""
+    for entry in held_entries(case, link, start, release):
+        index = case.expect.index(entry)
+        case.expect[index] = entry[:4] + (max(entry[4], release + slack),) + entry[5:]
+
+
+def lost_in_reset(case, link, start, reset_at):
+    """Outputs held in a link at a core reset are lost, so they may no longer come after it."""
+    for entry in held_entries(case, link, start, reset_at):
+        index = case.expect.index(entry)
+        case.expect[index] = (entry[0], entry[1] | 1, entry[2], entry[3], reset_at, entry[5])
+
+
+def probe_core_reset_links():
+    case = Case("probe_core_reset_links", 1331, 10 * 1024 + 64, "+test=probe_core_reset_links")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, bench_config(guard=2, timeout=20), guarded)
+    fields = case.staged
+    users = follow_users(case)
+    made, end = case.layout(0, 10, fields, {2: (6, 41), 4: (10, 88), 6: (1, 17), 7: (13, 70), 8: (8, 102)})
+
+    # Each link holds a request at the reset: the path list of slot 2's user, its grant and the AI of slot 4
+    reset_at = made[4]["start"] + 950
+    release = reset_at + 60
+    holds = {LINK_PATH: made[3]["start"], LINK_GRANT: made[3]["start"], LINK_AI: made[4]["start"]}
+    for link, start in holds.items():
+        hold_link(case, link, start, release)
+    case.at(reset_at - 1, lambda case, time: case.core_reset(reset_at, 120, users.get(0, 0x4321)))
+    periodic_checks(case, made[1:4])
+    periodic_checks(case, made[5:], AFTER_CORE_RESET)
+    finish(case, end)
+    for link, start in holds.items():
+        lost_in_reset(case, link, start, reset_at)
+    return case
+
+
+def probe_apb_reset_links():
+    long_period = DEFAULTS["TIMING"] & 0xFFFF
+    case = Case("probe_apb_reset_links", 1342, 8 * 1024 + 2 * long_period + 64, "+test=probe_apb_reset_links")
+    config = bench_config(guard=2, timeout=20)
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, config, guarded)
+    fields = case.staged
+    follow_users(case, repeat=False)
+    made, start = case.layout(0, 5, fields, {2: (6, 41), 4: (10, 88)})
+
+    # The user of slot 4 is searched in the long slot at the defaults, so its list is not checked
+    def allocated(case, slot, resource, signature, delay, time):
+        case.users_allocated(case, slot, resource, signature, delay, time)
+        if slot["number"] == 4:
+            slot["job"]["optional"] = True
+
+    case.users_allocated = case.on_allocation
+    case.on_allocation = allocated
+
+    # The APB reset comes while every link holds a request. Its first transfer is a COMMIT, which is taken
+    # and shows as pending.
+    reset_at = made[4]["start"] + 950
+    release = made[4]["start"] + 1010
+    holds = {LINK_PATH: made[3]["start"], LINK_GRANT: made[3]["start"], LINK_AI: made[4]["start"]}
+    for link, hold_from in holds.items():
+        hold_link(case, link, hold_from, release)
+    case.op(reset_at, OP_RESET, DOMAIN_APB, 5, 0b101)
+    case.apb = dict(DEFAULTS)
+    case.irq_en = 0
+    case.staged = config_fields(DEFAULTS)
+    case.event(reset_at + 0.1, "apb_reset")
+    periodic_checks(case, made[1:4])
+    start = apb_defaults_then_recommit(case, reset_at, start, config, guarded)
+    more, end = case.layout(start, 3, fields, {0: (13, 3), 1: (0, 20)})
+    periodic_checks(case, more)
+    finish(case, end)
+    widen_held(case, LINK_AI, holds[LINK_AI], release, AI_SLACK)
+    widen_held(case, LINK_GRANT, holds[LINK_GRANT], release, GRANT_SLACK)
+    widen_held(case, LINK_PATH, holds[LINK_PATH], release, PATH_SLACK)
+    return case
+
+
+def queue_full_traffic(case):
+    """A user in every slot from 2 on, searched five slots later, so the queue of four fills."""
+    startup(case, bench_config(guard=2, timeout=100, dpcch_slots=5),
+            (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST))
+    fields = case.staged
+    follow_users(case)
+    preambles = {number: ((3 * number) % 16, (29 * number) % 128) for number in range(2, 12)}
+    return case.layout(0, 12, fields, preambles)
+
+
+def probe_ai_hold_queue_full():
+    case = Case("probe_ai_hold_queue_full", 1333, 12 * 1024 + 64, "+test=probe_ai_hold_queue_full")
+    made, end = queue_full_traffic(case)
+
+    # The requests of slots 4 and 5 fill the AI link. The result of slot 6 finds the queue full and waits for
+    # the link, which is released once the job of slot 2 has started and the queue has room.
+    hold_from = made[4]["start"]
+    release = made[7]["start"] + 860
+    hold_link(case, LINK_AI, hold_from, release)
+    case.ai_release = release
+    made[6]["defer"] = release + 0.1
+
+    def block(case, time):
+        case.ai_blocked = True
+        case.allocate_in_block = 3
+
+    def unblock(case, time):
+        case.ai_blocked = False
+
+    case.at(hold_from + 0.2, block)
+    case.at(release + 0.2, unblock)
+    periodic_checks(case, made[1:4] + made[8:])
+    finish(case, end)
+    return case
+
+
+def probe_grant_hold_queue_full():
+    case = Case("probe_grant_hold_queue_full", 1334, 12 * 1024 + 64, "+test=probe_grant_hold_queue_full")
+    made, end = queue_full_traffic(case)
+
+    # The first headers of the users of slots 3, 4 and 5 come while the grant link is held
+    hold_from = made[4]["start"]
+    release = made[7]["start"] + 500
+    hold_link(case, LINK_GRANT, hold_from, release)
+    periodic_checks(case, made[1:])
+    finish(case, end)
+    widen_held(case, LINK_GRANT, hold_from, release, GRANT_SLACK)
+    return case
+
+
+def probe_path_hold_queue_full():
+    case = Case("probe_path_hold_queue_full", 1335, 12 * 1024 + 64, "+test=probe_path_hold_queue_full")
+    made, end = queue_full_traffic(case)
+
+    # The lists of the users of slots 2, 3 and 4 come while the path link is held
+    hold_from = made[7]["start"]
+    release = made[9]["start"] + 900
+    hold_link(case, LINK_PATH, hold_from, release)
+    periodic_checks(case, made[1:])
+    finish(case, end)
+    widen_held(case, LINK_PATH, hold_from, release, PATH_SLACK)
+    return case
+
+
+def probe_header_pair_mismatch():
+    case = Case("probe_header_pair_mismatch", 1357, 12 * 1024 + 64, "+test=probe_header_pair_mismatch")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_SLOT_LOST)
+    startup(case, bench_config(guard=2, timeout=4), guarded)
+    fields = case.staged
+    made, end = case.layout(0, 12, fields, {2: (5, 14), 3: (9, 63), 4: (12, 111)})
+    users = {}
+
+    def allocated(case, slot, resource, signature, delay, time):
+        if slot["job"].get("start") is not None:
+            case.transmit_dpcch(slot["job"], multipath(case))
+        users[slot["number"]] = resource
+
+    case.on_allocation = allocated
+
+    def pair(index, number, first, second):
+        case.at(index - 1, lambda case, time: case.header_pair(
+            index, (users[number] << 16) | first, (users[number] << 16) | second))
+
+    def single(index, number, ernti):
+        case.at(index - 1, lambda case, time: case.header(index, users[number], ernti))
+
+    # The first header of a user with a second, other E-RNTI in the next cycle
+    pair(made[3]["start"] + 500, 2, 0x1E01, 0x1E02)
+
+    # A mismatch, then the recorded E-RNTI in the next cycle, which restarts the timeout
+    single(made[4]["start"] + 880, 3, 0x2E03)
+    pair(made[5]["start"] + 300, 3, 0x2E04, 0x2E03)
+
+    # The recorded E-RNTI, then a mismatch in the next cycle
+    single(made[5]["start"] + 880, 4, 0x3E05)
+    pair(made[6]["start"] + 300, 4, 0x3E05, 0x3E06)
+    periodic_checks(case, made[1:])
+    finish(case, end)
+    return case
+
+
+def probe_header_not_held():
+    case = Case("probe_header_not_held", 1338, 9 * 1024 + 64, "+test=probe_header_not_held")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
+    startup(case, bench_config(guard=2, timeout=2), guarded)
+    fields = case.staged
+    made, end = case.layout(0, 9, fields, {2: (7, 52)})
+    users = {}
+
+    def allocated(case, slot, resource, signature, delay, time):
+        if slot["job"].get("start") is not None:
+            case.transmit_dpcch(slot["job"], multipath(case))
+        users[slot["number"]] = resource
+
+    case.on_allocation = allocated
+
+    # No resource held, and every resource still in guard after the reset
+    case.header(made[1]["start"] + 300, 5, 0x0505)
+
+    # A free resource out of guard, then the user's first header, then a free one right before the user's
+    case.header(made[2]["start"] + 300, 31, 0x3131)
+    case.at(made[3]["start"] + 299, lambda case, time: case.header(made[3]["start"] + 300, users[2], 0x0C0D))
+    case.at(made[3]["start"] + 499, lambda case, time: case.header_pair(
+        made[3]["start"] + 500, (9 << 16) | 0x0909, (users[2] << 16) | 0x0C0D))
+
+    # After the release at the start of slot 5: the user's resource in guard, alone and twice in a row
+    case.at(made[5]["start"] + 19, lambda case, time: case.header(made[5]["start"] + 20, users[2], 0x0C0D))
+    case.at(made[5]["start"] + 499, lambda case, time: case.header_pair(
+        made[5]["start"] + 500, (users[2] << 16) | 0x0C0D, (users[2] << 16) | 0x0C0E))
+    case.header(made[6]["start"] + 300, 30, 0x3030)
+    periodic_checks(case, made[1:])
+    finish(case, end)
+    return case
+
+
 BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset_iq": reset_iq,
             "reset_apb": reset_apb, "limits": limits, "stalls": stalls, "races": races,
             "queue": queue, "symbols": symbols, "handover": handover, "rollover": rollover,
@@ -2010,7 +2237,13 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_iq_reset_search": probe_iq_reset_search, "probe_iq_reset_queued": probe_iq_reset_queued,
             "probe_timeout_commit": probe_timeout_commit, "probe_iq_reset_readout": probe_iq_reset_readout,
             "probe_iq_reset_last_chip": probe_iq_reset_last_chip,
-            "probe_iq_reset_held_result": probe_iq_reset_held_result}
+            "probe_iq_reset_held_result": probe_iq_reset_held_result,
+            "probe_core_reset_links": probe_core_reset_links, "probe_apb_reset_links": probe_apb_reset_links,
+            "probe_ai_hold_queue_full": probe_ai_hold_queue_full,
+            "probe_grant_hold_queue_full": probe_grant_hold_queue_full,
+            "probe_path_hold_queue_full": probe_path_hold_queue_full,
+            "probe_header_pair_mismatch": probe_header_pair_mismatch,
+            "probe_header_not_held": probe_header_not_held}
 
 
 def main():
