@@ -2059,11 +2059,13 @@ def probe_apb_reset_links():
     follow_users(case, repeat=False)
     made, start = case.layout(0, 5, fields, {2: (6, 41), 4: (10, 88)})
 
-    # The user of slot 4 is searched in the long slot at the defaults, so its list is not checked
+    # The user of slot 4 is searched in the long slot, where the defaults are active, so its handset sends
+    # on its own code and the searcher looks with the default code, symbols and path threshold.
     def allocated(case, slot, resource, signature, delay, time):
         case.users_allocated(case, slot, resource, signature, delay, time)
         if slot["number"] == 4:
-            slot["job"]["optional"] = True
+            defaults = config_fields(DEFAULTS)
+            slot["job"]["fields"].update({name: defaults[name] for name in ("ul_code", "symbols", "path_thresh")})
 
     case.users_allocated = case.on_allocation
     case.on_allocation = allocated
@@ -2080,7 +2082,11 @@ def probe_apb_reset_links():
     case.irq_en = 0
     case.staged = config_fields(DEFAULTS)
     case.event(reset_at + 0.1, "apb_reset")
+    case.event(reset_at + 0.2, "commit_request", False)
     periodic_checks(case, made[1:4])
+
+    # That commit is applied at the first boundary after it, so it is no longer pending in the long slot
+    case.read(start + 500, "STATUS")
     start = apb_defaults_then_recommit(case, reset_at, start, config, guarded)
     more, end = case.layout(start, 3, fields, {0: (13, 3), 1: (0, 20)})
     periodic_checks(case, more)
@@ -2226,6 +2232,39 @@ def probe_header_not_held():
     return case
 
 
+# Core cycles from the acceptance of a first header to the slot mark that releases its resource, and the
+# delay that places it there when the header is sent HEADER_LEAD samples before the slot's first sample
+RELEASE_SWEEP = [6, 5, 4, 3, 2, 1, 0]
+HEADER_LEAD = 4
+HEADER_MARK_DELAY = 88
+
+
+def probe_header_at_release():
+    slots = len(RELEASE_SWEEP) + 5
+    case = Case("probe_header_at_release", 1339, slots * 1024 + 64, "+test=probe_header_at_release")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
+    startup(case, bench_config(guard=2, timeout=2), guarded)
+    fields = case.staged
+    preambles = {number + 2: ((5 * number + 1) % 16, (37 * number + 9) % 128) for number in range(len(RELEASE_SWEEP))}
+    made, end = case.layout(0, slots, fields, preambles)
+
+    # The user of slot k times out at the boundary of slot k + 2. Its first header is accepted the given
+    # number of cycles ahead of that boundary's mark, so every header but the last arrives before the release.
+    def allocated(case, slot, resource, signature, delay, time):
+        ahead = RELEASE_SWEEP[slot["number"] - 2]
+        boundary = made[slot["number"] + 2]["start"]
+        index = boundary - HEADER_LEAD
+        data = (resource << 16) | (0x4000 + slot["number"])
+        late = HEADER_MARK_DELAY - ahead
+        case.op(index, OP_HEADER, 0, data, late << 8 | (1 if ahead == 0 else 0))
+        case.event(boundary + 0.6 if ahead == 0 else index + 0.25, "header", data)
+
+    case.on_allocation = allocated
+    periodic_checks(case, made[1:])
+    finish(case, end)
+    return case
+
+
 BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset_iq": reset_iq,
             "reset_apb": reset_apb, "limits": limits, "stalls": stalls, "races": races,
             "queue": queue, "symbols": symbols, "handover": handover, "rollover": rollover,
@@ -2243,7 +2282,7 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_grant_hold_queue_full": probe_grant_hold_queue_full,
             "probe_path_hold_queue_full": probe_path_hold_queue_full,
             "probe_header_pair_mismatch": probe_header_pair_mismatch,
-            "probe_header_not_held": probe_header_not_held}
+            "probe_header_not_held": probe_header_not_held, "probe_header_at_release": probe_header_at_release}
 
 
 def main():
