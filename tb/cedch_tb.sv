@@ -713,6 +713,8 @@ module cedch_tb;
   // sample crossings. The core is released first, then APB, and the iq domain last.
   task automatic test_reset_all(input int cycles, input int gap, input bit with_header, input logic [20:0] header);
     int iq_cycles;
+    logic [31:0] data;
+    logic error;
     if (real'(cycles) * core_period < 3.0 * iq_period) fail("bypassed reset of all domains shorter than three iq_clk periods");
     test_mode = 1'b1;
 
@@ -733,6 +735,8 @@ module cedch_tb;
     @(negedge apb_clk);
     if (iq_rst_n !== 1'b0) fail("iq reset ended before the core and APB resets of a bypassed reset of all domains");
     apb_rst_n = 1'b1;
+    apb_read(ADDR_ID, data, error);
+    if (data !== ID_VALUE || error !== 1'b0) fail($sformatf("ID read after a bypassed reset of all domains gave %h", data));
     wait (iq_reset_done);
 
     repeat (64) @(negedge core_clk);
