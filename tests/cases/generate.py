@@ -908,13 +908,20 @@ def idle(slots=2):
     case.op(64, OP_POWER_WINDOW, 0)
     case.op(end - 200, OP_POWER_WINDOW, 1)
 
-    # Reset bypass in test mode, after the idle window
+    # Reset of all three domains in test mode, after the idle window
     header = (31 << 16) | 0x0031
-    case.op(end - 180, OP_BYPASS_RESETS, 0, header)
-    case.event(end - 180 + 0.1, "core_reset")
-    case.event(end - 180 + 0.25, "header", header)
+    case.all_reset(end - 180, TEST_RESET_CYCLES, header=header, gap=0)
+
+    # Header for a free resource once every domain runs again
+    case.op(end - 170, OP_HEADER, 0, header, 1)
+    case.event(end - 170 + 0.25, "header", header)
+
+    # Defaults and counters after the reset
     case.read(end - 120, "CNT_HEADER")
-    case.read(end - 120, "STATUS")
+
+    # The default set reaches the iq domain before its first sample and is applied at once, so no
+    # commit is pending by now, although the model leaves STATUS[0] open after every APB reset.
+    case.op(end - 120, OP_READ, ADDRESS["STATUS"], 0, 0xFFFFFFFF)
     for name in CONFIG_NAMES:
         case.op(end - 120, OP_READ, ADDRESS[name], DEFAULTS[name], 0xFFFFFFFF)
     for slot in made:
