@@ -33,7 +33,6 @@ module cedch_tb;
   localparam logic [7:0] OP_META = 8'h14;
   localparam logic [7:0] OP_READ_RANGE = 8'h15;
   localparam logic [7:0] OP_POWER_WINDOW = 8'h16;
-  localparam logic [7:0] OP_BYPASS_RESETS = 8'h17;
   localparam logic [7:0] OP_READY_AT = 8'h18;
   localparam logic [7:0] OP_TEST_RESET = 8'h19;
   localparam logic [7:0] OP_TEST_RESET_ALL = 8'h1A;
@@ -617,28 +616,6 @@ module cedch_tb;
     end
   endtask
 
-  // With test_mode high the reset synchronisers and stretches are bypassed, so the ports answer at once.
-  task automatic bypassed_resets(input logic [20:0] header);
-    logic [31:0] data;
-    logic error;
-    test_mode = 1'b1;
-    @(negedge apb_clk);
-    apb_rst_n = 1'b0;
-    repeat (2) @(negedge apb_clk);
-    apb_rst_n = 1'b1;
-    apb_read(ADDR_ID, data, error);
-    if (data !== ID_VALUE || error !== 1'b0) fail($sformatf("ID read after a bypassed APB reset gave %h", data));
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    repeat (2) @(negedge core_clk);
-    core_rst_n = 1'b1;
-    repeat (6) @(posedge core_clk);
-    if (maci_ready !== 1'b1) fail("maci_ready still low 6 cycles after a bypassed core reset");
-    repeat (60) @(negedge core_clk);
-    send_header(header, 1'b1);
-    test_mode = 1'b0;
-  endtask
-
   // A reset of one domain with test_mode high. The pulse is placed between two rising edges of each
   // clock in avoid (bit 0 core, 1 iq, 2 apb), so that a pulse shorter than its period goes unseen there,
   // and over a rising edge of each clock in seen.
@@ -902,7 +879,6 @@ module cedch_tb;
         end
         OP_WAIT: repeat (a) @(posedge apb_clk);
         OP_IRQ_GUARD: irq_guard = a[0];
-        OP_BYPASS_RESETS: bypassed_resets(b[20:0]);
         OP_TEST_RESET: test_reset(int'(a[1:0]), int'(b[7:0]), int'(a[6:4]), int'(a[10:8]), int'(b[15:8]), b[16], c[20:0]);
         OP_TEST_RESET_ALL: test_reset_all(int'(b[7:0]), int'(b[15:8]), b[16], c[20:0]);
         OP_POWER_WINDOW: begin
