@@ -74,7 +74,7 @@
       "+test=reset_apb,probe_reset_short",
       "+test=limits,probe_timing_edge,probe_offset_max,probe_shrink_period",
       "+test=races,probe_counter_max,probe_header_pair_mismatch,probe_header_not_held",
-      "+test=queue,probe_pool_full",
+      "+test=queue,probe_pool_full,probe_ai_hold_queue_full",
       "+test=rollover",
       "+test=probe_timeout",
       "+test=stalls,probe_timeout_commit",

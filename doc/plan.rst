@@ -227,9 +227,12 @@ section Resource pool) and a state for each: free, allocated or active.
   them, so a release wins over a header in the same cycle.
 - Resources that time out at one boundary enter the pool tail in index order,
   lowest first. A mismatch flag is cleared when its resource is allocated again.
-- A result waits in the result register while the acquisition-indication link
-  is full, so a link held not-ready makes later results find the register
-  occupied, and they are dropped and counted.
+- A result is judged when the manager first sees it. One that cannot be
+  allocated, because the head of the pool is in guard or the search queue is
+  full, is counted in CNT_ALLOC at once and frees the result register, even
+  while the acquisition-indication link is full. Only a result that can be
+  allocated waits in the register for the link, so a link held not-ready makes
+  later results find the register occupied, and they are dropped and counted.
 
 A resource released and allocated again is never handed to a late header of the
 old user while the guard time is at least the decoder's latency, which the

@@ -374,10 +374,6 @@ class Case:
     def _result(self, time, slot):
         if self.core_in_reset or slot.get("killed"):
             return
-        if slot.get("defer", time) > time:
-            # The result waits in the result register and is judged when the AI link takes it
-            self.event(slot["defer"], "result", slot)
-            return
         fields = slot["fields"]
         start = slot["start"]
         self.quantize(start + 2 * fields["L"] + 128)
@@ -2111,13 +2107,12 @@ def probe_ai_hold_queue_full():
     case = Case("probe_ai_hold_queue_full", 1333, 12 * 1024 + 64, "+test=probe_ai_hold_queue_full")
     made, end = queue_full_traffic(case)
 
-    # The requests of slots 4 and 5 fill the AI link. The result of slot 6 finds the queue full and waits for
-    # the link, which is released once the job of slot 2 has started and the queue has room.
+    # The requests of slots 4 and 5 fill the AI link. The result of slot 6 finds the queue full, so it is
+    # counted at once although the link is full, and the result of slot 7 comes after the release.
     hold_from = made[4]["start"]
     release = made[7]["start"] + 860
     hold_link(case, LINK_AI, hold_from, release)
     case.ai_release = release
-    made[6]["defer"] = release + 0.1
 
     def block(case, time):
         case.ai_blocked = True
