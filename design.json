@@ -77,7 +77,7 @@
       "+test=queue,probe_pool_full,probe_ai_hold_queue_full",
       "+test=rollover",
       "+test=probe_timeout",
-      "+test=stalls,probe_timeout_commit",
+      "+test=stalls,probe_timeout_commit,probe_path_hold_queue_full",
       "+test=symbols,handover"
     ]
   },

@@ -389,6 +389,8 @@ When requests meet
      - the new result is dropped and counted in CNT_RESULT, EVENTS[1]
    * - a link output held not-ready
      - its requests wait in the link, nothing upstream of the result register stalls
+   * - the path link held not-ready with more than two entries of a path list to send, past the DPCCH start of a queued job
+     - the link takes two entries and the searcher holds the rest, so that job is dropped with no path list and is not counted
    * - a commit write in the last cycle before a slot boundary
      - the set becomes active at the next flagged mark, never part-way through a slot
    * - an APB access while the core or iq domain is in reset

@@ -265,6 +265,13 @@ offset first on a tie, among those whose energy >> 12, saturated to 15 bits, is
 at least the path threshold. The manager writes the list into the context RAM
 and sends it on the path link. A job that finds no path sends one empty entry.
 
+The searcher runs one job at a time and holds one path list. It is busy from a
+job's start until the last entry of the list has entered the path link, so a
+list that waits for ``path_ready`` keeps it from starting another job. A queued
+job whose start the stream passes while the searcher is busy is dropped without
+a path list and is not counted. Its user has had the AI, and its resource stays
+held until its timeout or a header.
+
 An iq reset drops every queued job and stops a collection in progress, with no
 list. The searcher clears its queue, its collection and its busy flag while
 the stream is not aligned to the new timebase (``smp_aligned`` low), which

@@ -2015,6 +2015,26 @@ def widen_held(case, link, start, release, slack):
         case.expect[index] = entry[:4] + (max(entry[4], release + slack),) + entry[5:]
 
 
+# Path entries that the path link takes while its ready is low
+PATH_LINK_ENTRIES = 2
+
+
+def passed_in_hold(case, hold_from, release):
+    """Jobs that come due while a held path list keeps the searcher busy are dropped with no list."""
+    room = PATH_LINK_ENTRIES
+    holding = False
+    for job in sorted((job for job in case.jobs if job.get("expected")), key=lambda job: job["start"]):
+        if job["end"] < hold_from or job["start"] >= release:
+            continue
+        if holding:
+            for entry in job.pop("expected"):
+                case.expect.remove(entry)
+            continue
+        if job["end"] < release:
+            holding = len(job["expected"]) > room
+            room -= len(job["expected"])
+
+
 def lost_in_reset(case, link, start, reset_at):
     """Outputs held in a link at a core reset are lost, so they may no longer come after it."""
     for entry in held_entries(case, link, start, reset_at):
@@ -2146,12 +2166,14 @@ def probe_path_hold_queue_full():
     case = Case("probe_path_hold_queue_full", 1335, 12 * 1024 + 64, "+test=probe_path_hold_queue_full")
     made, end = queue_full_traffic(case)
 
-    # The lists of the users of slots 2, 3 and 4 come while the path link is held
+    # The list of the user of slot 2 waits for the path link, so the jobs of the users of slots 3 and 4 pass
+    # their start and get no list
     hold_from = made[7]["start"]
     release = made[9]["start"] + 900
     hold_link(case, LINK_PATH, hold_from, release)
     periodic_checks(case, made[1:])
     finish(case, end)
+    passed_in_hold(case, hold_from, release)
     widen_held(case, LINK_PATH, hold_from, release, PATH_SLACK)
     return case
 
