@@ -353,9 +353,16 @@ the APB side and take effect only through COMMIT.
   staged the set and the iq domain has applied it, each unless it is in reset.
   The iq domain applies a set at its next slot boundary, or at once while it
   has accepted no sample since its reset. A commit therefore stays pending for
-  up to one slot, so two commits can never meet at one boundary.
+  up to one slot, except after an APB reset (below), so two commits can never
+  meet at one boundary.
 - While STATUS[0] is high every write to a config register or to COMMIT is
   refused with PSLVERR and changes nothing. Reads are served.
+- After an APB reset the default set is sent to the core and iq domains without
+  setting STATUS[0] or EVENTS[8], so writes are accepted meanwhile. A COMMIT
+  written before the iq domain has applied the defaults at its next slot
+  boundary sets STATUS[0] but is sent only then, and it is applied at the slot
+  boundary after that. STATUS[0] can therefore stay high for the rest of the
+  slot in progress at the reset and one slot at the default period.
 - The iq domain applies P at its next slot boundary and flags that slot's mark.
   The core takes the set into staging registers at once and makes it active at
   the flagged mark, so the pair (L, P) changes at one slot boundary in both

@@ -292,8 +292,9 @@ Configuration and status crossings
   side. A commit flips a request toggle to each domain, which copies the set and
   returns an acknowledge toggle. The APB side refuses further configuration
   writes until every domain out of reset has acknowledged. After an APB reset
-  it sends the default set (search off) in the same way, and after a core or an
-  iq reset ends it sends the committed set to that domain again.
+  it sends the default set (search off) to both domains, and after a core or an
+  iq reset ends it sends the committed set to that domain again. These re-sends
+  refuse no write, but a commit is sent only once they are acknowledged.
 - Core to APB: events are sticky bits in the core. The core sends them with the
   counters and status in one held word under a request toggle, and clears the
   bits it sent when the acknowledge returns. Two events in successive cycles

@@ -1449,22 +1449,27 @@ def test_reset(case, index, domain, cycles, avoid=0, seen=0, header=None, gap=0)
         case.event(index + 0.25, "header", header)
 
 
-def apb_defaults_then_recommit(case, reset_at, start, config, guarded):
-    """After an APB reset: defaults read back, one long slot at the defaults, then the set again."""
+def apb_defaults_then_recommit(case, reset_at, start, config, guarded, long_slots=1):
+    """After an APB reset: defaults read back, long slots at the defaults, then the set again in the last."""
     long_period = DEFAULTS["TIMING"] & 0xFFFF
     check_at = reset_at + 8
     for name in CONFIG_NAMES + ["IRQ_EN"]:
         case.op(check_at, OP_READ, ADDRESS[name], DEFAULTS.get(name, 0), 0xFFFFFFFF)
     case.check_status(check_at, ("STATUS", "CNT_HEADER", "CNT_RESULT", "CNT_LOST", "CNT_ALLOC", "LAST_DET"))
     case.check_events(reset_at + 100)
-    long_slot = case.slot(start, config_fields(DEFAULTS), (3, 50))
+    for number in range(long_slots):
+        long_slot = case.slot(start, config_fields(DEFAULTS), (3, 50))
+        start += 2 * long_period
+        if number + 1 < long_slots:
+            case.check_status(long_slot["start"] + 2000)
+            case.check_events(long_slot["start"] + 2000)
     recommit = long_slot["start"] + 1000
     case.write(recommit, "IRQ_EN", guarded)
     case.configure(recommit, **config)
     case.commit(recommit)
     case.check_status(long_slot["start"] + 2000)
     case.check_events(long_slot["start"] + 2000)
-    return start + 2 * long_period
+    return start
 
 
 # A slot offset keeps the first slot after an iq reset clear of the reset itself
@@ -2067,7 +2072,7 @@ def probe_core_reset_links():
 
 def probe_apb_reset_links():
     long_period = DEFAULTS["TIMING"] & 0xFFFF
-    case = Case("probe_apb_reset_links", 1342, 8 * 1024 + 2 * long_period + 64, "+test=probe_apb_reset_links")
+    case = Case("probe_apb_reset_links", 1343, 8 * 1024 + 4 * long_period + 64, "+test=probe_apb_reset_links")
     config = bench_config(guard=2, timeout=20)
     guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
     startup(case, config, guarded)
@@ -2087,7 +2092,8 @@ def probe_apb_reset_links():
     case.on_allocation = allocated
 
     # The APB reset comes while every link holds a request. Its first transfer is a COMMIT, which is taken
-    # and shows as pending.
+    # and shows as pending until the defaults are applied at the next boundary and it is applied at the one
+    # after that, so the defaults are committed again and a second long slot follows.
     reset_at = made[4]["start"] + 950
     release = made[4]["start"] + 1010
     holds = {LINK_PATH: made[3]["start"], LINK_GRANT: made[3]["start"], LINK_AI: made[4]["start"]}
@@ -2101,9 +2107,12 @@ def probe_apb_reset_links():
     case.event(reset_at + 0.2, "commit_request", False)
     periodic_checks(case, made[1:4])
 
-    # That commit is applied at the first boundary after it, so it is no longer pending in the long slot
+    def sent_after_defaults(case, time):
+        case.commit_pending = time
+
+    case.at(start + 0.4, sent_after_defaults)
     case.read(start + 500, "STATUS")
-    start = apb_defaults_then_recommit(case, reset_at, start, config, guarded)
+    start = apb_defaults_then_recommit(case, reset_at, start, config, guarded, long_slots=2)
     more, end = case.layout(start, 3, fields, {0: (13, 3), 1: (0, 20)})
     periodic_checks(case, more)
     finish(case, end)
