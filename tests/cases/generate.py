@@ -2107,6 +2107,7 @@ def probe_apb_reset_links():
     case.event(reset_at + 0.2, "commit_request", False)
     periodic_checks(case, made[1:4])
 
+    # COMMIT sent at the first boundary
     def sent_after_defaults(case, time):
         case.commit_pending = time
 
