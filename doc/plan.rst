@@ -227,9 +227,12 @@ section Resource pool) and a state for each: free, allocated or active.
   them, so a release wins over a header in the same cycle.
 - Resources that time out at one boundary enter the pool tail in index order,
   lowest first. A mismatch flag is cleared when its resource is allocated again.
-- A result waits in the result register while the acquisition-indication link
-  is full, so a link held not-ready makes later results find the register
-  occupied, and they are dropped and counted.
+- A result is judged when the manager first sees it. One that cannot be
+  allocated, because the head of the pool is in guard or the search queue is
+  full, is counted in CNT_ALLOC at once and frees the result register, even
+  while the acquisition-indication link is full. Only a result that can be
+  allocated waits in the register for the link, so a link held not-ready makes
+  later results find the register occupied, and they are dropped and counted.
 
 A resource released and allocated again is never handed to a late header of the
 old user while the guard time is at least the decoder's latency, which the
@@ -262,6 +265,13 @@ offset first on a tie, among those whose energy >> 12, saturated to 15 bits, is
 at least the path threshold. The manager writes the list into the context RAM
 and sends it on the path link. A job that finds no path sends one empty entry.
 
+The searcher runs one job at a time and holds one path list. It is busy from a
+job's start until the last entry of the list has entered the path link, so a
+list that waits for ``path_ready`` keeps it from starting another job. A queued
+job whose start the stream passes while the searcher is busy is dropped without
+a path list and is not counted. Its user has had the AI, and its resource stays
+held until its timeout or a header.
+
 An iq reset drops every queued job and stops a collection in progress, with no
 list. The searcher clears its queue, its collection and its busy flag while
 the stream is not aligned to the new timebase (``smp_aligned`` low), which
@@ -282,8 +292,9 @@ Configuration and status crossings
   side. A commit flips a request toggle to each domain, which copies the set and
   returns an acknowledge toggle. The APB side refuses further configuration
   writes until every domain out of reset has acknowledged. After an APB reset
-  it sends the default set (search off) in the same way, and after a core or an
-  iq reset ends it sends the committed set to that domain again.
+  it sends the default set (search off) to both domains, and after a core or an
+  iq reset ends it sends the committed set to that domain again. These re-sends
+  refuse no write, but a commit is sent only once they are acknowledged.
 - Core to APB: events are sticky bits in the core. The core sends them with the
   counters and status in one held word under a request toggle, and clears the
   bits it sent when the acknowledge returns. Two events in successive cycles

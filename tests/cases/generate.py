@@ -373,10 +373,6 @@ class Case:
     def _result(self, time, slot):
         if self.core_in_reset or slot.get("killed"):
             return
-        if slot.get("defer", time) > time:
-            # The result waits in the result register and is judged when the AI link takes it
-            self.event(slot["defer"], "result", slot)
-            return
         fields = slot["fields"]
         start = slot["start"]
         self.quantize(start + 2 * fields["L"] + 128)
@@ -1459,22 +1455,27 @@ def test_reset(case, index, domain, cycles, avoid=0, seen=0, header=None, gap=0)
         case.event(index + 0.25, "header", header)
 
 
-def apb_defaults_then_recommit(case, reset_at, start, config, guarded):
-    """After an APB reset: defaults read back, one long slot at the defaults, then the set again."""
+def apb_defaults_then_recommit(case, reset_at, start, config, guarded, long_slots=1):
+    """After an APB reset: defaults read back, long slots at the defaults, then the set again in the last."""
     long_period = DEFAULTS["TIMING"] & 0xFFFF
     check_at = reset_at + 8
     for name in CONFIG_NAMES + ["IRQ_EN"]:
         case.op(check_at, OP_READ, ADDRESS[name], DEFAULTS.get(name, 0), 0xFFFFFFFF)
     case.check_status(check_at, ("STATUS", "CNT_HEADER", "CNT_RESULT", "CNT_LOST", "CNT_ALLOC", "LAST_DET"))
     case.check_events(reset_at + 100)
-    long_slot = case.slot(start, config_fields(DEFAULTS), (3, 50))
+    for number in range(long_slots):
+        long_slot = case.slot(start, config_fields(DEFAULTS), (3, 50))
+        start += 2 * long_period
+        if number + 1 < long_slots:
+            case.check_status(long_slot["start"] + 2000)
+            case.check_events(long_slot["start"] + 2000)
     recommit = long_slot["start"] + 1000
     case.write(recommit, "IRQ_EN", guarded)
     case.configure(recommit, **config)
     case.commit(recommit)
     case.check_status(long_slot["start"] + 2000)
     case.check_events(long_slot["start"] + 2000)
-    return start + 2 * long_period
+    return start
 
 
 # A slot offset keeps the first slot after an iq reset clear of the reset itself
@@ -2025,6 +2026,26 @@ def widen_held(case, link, start, release, slack):
         case.expect[index] = entry[:4] + (max(entry[4], release + slack),) + entry[5:]
 
 
+# Path entries that the path link takes while its ready is low
+PATH_LINK_ENTRIES = 2
+
+
+def passed_in_hold(case, hold_from, release):
+    """Jobs that come due while a held path list keeps the searcher busy are dropped with no list."""
+    room = PATH_LINK_ENTRIES
+    holding = False
+    for job in sorted((job for job in case.jobs if job.get("expected")), key=lambda job: job["start"]):
+        if job["end"] < hold_from or job["start"] >= release:
+            continue
+        if holding:
+            for entry in job.pop("expected"):
+                case.expect.remove(entry)
+            continue
+        if job["end"] < release:
+            holding = len(job["expected"]) > room
+            room -= len(job["expected"])
+
+
 def lost_in_reset(case, link, start, reset_at):
     """Outputs held in a link at a core reset are lost, so they may no longer come after it."""
     for entry in held_entries(case, link, start, reset_at):
@@ -2057,7 +2078,7 @@ def probe_core_reset_links():
 
 def probe_apb_reset_links():
     long_period = DEFAULTS["TIMING"] & 0xFFFF
-    case = Case("probe_apb_reset_links", 1342, 8 * 1024 + 2 * long_period + 64, "+test=probe_apb_reset_links")
+    case = Case("probe_apb_reset_links", 1343, 8 * 1024 + 4 * long_period + 64, "+test=probe_apb_reset_links")
     config = bench_config(guard=2, timeout=20)
     guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
     startup(case, config, guarded)
@@ -2077,7 +2098,8 @@ def probe_apb_reset_links():
     case.on_allocation = allocated
 
     # The APB reset comes while every link holds a request. Its first transfer is a COMMIT, which is taken
-    # and shows as pending.
+    # and shows as pending until the defaults are applied at the next boundary and it is applied at the one
+    # after that, so the defaults are committed again and a second long slot follows.
     reset_at = made[4]["start"] + 950
     release = made[4]["start"] + 1010
     holds = {LINK_PATH: made[3]["start"], LINK_GRANT: made[3]["start"], LINK_AI: made[4]["start"]}
@@ -2091,9 +2113,13 @@ def probe_apb_reset_links():
     case.event(reset_at + 0.2, "commit_request", False)
     periodic_checks(case, made[1:4])
 
-    # That commit is applied at the first boundary after it, so it is no longer pending in the long slot
+    # COMMIT sent at the first boundary
+    def sent_after_defaults(case, time):
+        case.commit_pending = time
+
+    case.at(start + 0.4, sent_after_defaults)
     case.read(start + 500, "STATUS")
-    start = apb_defaults_then_recommit(case, reset_at, start, config, guarded)
+    start = apb_defaults_then_recommit(case, reset_at, start, config, guarded, long_slots=2)
     more, end = case.layout(start, 3, fields, {0: (13, 3), 1: (0, 20)})
     periodic_checks(case, more)
     finish(case, end)
@@ -2117,13 +2143,12 @@ def probe_ai_hold_queue_full():
     case = Case("probe_ai_hold_queue_full", 1333, 12 * 1024 + 64, "+test=probe_ai_hold_queue_full")
     made, end = queue_full_traffic(case)
 
-    # The requests of slots 4 and 5 fill the AI link. The result of slot 6 finds the queue full and waits for
-    # the link, which is released once the job of slot 2 has started and the queue has room.
+    # The requests of slots 4 and 5 fill the AI link. The result of slot 6 finds the queue full, so it is
+    # counted at once although the link is full, and the result of slot 7 comes after the release.
     hold_from = made[4]["start"]
     release = made[7]["start"] + 860
     hold_link(case, LINK_AI, hold_from, release)
     case.ai_release = release
-    made[6]["defer"] = release + 0.1
 
     def block(case, time):
         case.ai_blocked = True
@@ -2157,12 +2182,14 @@ def probe_path_hold_queue_full():
     case = Case("probe_path_hold_queue_full", 1335, 12 * 1024 + 64, "+test=probe_path_hold_queue_full")
     made, end = queue_full_traffic(case)
 
-    # The lists of the users of slots 2, 3 and 4 come while the path link is held
+    # The list of the user of slot 2 waits for the path link, so the jobs of the users of slots 3 and 4 pass
+    # their start and get no list
     hold_from = made[7]["start"]
     release = made[9]["start"] + 900
     hold_link(case, LINK_PATH, hold_from, release)
     periodic_checks(case, made[1:])
     finish(case, end)
+    passed_in_hold(case, hold_from, release)
     widen_held(case, LINK_PATH, hold_from, release, PATH_SLACK)
     return case
 
