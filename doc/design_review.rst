@@ -25,6 +25,18 @@ cases around the DPCCH searcher and an iq reset. The searcher fixes were then
 given, with the requirements and the spare cells they use, to two more
 reviewers before the metal-only change was routed (DR48 onwards).
 
+A sixth round, DR53 to DR65, probes the RTL of release 1.2 for release 1.3.
+It was given the interface note, the plan and the RTL, had no part in the
+RTL, the bench or the fifth round, and worked eight cases: the core reset
+alone and the APB reset alone in mid-traffic with a transfer held on each
+east link and an access in the first cycle after each reset, each east link
+held not ready for over a slot with the search queue full, a header and a
+timeout release of the same resource in one cycle, header pairs for one
+resource with a mismatching E-RNTI, and headers for resources not held. The
+DR49 change was then given, with the requirements, the change file and the
+spare cells it uses, to one more reviewer before it was routed (DR66
+onwards).
+
 We rate a case serious when the block would give wrong results or miss a limit
 in normal operation, moderate when it fails in a corner case or on a margin,
 and rejected when the case does not fail.
@@ -494,10 +506,12 @@ Keep-out and spare cell review
        blocked the searcher for five slots, lost two path lists and sent an
        empty list for the old user (case ``probe_iq_reset_held_result``).
      - moderate
-     - Not fixed in 1.2. It needs the AI link held off for most of a slot,
-       and a flag carried with each result (one more flop in the manager).
-       The case fails on the RTL, so it is played outside the bench.
-     - ``make open-cases``
+     - Fixed in 1.3. The result register carries a flag ``result_current``,
+       loaded from ``read_current`` with the result and cleared while the
+       stream is not aligned, and the searcher counts a job only when it is
+       set. The user keeps its indication and resource and gets no path
+       list. Made in metal with a spare flop (group 20) and seven gates.
+     - bench run ``reset_iq,...``
    * - DR50
      - GUARD 0 with all 32 resources held, P = L + 192 at every LOG_L,
        SLOT_OFFSET = P - 1, a commit that shortens P past the slot counter,
@@ -527,3 +541,175 @@ Keep-out and spare cell review
        drives. Scan shift is unaffected, and its check covers the chains
        only.
      - integration notes
+   * - DR53
+     - A core reset in mid-traffic with a transfer held on each east link,
+       and a MAC-i header in the first core cycle after it (case
+       ``probe_core_reset_links``).
+     - rejected
+     - The case passes. The held transfers are lost, the header finds its
+       resource free and is dropped and counted, and allocation resumes
+       after the guard time.
+     - bench run ``reset_core,...``
+   * - DR54
+     - An APB reset in mid-traffic with held links and a COMMIT as the first
+       write after it: the COMMIT was accepted and stayed pending past the
+       next slot boundary, against the one-slot rule of the interface note
+       (case ``probe_apb_reset_links``).
+     - minor
+     - A gap of the specification. After an APB reset the defaults are sent
+       first, and a COMMIT written before the iq domain applies them is
+       applied one boundary later. The interface note (Configuration writes)
+       and the plan now say so, as the RTL does.
+     - bench run ``reset_apb,...``
+   * - DR55
+     - A result that meets both a full AI link and a full search queue was
+       counted in CNT_ALLOC at once and not held for the link (case
+       ``probe_ai_hold_queue_full``).
+     - minor
+     - A gap of the specification. The plan (Resource manager) now states
+       that a result is judged when the manager first sees it, and only a
+       result that can be allocated waits for the link, as the RTL does.
+     - bench run ``queue,...``
+   * - DR56
+     - The grant link held for over a slot with a third first header waiting
+       in the header pipeline: the busy pipeline stopped allocation and the
+       path output, so a detection that found the queue full was allocated
+       0.6 slot later instead of being counted (case
+       ``probe_grant_hold_queue_full``).
+     - moderate
+     - Not fixed in 1.3. The fix lets allocation run beside a waiting header
+       and holds the 48 bits of ``ctx_word`` that the header compares and
+       writes back, which needs a hold mux on each of those flops. The spare
+       groups beside them (21, 32 and 43) hold 29 free gates after 1.3, so the
+       fix is left to the next release that changes the base layers.
+     - ``make open-cases``
+   * - DR57
+     - A path list held for over a slot with jobs queued: later jobs passed
+       their start while the searcher was busy and were dropped with no list
+       and no count (case ``probe_path_hold_queue_full``).
+     - minor
+     - A gap of the specification. The plan (DPCCH searcher) and the
+       interface note (When requests meet) now state that the searcher holds
+       one list at a time and that such a job is dropped uncounted.
+     - bench run ``stalls,...``
+   * - DR58
+     - Headers for one resource in successive cycles, one with a mismatching
+       E-RNTI, in three orders (case ``probe_header_pair_mismatch``).
+     - rejected
+     - The case passes. One grant is sent for each user, each mismatch sets
+       its flag, and only matching headers restart the timeout.
+     - bench run ``races,...``
+   * - DR59
+     - Headers for free resources, for resources in guard and for one just
+       released (case ``probe_header_not_held``).
+     - rejected
+     - The case passes. Each is dropped and counted with ``maci_ready`` high.
+     - bench run ``races,...``
+   * - DR60
+     - A header accepted one to four core cycles before the slot mark that
+       releases its resource was dropped, counted and given no grant, and
+       the resource was released (case ``probe_header_at_release``). Only a
+       header in the release cycle itself may be dropped.
+     - moderate
+     - Not fixed in 1.3. The fix keeps the resource of a header in flight out
+       of the release at the mark and releases it when the header ends
+       unless the header restarted it. That puts a gate, with its own
+       decoded resource line, on the release term of each of the 32
+       resources, about 64 gates and a flop. The spare groups beside the
+       resource table (41, 42, 43, 53 and 54) hold 65 free gates, so the fix
+       would take nearly all of them and is left to the next release that
+       changes the base layers.
+     - ``make open-cases``
+   * - DR61
+     - An APB transfer whose setup phase falls in the last cycle of the APB
+       internal reset completes with PRDATA 0 and PSLVERR 0 once
+       ``apb_pready`` rises, so a write is lost. Found by reading; the bench
+       treats any wait state as a failure and cannot show it.
+     - minor
+     - No logic change. The interface note admits an APB transfer only once
+       ``apb_pready`` is high after the reset, and now states what a
+       transfer started earlier returns.
+     - none
+   * - DR62
+     - While a first header waits for the grant link, ``maci_ready`` falls,
+       also for a following header that will be dropped. Found by reading,
+       shown only as part of DR56.
+     - minor
+     - Left with DR56.
+     - ``make open-cases`` (``probe_grant_hold_queue_full``)
+   * - DR63
+     - The case generator counts a running search as a queue entry, while
+       the RTL counts only jobs not yet started. Found by reading; the two
+       differ only when a result comes during a long search.
+     - minor
+     - The plan's DPCCH searcher section states that the searcher runs one
+       job and holds four queued jobs. No case drives the difference.
+     - none
+   * - DR64
+     - The ``*_ready`` inputs of the east links reach the link registers
+       through logic and not through a port register. Found by reading.
+     - minor
+     - Timing only. Their input budget is constrained and signed off in both
+       modes.
+     - slack check of sign-off
+   * - DR65
+     - The model searches a job allocated before an APB reset with the set
+       active at allocation, where the defaults are active when the search
+       runs. Found by reading.
+     - minor
+     - The case builder of ``probe_apb_reset_links`` applies the defaults.
+       The model itself is unchanged, and no other case allocates across an
+       APB reset.
+     - bench run ``reset_apb,...``
+   * - DR66
+     - The interface and integration notes, the plan and the README still
+       stated the 1.2 behaviour of a held result and the ``ai_ready`` rule
+       (review of the change, finding 1).
+     - moderate
+     - The notes state the 1.3 behaviour, and the ``ai_ready`` rule applies
+       to 1.2 only.
+     - bench run ``reset_iq,...``
+   * - DR67
+     - The new spare flop ``spare_g020_dfrbpq_1_0`` stands outside the scan
+       chains and was not listed (finding 2).
+     - minor
+     - The integration notes list it with what it drives and what
+       initialises it.
+     - integration notes
+   * - DR68
+     - The new NAND took ``alloc_now`` ahead of its buffer, adding a 306 um
+       branch that cost about 80 ps on the RAM and pool paths, and the XNOR
+       that the change takes out of use still loaded ``alloc_now`` and the
+       slot bit (findings 3 and 4).
+     - minor
+     - The XNOR's inputs are tied low on a spare tie net, and the NAND takes
+       ``alloc_now`` from the buffer beside the count.
+     - metal-only change, slack and electrical checks of sign-off
+   * - DR69
+     - The flag's flop is on ``clk_free5``, while the result register is on
+       ``clk_free4`` and the queue count on ``clk_free6`` (finding 5).
+     - minor
+     - All three are ungated branches of ``core_clk`` from one root, and no
+       spare flop shares a leaf net with either. The integration notes now
+       ask for an ungated branch of the same clock, and sign-off times the
+       paths in every mode and corner.
+     - slack check of sign-off
+   * - DR70
+     - The change file chose the count's NOR by its cell name alone
+       (finding 6).
+     - minor
+     - It now checks that the NOR's other input comes from the inverter on
+       ``alloc_now`` through buffers.
+     - the change stage
+   * - DR71
+     - Only the main held-result case is tested (finding 7).
+     - minor
+     - More cases around the flag (see the bench runs).
+     - bench run ``reset_iq,...``
+   * - DR72
+     - The RTL is changed in place, with the base rebuilt from the
+       repository's history, and not as a patch applied to a copy
+       (finding 8).
+     - minor
+     - Kept as in 1.2, and listed as a weakness in the README.
+     - none

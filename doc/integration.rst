@@ -336,11 +336,13 @@ alone at any time. At power-up we recommend this order:
 The core must be out of reset when the stream starts, because samples are
 dropped while it is in reset and the timebase would then start late.
 
-Keep ``ai_ready`` high from the assertion of ``iq_rst_n`` to the first slot
-mark after it. In release 1.2 a detection that waits for the AI link across
-an iq reset, and is taken after the first readout of the new timebase has
-started, gets a search job from the old timebase that blocks the searcher for
-up to 128 slots (interface note, Links).
+With release 1.2 only, keep ``ai_ready`` high from the assertion of
+``iq_rst_n`` to the first slot mark after it. There a detection that waits
+for the AI link across an iq reset, and is taken after the first readout of
+the new timebase has started, gets a search job from the old timebase that
+blocks the searcher for up to 128 slots. From release 1.3 on the link may be
+held across an iq reset, and such a user is indicated and allocated with no
+path list (interface note, Links).
 
 In functional mode a pulse of one cycle of the domain's own clock is enough.
 With ``test_mode`` high the chip's test controller must keep to the rules of
@@ -486,16 +488,17 @@ change is a Tcl file of ``spare_connect``, ``spare_release``,
 list. The stage checks that no cell is added, moved or resized, takes the
 used pins off their tie nets, routes only the nets whose pins changed,
 keeps the fill, and writes the database, DEF and netlist. A spare flop may
-join only logic on its own clock net, and one put to use stands outside the
-scan chains. The stage also checks that the extraction reads every net in
+join only logic on an ungated branch of its own clock (the spare list names
+each flop's leaf net), and one put to use stands outside the scan chains. The stage also checks that the extraction reads every net in
 one piece and streams the GDS. An ECO made with it is signed off again in
 full, with [frozen] holding the base layers, placement, clock tree, ports,
 pins and outline of the base.
 
 Release 1.2 used 21 spares in seven groups for the searcher's fixes after an
-iq reset (``flow/changes/search_iq_reset.tcl``). The spare list of the
-release marks them ``used`` (``runs/r22_spares.csv``, from its run of
-record r22). One of them is a flop outside every scan chain:
+iq reset (``flow/changes/search_iq_reset.tcl``), and release 1.3 eight more
+in groups 10, 20 and 21 for the result flag (``flow/changes/result_current.tcl``).
+The spare list of each release marks them ``used``. Two of them are flops
+outside every scan chain:
 
 .. list-table::
    :header-rows: 1
@@ -508,12 +511,20 @@ record r22). One of them is a flop outside every scan chain:
      - ``read_current`` of the slot timer (a readout started on the current
        timebase)
      - ungated ``core_clk`` (``clk_free6``)
-     - the keep term of the searcher's ``queue_count`` flops
+     - the keep term of the searcher's ``queue_count`` flops, and the
+       result flag's D input
+   * - ``spare_g020_dfrbpq_1_0``
+     - ``result_current`` of the resource manager (the held result comes
+       from the current timebase)
+     - ungated ``core_clk`` (``clk_free5``)
+     - the counted-push term of ``queue_count``, and its own D input
 
-After a scan load the flop's state is unknown, so a capture in which
-``smp_aligned`` is high loads unknown values into ``queue_count``. A test
-program that captures must mask those three flops, or apply a functional
-core reset before the capture, since the flop is reset with the core domain.
+After a scan load the state of both flops is unknown, so a capture in which
+``smp_aligned`` is high, or an allocation is made, loads unknown values into
+``queue_count``. A test program that captures must mask those three flops,
+or apply a functional core reset before the capture. Both flops are reset
+with the core domain, and both clear within one cycle while ``smp_aligned``
+is low.
 
 Keep-out
 --------

@@ -164,12 +164,14 @@ list. Its AI has been sent, and its resource stays held until its timeout or
 a header. A search whose last sample was broadcast at least three
 ``core_clk`` cycles before the flush still sends its list.
 
-A detection whose result is still waiting for ``ai_ready`` at the reset must be
-taken before the first readout of the new timebase starts. If it is taken
-later, release 1.2 gives it a search job with its old slot number, which holds
-the searcher until that number comes round. The user then gets an empty list
-and later users lose theirs. The AI link must therefore not be held
-not-ready from the assertion of ``iq_rst_n`` to the first slot mark after it.
+A detection whose result is still waiting for ``ai_ready`` at the reset is
+indicated and allocated when the AI link takes it, and its user gets no path
+list, because its search job belongs to the old timebase and is dropped.
+Release 1.2 gave such a result, if taken after the first readout of the new
+timebase had started, a search job with its old slot number, which held the
+searcher until that number came round. With 1.2 the AI link must therefore
+not be held not-ready from the assertion of ``iq_rst_n`` to the first slot
+mark after it.
 
 Test ports (west edge)
 ----------------------
@@ -200,7 +202,9 @@ The ports are ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``
 ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` and
 ``apb_irq``. The slave follows AMBA APB with no wait state. ``apb_pready`` is
 high in every access phase once the APB domain is out of reset, and low while
-it is in reset. ``apb_prdata`` and ``apb_pslverr`` are valid in the access phase.
+it is in reset. A transfer whose setup phase comes before ``apb_pready`` has
+risen ends when it rises with ``apb_prdata`` and ``apb_pslverr`` at 0, and a
+write in it is lost. ``apb_prdata`` and ``apb_pslverr`` are valid in the access phase.
 Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. A read
 of an unmapped address returns 0 with ``apb_pslverr`` high, and a write to one
 changes nothing and returns ``apb_pslverr`` high. A write to a read-only register is

@@ -283,7 +283,11 @@ gated region stops with none pending. The slot
 timer keeps a flag (``read_current``) that is set at a readout's start and
 cleared while the stream is not aligned, and the queue also clears while it is
 low, so the job of a result whose readout started before the reset is dropped
-as well.
+as well. A result that waits for the AI link across the reset carries its own
+flag (``result_current``), loaded from ``read_current`` with the result and
+cleared while the stream is not aligned. The searcher counts a pushed job only
+when that flag is set, so such a user is indicated and allocated when the link
+takes it and gets no path list.
 
 Configuration and status crossings
 ----------------------------------
