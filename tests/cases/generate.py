@@ -1983,6 +1983,138 @@ def probe_iq_reset_last_chip():
     return case
 
 
+# Offset in the slot, length in iq_clk cycles and lag of each swept iq reset. A result loads nine core
+# cycles after the iq_clk edge that takes sample 900 of its slot. At offset 901 a lag of 5 puts the first
+# cycle with smp_aligned low on the load, and each lag step moves it by one cycle. At offset 892 a reset
+# of three cycles realigns the stream in the cycle of the load, and each cycle more moves that 4 cycles later.
+RESULT_FLUSH_SWEEP = [(901, 3, 3), (901, 3, 4), (901, 3, 5), (901, 3, 6), (901, 3, 7), (901, 3, 8),
+                      (892, 2, 0), (892, 3, 0), (892, 4, 0)]
+
+
+def probe_iq_reset_result_flush():
+    period = 2 * BENCH_PERIOD
+    total = (3 * len(RESULT_FLUSH_SWEEP) + 3) * period + 64
+    case = Case("probe_iq_reset_result_flush", 1372, total, "+test=probe_iq_reset_result_flush")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, bench_config(guard=2, timeout=3), guarded)
+    fields = case.staged
+    searched = set()
+
+    def allocated(case, slot, resource, signature, delay, time):
+        job = slot["job"]
+        if slot["number"] in searched and job.get("start") is not None:
+            case.transmit_dpcch(job, multipath(case), interference=False)
+
+    case.on_allocation = allocated
+
+    # In each step the users of the first two slots fill the held AI link, and the detection of the third
+    # loads its result at the reset. That result waits until the first readout of the new timebase has
+    # started, and it gets an indication and a resource but no path list.
+    made, start = case.layout(0, 1, fields, {})
+    periodic_checks(case, made)
+    holds = []
+    for number, (offset, cycles, lag) in enumerate(RESULT_FLUSH_SWEEP):
+        preambles = {slot: ((5 * number + 3 * slot) % 16, (41 * number + 29 * slot + 7) % 128) for slot in range(3)}
+        made, _ = case.layout(start, 3, fields, preambles)
+        searched.update(slot["number"] for slot in made[:2])
+        reset_at = made[2]["start"] + offset
+        case.iq_reset(reset_at, cycles, lag)
+        hold_from = made[0]["start"] + 800
+        release = reset_at + 700
+        hold_link(case, LINK_AI, hold_from, release)
+        holds.append((hold_from, release))
+
+        # The model allocates the held result when the link takes it, and it does not know that the result
+        # came from the old timebase, so the slot is marked stale here.
+        made[2]["defer"] = release + 0.3
+        made[2]["stale"] = True
+        periodic_checks(case, made)
+        start = reset_at
+
+    made, end = case.layout(start, 2, fields, {0: (5, 33), 1: (12, 90)})
+    searched.add(made[0]["number"])
+    periodic_checks(case, made)
+    finish(case, end)
+    for hold_from, release in holds:
+        widen_held(case, LINK_AI, hold_from, release, AI_SLACK)
+    return case
+
+
+def probe_ai_hold_current():
+    case = Case("probe_ai_hold_current", 1362, 9 * 1024 + 64, "+test=probe_ai_hold_current")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
+    startup(case, bench_config(guard=2, timeout=20, dpcch_slots=2), guarded)
+    fields = case.staged
+    made, end = case.layout(0, 9, fields, {2: (3, 45), 3: (11, 90), 4: (6, 20), 5: (14, 117), 6: (1, 3)})
+
+    def allocated(case, slot, resource, signature, delay, time):
+        if slot["job"].get("start") is not None:
+            case.transmit_dpcch(slot["job"], multipath(case), interference=False)
+
+    case.on_allocation = allocated
+
+    # The requests of slots 2 and 3 fill the AI link, so the result of slot 4 waits in the result register
+    # over the readout start of slot 5. It is taken before its job's start in slot 6.
+    hold_from = made[2]["start"] + 100
+    release = made[5]["start"] + 700
+    hold_link(case, LINK_AI, hold_from, release)
+    made[4]["defer"] = release + 0.3
+    periodic_checks(case, made[1:])
+    finish(case, end)
+    widen_held(case, LINK_AI, hold_from, release, AI_SLACK)
+    return case
+
+
+def probe_iq_reset_held_counters():
+    slots_a, slots_b = 6, 6
+    case = Case("probe_iq_reset_held_counters", 1366, (slots_a - 1 + slots_b) * 1024 + 150 + 64,
+                "+test=probe_iq_reset_held_counters")
+    guarded = 1 << mg.EVENT_MISMATCH
+    startup(case, bench_config(guard=2, timeout=20), guarded)
+    fields = case.staged
+
+    def allocated(case, slot, resource, signature, delay, time):
+        job = slot["job"]
+        if job.get("start") is not None and not job.get("killed"):
+            case.transmit_dpcch(job, multipath(case), interference=False)
+
+    case.on_allocation = allocated
+
+    # Slots 2 and 3 fill the held AI link, and the result of slot 4 waits across the iq reset in slot 5.
+    # The detection of new slot 0 then finds the register occupied.
+    made_a, _ = case.layout(0, slots_a, fields, {2: (3, 45), 3: (11, 90), 4: (6, 20)})
+    hold_from = made_a[2]["start"] + 100
+    reset_at = made_a[5]["start"] + 150
+    case.iq_reset(reset_at, 3)
+    made_b, end = case.layout(reset_at, slots_b, fields, {0: (8, 70), 2: (9, 101), 3: (4, 37)})
+    release = made_b[1]["start"] + 300
+    hold_link(case, LINK_AI, hold_from, release)
+    case.ai_release = release
+
+    # The model allocates the held result when the link takes it. It does not know that the result came
+    # from the old timebase, so the slot is marked stale here and its job is dropped.
+    made_a[4]["defer"] = release + 0.3
+    made_a[4]["stale"] = True
+
+    def block(case, time):
+        case.ai_blocked = True
+        case.allocate_in_block = 2
+
+    def unblock(case, time):
+        case.ai_blocked = False
+
+    case.at(hold_from + 0.2, block)
+    case.at(release + 0.2, unblock)
+
+    # Registers are also read after the dropped detection, while the old result is still held
+    periodic_checks(case, made_a[1:] + made_b)
+    case.check_status(made_b[1]["start"] - 30)
+    case.check_events(made_b[1]["start"] - 30)
+    finish(case, end)
+    widen_held(case, LINK_AI, hold_from, release, AI_SLACK)
+    return case
+
+
 def probe_timeout_commit():
     case = Case("probe_timeout_commit", 1314, 14 * 1024 + 64, "+test=probe_timeout_commit")
     guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
@@ -2277,6 +2409,9 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_timeout_commit": probe_timeout_commit, "probe_iq_reset_readout": probe_iq_reset_readout,
             "probe_iq_reset_last_chip": probe_iq_reset_last_chip,
             "probe_iq_reset_held_result": probe_iq_reset_held_result,
+            "probe_iq_reset_result_flush": probe_iq_reset_result_flush,
+            "probe_ai_hold_current": probe_ai_hold_current,
+            "probe_iq_reset_held_counters": probe_iq_reset_held_counters,
             "probe_core_reset_links": probe_core_reset_links, "probe_apb_reset_links": probe_apb_reset_links,
             "probe_ai_hold_queue_full": probe_ai_hold_queue_full,
             "probe_grant_hold_queue_full": probe_grant_hold_queue_full,
