@@ -4,8 +4,9 @@
 # load_n the NAND that already enables the result register. In group 21,
 # beside the queue count, push_n = NAND(alloc_now, result_current) takes the
 # place of alloc_now in the count alone: NOR(push_n, slot bit) for the count's
-# upper bits and XOR(push_n, slot bit) for bit 0. The queue's entries still
-# take every push. Every old net is found on a pin, so the change does not
+# upper bits and XOR(push_n, slot bit) for bit 0, where the XNOR of
+# alloc_now and the slot bit goes out of use. The queue's entries still take
+# every push. Every old net is found on a pin, so the change does not
 # depend on the netlist's net numbers.
 
 proc pin_net {inst_name pin_name} {
@@ -63,8 +64,8 @@ if {$load_n eq ""} {
 }
 
 # READOUT FLAG, CARRIED WEST
-# read_current stands in group 10, about 350 um from group 20, so a buffer
-# beside it drives the run.
+# read_current stands in group 10, about 520 um of wire from group 20, so a
+# buffer beside it drives the run.
 net_create eco_read_current_far
 spare_connect spare_g010_buf_4_0 A eco_read_current
 spare_connect spare_g010_buf_4_0 X eco_read_current_far
@@ -115,10 +116,33 @@ if {[[$bit0_gate getMaster] getName] ne "sg13g2_xnor2_1"} {
 }
 set alloc_now [[[$bit0_gate findITerm A] getNet] getName]
 set slot_bit [[[$bit0_gate findITerm B] getNet] getName]
+# The NOR's other input must come from the inverter on alloc_now, through
+# buffers alone.
+proc from_inverse {net_name source} {
+  while {1} {
+    set inst [driver_of $net_name]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      return [expr {[[[$inst findITerm A] getNet] getName] eq $source}]
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return 0
+    }
+    set net_name [[[$inst findITerm A] getNet] getName]
+  }
+}
+
 set upper_gate ""
 foreach iterm [[find_net $slot_bit] getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_nor2_1"} {
-    set upper_gate [$iterm getInst]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne "sg13g2_nor2_1"} {
+    continue
+  }
+  foreach other [$inst getITerms] {
+    if {[$other isInputSignal] && [[$other getNet] getName] ne $slot_bit
+        && [from_inverse [[$other getNet] getName] $alloc_now]} {
+      set upper_gate $inst
+    }
   }
 }
 if {$upper_gate eq ""} {
@@ -150,16 +174,15 @@ foreach flop $count_flops {
   lappend count_cone {*}[fanin [pin_net $flop D] 6]
 }
 
-# alloc_now is taken ahead of the buffer that drives the count's branch,
-# which has no room under the fanout limit.
-set alloc_buffer [[[find_net $alloc_now] getFirstOutput] getInst]
-set alloc_branch [[[$alloc_buffer findITerm A] getNet] getName]
-if {[llength [[find_net $alloc_branch] getITerms]] > 7} {
-  eco_fail "the branch of alloc_now ahead of [$alloc_buffer getName] has no room"
-}
+# The XNOR of bit 0 goes out of use, so its inputs are tied low on a tie
+# net of group 21. That makes room on the branch of alloc_now beside the
+# count, and takes a load off the slot bit.
+set bit0_tie spare_g021_tie_0_net
+net_connect [$bit0_gate getName] A $bit0_tie
+net_connect [$bit0_gate getName] B $bit0_tie
 
 net_create eco_push_n
-spare_connect spare_g021_nand2_2_2 A $alloc_branch
+spare_connect spare_g021_nand2_2_2 A $alloc_now
 spare_connect spare_g021_nand2_2_2 B eco_result_current
 spare_connect spare_g021_nand2_2_2 Y eco_push_n
 
