@@ -258,3 +258,13 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - clean
      - 1.96
      - r22_release_1_2.rst
+   * - r23a
+     - ef7ee76
+     - metal-only change of 1.3 on r22's final database (8 spares, 22 nets rerouted), two tries, and the logic and frozen checks of sign-off on each; all pass
+     - 0.170 (stage)
+     - not read
+     - 0.187 (slow, stage)
+     - 0
+     - router clean, deck not run
+     - 1.96
+     - r23a_metal_eco.rst
