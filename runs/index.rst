@@ -12,7 +12,9 @@ The RTL was frozen at ec80deb, the RTL of r07 to r11, up to release 1.1.
 A later RTL change needs a reason from a report, a review finding or a
 failing test, and its run record names it. Release 1.2 changes the searcher
 and the slot timer (b2b6e13) for failing bench cases, and makes that change
-in metal on the 1.1 base. From r10 on, synthesis maps register arrays to flops
+in metal on the 1.1 base. Release 1.3 changes the resource manager and the
+searcher (ef7ee76) for a failing bench case, and makes that change in metal
+on the 1.2 result. From r10 on, synthesis maps register arrays to flops
 first, and every timing figure of the flow uses sign-off's wire figures.
 
 .. list-table::
@@ -268,3 +270,13 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - router clean, deck not run
      - 1.96
      - r23a_metal_eco.rst
+   * - r23
+     - ef7ee76
+     - ``make signoff`` with ``--release`` at 827d43d in a clean clone: 1.1 base and 1.2 result rebuilt (identical to r22), metal-only change on 8 more spares (identical to r23a), frozen against 1.1; check-views and own checks pass; SIGNOFF PASS (31 checks)
+     - 0.170
+     - 0.000
+     - 0.041
+     - 0
+     - clean
+     - 1.96
+     - r23_release_1_3.rst
