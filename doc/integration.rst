@@ -497,7 +497,8 @@ pins and outline of the base.
 Release 1.2 used 21 spares in seven groups for the searcher's fixes after an
 iq reset (``flow/changes/search_iq_reset.tcl``), and release 1.3 eight more
 in groups 10, 20 and 21 for the result flag (``flow/changes/result_current.tcl``).
-The spare list of each release marks them ``used``. Two of them are flops
+The spare list of each release marks them ``used`` (``runs/r23_spares.csv``,
+from the run of record r23 of 1.3). Two of them are flops
 outside every scan chain:
 
 .. list-table::

@@ -1,6 +1,101 @@
 Aventurine-CEDCH releases
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 is a second metal-only change, routed on the result of release
+1.2 and so on the base layers of release 1.1. It fixes a result held in the
+result register across an iq reset (design review, DR49). Such a result,
+taken after the new timebase's first readout had started, pushed a search
+job with an old slot number, which blocked the searcher for five slots, lost
+two path lists and sent an empty list for the held user (case
+``probe_iq_reset_held_result``, which failed on the 1.2 RTL).
+
+The RTL fix (ef7ee76) carries a flag ``result_current`` with the result
+register. It is loaded from the slot timer's ``read_current`` when the
+register loads and cleared while the stream is not aligned, and the searcher
+counts a pushed job only when it is set. The held user keeps its indication
+and resource and gets no path list. The same change is made in metal on
+eight spare cells by ``flow/changes/result_current.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - spares
+     - use
+   * - 10
+     - ``buf_4``
+     - carries ``read_current`` to group 20
+   * - 20
+     - ``dfrbpq_1``, ``mux2_1``, ``nand2_2``, ``inv_2``
+     - the flag and its D input, beside the result register
+   * - 21
+     - ``nand2_2``, ``xor2_1``, ``nor2_2``
+     - the counted push into the three ``queue_count`` flops
+
+The XNOR that fed bit 0 of the count is tied low on a spare tie net. The
+flag's flop stands outside the scan chains (integration notes, Spare cells).
+
+A probe of the 1.2 RTL (DR53 to DR65) worked eight cases of single-domain
+resets with held links, long link holds with the search queue full and
+header races. Three pass. Three showed gaps of the specification, which the
+plan and the interface note now settle as the RTL behaves: a COMMIT written
+just after an APB reset is applied one boundary later (DR54), a result that
+cannot be allocated is counted at once even while the AI link is full
+(DR55), and a job passed while a path list waits is dropped uncounted
+(DR57). Two are defects of the RTL that the spare cells near the logic
+cannot carry (DR56 and DR60, below). The idle run's test-mode tail now keeps
+to the test-mode reset rules.
+
+``make signoff`` at the release commit takes 1.2's commit (de7810c) from the
+repository's history into ``build/prev/tree``. Its own make rebuilds the 1.1
+base from a4bf68f and routes 1.2's change, and the rebuilt 1.2 DEF and
+netlist must equal r22's (MD5). The 1.3 change is then routed on that
+result with 1.2's spare list, and the result is signed off with
+``[frozen]`` against the 1.1 base.
+
+Sign-off
+~~~~~~~~
+
+Release 1.3 is commit 827d43d. Its run of record r23
+(``runs/r23_release_1_3.rst``) is ``make signoff`` with ``--release`` at that
+commit in a clean clone whose build folder began empty::
+
+    SIGNOFF PASS cedch: 31 passed; not applicable: rebuilt, levels, faults
+
+The clone rebuilt 1.2 and the 1.1 base before it was moved to the release
+commit, with the commands that ``make prev`` runs, and ``make signoff`` found
+those stages up to date. The rebuilt 1.1 base and 1.2 result are identical
+to r22's (MD5), and the routed change is identical to that of the trial
+r23a (``runs/r23a_metal_eco.rst``). ``frozen`` passes against the 1.1 base
+with no cell added, removed, resized or moved, and 75 nets rerouted (52 in
+1.2). Against 1.2 no margin is worse by more than 1 ps, the most being
+recovery on the core reset tree that now also resets the new spare flop, and
+hold, slew, load, fanout and IR drop are unchanged (``runs/r23_margins.txt``).
+``make check-views`` and the own checks (clock tree, idle power at 13.9%,
+scan shift, four-state reset, floorplan, spare list) pass on the result.
+Commits after 827d43d add records and notes.
+
+Open in 1.3
+~~~~~~~~~~~
+
+- DR56: with the grant link held for over a slot, a first header waiting for
+  it keeps the header pipeline busy, which stops allocation and the path
+  output (case ``probe_grant_hold_queue_full``). The fix needs a hold mux on
+  each of the 48 bits of ``ctx_word`` that the header compares and writes
+  back. The spare groups beside those flops (21, 32 and 43) hold 29 free
+  gates after 1.3.
+- DR60: a header accepted one to four core cycles before the slot mark that
+  releases its resource is dropped (case ``probe_header_at_release``). The
+  fix puts a gate with its own decoded resource line on the release term of
+  each of the 32 resources, about 64 gates and a flop, where the groups
+  beside the resource table (41, 42, 43, 53 and 54) hold 65 free gates.
+
+Both are left to the next release that changes the base layers. Their cases
+fail on the RTL and are played by ``make open-cases``.
+
 Release 1.2
 -----------
 
@@ -115,6 +210,7 @@ Rebuilding
 
 Each release is rebuilt by ``make signoff`` in a clean clone at its commit,
 into an empty build folder: 1.0 at c7cc1b0, 1.1 at 31ea557 (or a4bf68f,
-whose later commits add records only), and 1.2 at de7810c, which rebuilds
-the 1.1 base itself from the clone's history (about four hours on 8
-threads).
+whose later commits add records only), 1.2 at de7810c, which rebuilds the
+1.1 base itself from the clone's history (about four hours on 8 threads),
+and 1.3 at 827d43d, which rebuilds 1.2 and through it 1.1 in the same
+way.
