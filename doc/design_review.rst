@@ -704,8 +704,14 @@ Keep-out and spare cell review
    * - DR71
      - Only the main held-result case is tested (finding 7).
      - minor
-     - More cases around the flag (see the bench runs).
-     - bench run ``reset_iq,...``
+     - Three more cases: ``probe_iq_reset_result_flush`` (a result loaded
+       in the flush cycle, the first cycle not aligned and the first aligned
+       cycle), ``probe_ai_hold_current`` (a current result held over the next
+       readout with no reset still gets its list) and
+       ``probe_iq_reset_held_counters`` (counters during and after the hold).
+       Each fails with the flag ignored or never cleared, and the second
+       guards against dropping too much.
+     - bench runs ``reset_iq,...``, ``stalls,...``, ``symbols,...``
    * - DR72
      - The RTL is changed in place, with the base rebuilt from the
        repository's history, and not as a patch applied to a copy
