@@ -709,8 +709,9 @@ Keep-out and spare cell review
        cycle), ``probe_ai_hold_current`` (a current result held over the next
        readout with no reset still gets its list) and
        ``probe_iq_reset_held_counters`` (counters during and after the hold).
-       Each fails with the flag ignored or never cleared, and the second
-       guards against dropping too much.
+       On altered copies of the RTL the first and third fail with the flag
+       ignored or never cleared, and the second guards against a fix that
+       drops too much.
      - bench runs ``reset_iq,...``, ``stalls,...``, ``symbols,...``
    * - DR72
      - The RTL is changed in place, with the base rebuilt from the
