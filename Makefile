@@ -6,18 +6,8 @@ SIGNOFF := signoff run signoff/cedch.toml
 
 all: place
 
-# FINAL DATABASE
-# This release is a metal-only change on the base layers of the release
-# before it (flow/base.mk), so its final database is the change's, not the
-# flow's own.
-FINAL_ODB := build/eco/final/cedch.odb
-FINAL_NETLIST := build/eco/final/cedch.v
-FINAL_SPEF := build/eco/final/cedch.spef
-VIEWS_FINAL := $(CURDIR)/build/eco/final
-
 # FLOW STAGES
 include flow/flow.mk
-include flow/base.mk
 include flow/back.mk
 include flow/views.mk
 include flow/eco_metal.mk
@@ -68,10 +58,10 @@ ci-check: check check-correlation-bad check-split-bad
 check: check-floorplan
 
 # FULL SIGN-OFF
-signoff: synth eco-final views
+signoff: synth final views
 	$(SIGNOFF) --out build/signoff/full
 
-own-checks: eco-final
+own-checks: final
 	-$(MAKE) check-clock
 	-$(MAKE) check-power
 	-$(MAKE) check-scan
@@ -89,7 +79,7 @@ image:
 	test -s $(IMAGE_PNG)
 
 # HAND-OFF VIEWS
-views: eco-final
+views: final
 
 clean:
 	rm -rf build/*

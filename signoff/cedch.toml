@@ -4,17 +4,17 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/cedch.v"
-odb = "build/eco/final/cedch.odb"
-gds = "build/eco/final/cedch.gds"
+odb = "build/back/final/cedch.odb"
+gds = "build/back/final/cedch.gds"
 
-# METAL-ONLY CHANGE
-# The change is routed on the result of release 1.2, which is 1.2's change on
-# the base layers of release 1.1. Both are rebuilt from their commits, and
-# only metal and via layers may differ from 1.1's base.
+# ABSTRACT OF RELEASE 1.3
+# Every layer is laid out again, while the chip keeps the block's abstract.
+# The start holds the outline, SRAMs and pins of release 1.3's routed DEF,
+# written by scripts/frozen_extract.py.
 
 [frozen]
-start = "build/prev/tree/build/base/tree/build/back/final/cedch.odb"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+start = "signoff/cedch_1_3_frozen.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # MACROS
 
