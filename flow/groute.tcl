@@ -68,6 +68,24 @@ global_route -end_incremental -congestion_report_file [file join $back_dir 7_1_c
 estimate_parasitics -global_routing
 report_corner_slack groute
 report_tree_latency groute
+
+# SECOND ROUND
+# Detailed placement and the incremental route move wires that the repair
+# had timed. On the trial of the 2.0 floorplan with the 1.3 RTL (r24a) one
+# driver was left with a 1.1 ns slew on a 165 fF wire, and setup read
+# -0.006 ns. A second round on the new wires took it to +0.190 ns.
+set groute_setup_target 0.1             ;# ns
+set worst [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
+if {[get_property $worst slack] < $groute_setup_target} {
+  global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 25
+  repair_timing -setup -repair_tns 100 -setup_margin 0.2
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [file join $back_dir 7_1_congestion_repair2.rpt]
+  estimate_parasitics -global_routing
+  report_corner_slack groute2
+}
 puts [format "groute: %d slew, %d load and %d fanout violations after repair" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 set block [ord::get_db_block]
@@ -80,13 +98,11 @@ repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
 check_placement -verbose
 connect_supplies
 
-# Detailed routing starts only when setup at global route is within
-# groute_setup_floor, since what remains is left to a small routed ECO. On
-# r14 the routed ECO's drive sizing closed setup from -0.515 ns on the
-# extracted wires (-0.248 ns here, on the platform's layer capacitances,
-# which read Metal5 at half its extracted figure); with the fitted figures
-# this stage reads nearer the routed wires, so the floor is set at -0.6 ns.
-set groute_setup_floor -0.6             ;# ns
+# Detailed routing starts only when setup at global route reaches the
+# target, since what remains is left to a small routed ECO. On 1.x the floor
+# was -0.6 ns, which the routed ECO's drive sizing could close. A revision of
+# every layer is judged here first, so the floor is the target itself.
+set groute_setup_floor $groute_setup_target
 set worst [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
 set worst_slack [get_property $worst slack]
 puts [format "groute: worst setup %.3f ns before detailed routing" $worst_slack]
