@@ -37,6 +37,15 @@ DR49 change was then given, with the requirements, the change file and the
 spare cells it uses, to one more reviewer before it was routed (DR66
 onwards).
 
+A seventh round, DR73 to DR78, reviews the release 2.0 design of the header
+pipeline, which fixes DR56, DR60 and DR62. It was given the requirements, the
+plan and the interface note, read no RTL, testbench or model, and worked cases
+around a slot mark, a waiting grant and the MAC-i port register. Cases that
+did not fail were a single header taken in each cycle from five before a mark
+to two after it, with POOL timeouts 0 to 3 and 255, a commit that changes
+POOL at the mark, another resource timing out at the same mark, and resets
+while a header waits.
+
 We rate a case serious when the block would give wrong results or miss a limit
 in normal operation, moderate when it fails in a corner case or on a margin,
 and rejected when the case does not fail.
@@ -577,12 +586,14 @@ Keep-out and spare cell review
        0.6 slot later instead of being counted (case
        ``probe_grant_hold_queue_full``).
      - moderate
-     - Not fixed in 1.3. The fix lets allocation run beside a waiting header
-       and holds the 48 bits of ``ctx_word`` that the header compares and
-       writes back, which needs a hold mux on each of those flops. The spare
-       groups beside them (21, 32 and 43) hold 29 free gates after 1.3, so the
-       fix is left to the next release that changes the base layers.
-     - ``make open-cases``
+     - Not fixed in 1.3, where the fix would have needed a hold mux on each of
+       the 48 bits of ``ctx_word`` and the spare groups beside them held 29
+       free gates. Fixed in 2.0. Stage 3 of the header pipeline lasts one
+       cycle and makes every effect on the resource, and a grant request that
+       finds the link full waits in a register of its own. The context RAM is
+       reserved only for the four stages, so allocation and the path output go
+       on during the wait and ``ctx_word`` needs no hold.
+     - bench run ``queue,...``
    * - DR57
      - A path list held for over a slot with jobs queued: later jobs passed
        their start while the searcher was busy and were dropped with no list
@@ -611,15 +622,13 @@ Keep-out and spare cell review
        the resource was released (case ``probe_header_at_release``). Only a
        header in the release cycle itself may be dropped.
      - moderate
-     - Not fixed in 1.3. The fix keeps the resource of a header in flight out
-       of the release at the mark and releases it when the header ends
-       unless the header restarted it. That puts a gate, with its own
-       decoded resource line, on the release term of each of the 32
-       resources, about 64 gates and a flop. The spare groups beside the
-       resource table (41, 42, 43, 53 and 54) hold 65 free gates, so the fix
-       would take nearly all of them and is left to the next release that
-       changes the base layers.
-     - ``make open-cases``
+     - Not fixed in 1.3, where the fix would have taken nearly all 65 free
+       gates of the spare groups beside the resource table. Fixed in 2.0. The
+       resource of a header in stages 0 to 3 is kept out of the release at
+       the mark, and stage 3 settles it as though the header had acted first.
+       After a restart the timer stands at 1, and the resource is released in
+       stage 3 after a mismatch or with a POOL timeout of 0 or 1 at the mark.
+     - bench run ``races,...``
    * - DR61
      - An APB transfer whose setup phase falls in the last cycle of the APB
        internal reset completes with PRDATA 0 and PSLVERR 0 once
@@ -635,8 +644,9 @@ Keep-out and spare cell review
        also for a following header that will be dropped. Found by reading,
        shown only as part of DR56.
      - minor
-     - Left with DR56.
-     - ``make open-cases`` (``probe_grant_hold_queue_full``)
+     - Fixed in 2.0 with DR56. A header for a resource that is not held is
+       taken and dropped while the pipeline is busy or a grant request waits.
+     - bench run ``queue,...`` (``probe_grant_hold_queue_full``)
    * - DR63
      - The case generator counts a running search as a queue entry, while
        the RTL counts only jobs not yet started. Found by reading; the two
@@ -719,4 +729,72 @@ Keep-out and spare cell review
        (finding 8).
      - minor
      - Kept as in 1.2, and listed as a weakness in the README.
+     - none
+   * - DR73
+     - A header for a held resource waits in the MAC-i port register behind
+       another one and is taken after a mark it came before. With POOL
+       timeout 3, a mismatching header {6, 0x3333} sent in M - 2 behind a
+       mismatch for resource 6 taken in M - 2 is dropped at M + 3 and sets
+       no flag. A restart of resource 6 sent in M - 2 behind a header for
+       resource 2 is dropped, and resource 6 is released.
+     - moderate
+     - Not fixed. Headers stay ordered by the cycle in which the manager
+       takes them. The second entry of the port register is not visible to
+       the manager, and a header behind a waiting first header has no bound
+       on its wait, so a header cannot carry a mark to its own stage 3 in
+       every case. The interface note (MAC-i header link) now gives the take
+       cycle, at most T + 5 behind one header and T + 9 behind two, and the
+       row for two mismatching headers names the exception. The case needs
+       headers for held resources less than five cycles apart at the mark
+       that times one of them out.
+     - none
+   * - DR74
+     - A grant request waiting in the pipeline registers held back every
+       header for a held resource. A user sending a header with its recorded
+       E-RNTI in every slot (resource 3, POOL timeout 2) timed out behind a
+       waiting grant for resource 7, and its later headers were dropped.
+     - serious
+     - The waiting request moves to a register of its own (``grant_hold``).
+       While it waits, only first headers are held back, and headers for
+       active resources pass the pipeline as usual.
+     - bench run ``queue,...`` in part (the request waiting), no case sends
+       a header for an active resource behind it
+   * - DR75
+     - The interface note gave three outcomes for a header behind a waiting
+       one. A header for a free resource queued behind a held-back header
+       was said to be dropped at once with ``maci_ready`` high, and the
+       grant-wait rule was stated twice.
+     - moderate
+     - MAC-i header link states the port register rule once, with headers
+       in arrival order, and the rows of When requests meet refer to it.
+     - none
+   * - DR76
+     - A grant request that waits for longer than the POOL timeout and guard
+       time is sent after its resource has been allocated again, so two
+       handsets can use one resource (``grant_ready`` low for 32 bench slots,
+       POOL timeout 1, guard 0). The same held for a request in the grant
+       link registers.
+     - moderate
+     - A resource is not allocated while its grant request waits in
+       ``grant_hold`` or in either grant link register. The manager keeps a
+       copy of the resource field of each link register, and the registered
+       guard check of the pool head fails while the head has a request
+       waiting, so the detection is counted in CNT_ALLOC.
+     - none
+   * - DR77
+     - The register table of the header pipeline put ``grant_wait`` in
+       ``en_mgr``, while the Clock regions table listed no such term.
+     - minor
+     - ``grant_wait``, ``grant_hold`` and the link copies need no manager
+       clock during a wait, so ``grant_wait`` is left out of ``en_mgr``. The
+       Clock regions table now lists the header pipeline.
+     - gate assertion in every bench run
+   * - DR78
+     - The row for a header taken one to four cycles before a mark said that
+       the resource stays held after a restart and also that it is released
+       with a POOL timeout of 0 or 1.
+     - minor
+     - The row now says that the timer stands at 1 after a restart and that
+       the resource is released only with a POOL timeout of 0 or 1 at the
+       mark.
      - none

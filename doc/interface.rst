@@ -173,6 +173,52 @@ searcher until that number came round. With 1.2 the AI link must therefore
 not be held not-ready from the assertion of ``iq_rst_n`` to the first slot
 mark after it.
 
+MAC-i header link
+~~~~~~~~~~~~~~~~~
+
+Headers pass a port register of two entries and are handled in arrival order.
+The block takes the header at the head of the register in cycle A, and cycle A
+orders it against slot marks and other headers. A header reaches the head in
+the cycle after its transfer on ``maci`` (cycle T), or, if it entered behind
+another header, in the cycle after that one is taken.
+
+- A header for a resource that is not held, or that times out at a slot mark in
+  cycle A, is taken as soon as it reaches the head. It is dropped and counted in
+  cycle A.
+- A header for a held resource is taken at the earliest five cycles after the
+  header for a held resource before it (at its A + 5).
+- While a grant request waits in the block, a first header (its resource
+  allocated and not yet active) is not taken until the request has entered the
+  grant link.
+
+A header that cannot be taken holds back the ones behind it. With no header
+ahead, A = T + 1. Behind one header for a held resource, A is at most T + 5,
+and behind two at most T + 9. Behind a first header that waits for a grant
+request, A has no bound. A slot mark in any cycle from T + 1 to A acts before
+the header. ``maci_ready`` falls in the cycle after a second header enters the
+register while the first has not been taken, so a header that is dropped never
+holds it low on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - header for a held resource
+   * - A
+     - taken
+   * - A + 4
+     - E-RNTI compared, timeout restarted or MISMATCH bit set, every effect on
+       the resource made, the grant request of a first header handed to the
+       grant link, or kept in the block while the link has no room
+   * - A + 5
+     - ``grant_valid`` at the port at the earliest, and the next header for a
+       held resource can be taken
+
+A grant request that waits in the block, or in the grant link, delays nothing
+else. Allocation, path lists, timeouts and releases go on, and headers for
+active resources are handled as usual. The resource of a waiting request is
+not allocated again until the request has left on ``grant_valid``.
+
 Test ports (west edge)
 ----------------------
 
@@ -311,7 +357,7 @@ Register map
      - CNT_ALLOC
      - RO
      - 0
-     - [15:0] detections not allocated (no resource out of guard, or the search queue full)
+     - [15:0] detections not allocated (no resource out of guard, the pool head's grant request waiting, or the search queue full)
    * - 0x050
      - MISMATCH
      - RO
@@ -382,10 +428,26 @@ When requests meet
 
    * - case
      - outcome
-   * - a MAC-i header for a resource in the cycle of its timeout release
+   * - a MAC-i header taken in the cycle of the slot mark that releases its
+       resource (cycle A, see MAC-i header link)
      - the release wins, the header is dropped and counted, EVENTS[2]
+   * - a MAC-i header taken one to four core cycles before a slot mark
+     - the header acts first. After a restart the mark counts one boundary,
+       so the timeout stands at one slot, and the resource is released at
+       A + 4 only if the POOL timeout in force at the mark is 0 or 1. After a
+       header with another E-RNTI the resource is released at A + 4 if the
+       mark times it out. A resource released at A + 4 joins the pool with
+       that mark's releases, in index order
    * - a MAC-i header for a free resource, or one in guard time, or with no resource held
-     - dropped and counted in CNT_HEADER, EVENTS[2], ``maci_ready`` stays high
+     - dropped and counted in CNT_HEADER, EVENTS[2]. ``maci_ready`` stays high
+       unless a header for a held resource waits ahead of it
+   * - a first header while the grant link has no room
+     - its grant request waits in the block and is sent in order, as in
+       MAC-i header link
+   * - a detection while the grant request of the pool head still waits, in
+       the block or in the grant link
+     - not allocated, counted in CNT_ALLOC and EVENTS[7], as for a head in
+       guard
    * - the first header for an allocated resource
      - E-RNTI recorded, one grant request {resource, E-RNTI}, timeout restarted
    * - a later header with the recorded E-RNTI
@@ -393,7 +455,8 @@ When requests meet
    * - a later header with another E-RNTI
      - MISMATCH bit of the resource set, EVENTS[3], no grant, timer unchanged
    * - two mismatching headers in successive cycles
-     - both are taken, each sets EVENTS[3] once, neither is lost
+     - both are taken, each sets EVENTS[3] once, neither is lost, unless a
+       slot mark that releases the resource comes before the second is taken
    * - two headers in successive cycles for one resource
      - handled in arrival order
    * - a slot result while the result register is still occupied

@@ -205,10 +205,11 @@ The manager takes one result per slot, so one new user is handed off per access
 slot. It keeps the pool of 32 resources in release order (interface note,
 section Resource pool) and a state for each: free, allocated or active.
 
-- On a result, if the head of the pool is out of guard and the search queue has
-  room, it allocates that resource, records signature, delay and slot in the
-  context RAM, sends an acquisition-indication request {resource, signature} and
-  queues a search job. Otherwise the detection is counted in CNT_ALLOC.
+- On a result, if the head of the pool is out of guard, has no grant request
+  waiting (see Grant wait) and the search queue has room, it allocates that
+  resource, records signature, delay and slot in the context RAM, sends an
+  acquisition-indication request {resource, signature} and queues a search
+  job. Otherwise the detection is counted in CNT_ALLOC.
 - The job's DPCCH start is the preamble's slot start plus DPCCH_START. Its first
   window sample has position 2 x chips + delay - 8 in the slot whose sequence
   number is the preamble's plus the slots field. Software keeps
@@ -223,16 +224,19 @@ section Resource pool) and a state for each: free, allocated or active.
   and counted.
 - At every slot boundary each held resource's timeout advances, and a resource
   that reaches the POOL timeout is released to the tail of the pool, free but in
-  guard. Releases at a boundary are done before any header that arrives with
-  them, so a release wins over a header in the same cycle.
+  guard. A header is ordered against a boundary by the cycle in which the
+  manager takes it. A release wins over a header taken in the cycle of the slot
+  mark, and a header taken before the mark acts first, also when it is still in
+  the header pipeline at the mark (see Header pipeline).
 - Resources that time out at one boundary enter the pool tail in index order,
   lowest first. A mismatch flag is cleared when its resource is allocated again.
 - A result is judged when the manager first sees it. One that cannot be
-  allocated, because the head of the pool is in guard or the search queue is
-  full, is counted in CNT_ALLOC at once and frees the result register, even
-  while the acquisition-indication link is full. Only a result that can be
-  allocated waits in the register for the link, so a link held not-ready makes
-  later results find the register occupied, and they are dropped and counted.
+  allocated, because the head of the pool is in guard or has a grant request
+  waiting, or the search queue is full, is counted in CNT_ALLOC at once and
+  frees the result register, even while the acquisition-indication link is
+  full. Only a result that can be allocated waits in the register for the
+  link, so a link held not-ready makes later results find the register
+  occupied, and they are dropped and counted.
 
 A resource released and allocated again is never handed to a late header of the
 old user while the guard time is at least the decoder's latency, which the
@@ -241,6 +245,115 @@ integration notes require.
 The context RAM (``ram_1p_256x64``) holds eight words per resource at address
 {resource, word}: word 0 the state, E-RNTI, signature, delay and allocation
 slot, words 1 to 4 the last path list, two paths a word.
+
+Header pipeline
+~~~~~~~~~~~~~~~
+
+Headers leave the MAC-i link register in arrival order. A header is ordered
+against slot marks and other headers by the cycle in which the manager takes it
+from the head of that register. A header whose resource is not held, or times
+out at a mark in that cycle, is judged and counted then and never enters the
+pipeline. A header for a held resource passes four stages after that cycle:
+
+- Stage 0 issues the read of word 0 from registers.
+- Stage 1 is the RAM access.
+- Stage 2 registers word 0 from the RAM pins into ``ctx_word``.
+- Stage 3 compares the E-RNTI, writes word 0 back for a first header,
+  restarts the timeout or sets the mismatch flag, and hands the grant request
+  of a first header to the grant link.
+
+Every effect on the resource is made in stage 3, which lasts one cycle, so
+the grant link cannot delay any of them. Only one header is in the pipeline
+at a time, and it reserves the context RAM for the four stages. Allocation, the
+path output and pool pushes pause for those four cycles and then go on. Word 0
+is read in stage 1 and used in stage 3 with no other access in between, so
+``ctx_word`` needs no hold.
+
+The manager takes a header for a held resource only while the pipeline is
+empty, so such a header holds back the ones behind it for up to four cycles.
+The interface note (MAC-i header link) gives the resulting take cycles, by
+which slot marks are judged.
+
+Grant wait
+~~~~~~~~~~
+
+When the grant link cannot take a first header's request in stage 3, the
+request moves to a register of its own (``grant_hold``, with ``grant_wait``
+set) and waits there until the link has room. The pipeline is then free again.
+While the request waits:
+
+- Headers for active resources pass the pipeline as usual, and headers for
+  resources not held are dropped as usual.
+- A first header (its resource allocated and not yet active) is not taken,
+  because its request would have no place. It and the headers behind it wait
+  in the MAC-i link register, and ``maci_ready`` falls once two are queued.
+- Allocation, the path output, the timeouts and the pool run as usual.
+
+A grant request must never reach a new user of its resource. A resource whose
+grant request still waits, in ``grant_hold`` or in either register of the grant
+link, is therefore not allocated again. The manager keeps a copy of the
+resource field of each grant link register, and the registered guard check of
+the pool head also fails while the head has a request waiting. The detection is
+then counted in CNT_ALLOC as for a head in guard.
+
+Release of a header's resource
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot mark can come while a header is in stages 0 to 3. The header's own
+resource is then kept out of the release at that mark, and stage 3 settles it
+as though the header had acted before the mark:
+
+- A header that restarts the timeout (a first header, or the recorded
+  E-RNTI) keeps the resource with its timer at 1, because the mark counts
+  after the restart.
+- After a restart the resource is still released in stage 3 when the POOL
+  timeout in force at the mark was 0 or 1, since a timer at 1 reaches it.
+- A header with another E-RNTI sets the mismatch flag, and the resource is
+  released in stage 3 if the mark would have released it.
+
+A resource released in stage 3 joins the tail of the pool together with the
+other releases of that mark, in index order, because the mark's own releases
+are pushed only after stage 3. Allocation skips the cycle after such a release,
+as it does after a release at the mark. The timer counts the mark as usual
+while the header is in flight, and stage 3 overwrites it on a restart. Three
+flops keep what the mark found for stage 3, since the POOL timeout of a new
+configuration is active from the cycle after its mark.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - function
+   * - ``hdr_stage[3:0]``
+     - ungated
+     - one bit per stage, each set for one cycle
+   * - ``hdr_busy``
+     - ungated
+     - the OR of the stages, registered on its own to keep the OR off the
+       allocation path, part of ``en_mgr``
+   * - ``hdr_marked``
+     - manager
+     - a slot mark came in stages 0 to 2 (a mark in stage 3 is used directly)
+   * - ``hdr_overdue``
+     - manager
+     - that mark would have released the header's resource
+   * - ``hdr_short``
+     - manager
+     - the POOL timeout in force at that mark was 0 or 1
+   * - ``grant_wait``
+     - ungated
+     - a grant request waits in ``grant_hold``
+   * - ``grant_hold[20:0]``
+     - manager
+     - the waiting request {resource, E-RNTI}, loaded in stage 3
+   * - ``grant_out_res``, ``grant_skid_res``
+     - ungated
+     - resource fields of the two grant link registers
+
+The waiting request needs no manager clock, because ``grant_hold`` only holds
+and ``grant_wait`` and the copies of the grant link are on the ungated branch.
+``grant_wait`` is therefore not part of ``en_mgr``.
 
 DPCCH searcher
 --------------
@@ -364,7 +477,7 @@ buffer of the ungated branch.
      - a job armed for the current slot, or a search in progress
    * - ``u_gate_mgr``
      - ``res_mgr`` and the context RAM
-     - a resource held, a result waiting, a header waiting, a path list waiting, or a slot boundary
+     - a resource held, a result waiting, a header waiting or in the header pipeline, a path list waiting, or a slot boundary
 
 Each enable is a compare on the slot timer and an OR of busy registers, all on
 the ungated branch, so the gate passes the clock the cycle after the timer

@@ -557,6 +557,8 @@ module cedch
     .grant_req_valid (grant_req_valid),
     .grant_req_ready (grant_req_ready),
     .grant_req_data  (grant_req_data),
+    .grant_valid     (grant_valid),
+    .grant_ready     (grant_ready),
     .path_req_valid  (path_req_valid),
     .path_req_ready  (path_req_ready),
     .path_req_data   (path_req_data),

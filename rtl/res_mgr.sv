@@ -40,6 +40,8 @@ module res_mgr (
   output logic        grant_req_valid,
   input  logic        grant_req_ready,
   output logic [20:0] grant_req_data,
+  input  logic        grant_valid,         // grant link port, for the copy of its resource fields
+  input  logic        grant_ready,
   output logic        path_req_valid,
   input  logic        path_req_ready,
   output logic [31:0] path_req_data,
@@ -120,7 +122,9 @@ module res_mgr (
   logic [1:0]  state_next [32];
   logic [31:0] held;
   logic [31:0] releasing;
+  logic [31:0] timed_out;           // the slot mark's own judgement
   logic [31:0] expire;
+  logic [31:0] release_now;
   logic [31:0] restart;
   logic [31:0] nonfree;
   logic [4:0]  head;
@@ -128,12 +132,17 @@ module res_mgr (
   logic        mark_seen;
   logic        pool_moved;
   logic        any_releasing;
+  logic        pool_push;
   logic [31:0] push_hot;            // lowest releasing resource
   logic [4:0]  push_res;
   logic [31:0] due;                 // timer + 1 reaches the timeout, a cycle late
   logic [31:0] cleared;             // timer cleared at the last edge
   logic [31:0] clear;
   logic        timeout_short;
+  logic        head_granted;
+  logic        hdr_busy;            // ungated, a header in the pipeline, part of en_mgr
+  logic [31:0] hdr_sel;             // its resource, decoded
+  logic        hdr_release;         // its stage 3 releases the resource
 
   assign head = pool[0];
 
@@ -142,9 +151,12 @@ module res_mgr (
       held[r] = (state[r] == ALLOCATED) | (state[r] == ACTIVE);
       nonfree[r] = state[r] != FREE;
       releasing[r] = state[r] == RELEASING;
-      expire[r] = slot_mark & held[r] & (cleared[r] ? timeout_short : due[r]);
+      timed_out[r] = slot_mark & held[r] & (cleared[r] ? timeout_short : due[r]);
+      expire[r] = timed_out[r] & ~(hdr_busy & hdr_sel[r]);
     end
   end
+
+  assign release_now = expire | (hdr_release ? hdr_sel : 32'd0);
 
   assign any_releasing = |releasing;
   assign timeout_short = cfg_timeout <= 8'd1;
@@ -157,9 +169,13 @@ module res_mgr (
       end
     end
     for (int r = 0; r < 32; r++) begin
-      push_hot[r] = any_releasing & (push_res == 5'(r));
+      push_hot[r] = pool_push & (push_res == 5'(r));
     end
   end
+
+  // Pushes wait while a header is in the pipeline, so that a resource released in its
+  // stage 3 still joins the releases of the same mark in index order.
+  assign pool_push = any_releasing & ~hdr_busy;
 
   // The timeout compare is registered. A timer cleared at the last edge reads 0, and one
   // counted at the last edge cannot meet another slot mark, so only a cleared timer needs
@@ -173,30 +189,39 @@ module res_mgr (
   // HEADER PIPELINE
 
   // Stage 0 loads the RAM input registers, stage 1 is the RAM read, stage 2 registers
-  // word 0 at the pins and stage 3 decides. Only one header is in flight, and the RAM
-  // is reserved for it, so the read register needs no enable.
+  // word 0 at the pins and stage 3 decides, in one cycle. Only one header is in flight,
+  // and the RAM is reserved for its four stages, so the read register needs no enable.
 
-  logic [3:0]  hdr_stage;           // ungated, part of en_mgr
-  logic        hdr_busy;
+  logic [3:0]  hdr_stage;           // ungated
   logic [4:0]  hdr_res;
-  logic [31:0] hdr_sel;             // hdr_res decoded
   logic [15:0] hdr_ernti;
-  logic        hdr_killed;
+  logic        hdr_marked;          // a slot mark came in stages 0 to 2
+  logic        hdr_overdue;         // and would have released the header's resource
+  logic        hdr_short;           // with a POOL timeout of 0 or 1
   logic [63:0] ctx_read;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] ctx_word;            // state bits are rewritten, never read
   /* verilator lint_on UNUSEDSIGNAL */
   logic        hdr_target_held;
+  logic        hdr_target_first;
   logic        hdr_accept;
-  logic        hdr_expire;
-  logic        hdr_held;
+  logic        hdr_due;
   logic        hdr_drop_early;
   logic        hdr_read;
-  logic        hdr_dead;
   logic        hdr_first;
-  logic        hdr_done;
-  logic        hdr_write;
   logic        hdr_match;
+  logic        hdr_restart;
+  logic        hdr_late;
+  logic        hdr_keep;
+  logic        hdr_write;
+
+  logic        grant_wait;          // ungated
+  logic [20:0] grant_hold;
+  logic        grant_push;
+  logic [4:0]  grant_push_res;
+  logic        grant_out_free;
+  logic [4:0]  grant_out_res;       // ungated copies of the grant link's resource fields
+  logic [4:0]  grant_skid_res;
 
   logic        alloc_try;
   logic        alloc_now;
@@ -204,43 +229,34 @@ module res_mgr (
   logic        plist_take;
   logic        plist_write;
 
-  // The RAM read of an accepted header starts from registers in stage 0, so an allocation
-  // in the cycle of the acceptance keeps the RAM and the header is not held back for it.
-  assign hdr_busy = |hdr_stage;
+  // A header for a resource that is not held is dropped as soon as it is at the link head,
+  // also while another header is in flight. While a grant request waits, a first header is
+  // held back, because its own request would have no place.
   assign hdr_target_held = held[hdr_data[20:16]] & ~expire[hdr_data[20:16]];
-  assign hdr_accept = hdr_valid & ~hdr_busy;
+  assign hdr_target_first = state[hdr_data[20:16]] == ALLOCATED;
+  assign hdr_accept = hdr_valid & (~hdr_target_held | (~hdr_busy & ~(grant_wait & hdr_target_first)));
   assign hdr_drop_early = hdr_accept & ~hdr_target_held;
   assign hdr_read = hdr_accept & hdr_target_held;
   assign hdr_ready = hdr_accept;
 
   always_comb begin
-    hdr_expire = 1'b0;
-    hdr_held = 1'b0;
+    hdr_due = 1'b0;
     hdr_first = 1'b0;
     for (int r = 0; r < 32; r++) begin
-      hdr_expire = hdr_expire | (hdr_sel[r] & expire[r]);
-      hdr_held = hdr_held | (hdr_sel[r] & held[r]);
+      hdr_due = hdr_due | (hdr_sel[r] & timed_out[r]);
       hdr_first = hdr_first | (hdr_sel[r] & (state[r] == ALLOCATED));
     end
   end
 
-  assign hdr_dead = hdr_killed | hdr_expire | ~hdr_held;
-  assign hdr_match = ctx_word[47:32] == hdr_ernti;
-  assign hdr_done = hdr_stage[3] & (hdr_dead | ~hdr_first | grant_req_ready);
-  assign hdr_write = hdr_done & ~hdr_dead & hdr_first;
-
+  // hdr_busy equals the OR of the stages. It is registered on its own to keep that OR off
+  // the allocation and release paths, which it drives with a fanout of over 40.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       hdr_stage <= 4'd0;
+      hdr_busy <= 1'b0;
     end else begin
-      hdr_stage[0] <= hdr_read;
-      hdr_stage[1] <= hdr_stage[0];
-      hdr_stage[2] <= hdr_stage[1];
-      if (hdr_stage[2]) begin
-        hdr_stage[3] <= 1'b1;
-      end else if (hdr_done) begin
-        hdr_stage[3] <= 1'b0;
-      end
+      hdr_stage <= {hdr_stage[2:0], hdr_read};
+      hdr_busy <= hdr_read | (|hdr_stage[2:0]);
     end
   end
 
@@ -255,48 +271,107 @@ module res_mgr (
     ctx_word <= ctx_read;
   end
 
+  // The resource of a header in flight is kept out of the release at a slot mark. These
+  // flops keep what the mark found, with the timeout it had, for stage 3.
   always_ff @(posedge clk_mgr or negedge rst_n) begin
     if (!rst_n) begin
-      hdr_killed <= 1'b0;
+      hdr_marked <= 1'b0;
+      hdr_overdue <= 1'b0;
+      hdr_short <= 1'b0;
     end else if (hdr_read) begin
-      hdr_killed <= 1'b0;
-    end else if (hdr_expire) begin
-      hdr_killed <= 1'b1;
+      hdr_marked <= 1'b0;
+      hdr_overdue <= 1'b0;
+      hdr_short <= 1'b0;
+    end else if (slot_mark & hdr_busy) begin
+      hdr_marked <= 1'b1;
+      hdr_overdue <= hdr_due;
+      hdr_short <= timeout_short;
     end
   end
 
-  assign grant_req_valid = hdr_write;
-  assign grant_req_data = {hdr_res, hdr_ernti};
+  // Stage 3 acts as though the header came before a mark that fell in its flight. A restart
+  // then leaves the timer at 1, which a timeout of 0 or 1 releases at once.
+  assign hdr_match = ctx_word[47:32] == hdr_ernti;
+  assign hdr_restart = hdr_first | hdr_match;
+  assign hdr_late = hdr_marked | slot_mark;
+  assign hdr_release = hdr_stage[3] & (hdr_restart ? hdr_short | (slot_mark & timeout_short)
+                                                   : hdr_overdue | hdr_due);
+  assign hdr_keep = hdr_stage[3] & hdr_restart & ~hdr_release;
+  assign hdr_write = hdr_stage[3] & hdr_first;
 
-  always_comb begin
-    restart = 32'd0;
-    if (hdr_done & ~hdr_dead & (hdr_first | hdr_match)) begin
-      restart = hdr_sel;
+  assign restart = hdr_keep ? hdr_sel : 32'd0;
+
+  assign ev_header_drop = hdr_drop_early;
+  assign ev_mismatch = hdr_stage[3] & ~hdr_first & ~hdr_match;
+
+  // GRANT REQUEST
+
+  // A request that the grant link cannot take waits in its own register, so the pipeline
+  // goes on with headers for active resources.
+  assign grant_req_valid = grant_wait | hdr_write;
+  assign grant_req_data = grant_wait ? grant_hold : {hdr_res, hdr_ernti};
+  assign grant_push = grant_req_valid & grant_req_ready;
+  assign grant_push_res = grant_req_data[20:16];
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_wait <= 1'b0;
+    end else begin
+      grant_wait <= grant_req_valid & ~grant_req_ready;
     end
   end
 
-  assign ev_header_drop = hdr_drop_early | (hdr_done & hdr_dead);
-  assign ev_mismatch = hdr_done & ~hdr_dead & ~hdr_first & ~hdr_match;
+  always_ff @(posedge clk_mgr) begin
+    if (hdr_write) begin
+      grant_hold <= {hdr_res, hdr_ernti};
+    end
+  end
+
+  // The grant link's skid entry is full exactly while its in_ready is low. The copies follow
+  // the link's data registers, so that a resource is not allocated again while its request
+  // is still in the link, even with the manager clock stopped.
+  assign grant_out_free = ~grant_valid | grant_ready;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_out_res <= 5'd0;
+      grant_skid_res <= 5'd0;
+    end else if (grant_out_free) begin
+      if (!grant_req_ready) begin
+        grant_out_res <= grant_skid_res;
+      end else if (grant_push) begin
+        grant_out_res <= grant_push_res;
+      end
+    end else if (grant_push) begin
+      grant_skid_res <= grant_push_res;
+    end
+  end
+
+  assign head_granted = (grant_wait & (grant_hold[20:16] == head))
+                      | (grant_valid & (grant_out_res == head))
+                      | (~grant_req_ready & (grant_skid_res == head));
 
   // ALLOCATION
 
   // The guard check of the head is registered to keep the pool mux off the allocation path.
   // Allocation therefore skips the cycle after a slot boundary or a pool change, and it waits
-  // for the pool refill after a boundary, so a released resource is at the tail first.
+  // for the pool refill after a boundary, so a released resource is at the tail first. A head
+  // whose grant request still waits fails the check, and it can only gain one while it is
+  // released in stage 3, which pool_moved covers.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       guard_passed <= 1'b0;
       mark_seen <= 1'b0;
       pool_moved <= 1'b0;
     end else begin
-      guard_passed <= timer[head] >= cfg_guard;
+      guard_passed <= (timer[head] >= cfg_guard) & ~head_granted;
       mark_seen <= slot_mark;
-      pool_moved <= alloc_now | any_releasing;
+      pool_moved <= alloc_now | any_releasing | hdr_release;
     end
   end
 
-  // Resources start releasing only after a slot mark and release on until pool_moved is
-  // set, so mark_seen and pool_moved already cover the releasing states.
+  // Resources start releasing only after a slot mark or a stage 3 release, and release on
+  // until pool_moved is set, so mark_seen, hdr_busy and pool_moved cover the releasing states.
   assign alloc_try = result_valid & ~slot_mark & ~mark_seen & ~pool_moved & ~hdr_busy;
   assign alloc_now = alloc_try & (pool_count != 6'd0) & guard_passed & job_ready & ai_req_ready;
   assign alloc_drop = alloc_try & ((pool_count == 6'd0) | ~guard_passed | ~job_ready);
@@ -314,14 +389,14 @@ module res_mgr (
 
   assign ev_alloc = alloc_now;
   assign ev_alloc_drop = alloc_drop;
-  assign ev_timeout = |expire;
+  assign ev_timeout = |release_now;
 
   // STATE UPDATE
 
   always_comb begin
     for (int r = 0; r < 32; r++) begin
       state_next[r] = state[r];
-      if (expire[r]) begin
+      if (release_now[r]) begin
         state_next[r] = RELEASING;
       end else if (alloc_now & (head == 5'(r))) begin
         state_next[r] = ALLOCATED;
@@ -330,7 +405,7 @@ module res_mgr (
       end else if (push_hot[r]) begin
         state_next[r] = FREE;
       end
-      clear[r] = expire[r] | restart[r] | (alloc_now & (head == 5'(r)));
+      clear[r] = release_now[r] | (restart[r] & ~hdr_late) | (alloc_now & (head == 5'(r)));
     end
   end
 
@@ -349,6 +424,8 @@ module res_mgr (
         state[r] <= state_next[r];
         if (clear[r]) begin
           timer[r] <= 8'd0;
+        end else if (restart[r]) begin
+          timer[r] <= 8'd1;
         end else if (slot_mark & ~&timer[r]) begin
           timer[r] <= timer[r] + 8'd1;
         end
@@ -375,7 +452,7 @@ module res_mgr (
         pool[i] <= pool[i + 1];
       end
       pool_count <= pool_count - 6'd1;
-    end else if (any_releasing) begin
+    end else if (pool_push) begin
       pool[pool_count[4:0]] <= push_res;
       pool_count <= pool_count + 6'd1;
     end
