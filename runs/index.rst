@@ -280,3 +280,13 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - clean
      - 1.96
      - r23_release_1_3.rst
+   * - r24a
+     - ef7ee76
+     - the 2.0 flow from synthesis to global route on the 1.x floorplan; placed +0.055 ns, global route -0.006 ns after one repair round and +0.161 ns after a second
+     - 0.161 (global route)
+     - not read
+     - 0.051 (fast, global route)
+     - 0
+     - not run
+     - not read
+     - r24a_global_route.rst
