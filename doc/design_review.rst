@@ -737,7 +737,8 @@ Keep-out and spare cell review
        mismatch for resource 6 taken in M - 2 is dropped at M + 3 and sets
        no flag. A restart of resource 6 sent in M - 2 behind a header for
        resource 2 is dropped, and resource 6 is released.
-     - moderate
+     - moderate (the review rated it serious; we rate it as DR60, whose
+       class it belongs to)
      - Not fixed. Headers stay ordered by the cycle in which the manager
        takes them. The second entry of the port register is not visible to
        the manager, and a header behind a waiting first header has no bound

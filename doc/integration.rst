@@ -344,6 +344,13 @@ blocks the searcher for up to 128 slots. From release 1.3 on the link may be
 held across an iq reset, and such a user is indicated and allocated with no
 path list (interface note, Links).
 
+From release 2.0 on the grant link may also be held not-ready for any time.
+A grant request that waits holds back only first headers behind it, and
+allocation, path lists and timeouts go on (interface note, MAC-i header
+link). Up to release 1.3 a grant link held for over a slot stopped
+allocation and the path output, and ``maci_ready`` fell behind the waiting
+header, so a chip running 1.x should keep ``grant_ready`` high.
+
 In functional mode a pulse of one cycle of the domain's own clock is enough.
 With ``test_mode`` high the chip's test controller must keep to the rules of
 the interface note (Resets with test_mode high), because the stretches that

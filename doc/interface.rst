@@ -219,6 +219,15 @@ else. Allocation, path lists, timeouts and releases go on, and headers for
 active resources are handled as usual. The resource of a waiting request is
 not allocated again until the request has left on ``grant_valid``.
 
+This is the behaviour from release 2.0 on. Up to release 1.3 a first header
+whose grant request found the grant link full stayed in the header
+pipeline, which stopped allocation and the path output until the link took
+the request, and ``maci_ready`` fell behind it also for headers that were
+then dropped. A header taken one to four cycles before the slot mark that
+released its resource was dropped and counted, and the resource was
+released. A resource whose grant request still waited could also be
+allocated again (design review, DR56, DR60, DR62 and DR76).
+
 Test ports (west edge)
 ----------------------
 
