@@ -32,6 +32,7 @@ class ResourceManager:
 
     def reset(self):
         self.pool = deque((resource, self.boundary) for resource in range(RESOURCES))
+        self.granting = set()
         self.state = [FREE] * RESOURCES
         self.ernti = [0] * RESOURCES
         self.timer = [0] * RESOURCES
@@ -69,7 +70,8 @@ class ResourceManager:
             self._count("alloc", EVENT_NOT_ALLOCATED)
             return None
         head, released_at = self.pool[0]
-        if self.boundary - released_at < guard or not queue_room:
+        # A head whose grant request still waits is not allocated again
+        if self.boundary - released_at < guard or not queue_room or head in self.granting:
             self._count("alloc", EVENT_NOT_ALLOCATED)
             return None
         self.pool.popleft()

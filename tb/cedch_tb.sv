@@ -36,6 +36,7 @@ module cedch_tb;
   localparam logic [7:0] OP_READY_AT = 8'h18;
   localparam logic [7:0] OP_TEST_RESET = 8'h19;
   localparam logic [7:0] OP_TEST_RESET_ALL = 8'h1A;
+  localparam logic [7:0] OP_HEADER_QUEUE = 8'h1B;
 
   localparam int LINK_AI = 1;
   localparam int LINK_GRANT = 2;
@@ -552,9 +553,46 @@ module cedch_tb;
     maci_valid = 1'b0;
   endtask
 
+  // QUEUED HEADERS
+
+  // Queued headers go to the port in order from a process of their own, so that a header held back
+  // for a slot does not hold up the script. Headers queued together go in successive cycles.
+  typedef struct {
+    logic [20:0] data;
+    logic [1:0] ready;                // bit 0: maci_ready must be high at once, bit 1: it must be low
+    int delay;
+  } header_t;
+
+  header_t header_queue [$];
+  bit header_busy = 1'b0;
+
+  task automatic header_sender();
+    header_t entry;
+    forever begin
+      wait (header_queue.size() > 0);
+      header_busy = 1'b1;
+      @(negedge core_clk);
+      while (header_queue.size() > 0) begin
+        entry = header_queue.pop_front();
+        maci_valid = 1'b0;
+        repeat (entry.delay) @(negedge core_clk);
+        maci_valid = 1'b1;
+        maci_data = entry.data;
+        @(posedge core_clk);
+        if (entry.ready[0] && maci_ready !== 1'b1) fail($sformatf("maci_ready low for header %h, which is dropped", entry.data));
+        if (entry.ready[1] && maci_ready !== 1'b0) fail($sformatf("maci_ready high for header %h, which must wait", entry.data));
+        while (maci_ready !== 1'b1) @(posedge core_clk);
+        @(negedge core_clk);
+        maci_valid = 1'b0;
+      end
+      header_busy = 1'b0;
+    end
+  endtask
+
   // RESETS OF ONE DOMAIN
 
-  task automatic reset_core(input int cycles, input logic [20:0] header);
+  // With quiet set no header follows the reset, so that a queued header can keep its valid across it.
+  task automatic reset_core(input int cycles, input logic [20:0] header, input bit quiet = 1'b0);
     int edges;
     logic [31:0] status;
     logic error;
@@ -575,6 +613,7 @@ module cedch_tb;
     end
     core_rst_n = 1'b1;
     repeat (CORE_RESET_EDGES) @(posedge core_clk);
+    if (quiet) return;
     @(negedge core_clk);
     maci_valid = 1'b1;
     maci_data = header;
@@ -808,9 +847,10 @@ module cedch_tb;
         OP_HEADER: send_header(b[20:0], c[0], int'(c[15:8]));
         OP_HEADER_PAIR: send_header_pair(b[20:0], c[20:0]);
         OP_HEADER_STREAM: send_header_stream(b[20:0], int'(c));
+        OP_HEADER_QUEUE: header_queue.push_back('{b[20:0], c[1:0], int'(c[15:8])});
         OP_RESET: begin
           case (a)
-            0: reset_core(int'(b), c[20:0]);
+            0: reset_core(int'(b), c[20:0], c[31]);
             1: reset_iq(int'(b), int'(c));
             default: reset_apb(int'(b), c[2:0]);
           endcase
@@ -899,6 +939,7 @@ module cedch_tb;
             end
           end
           if (ai_valid === 1'b1 || grant_valid === 1'b1 || path_valid === 1'b1) fail("a link output is still pending at the end");
+          if (header_busy || header_queue.size() > 0) fail("a queued header was never taken");
           finished = 1'b1;
           return;
         end
@@ -1028,6 +1069,8 @@ module cedch_tb;
     ai_queue.delete();
     grant_queue.delete();
     path_queue.delete();
+    header_queue.delete();
+    header_busy = 1'b0;
 
     // A cast of $realtime inside an expression drops its fraction in this simulator, so it is copied first.
     now = $realtime;
@@ -1068,6 +1111,7 @@ module cedch_tb;
           repeat (IQ_FIRST_SAMPLE_EDGE) @(posedge iq_clk);
           play();
         end
+        header_sender();
         begin
           #(real'(watchdog_us) * 1000.0);
           fail($sformatf("watchdog after %0d us at sample %0d of %0d", watchdog_us, position, total_samples));

@@ -65,6 +65,7 @@ OP_POWER_WINDOW = 0x16
 OP_READY_AT = 0x18
 OP_TEST_RESET = 0x19
 OP_TEST_RESET_ALL = 0x1A
+OP_HEADER_QUEUE = 0x1B
 
 LINK_AI = 1
 LINK_GRANT = 2
@@ -77,6 +78,10 @@ DOMAIN_APB = 2
 READY_LOW = 0
 READY_HIGH = 1
 READY_RANDOM = 2
+
+# Checks of maci_ready at the first edge of a queued header
+HEADER_AT_ONCE = 1
+HEADER_BLOCKED = 2
 
 # Expected-output windows in samples (16 core cycles each)
 AI_EARLIEST = 380
@@ -166,6 +171,7 @@ class Case:
         self.status_uncertain = False
         self.stored = total
         self.timeout_before = None
+        self.grant_held = False
 
     # SCRIPT
 
@@ -523,6 +529,8 @@ class Case:
 
     def _header(self, time, data):
         grant = self.manager.header(data >> 16 & 0x1F, data & 0xFFFF)
+        if grant is not None and self.grant_held:
+            self.manager.granting.add(grant >> 16)
         if grant is not None:
             self.expect_output(LINK_GRANT, grant, time, time + GRANT_SLACK)
 
@@ -2434,6 +2442,269 @@ def probe_header_at_release():
     return case
 
 
+def queue_header(case, index, data, ready=0, delay=0):
+    """Header sent by the bench's own queue, so that it may wait at the port without stopping the script."""
+    case.op(index, OP_HEADER_QUEUE, 0, data, ready | delay << 8)
+
+
+# A first header that finds the grant link and grant_hold full waits at the head of the port register.
+# Once the link is released, that header and those behind it are taken within the same sample.
+GRANT_TAKE = 0.3
+
+
+def probe_grant_wait_first():
+    case = Case("probe_grant_wait_first", 1361, 14 * 1024 + 64, "+test=probe_grant_wait_first")
+    startup(case, bench_config(guard=2, timeout=100, dpcch_slots=5),
+            (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_SLOT_LOST))
+    fields = case.staged
+    preambles = {number: ((7 * number + 2) % 16, (41 * number + 5) % 128) for number in range(2, 13)}
+    made, end = case.layout(0, 14, fields, preambles)
+    users = {}
+
+    # The grant link is held from slot 3 to slot 9. The first headers of the users of slots 2, 3 and 4 fill
+    # its two registers and grant_hold, and the first header of the user of slot 5 then waits at the head
+    # of the port register over three slot marks.
+    hold_from = made[3]["start"]
+    release = made[9]["start"] + 600
+    hold_link(case, LINK_GRANT, hold_from, release)
+    held_back = []
+
+    def allocated(case, slot, resource, signature, delay, time):
+        number = slot["number"]
+        job = slot["job"]
+        if job.get("start") is not None and job["target"] < len(made) - 1:
+            case.transmit_dpcch(job, multipath(case))
+        ernti = 0x5000 + 0x111 * number
+        users[number] = (resource, ernti)
+        index = made[number + 1]["start"] + 880
+        data = (resource << 16) | ernti
+        if number == 5:
+            queue_header(case, index, data)
+            held_back.append(data)
+
+            # While it waits: the same E-RNTI again, which fills the register, another E-RNTI, which
+            # finds maci_ready low, a restart of the user of slot 2 and a header for a free resource
+            behind = made[number + 2]["start"] + 300
+            queue_header(case, behind, data)
+            queue_header(case, behind + 10, (resource << 16) | (ernti ^ 0x00F0), HEADER_BLOCKED)
+            queue_header(case, behind + 20, (users[2][0] << 16) | users[2][1])
+            queue_header(case, behind + 30, (30 << 16) | 0x3030)
+            held_back.extend([data, (resource << 16) | (ernti ^ 0x00F0), (users[2][0] << 16) | users[2][1],
+                              (30 << 16) | 0x3030])
+        elif number + 1 < len(made) - 1:
+            queue_header(case, index, data)
+            if number > 5 and index < release:
+                # Later first headers queue in the bench behind the waiting one
+                held_back.append(data)
+            else:
+                case.event(index + 0.25, "header", data)
+
+        # With grant_hold full, headers for active resources pass as usual: a restart of the user of
+        # slot 2 and a mismatch of the user of slot 3, whose grant waits in the link
+        if number == 4:
+            start = made[6]["start"]
+            for offset, user, change in ((300, 2, 0), (400, 3, 0x0F00)):
+                resource_a, ernti_a = users[user]
+                data_a = (resource_a << 16) | (ernti_a ^ change)
+                queue_header(case, start + offset, data_a, HEADER_AT_ONCE)
+                case.event(start + offset + 0.25, "header", data_a)
+
+    case.on_allocation = allocated
+
+    def take_held_back(case, time):
+        for order, data in enumerate(held_back):
+            case.event(release + GRANT_TAKE + 0.001 * order, "header", data)
+
+    case.at(release + 0.1, take_held_back)
+    periodic_checks(case, made[1:])
+    finish(case, end)
+    widen_held(case, LINK_GRANT, hold_from, release, GRANT_SLACK)
+    return case
+
+
+# Core cycles from the take of a header to the slot mark, from five before it to two after it
+MISMATCH_SWEEP = [5, 4, 3, 2, 1, 0, -1, -2]
+
+
+def sweep_header(case, boundary, data, ahead):
+    """Header taken ahead core cycles before the mark of the slot that starts at boundary."""
+    index = boundary - HEADER_LEAD
+    queue_header(case, index, data, HEADER_AT_ONCE if ahead <= 0 else 0, HEADER_MARK_DELAY - ahead)
+    case.event(boundary + 0.6 if ahead <= 0 else index + 0.25, "header", data)
+
+
+def probe_header_mismatch_release():
+    slots = 2 * len(MISMATCH_SWEEP) + 5
+    case = Case("probe_header_mismatch_release", 1362, slots * 1024 + 64, "+test=probe_header_mismatch_release")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_SLOT_LOST)
+    startup(case, bench_config(guard=2, timeout=2), guarded)
+    fields = case.staged
+    preambles = {number: ((3 * number + 5) % 16, (53 * number + 17) % 128) for number in range(2, slots - 3)}
+    made, end = case.layout(0, slots, fields, preambles)
+
+    # The user of slot 2i + 2 sends its first header in the next slot and a header with another E-RNTI
+    # near the mark of slot 2i + 5, where it times out together with the user of slot 2i + 3, which
+    # sends no header.
+    def allocated(case, slot, resource, signature, delay, time):
+        number = slot["number"]
+        if slot["job"].get("start") is not None:
+            case.transmit_dpcch(slot["job"], multipath(case))
+        if number % 2:
+            return
+        ahead = MISMATCH_SWEEP[(number - 2) // 2]
+        ernti = 0x6000 + number
+        queue_header(case, made[number + 1]["start"] + 300, (resource << 16) | ernti)
+        case.event(made[number + 1]["start"] + 300.25, "header", (resource << 16) | ernti)
+        sweep_header(case, made[number + 3]["start"], (resource << 16) | (ernti ^ 0x0A00), ahead)
+
+    case.on_allocation = allocated
+    periodic_checks(case, made[1:])
+    finish(case, end)
+    return case
+
+
+def probe_header_restart_at_mark():
+    case = Case("probe_header_restart_at_mark", 1363, 18 * 1024 + 64, "+test=probe_header_restart_at_mark")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
+    startup(case, bench_config(guard=2, timeout=2), guarded)
+
+    # POOL timeout 2, then 1 from the mark of slot 7, 3 from slot 9 and 2 from slot 14
+    preambles = {2: (6, 21), 5: (11, 74), 7: (2, 99), 8: (13, 8), 10: (9, 120)}
+    made = []
+    start = 0
+    for count, timeout in ((7, 1), (2, 3), (5, 2), (4, None)):
+        first = len(made)
+        part, start = case.layout(start, count, config_fields(case.apb),
+                                  {number - first: preambles[number] for number in preambles
+                                   if first <= number < first + count})
+        made += part
+        if timeout is not None:
+            case.write(made[-1]["start"] + 300, "POOL", pool_word(2, timeout))
+            case.commit(made[-1]["start"] + 300)
+    users = {}
+
+    def allocated(case, slot, resource, signature, delay, time):
+        users[slot["number"]] = (resource << 16) | (0x7000 + slot["number"])
+
+    case.on_allocation = allocated
+
+    def later(index, number, ahead=None, ready=0):
+        def send(case, time):
+            if ahead is None:
+                queue_header(case, index, users[number], ready)
+                case.event(index + 0.25, "header", users[number])
+            else:
+                sweep_header(case, index, users[number], ahead)
+        case.at(index - 100, send)
+
+    # A restart whose stage 3 falls in the cycle of the mark that times the resource out: a later header
+    # of the user of slot 2 at timeout 2, and first headers of the users of slots 5 and 10 at the marks
+    # where the timeout changes. Each is kept with its timer at 1 and released one boundary later.
+    later(made[3]["start"] + 300, 2)
+    later(made[5]["start"], 2, ahead=4)
+    later(made[6]["start"] + 200, 2, ready=HEADER_AT_ONCE)
+    later(made[7]["start"], 5, ahead=4)
+    later(made[8]["start"] + 200, 5, ready=HEADER_AT_ONCE)
+    later(made[11]["start"] + 300, 10)
+    later(made[14]["start"], 10, ahead=4)
+    later(made[15]["start"] + 200, 10, ready=HEADER_AT_ONCE)
+
+    # At timeout 1 a first header taken one cycle before the mark sends its grant and releases the
+    # resource in stage 3, also at the mark from which the timeout is 3
+    later(made[8]["start"], 7, ahead=1)
+    later(made[8]["start"] + 300, 7, ready=HEADER_AT_ONCE)
+    later(made[9]["start"], 8, ahead=1)
+    later(made[9]["start"] + 200, 8, ready=HEADER_AT_ONCE)
+    periodic_checks(case, made[1:])
+    finish(case, made[-1]["start"] + 1024)
+    return case
+
+
+def probe_grant_wait_core_reset():
+    case = Case("probe_grant_wait_core_reset", 1364, 13 * 1024 + 64, "+test=probe_grant_wait_core_reset")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, bench_config(guard=2, timeout=20), guarded)
+    fields = case.staged
+    made, end = case.layout(0, 13, fields, {2: (4, 19), 3: (8, 66), 4: (12, 90), 5: (1, 37), 10: (14, 55), 11: (7, 3)})
+    users = {}
+
+    # The first headers of the users of slots 2 to 4 fill the held grant link and grant_hold, and the
+    # one of slot 5 waits at the head of the port register. Two more headers of that user follow, the
+    # second of which waits at the port with maci_ready low when the core reset comes.
+    hold_from = made[3]["start"]
+    reset_at = made[7]["start"] + 500
+    release = made[7]["start"] + 600
+    hold_link(case, LINK_GRANT, hold_from, release)
+
+    def allocated(case, slot, resource, signature, delay, time):
+        number = slot["number"]
+        ernti = 0x8000 + 0x101 * number
+        users[number] = (resource << 16) | ernti
+        index = made[number + 1]["start"] + 880
+        queue_header(case, index, users[number])
+        if number < 5 or number > 7:
+            case.event(index + 0.25, "header", users[number])
+        if number == 5:
+            queue_header(case, made[7]["start"] + 300, users[number])
+            queue_header(case, made[7]["start"] + 310, users[number] ^ 0x0F0F, HEADER_BLOCKED)
+
+            # The two headers in the port register are lost in the reset, and the one at the port is
+            # taken in the first cycle after it, for a free resource
+            case.event(reset_at + 5, "header", users[number] ^ 0x0F0F)
+
+    case.on_allocation = allocated
+    case.op(reset_at, OP_RESET, DOMAIN_CORE, 40, 1 << 31)
+    case.event(reset_at + 0.1, "core_reset")
+    periodic_checks(case, made[1:7])
+    periodic_checks(case, made[8:], AFTER_CORE_RESET)
+    finish(case, end)
+    lost_in_reset(case, LINK_GRANT, hold_from, reset_at)
+    return case
+
+
+def probe_grant_wait_pool_head():
+    slots = 38
+    case = Case("probe_grant_wait_pool_head", 1365, slots * 1024 + 64, "+test=probe_grant_wait_pool_head")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
+    startup(case, bench_config(guard=0, timeout=1), guarded)
+    fields = case.staged
+    preambles = {number: ((5 * number + 3) % 16, (29 * number + 11) % 128) for number in range(2, slots - 1)}
+    made, end = case.layout(0, slots, fields, preambles)
+
+    # The grant link is held for 34 slots at POOL timeout 1 and guard 0. Every user sends its first
+    # header in its own slot. The grants of the users of slots 2 to 4 fill the link and grant_hold, and
+    # each later first header waits at the port until its resource times out and is then dropped.
+    # Resource 0 comes round to the pool head in slot 34 with its grant still in the link, so the
+    # detections of slots 34 and 35 are not allocated, and the one of slot 36 takes it again.
+    hold_from = made[2]["start"]
+    release = made[36]["start"] + 300
+    hold_link(case, LINK_GRANT, hold_from, release)
+
+    def hold(case, time):
+        case.grant_held = True
+
+    def unhold(case, time):
+        case.grant_held = False
+        case.manager.granting.clear()
+
+    case.at(hold_from + 0.1, hold)
+    case.at(release + 0.1, unhold)
+
+    def allocated(case, slot, resource, signature, delay, time):
+        number = slot["number"]
+        data = (resource << 16) | (0x9000 + number)
+        index = slot["start"] + 960
+        queue_header(case, index, data)
+        waits = 5 <= number and index < release
+        case.event(made[number + 1]["start"] + 0.6 if waits else index + 0.25, "header", data)
+
+    case.on_allocation = allocated
+    periodic_checks(case, made[1:])
+    finish(case, end)
+    widen_held(case, LINK_GRANT, hold_from, release, GRANT_SLACK)
+    return case
+
+
 BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset_iq": reset_iq,
             "reset_apb": reset_apb, "limits": limits, "stalls": stalls, "races": races,
             "queue": queue, "symbols": symbols, "handover": handover, "rollover": rollover,
@@ -2454,7 +2725,12 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_grant_hold_queue_full": probe_grant_hold_queue_full,
             "probe_path_hold_queue_full": probe_path_hold_queue_full,
             "probe_header_pair_mismatch": probe_header_pair_mismatch,
-            "probe_header_not_held": probe_header_not_held, "probe_header_at_release": probe_header_at_release}
+            "probe_header_not_held": probe_header_not_held, "probe_header_at_release": probe_header_at_release,
+            "probe_grant_wait_first": probe_grant_wait_first,
+            "probe_header_mismatch_release": probe_header_mismatch_release,
+            "probe_header_restart_at_mark": probe_header_restart_at_mark,
+            "probe_grant_wait_core_reset": probe_grant_wait_core_reset,
+            "probe_grant_wait_pool_head": probe_grant_wait_pool_head}
 
 
 def main():
