@@ -44,7 +44,13 @@ around a slot mark, a waiting grant and the MAC-i port register. Cases that
 did not fail were a single header taken in each cycle from five before a mark
 to two after it, with POOL timeouts 0 to 3 and 255, a commit that changes
 POOL at the mark, another resource timing out at the same mark, and resets
-while a header waits.
+while a header waits. An eighth round, DR79 onwards, probes the 2.0 RTL of
+the manager. It was given the interface note, the plan and the RTL, had no
+part in them, and built each case it worked as a bench case: a first header
+waiting for the grant link for over two slots with the search queue full
+and more headers behind it, the pool head's grant still waiting, a core
+reset and an APB reset while a header waits, and headers with and without
+a mismatch in each cycle around their resource's release mark.
 
 We rate a case serious when the block would give wrong results or miss a limit
 in normal operation, moderate when it fails in a corner case or on a margin,
@@ -798,4 +804,67 @@ Keep-out and spare cell review
      - The row now says that the timer stands at 1 after a restart and that
        the resource is released only with a POOL timeout of 0 or 1 at the
        mark.
+     - none
+   * - DR79
+     - A first header waits about 2.7 slots for the grant link with the
+       search queue full, a second and a third header for its resource
+       (matching and mismatching E-RNTI) follow it, then headers for another
+       user and a free resource, and headers for active resources come while
+       the request waits (case ``probe_grant_wait_first``).
+     - rejected
+     - The case passes. Allocation, the AI link, the path output and
+       CNT_ALLOC go on, and headers are taken in the order that MAC-i header
+       link gives.
+     - bench run ``queue,...``
+   * - DR80
+     - The grant link held for 34 slots with POOL timeout 1 and guard 0, so
+       that resource 0 returns to the pool head with its grant still waiting
+       (case ``probe_grant_wait_pool_head``).
+     - rejected
+     - The case passes. Slots 34 and 35 are not allocated and are counted,
+       and resource 0 is allocated again in slot 36. It is the first case
+       that covers DR76.
+     - bench run ``rollover,...``
+   * - DR81
+     - A core reset while a first header waits for the grant link, a second
+       fills the port register and a third waits at the port (case
+       ``probe_grant_wait_core_reset``).
+     - minor
+     - A gap of the specification. The waiting request and both headers in
+       the port register are lost uncounted, and the third header is taken
+       in the first cycle after the reset and dropped and counted. The
+       interface note (Links) now states that a core reset empties every
+       link register uncounted, as the RTL does.
+     - bench run ``reset_core,...``
+   * - DR82
+     - A header with another E-RNTI taken in each cycle from five before to
+       two after its resource's release mark, with another resource timing
+       out at the same mark (case ``probe_header_mismatch_release``).
+     - rejected
+     - The case passes.
+     - bench run ``races,...``
+   * - DR83
+     - Headers whose restart falls in the mark cycle or with the mark in
+       flight, at POOL timeouts of 1 and 2, with commits that change POOL at
+       the mark (case ``probe_header_restart_at_mark``).
+     - rejected
+     - The case passes.
+     - bench run ``limits,...``
+   * - DR84
+     - A restart header queued behind a first header that is held back for
+       a waiting grant request can wait without bound, so its resource can
+       time out and the header is then dropped. Found by the probe while
+       building ``probe_grant_wait_first``, which does not drive a timeout.
+     - minor
+     - Not fixed. The interface note (MAC-i header link) states that such a
+       header has no bound on its wait. It is what remains of DR74, and
+       needs the grant link held for the whole POOL timeout.
+     - none
+   * - DR85
+     - That a resource released in stage 3 joins the pool with the releases
+       of its mark in index order was seen only in a trace of the probe,
+       since such a resource reaches the pool head about 30 allocations
+       later.
+     - minor
+     - No case at the ports checks the order.
      - none

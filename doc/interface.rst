@@ -113,6 +113,9 @@ All links use valid and ready. A transfer takes place in a cycle in which both
 are high. Once valid is high it stays high, with its data unchanged, until the
 transfer. Outputs are driven from registers and inputs are registered at the
 port. While the core domain is in reset every valid and ready output is low.
+A core reset empties every link register, so a transfer that a link had
+taken and not yet passed on (a header in the MAC-i port register, a grant
+request waiting in the block) is lost and not counted.
 
 .. list-table::
    :header-rows: 1
