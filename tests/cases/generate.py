@@ -2705,6 +2705,103 @@ def probe_grant_wait_pool_head():
     return case
 
 
+def probe_grant_wait_apb_reset():
+    long_period = DEFAULTS["TIMING"] & 0xFFFF
+    case = Case("probe_grant_wait_apb_reset", 1366, 11 * 1024 + 4 * long_period + 64,
+                "+test=probe_grant_wait_apb_reset")
+    config = bench_config(guard=2, timeout=20)
+    irq_en = (1 << mg.EVENT_ALLOCATION) | (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, config, irq_en, guard=False)
+    fields = case.staged
+    made, start = case.layout(0, 8, fields, {2: (4, 19), 3: (8, 66), 4: (12, 90), 5: (1, 37), 6: (10, 88),
+                                             7: (6, 41)})
+    long_first = start
+    users = {}
+    held_back = []
+
+    # The first headers of the users of slots 2 to 4 fill the held grant link and grant_hold, and the
+    # one of slot 5 waits at the head of the port register with two more headers of that user behind
+    # it. The APB reset comes after the allocation of slot 7, and the grant link is released only
+    # once the defaults are active, in the first long slot.
+    hold_from = made[3]["start"]
+    reset_at = made[7]["start"] + 950
+    release = long_first + 600
+    hold_link(case, LINK_GRANT, hold_from, release)
+
+    def allocated(case, slot, resource, signature, delay, time):
+        number = slot["number"]
+        job = slot["job"]
+        if job.get("start") is not None:
+            case.transmit_dpcch(job, multipath(case))
+        if number == 7:
+            # Searched in the long slot, where the defaults are active
+            defaults = config_fields(DEFAULTS)
+            job["fields"].update({name: defaults[name] for name in ("ul_code", "symbols", "path_thresh")})
+        if number + 1 >= len(case.slots) - 1:
+            return
+        ernti = 0xA000 + 0x101 * number
+        users[number] = (resource << 16) | ernti
+        index = case.slots[number + 1]["start"] + 880
+        queue_header(case, index, users[number])
+        if number == 5 or (number > 5 and index < release):
+            held_back.append(users[number])
+        else:
+            case.event(index + 0.25, "header", users[number])
+        if number == 5:
+            queue_header(case, made[7]["start"] + 300, users[number])
+            queue_header(case, made[7]["start"] + 310, users[number] ^ 0x0F0F, HEADER_BLOCKED)
+            held_back.extend([users[number], users[number] ^ 0x0F0F])
+
+    case.on_allocation = allocated
+
+    def take_held_back(case, time):
+        for order, data in enumerate(held_back):
+            case.event(release + GRANT_TAKE + 0.001 * order, "header", data)
+
+    case.at(release + 0.1, take_held_back)
+
+    # apb_irq is high from the allocation of slot 7 until the reset, which clears EVENTS and IRQ_EN.
+    # The first transfer after the reset is a COMMIT, pending until the boundary after the defaults.
+    case.check_events(reset_at - 4, clear=False)
+    case.op(reset_at, OP_RESET, DOMAIN_APB, 5, 0b101)
+    case.apb = dict(DEFAULTS)
+    case.staged = config_fields(DEFAULTS)
+    case.event(reset_at + 0.1, "apb_reset")
+    case.event(reset_at + 0.2, "commit_request", False)
+    case.op(reset_at + 8, OP_IRQ, 0)
+    periodic_checks(case, made[1:8])
+
+    # The defaults are applied at the first boundary without setting EVENTS[8], and EVENTS is read
+    # before its first clear after the reset, so that a commit done there would show.
+    case.op(reset_at + 90, OP_READ, ADDRESS["EVENTS"], 0, 1 << mg.EVENT_COMMIT)
+
+    def sent_after_defaults(case, time):
+        case.commit_pending = time
+
+    case.at(long_first + 0.4, sent_after_defaults)
+    case.read(long_first + 500, "STATUS")
+
+    # The COMMIT stays pending over the first long slot and refuses writes
+    case.write(long_first + 500, "THRESH", 150, error=1)
+    case.op(long_first + 500, OP_WRITE, ADDRESS["COMMIT"], 1, 1)
+    case.op(long_first + 500, OP_READ, ADDRESS["THRESH"], DEFAULTS["THRESH"], 0xFFFFFFFF)
+    case.check_mismatch(long_first + 2000)
+    case.check_status(long_first + 2000, ("CNT_HEADER", "CNT_ALLOC", "LAST_DET"))
+    start = apb_defaults_then_recommit(case, reset_at, start, config, irq_en, long_slots=2)
+
+    # IRQ_EN is written while the case is built, so the model follows its reset and rewrite in time
+    def irq_enable(value):
+        return lambda case, time: setattr(case, "irq_en", value)
+
+    case.at(reset_at + 0.1, irq_enable(0))
+    case.at(long_first + 2 * long_period + 1000.1, irq_enable(irq_en))
+    more, end = case.layout(start, 3, fields, {0: (13, 3), 1: (0, 20)})
+    periodic_checks(case, more)
+    finish(case, end)
+    widen_held(case, LINK_GRANT, hold_from, release, GRANT_SLACK)
+    return case
+
+
 BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset_iq": reset_iq,
             "reset_apb": reset_apb, "limits": limits, "stalls": stalls, "races": races,
             "queue": queue, "symbols": symbols, "handover": handover, "rollover": rollover,
@@ -2730,7 +2827,8 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_header_mismatch_release": probe_header_mismatch_release,
             "probe_header_restart_at_mark": probe_header_restart_at_mark,
             "probe_grant_wait_core_reset": probe_grant_wait_core_reset,
-            "probe_grant_wait_pool_head": probe_grant_wait_pool_head}
+            "probe_grant_wait_pool_head": probe_grant_wait_pool_head,
+            "probe_grant_wait_apb_reset": probe_grant_wait_apb_reset}
 
 
 def main():
