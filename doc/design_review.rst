@@ -868,3 +868,13 @@ Keep-out and spare cell review
      - minor
      - No case at the ports checks the order.
      - none
+   * - DR86
+     - An APB reset of five ``apb_clk`` cycles while a first header waits at
+       the head of the port register behind three waiting grant requests,
+       with a COMMIT, a STATUS read and an ID read as the first transfers
+       after it (case ``probe_grant_wait_apb_reset``).
+     - rejected
+     - The case passes. The core side keeps its resources, counters and
+       waiting requests, grants leave in order once the link is ready, and
+       the APB side returns to its defaults.
+     - bench run ``reset_apb,...``
