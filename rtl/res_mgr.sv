@@ -128,6 +128,8 @@ module res_mgr (
   logic [31:0] restart;
   logic [31:0] nonfree;
   logic [4:0]  head;
+  logic [31:0] head_hot;            // pool head, decoded
+  logic [31:0] guard_ok;            // timer out of guard
   logic        guard_passed;        // ungated, one cycle behind the pool head and timers
   logic        mark_seen;
   logic        pool_moved;
@@ -148,6 +150,7 @@ module res_mgr (
 
   always_comb begin
     for (int r = 0; r < 32; r++) begin
+      guard_ok[r] = timer[r] >= cfg_guard;
       held[r] = (state[r] == ALLOCATED) | (state[r] == ACTIVE);
       nonfree[r] = state[r] != FREE;
       releasing[r] = state[r] == RELEASING;
@@ -364,7 +367,7 @@ module res_mgr (
       mark_seen <= 1'b0;
       pool_moved <= 1'b0;
     end else begin
-      guard_passed <= (timer[head] >= cfg_guard) & ~head_granted;
+      guard_passed <= |(head_hot & guard_ok) & ~head_granted;
       mark_seen <= slot_mark;
       pool_moved <= alloc_now | any_releasing | hdr_release;
     end
@@ -398,14 +401,14 @@ module res_mgr (
       state_next[r] = state[r];
       if (release_now[r]) begin
         state_next[r] = RELEASING;
-      end else if (alloc_now & (head == 5'(r))) begin
+      end else if (alloc_now & head_hot[r]) begin
         state_next[r] = ALLOCATED;
       end else if (restart[r] & (state[r] == ALLOCATED)) begin
         state_next[r] = ACTIVE;
       end else if (push_hot[r]) begin
         state_next[r] = FREE;
       end
-      clear[r] = release_now[r] | (restart[r] & ~hdr_late) | (alloc_now & (head == 5'(r)));
+      clear[r] = release_now[r] | (restart[r] & ~hdr_late) | (alloc_now & head_hot[r]);
     end
   end
 
@@ -431,7 +434,7 @@ module res_mgr (
         end
       end
       if (alloc_now) begin
-        mismatch[head] <= 1'b0;
+        mismatch <= mismatch & ~head_hot;
         last_det <= {1'b1, 11'd0, result_sig, 1'b0, result_delay, 3'd0, head};
       end
       if (ev_mismatch) begin
@@ -455,6 +458,21 @@ module res_mgr (
     end else if (pool_push) begin
       pool[pool_count[4:0]] <= push_res;
       pool_count <= pool_count + 6'd1;
+    end
+  end
+
+  // The head is also kept decoded, entry for entry with pool[0], so that the guard check
+  // and the allocation decode need no 32-way mux of the head. On the placed 2.0 netlist
+  // the mux of the timers by the head missed by 0.28 ns.
+  always_ff @(posedge clk_mgr or negedge rst_n) begin
+    if (!rst_n) begin
+      head_hot <= 32'd1;
+    end else if (alloc_now) begin
+      for (int r = 0; r < 32; r++) begin
+        head_hot[r] <= pool[1] == 5'(r);
+      end
+    end else if (pool_push & (pool_count[4:0] == 5'd0)) begin
+      head_hot <= push_hot;
     end
   end
 
