@@ -290,3 +290,23 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - not run
      - not read
      - r24a_global_route.rst
+   * - r24
+     - b2de847
+     - the 2.0 RTL to placement, stopped in the tree stage: placed -0.284 ns on the pool head's guard check
+     - -0.284 (placed)
+     - -0.343
+     - not run
+     - not run
+     - not run
+     - not read
+     - r24_placement.rst
+   * - r24b
+     - b2de847
+     - r24 with a footprint-free last repair pass at placement: placed -0.013 ns, stopped in the tree repair
+     - -0.013 (placed)
+     - -0.027
+     - not run
+     - not run
+     - not run
+     - not read
+     - r24_placement.rst
