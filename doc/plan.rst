@@ -296,6 +296,11 @@ resource field of each grant link register, and the registered guard check of
 the pool head also fails while the head has a request waiting. The detection is
 then counted in CNT_ALLOC as for a head in guard.
 
+The head is kept decoded (``head_hot``) beside ``pool[0]``, and each timer has
+its own guard compare, so the check selects one bit and the allocation decode
+needs no mux of the head. With the mux of the eight-bit timers by the head,
+the check missed placed timing by 0.28 ns once the grant compares joined it.
+
 Release of a header's resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
