@@ -72,7 +72,7 @@
       "+test=reset_core,probe_bypass_core,probe_bypass_header,probe_core_reset_links,probe_grant_wait_core_reset",
       "+test=reset_iq,probe_bypass_iq_apb,probe_iq_reset_search,probe_iq_reset_queued,probe_iq_reset_readout,probe_iq_reset_last_chip,probe_iq_reset_held_result,probe_iq_reset_held_counters",
       "+test=reset_apb,probe_reset_short,probe_apb_reset_links,probe_grant_wait_apb_reset",
-      "+test=limits,probe_timing_edge,probe_offset_max,probe_shrink_period,probe_header_restart_at_mark",
+      "+test=limits,probe_timing_edge,probe_offset_max,probe_shrink_period,probe_header_restart_at_mark,probe_restart_timeout",
       "+test=races,probe_counter_max,probe_header_pair_mismatch,probe_header_not_held,probe_header_at_release,probe_header_mismatch_release",
       "+test=queue,probe_pool_full,probe_ai_hold_queue_full,probe_grant_hold_queue_full,probe_grant_wait_first",
       "+test=rollover,probe_grant_wait_pool_head",

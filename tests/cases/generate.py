@@ -2620,6 +2620,69 @@ def probe_header_restart_at_mark():
     return case
 
 
+# POOL timeout of each part, its slots and the slots of its first preamble and of its last one
+RESTART_PARTS = [(1, 4, 2, 3), (2, 19, 4, 19), (3, 20, 23, 38)]
+
+
+def probe_restart_timeout():
+    slots = sum(part[1] for part in RESTART_PARTS)
+    case = Case("probe_restart_timeout", 1373, slots * 1024 + 64, "+test=probe_restart_timeout")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
+    startup(case, bench_config(guard=2, timeout=RESTART_PARTS[0][0]), guarded)
+
+    # Each part starts once the users of the one before have timed out, and its commit is active
+    # from the boundary of their last release, which is still judged with the old timeout
+    made = []
+    start = 0
+    for number, (timeout, count, first, last) in enumerate(RESTART_PARTS):
+        preambles = {slot - len(made): ((5 * slot + 1) % 16, (37 * slot + 9) % 128) for slot in range(first, last + 1)}
+        part, start = case.layout(start, count, config_fields(case.apb), preambles)
+        made += part
+        if number + 1 < len(RESTART_PARTS):
+            case.write(made[-1]["start"] + 500, "POOL", pool_word(2, RESTART_PARTS[number + 1][0]))
+            case.commit(made[-1]["start"] + 500)
+    timeouts = {slot: timeout for timeout, _, first, last in RESTART_PARTS for slot in range(first, last + 1)}
+
+    # The 32 users at timeouts 2 and 3 take every resource once. Even slots send the first header alone,
+    # odd slots also a header with the recorded E-RNTI one slot later. Every header is taken far from a
+    # mark, so the timeout counts from 0 and the resource is released exactly at the timeout's boundary
+    # after the last header. At timeout 1 the user has only the rest of its own slot.
+    users = {}
+
+    def allocated(case, slot, resource, signature, delay, time):
+        number = slot["number"]
+        ernti = 0x7400 + number
+        users[number] = (resource << 16) | ernti
+        if timeouts[number] == 1:
+            case.header(slot["start"] + 950, resource, ernti)
+            if number % 2:
+                case.header(slot["start"] + 990, resource, ernti)
+            return
+        case.header(made[number + 1]["start"] + 600, resource, ernti)
+        if number % 2:
+            case.header(made[number + 2]["start"] + 300, resource, ernti)
+
+    case.on_allocation = allocated
+
+    # The last user of each part sends once more in the slot that its release starts, and is dropped
+    def after_release(number, release):
+        def send(case, time):
+            if case.manager.state[users[number] >> 16] != mg.FREE:
+                raise AssertionError(f"{case.name}: the user of slot {number} is still held in slot {release}")
+            case.header(made[release]["start"] + 600, users[number] >> 16, users[number] & 0xFFFF)
+        case.at(made[release]["start"] + 500, send)
+
+    for timeout, _, _, last in RESTART_PARTS:
+        after_release(last, last + 1 if timeout == 1 else last + 1 + last % 2 + timeout)
+
+    # STATUS early and late in each slot, so a release shows at the boundary between
+    periodic_checks(case, made[1:])
+    for slot in made[2:]:
+        case.read(slot["start"] + 1000, "STATUS")
+    finish(case, made[-1]["start"] + 1024)
+    return case
+
+
 def probe_grant_wait_core_reset():
     case = Case("probe_grant_wait_core_reset", 1364, 13 * 1024 + 64, "+test=probe_grant_wait_core_reset")
     guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
@@ -2826,6 +2889,7 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_grant_wait_first": probe_grant_wait_first,
             "probe_header_mismatch_release": probe_header_mismatch_release,
             "probe_header_restart_at_mark": probe_header_restart_at_mark,
+            "probe_restart_timeout": probe_restart_timeout,
             "probe_grant_wait_core_reset": probe_grant_wait_core_reset,
             "probe_grant_wait_pool_head": probe_grant_wait_pool_head,
             "probe_grant_wait_apb_reset": probe_grant_wait_apb_reset}
