@@ -501,38 +501,23 @@ one piece and streams the GDS. An ECO made with it is signed off again in
 full, with [frozen] holding the base layers, placement, clock tree, ports,
 pins and outline of the base.
 
-Release 1.2 used 21 spares in seven groups for the searcher's fixes after an
-iq reset (``flow/changes/search_iq_reset.tcl``), and release 1.3 eight more
-in groups 10, 20 and 21 for the result flag (``flow/changes/result_current.tcl``).
-The spare list of each release marks them ``used`` (``runs/r23_spares.csv``,
-from the run of record r23 of 1.3). Two of them are flops
-outside every scan chain:
+Release 2.0 places the spares again over its new base, by the same rules,
+and uses none of them. Every one of its 176 spare flops stands outside the
+scan chains, with its reset pin on a tie-low net, so it holds 0 through
+shift and capture and needs no initialisation after a scan load, and it
+drives no logic. The spare list of the run of record lists each with its
+leaf clock net. A flop that a later metal-only change puts to use is taken
+off its tie and listed here with what it drives and what initialises it.
 
-.. list-table::
-   :header-rows: 1
-
-   * - spare
-     - holds
-     - clock
-     - drives
-   * - ``spare_g010_dfrbpq_1_0``
-     - ``read_current`` of the slot timer (a readout started on the current
-       timebase)
-     - ungated ``core_clk`` (``clk_free6``)
-     - the keep term of the searcher's ``queue_count`` flops, and the
-       result flag's D input
-   * - ``spare_g020_dfrbpq_1_0``
-     - ``result_current`` of the resource manager (the held result comes
-       from the current timebase)
-     - ungated ``core_clk`` (``clk_free5``)
-     - the counted-push term of ``queue_count``, and its own D input
-
-After a scan load the state of both flops is unknown, so a capture in which
-``smp_aligned`` is high, or an allocation is made, loads unknown values into
-``queue_count``. A test program that captures must mask those three flops,
-or apply a functional core reset before the capture. Both flops are reset
-with the core domain, and both clear within one cycle while ``smp_aligned``
-is low.
+Releases 1.2 and 1.3 used 29 spares of the 1.1 base (21 for the searcher's
+fixes after an iq reset, 8 for the result flag), among them two flops
+outside every scan chain: ``spare_g010_dfrbpq_1_0`` (``read_current`` of the
+slot timer) and ``spare_g020_dfrbpq_1_0`` (``result_current`` of the
+resource manager). After a scan load both were unknown, so a capture in
+which ``smp_aligned`` was high, or an allocation was made, loaded unknown
+values into the searcher's ``queue_count``, and a test program had to mask
+those flops or apply a functional core reset first. In 2.0 both flags are
+ordinary scan flops of the RTL.
 
 Keep-out
 --------
