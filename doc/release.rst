@@ -1,6 +1,81 @@
 Aventurine-CEDCH releases
 =========================
 
+Release 2.0
+-----------
+
+Release 2.0 is a revision of every layer that fixes two defects of the
+resource manager, which the spare cells of 1.x could not carry. It keeps
+the block's abstract: the outline, macro placement, ports, pins and pin
+order, power grid, clock structure, modes, constraints and every target
+are those of 1.x. The chip takes every view again (netlists, timing
+models, parasitics, constraints with the tree's latencies and GDS). The
+outline and pins of the LEF abstract are unchanged, which the ``[frozen]``
+section of sign-off holds against release 1.3.
+
+Changes
+~~~~~~~
+
+- DR56 and DR62 (case ``probe_grant_hold_queue_full``): a first header
+  whose grant request finds the grant link full no longer holds the header
+  pipeline. Stage 3 lasts one cycle and makes every effect on the
+  resource, and the request waits in a register of its own
+  (``grant_hold``). Allocation, the path output, timeouts and headers for
+  active resources go on, only first headers are held back, and
+  ``maci_ready`` no longer falls for a header that is dropped.
+- DR60 (case ``probe_header_at_release``): a slot mark that falls while a
+  header is in the pipeline keeps the header's resource out of that
+  release, and stage 3 settles it as though the header had come first.
+  Only a header taken in the mark's own cycle is dropped.
+- DR76, from the review of that design: a resource whose grant request
+  still waits, in the manager or in the grant link, is not allocated again.
+- The pool head is kept decoded beside ``pool[0]``, so that the guard check
+  selects one bit (placement of r24 and r24b, ``runs/r24_placement.rst``).
+- The 1.2 and 1.3 changes (the searcher after an iq reset, DR44 to DR49)
+  are carried by the RTL. Their change files and the rebuild of the release
+  before have left the tree, since every layer is laid out again.
+- Flow: a second repair round at global route below +0.1 ns, with detailed
+  routing started only at +0.1 ns (``runs/r24a_global_route.rst``), and a
+  last footprint-free repair pass at placement.
+
+The design of the change was reviewed before the RTL was written (DR73 to
+DR78), and a probe of the changed RTL built six bench cases, all passing
+(DR79 to DR86). ``make open-cases`` finds no open case.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` builds the whole flow from synthesis, the views and the
+sign-off. Its ``[frozen]`` section keeps ports, pins, pin order and outline
+against ``signoff/cedch_1_3_frozen.def``, the rows, SRAMs and pins of r23's
+routed DEF (MD5 27d7feb0a3f8129bdec71a5c55507a14), written by
+``scripts/frozen_extract.py``, which refuses a DEF of another MD5. The
+extract was taken in place of a rebuild of 1.3 beside the 2.0 run.
+``equiv`` compares with the 2.0 RTL resynthesised by the flow, and ``rtl``
+with the 2.0 RTL.
+
+The run of record of 2.0 has not been made yet, so 2.0 is not signed off.
+The trial runs so far are r24a (the 2.0 flow on the 1.3 RTL to global
+route), r24 and r24b (placement missed on the pool head's guard check) and
+r24c (``runs/index.rst``).
+
+Open in 2.0
+~~~~~~~~~~~
+
+- DR73: a header queued in the MAC-i port register behind another one is
+  ordered against a slot mark by the cycle in which it is taken, at most
+  five cycles after its transfer behind one header and nine behind two, so
+  it can lose to a mark that came after its transfer.
+- DR84: a restart header queued behind a first header that is held back for
+  a waiting grant request has no bound on its wait, so its resource can
+  time out.
+- DR72 stays listed for 1.2 and 1.3, whose RTL was changed in place. A
+  metal-only change on the 2.0 base is made as the flow's specification
+  gives: a script on the routed database through ``make eco-metal``, its
+  RTL and test change as a patch in ``eco/`` that make applies to a copy,
+  and a sign-off configuration of its own with the same limits and a
+  ``[frozen]`` table.
+
 Release 1.3
 -----------
 
@@ -208,9 +283,18 @@ in a clean checkout of that commit into an empty build folder.
 Rebuilding
 ----------
 
-Each release is rebuilt by ``make signoff`` in a clean clone at its commit,
-into an empty build folder: 1.0 at c7cc1b0, 1.1 at 31ea557 (or a4bf68f,
-whose later commits add records only), 1.2 at de7810c, which rebuilds the
-1.1 base itself from the clone's history (about four hours on 8 threads),
-and 1.3 at 827d43d, which rebuilds 1.2 and through it 1.1 in the same
-way.
+Release 2.0 is rebuilt by ``make signoff`` in a clean clone at its commit,
+into an empty build folder. Releases 1.x need the repository's history,
+since 1.2 and 1.3 rebuild the release before from it. Each is taken from
+its commit into a folder of its own and built there by its own make, with
+``GIT_DIR`` pointing at a clone's history::
+
+    git archive COMMIT | tar -x -C DIR
+    GIT_DIR=$(git rev-parse --absolute-git-dir) make -C DIR signoff
+
+The commits are 827d43d for 1.3 (which rebuilds 1.2 and through it 1.1,
+about four hours on 8 threads before its own change), de7810c for 1.2
+(which rebuilds 1.1), 31ea557 for 1.1 (or a4bf68f, whose later commits add
+records only) and c7cc1b0 for 1.0. The change files of 1.2 and 1.3
+(``flow/changes``) and the rebuild of the release before (``flow/base.mk``)
+are found only in those commits.
