@@ -57,7 +57,11 @@ with the 2.0 RTL.
 The run of record of 2.0 has not been made yet, so 2.0 is not signed off.
 The trial runs so far are r24a (the 2.0 flow on the 1.3 RTL to global
 route), r24 and r24b (placement missed on the pool head's guard check) and
-r24c (``runs/index.rst``).
+r24c, which ran ``make signoff`` with ``--release`` at 5cae8c4 from an
+empty build folder and ended in ``SIGNOFF PASS cedch: 31 passed`` with
+``frozen`` passing 4 of 4 against 1.3 (``runs/r24c_release_2_0_trial.rst``,
+margins against 1.3 in ``runs/r24c_margins.txt``). Its LEF abstract is
+byte-identical to r23's.
 
 Open in 2.0
 ~~~~~~~~~~~

@@ -310,3 +310,13 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - not run
      - not read
      - r24_placement.rst
+   * - r24c
+     - 5cae8c4
+     - ``make signoff`` with ``--release`` at 5cae8c4 in a clean clone, the 2.0 RTL through the whole flow: placed +0.070 ns, global route +0.138 ns, frozen against 1.3's pins and outline; check-views and own checks pass; SIGNOFF PASS (31 checks); a trial, since the bench then lacked probe_restart_timeout
+     - 0.096
+     - 0.000
+     - 0.050
+     - 0
+     - clean
+     - 1.98
+     - r24c_release_2_0_trial.rst

@@ -7,7 +7,9 @@ build folder began empty, 8 threads on cores 0 to 7, from 09:23 UTC. It is a
 trial of 2.0 and not its run of record: the bench at 5cae8c4 lacks
 ``probe_restart_timeout`` (daea7cb), which a mutant of the manager needed.
 The flow reached the final database at 11:41 (DEF MD5 5ad8665f…, netlist
-2af30041…).
+2af30041…), and the sign-off ended at 13:14::
+
+    SIGNOFF PASS cedch: 31 passed; not applicable: rebuilt, levels, faults
 
 Flow
 ----
@@ -75,3 +77,67 @@ Run on r24c's final database and netlist with ``make own-checks`` and
 - views: ``make check-views`` passes, the worst difference from flat timing
   being 0.051 ns at ``path_ready`` setup against a limit of 0.163 ns. The
   LEF abstract is byte-identical to r23's (MD5 dffabbb6…).
+
+Sign-off
+--------
+
+Every check passed under the release bars: ``frozen`` 4 of 4 against
+release 1.3's pins and outline (ports, pins, pin order and outline with no
+change), ``equiv`` 6 of 6 against the flow's synthesis of the 2.0 RTL,
+``rtl`` 6 of 6, gate simulation 24 of 24 (85 minutes), mutants 93.3% and
+80.0% (survivors 10, 25, 100, 104, 108, 110; survivor 100 is the restart
+term that ``probe_restart_timeout`` catches after 5cae8c4), drc, lvs, ir,
+power 125.99 mW and ``record`` 20 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup (ns)
+     - hold (ns)
+   * - func slow
+     - +0.096 (``path_ready`` to ``u_link_path.out_data[2]``)
+     - +0.140
+   * - func typical
+     - +1.513
+     - +0.098
+   * - func fast
+     - +2.339
+     - +0.050
+   * - shift slow
+     - +20.912
+     - +0.140
+   * - shift typical
+     - +24.162
+     - +0.097
+   * - shift fast
+     - +25.898
+     - +0.050
+
+Margins against 1.3
+-------------------
+
+``scripts/compare_signoff.py`` compares r24c with r23 item by item
+(``runs/r24c_margins.txt``): 123 items read worse. Those worse by more than
+20 ps, with what we read of their cause:
+
+- functional setup at slow, +0.170 to +0.096 ns: the worst path is now the
+  input ``path_ready`` through the path link's logic to its output register
+  (DR64), in a new placement of the link logic; typical and fast setup move
+  by 0.15 ns on other paths of the new placement, not traced one by one;
+- recovery at slow, +1.466 to +1.030 ns (shift +1.526 to +1.124): the core
+  reset tree from ``u_rst_core.stage[17]`` to a lane's flops, built again
+  with the new placement;
+- hold at slow, +0.187 to +0.140 ns, and output hold by 21 ps: bank write
+  data into the SRAM pins of lane 7 and the output ports, with the new tree;
+  hold at fast, the binding corner, improved from +0.041 to +0.050 ns;
+- pulse width by 45 ps and shift output setup by 60 to 140 ps: the new
+  tree's insertion (core_clk 2.739 ns against 2.601 ns) and port paths;
+- core_clk port skew at slow, 62 to 110 ps (limit held by sign-off) and
+  apb_clk shift skew by 23 ps: the new tree;
+- slew at slow, 0.454 to 1.956 ns on ``_225688_/A``, within the SDC's
+  2.0 ns but with only 44 ps left; the slew and load stage judges pins
+  against the SDC's limit, so it left this one. The driver was not traced.
+
+Removal and shift setup improved. Every figure recorded by ``record``
+stays within 2% of ``runs/signoff.csv``.
