@@ -54,14 +54,25 @@ extract was taken in place of a rebuild of 1.3 beside the 2.0 run.
 ``equiv`` compares with the 2.0 RTL resynthesised by the flow, and ``rtl``
 with the 2.0 RTL.
 
-The run of record of 2.0 has not been made yet, so 2.0 is not signed off.
-The trial runs so far are r24a (the 2.0 flow on the 1.3 RTL to global
-route), r24 and r24b (placement missed on the pool head's guard check) and
-r24c, which ran ``make signoff`` with ``--release`` at 5cae8c4 from an
-empty build folder and ended in ``SIGNOFF PASS cedch: 31 passed`` with
-``frozen`` passing 4 of 4 against 1.3 (``runs/r24c_release_2_0_trial.rst``,
-margins against 1.3 in ``runs/r24c_margins.txt``). Its LEF abstract is
-byte-identical to r23's.
+Release 2.0 is commit e612c10. Its run of record r25
+(``runs/r25_release_2_0.rst``) ran ``make signoff SIGNOFF="signoff run
+signoff/cedch.toml --release"`` there, in a clean clone whose build folder
+began empty. The frozen start was the committed extract of 1.3's DEF; 1.3
+was not rebuilt beside it. The flow's result is byte-identical to that of
+the trial r24c at 5cae8c4. The first sign-off failed ``rtl``, which it had
+passed in r24c on the same netlist and RTL: the check read the RTL a second
+way and left 1,826 registers unmatched. The same command was run again on
+the same build, alone on the machine, and ended in::
+
+    SIGNOFF PASS cedch: 31 passed; not applicable: rebuilt, levels, faults
+
+``frozen`` passed 4 of 4 against 1.3, and the LEF abstract is
+byte-identical to r23's. Margins against 1.3 are in
+``runs/r25_margins.txt``, with each figure worse by more than 20 ps named
+in the run record. The trial runs before it were r24a (the 2.0 flow on the
+1.3 RTL to global route), r24 and r24b (placement missed on the pool head's
+guard check) and r24c (``runs/r24c_release_2_0_trial.rst``). Commits after
+e612c10 add records and notes.
 
 Open in 2.0
 ~~~~~~~~~~~
@@ -73,6 +84,9 @@ Open in 2.0
 - DR84: a restart header queued behind a first header that is held back for
   a waiting grant request has no bound on its wait, so its resource can
   time out.
+- Two pins stand within 2% of their limits at the slow corner: a slew of
+  1.956 ns against 2.0 ns and a clock tap's load of 245.6 fF against 250 fF
+  (run record of r25).
 - DR72 stays listed for 1.2 and 1.3, whose RTL was changed in place. A
   metal-only change on the 2.0 base is made as the flow's specification
   gives: a script on the routed database through ``make eco-metal``, its
@@ -288,7 +302,7 @@ Rebuilding
 ----------
 
 Release 2.0 is rebuilt by ``make signoff`` in a clean clone at its commit,
-into an empty build folder. Releases 1.x need the repository's history,
+e612c10, into an empty build folder. Releases 1.x need the repository's history,
 since 1.2 and 1.3 rebuild the release before from it. Each is taken from
 its commit into a folder of its own and built there by its own make, with
 ``GIT_DIR`` pointing at a clone's history::

@@ -320,3 +320,13 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - clean
      - 1.98
      - r24c_release_2_0_trial.rst
+   * - r25
+     - 5cae8c4
+     - run of record of release 2.0: ``make signoff`` with ``--release`` at e612c10 in a clean clone, result byte-identical to r24c's; the first sign-off failed rtl (1,826 registers unmatched after a second reading of the RTL), the same command again on the same build: SIGNOFF PASS (31 checks); check-views and own checks pass
+     - 0.096
+     - 0.000
+     - 0.050
+     - 0
+     - clean
+     - 1.98
+     - r25_release_2_0.rst
