@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 SIGNOFF := signoff run signoff/cedch.toml
 
-.PHONY: all ci bench mutants coverage early signoff model check four_state open-cases own-checks image clean
+.PHONY: all ci bench mutants coverage early signoff check four_state open-cases own-checks image clean
 
 all: place
 
@@ -22,9 +22,6 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff/coverage
-
-model:
-	python3 model/generate.py
 
 four_state:
 	bash tests/four_state/run.sh
@@ -58,16 +55,26 @@ ci-check: check check-correlation-bad check-split-bad
 check: check-floorplan
 
 # FULL SIGN-OFF
+# The sign-off command and the own checks both run, and either one failing
+# fails the target.
 signoff: synth final views
-	$(SIGNOFF) --out build/signoff/full
+	@status=0; \
+	$(SIGNOFF) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
+# OWN CHECKS
+# Each check runs even when an earlier one fails, and the closing line counts
+# them.
+OWN_CHECKS = check-clock check-power check-scan check-four-state check-final-floorplan spare-list check-views
 own-checks: final
-	-$(MAKE) check-clock
-	-$(MAKE) check-power
-	-$(MAKE) check-scan
-	-$(MAKE) check-four-state
-	-$(MAKE) check-final-floorplan
-	-$(MAKE) spare-list
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # LAYOUT PICTURE
 IMAGE_LEF_DIR := /opt/orfs/flow/platforms/ihp-sg13g2/lef

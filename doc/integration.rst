@@ -280,12 +280,16 @@ through stacked vias, and Metal5 straps over the banks pick up the SRAM
 supplies. TopMetal2 is left free over the block for the chip grid, which must
 land on every strap.
 
-The specification allows a static IR drop of 3% per rail. The share of the
-block is all 3%, counted inside it from the TopMetal1 pins at the workload's
-power, as the locked limits hold it. In the chip this drop adds to the drop of
-the chip grid down to the straps, so the chip must budget its grid for its
-total limit less these 3%. The measured drop, and the power of the block at the
-workload and in idle, come from the run of record.
+The specification allows a static IR drop of 3% per rail, from the chip's
+supply to every cell. The drop of the chip grid down to the straps and the drop
+inside the block add, so the limit is shared out between them:
+
+- the block takes 1%, counted inside it from the TopMetal1 pins at the
+  workload's power, and its sign-off holds it to that share;
+- the chip grid takes the other 2%, measured to the block's straps.
+
+The measured drop, and the power of the block at the workload and in idle,
+come from the run of record.
 
 Resets
 ------
@@ -549,6 +553,6 @@ them, so one set of views serves all three. Each sector has its own ports:
 - its own eight scan chains
 
 The chip's tree delivers ``core_clk`` to each instance as described under
-Clocks, and the 3% IR share applies to each instance at its own power. In flat
-chip timing every instance takes the same netlist, and its parasitics are read
-with ``read_spef -path`` and the instance name.
+Clocks, and the block's 1% IR share applies to each instance at its own
+power. In flat chip timing every instance takes the same netlist, and its
+parasitics are read with ``read_spef -path`` and the instance name.

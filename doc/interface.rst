@@ -157,7 +157,7 @@ request waiting in the block) is lost and not counted.
      - path energy, saturated
 
 A path list holds antenna 0's paths and then antenna 1's, each in decreasing
-energy, with the lower delay first on equal energy. It holds at most four paths
+energy before saturation, with the lower delay first on equal energy. It holds at most four paths
 for each antenna. A list with no path is one entry with empty and last high and
 the other fields zero except the resource.
 
@@ -266,7 +266,8 @@ write in it is lost. ``apb_prdata`` and ``apb_pslverr`` are valid in the access 
 Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. A read
 of an unmapped address returns 0 with ``apb_pslverr`` high, and a write to one
 changes nothing and returns ``apb_pslverr`` high. A write to a read-only register is
-ignored without an error, and COMMIT reads as 0. ``apb_irq`` is the registered
+ignored without an error, and COMMIT reads as 0. A transfer whose setup phase
+finds ``apb_pready`` high is served. ``apb_irq`` is the registered
 OR of the enabled bits of EVENTS.
 
 Register map
@@ -324,7 +325,7 @@ Register map
      - UL_CODE
      - RW, config
      - 0
-     - [23:0] uplink scrambling code number of resource 0, resource r uses this plus r
+     - [23:0] uplink scrambling code number of resource 0, resource r uses this plus r, modulo 2^24
    * - 0x024
      - POOL
      - RW, config
@@ -391,9 +392,12 @@ Register map
      - 0
      - [31:0] core cycles from the first to the last of those updates, both counted
 
+Bits outside the fields read as 0.
+
 EVENTS bits: [0] allocation made, [1] slot result dropped, [2] header dropped,
 [3] E-RNTI mismatch, [4] resource released on timeout, [5] sample overflow,
-[6] slot lost, [7] detection not allocated, [8] commit done.
+[6] slot lost, [7] detection not allocated, [8] commit done. An overflow sets
+EVENTS[5] when the core takes the next slot mark.
 
 Counters are 16 bits wide, saturate at 0xFFFF, are kept in the core domain and
 are cleared by a core reset only. While the APB domain sees the core domain in reset, these
@@ -409,7 +413,9 @@ the APB side and take effect only through COMMIT.
 
 - A write to TIMING with P < L + 192 or LOG_L > 4 is refused with PSLVERR, and
   TIMING keeps its old pair. P and L always change together.
-- A write to SLOT_OFFSET of P or more (P of TIMING) is refused with PSLVERR.
+- A write to SLOT_OFFSET of P or more (P of TIMING) is refused with PSLVERR. A
+  TIMING write does not check SLOT_OFFSET, and a COMMIT with SLOT_OFFSET at or
+  above P is not allowed.
 - A write to COMMIT copies the set towards the core and iq domains and sets
   STATUS[0]. STATUS[0] clears, and EVENTS[8] is set, when the core domain has
   staged the set and the iq domain has applied it, each unless it is in reset.
@@ -494,10 +500,12 @@ can be allocated again at slot s + GUARD at the earliest. Allocation takes the
 head of the queue, which is the least recently released resource, and only if
 its guard time has passed. After a core reset the queue holds resources 0 to 31
 in that order, all released at the reset, so none is allocated for GUARD slots.
+The guard is judged with the GUARD active when the result is judged.
 
 A resource is held from its allocation until its timeout release. The timeout
 counts slot boundaries, restarts at the allocation and at each header with the
-recorded E-RNTI, and releases the resource when it reaches the POOL timeout. A
+recorded E-RNTI, and releases the resource when the count is at or above the
+POOL timeout. A
 timeout of 0 acts as a timeout of 1, so the resource is released at the first
 boundary after its allocation. The count saturates at 255, and a timeout of 255
 releases the resource at the 255th boundary. At the slot boundary where a committed set

@@ -214,7 +214,8 @@ section Resource pool) and a state for each: free, allocated or active.
   window sample has position 2 x chips + delay - 8 in the slot whose sequence
   number is the preamble's plus the slots field. Software keeps
   4 <= chips <= P - 80, so that the position lies inside that slot.
-- The search queue has four entries, since DPCCH starts up to three slots after
+- The search queue has four entries, and a running search holds none of
+  them. Four are enough, since DPCCH starts up to three slots after
   the preamble with the default timing (TS 25.211 AICH timing, 7,680 chips to
   the indication and 4,096 chips of it, then DPCCH).
 - A MAC-i header acts only on an allocated or active resource. The first one
@@ -388,7 +389,9 @@ job's start until the last entry of the list has entered the path link, so a
 list that waits for ``path_ready`` keeps it from starting another job. A queued
 job whose start the stream passes while the searcher is busy is dropped without
 a path list and is not counted. Its user has had the AI, and its resource stays
-held until its timeout or a header.
+held until its timeout or a header. A job whose start has already passed when
+it is queued is dropped in the same way. A set that becomes active during a
+search applies to it from then on, except UL_CODE, which is taken at the start.
 
 An iq reset drops every queued job and stops a collection in progress, with no
 list. The searcher clears its queue, its collection and its busy flag while
@@ -968,9 +971,10 @@ the SRAMs, where they cross the macros' Metal4 supply pins, and vertical
 TopMetal1 straps, which are the block's supply pins. TopMetal2 is left to the
 chip.
 
-Static IR drop must stay within 3% per rail (VDD and VSS) at the workload's
-power, fed from the TopMetal1 pins. In the chip this drop adds to the chip
-grid's own, and the integration notes share the limit out between the two.
+Static IR drop must stay within 3% per rail (VDD and VSS) from the chip's
+supply to every cell. The chip grid's drop and the block's add, so the
+integration notes share the limit out: the block takes 1% at the workload's
+power, fed from the TopMetal1 pins, and the chip grid the other 2%.
 
 Idle standard-cell power, with search off for a whole frame and no resource
 held, must be at most 15% of full load. In idle all four regions are gated,

@@ -16,6 +16,14 @@ gds = "build/back/final/cedch.gds"
 start = "signoff/cedch_1_3_frozen.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# IR DROP
+# The block takes 1% of the specification's 3% static drop per rail, and the
+# chip grid down to the TopMetal1 pins has the other 2%.
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
+
 # MACROS
 
 [[macro]]
