@@ -2,6 +2,7 @@
 module apb_regs (
   input  logic        apb_clk,
   input  logic        rst_n,
+  input  logic        clear_n,      // synchronous clear of the port flops
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -158,19 +159,26 @@ module apb_regs (
 
   // RESPONSE
   // The response is taken in the setup phase, so no port-to-port path passes the slave.
-  always_ff @(posedge apb_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // These flops drive ports, so they clear on an edge and have no clear pin.
+  always_ff @(posedge apb_clk) begin
+    if (!clear_n) begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
-      write_ok <= 1'b0;
     end else begin
       apb_pready <= 1'b1;
       if (setup) begin
         apb_pslverr <= refused;
         apb_prdata <= apb_pwrite ? 32'd0 : read_mux;
-        write_ok <= apb_pwrite & ~refused;
       end
+    end
+  end
+
+  always_ff @(posedge apb_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ok <= 1'b0;
+    end else if (setup) begin
+      write_ok <= apb_pwrite & ~refused;
     end
   end
 
@@ -235,12 +243,11 @@ module apb_regs (
     end
   end
 
-  // COMMIT, EVENTS AND INTERRUPT
+  // COMMIT AND EVENTS
   always_ff @(posedge apb_clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_q <= 1'b0;
       events <= 9'd0;
-      apb_irq <= 1'b0;
     end else begin
       commit_q <= do_write & (word == A_COMMIT);
       if (do_write & (word == A_EVENTS)) begin
@@ -248,6 +255,14 @@ module apb_regs (
       end else begin
         events <= events | {commit_done, apb_events};
       end
+    end
+  end
+
+  // INTERRUPT
+  always_ff @(posedge apb_clk) begin
+    if (!clear_n) begin
+      apb_irq <= 1'b0;
+    end else begin
       apb_irq <= |(events & irq_en);
     end
   end

@@ -56,31 +56,38 @@ module cedch
 
   logic core_rst_sync_n;
   logic core_rst_gate_n;
+  logic core_port_clear_n;
   logic iq_rst_sync_n;
   logic apb_rst_sync_n;
+  logic apb_port_clear_n;
 
-  rst_sync #(.STRETCH(16)) u_rst_core (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_sync_n),
-    .rst_n_gate(core_rst_gate_n)
+  // Two stages, the stretch and three retiming flops end each reset at edge 18
+  // of core_clk, 6 of iq_clk and 10 of apb_clk.
+  rst_sync #(.STRETCH(13)) u_rst_core (
+    .clk         (core_clk),
+    .rst_n_in    (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (core_rst_sync_n),
+    .rst_n_gate  (core_rst_gate_n),
+    .port_clear_n(core_port_clear_n)
   );
 
-  rst_sync #(.STRETCH(4)) u_rst_iq (
-    .clk       (iq_clk),
-    .rst_n_in  (iq_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (iq_rst_sync_n),
-    .rst_n_gate()
+  rst_sync #(.STRETCH(1)) u_rst_iq (
+    .clk         (iq_clk),
+    .rst_n_in    (iq_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (iq_rst_sync_n),
+    .rst_n_gate  (),
+    .port_clear_n()
   );
 
-  rst_sync #(.STRETCH(8)) u_rst_apb (
-    .clk       (apb_clk),
-    .rst_n_in  (apb_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (apb_rst_sync_n),
-    .rst_n_gate()
+  rst_sync #(.STRETCH(5)) u_rst_apb (
+    .clk         (apb_clk),
+    .rst_n_in    (apb_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (apb_rst_sync_n),
+    .rst_n_gate  (),
+    .port_clear_n(apb_port_clear_n)
   );
 
   // ============================================================
@@ -160,6 +167,7 @@ module cedch
   apb_regs u_apb_regs (
     .apb_clk         (apb_clk),
     .rst_n           (apb_rst_sync_n),
+    .clear_n         (apb_port_clear_n),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),
@@ -606,7 +614,7 @@ module cedch
 
   link_out #(.WIDTH(9)) u_link_ai (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .clear_n   (core_port_clear_n),
     .in_valid  (ai_req_valid),
     .in_ready  (ai_req_ready),
     .in_data   (ai_req_data),
@@ -617,7 +625,7 @@ module cedch
 
   link_out #(.WIDTH(21)) u_link_grant (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .clear_n   (core_port_clear_n),
     .in_valid  (grant_req_valid),
     .in_ready  (grant_req_ready),
     .in_data   (grant_req_data),
@@ -628,7 +636,7 @@ module cedch
 
   link_out #(.WIDTH(32)) u_link_path (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .clear_n   (core_port_clear_n),
     .in_valid  (path_req_valid),
     .in_ready  (path_req_ready),
     .in_data   (path_req_data),
@@ -639,7 +647,7 @@ module cedch
 
   link_in #(.WIDTH(21)) u_link_maci (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .clear_n   (core_port_clear_n),
     .in_valid  (maci_valid),
     .in_ready  (maci_ready),
     .in_data   (maci_data),

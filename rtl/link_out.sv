@@ -3,7 +3,7 @@ module link_out #(
   parameter int WIDTH = 32
 ) (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             clear_n,           // synchronous clear
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -31,8 +31,9 @@ module link_out #(
   end
 
   // CONTROL
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // out_valid drives the port, so the control flops clear on an edge and have no clear pin.
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
       in_ready <= 1'b0;
