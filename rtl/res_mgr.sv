@@ -206,7 +206,6 @@ module res_mgr (
   logic [63:0] ctx_word;            // state bits are rewritten, never read
   /* verilator lint_on UNUSEDSIGNAL */
   logic        hdr_target_held;
-  logic        hdr_target_first;
   logic        hdr_accept;
   logic        hdr_due;
   logic        hdr_drop_early;
@@ -218,8 +217,14 @@ module res_mgr (
   logic        hdr_keep;
   logic        hdr_write;
 
-  logic        grant_wait;          // ungated
-  logic [20:0] grant_hold;
+  logic        grant_wait;          // ungated, the grant queue is not empty
+  logic [20:0] grant_queue [32];    // waiting requests in arrival order
+  logic [4:0]  grant_head;          // ungated, oldest waiting request
+  logic [4:0]  grant_tail;          // ungated, next free entry
+  logic        grant_last;          // one request waits
+  logic        grant_enqueue;
+  logic        grant_dequeue;
+  logic [31:0] grant_waiting;       // ungated, resources with a request in the queue
   logic        grant_push;
   logic [4:0]  grant_push_res;
   logic        grant_out_free;
@@ -233,11 +238,9 @@ module res_mgr (
   logic        plist_write;
 
   // A header for a resource that is not held is dropped as soon as it is at the link head,
-  // also while another header is in flight. While a grant request waits, a first header is
-  // held back, because its own request would have no place.
+  // also while another header is in flight.
   assign hdr_target_held = held[hdr_data[20:16]] & ~expire[hdr_data[20:16]];
-  assign hdr_target_first = state[hdr_data[20:16]] == ALLOCATED;
-  assign hdr_accept = hdr_valid & (~hdr_target_held | (~hdr_busy & ~(grant_wait & hdr_target_first)));
+  assign hdr_accept = hdr_valid & (~hdr_target_held | ~hdr_busy);
   assign hdr_drop_early = hdr_accept & ~hdr_target_held;
   assign hdr_read = hdr_accept & hdr_target_held;
   assign hdr_ready = hdr_accept;
@@ -309,24 +312,43 @@ module res_mgr (
 
   // GRANT REQUEST
 
-  // A request that the grant link cannot take waits in its own register, so the pipeline
-  // goes on with headers for active resources.
+  // A request that the grant link cannot take at once joins a queue behind the older ones, so
+  // no header waits for the link. A resource has at most one request in the block and the
+  // link together, because it is not allocated again while one waits, so 32 entries suffice.
   assign grant_req_valid = grant_wait | hdr_write;
-  assign grant_req_data = grant_wait ? grant_hold : {hdr_res, hdr_ernti};
+  assign grant_req_data = grant_wait ? grant_queue[grant_head] : {hdr_res, hdr_ernti};
   assign grant_push = grant_req_valid & grant_req_ready;
   assign grant_push_res = grant_req_data[20:16];
+  assign grant_enqueue = hdr_write & (grant_wait | ~grant_req_ready);
+  assign grant_dequeue = grant_wait & grant_req_ready;
+  assign grant_last = grant_head + 5'd1 == grant_tail;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_wait <= 1'b0;
+      grant_head <= 5'd0;
+      grant_tail <= 5'd0;
+      grant_waiting <= 32'd0;
     end else begin
-      grant_wait <= grant_req_valid & ~grant_req_ready;
+      grant_wait <= grant_enqueue | (grant_wait & ~(grant_dequeue & grant_last));
+      if (grant_dequeue) begin
+        grant_head <= grant_head + 5'd1;
+      end
+      if (grant_enqueue) begin
+        grant_tail <= grant_tail + 5'd1;
+      end
+      for (int r = 0; r < 32; r++) begin
+        grant_waiting[r] <= (grant_waiting[r] & ~(grant_dequeue & (grant_push_res == 5'(r))))
+                          | (grant_enqueue & hdr_sel[r]);
+      end
     end
   end
 
+  // Every first header loads the entry at the tail, whether or not the link takes its request,
+  // to keep the link's ready off the enables. The entry counts only once the tail moves on.
   always_ff @(posedge clk_mgr) begin
     if (hdr_write) begin
-      grant_hold <= {hdr_res, hdr_ernti};
+      grant_queue[grant_tail] <= {hdr_res, hdr_ernti};
     end
   end
 
@@ -350,7 +372,7 @@ module res_mgr (
     end
   end
 
-  assign head_granted = (grant_wait & (grant_hold[20:16] == head))
+  assign head_granted = |(grant_waiting & head_hot)
                       | (grant_valid & (grant_out_res == head))
                       | (~grant_req_ready & (grant_skid_res == head));
 
@@ -611,6 +633,9 @@ module res_mgr (
   always @(posedge core_clk) begin
     if (rst_n & ram_enable) begin
       a_ctx_ram_gated: assert (en_mgr);
+    end
+    if (rst_n & grant_enqueue & ~grant_dequeue & grant_wait) begin
+      a_grant_queue_room: assert (grant_head != grant_tail);
     end
   end
   /* verilator lint_on SYNCASYNCNET */
