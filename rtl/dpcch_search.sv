@@ -37,64 +37,126 @@ module dpcch_search (
   logic [6:0]  queue_delay [4];
   logic [7:0]  queue_seq [4];
   logic [16:0] queue_pos [4];
-  logic [2:0]  queue_count;
+  logic [3:0]  queue_valid;
+  logic [3:0]  queue_free;          // lowest free entry
+  logic [5:0]  queued_first;        // pairs 01 02 03 12 13 23 from bit 0, high when the lower entry is older
+  logic [5:0]  pair_low;
+  logic [5:0]  pair_high;
+  logic [3:0]  older_than [4];      // entries queued before the indexed one
   logic        busy;                // ungated, a search or its list output in progress
-  logic        armed;
-  logic        start;
-  logic        passed;
-  logic        pop;
   logic        push;
   logic        push_counted;
-  logic [7:0]  seq_ahead;
-  logic [2:0]  push_slot;
 
-  assign job_ready = queue_count != 3'd4;
+  assign queue_free[0] = ~queue_valid[0];
+  assign queue_free[1] = queue_valid[0] & ~queue_valid[1];
+  assign queue_free[2] = &queue_valid[1:0] & ~queue_valid[2];
+  assign queue_free[3] = &queue_valid[2:0] & ~queue_valid[3];
+
+  assign job_ready = ~&queue_valid;
   assign push = job_valid & job_ready;
-  // A job whose result is from an older timebase is written past the queue's end
-  // and not counted, so it is dropped.
+  // A job whose result is from an older timebase is written but not marked valid,
+  // so it is dropped.
   assign push_counted = push & job_current;
 
-  assign armed = (queue_count != 3'd0) & (queue_seq[0] == smp_seq);
-  assign start = armed & smp_aligned & smp_strobe & (smp_pos == queue_pos[0]) & ~busy;
+  // QUEUE ORDER
+  // A pushed entry becomes the youngest of every pair it belongs to.
+  assign pair_low = {queue_free[2], queue_free[1], queue_free[1], queue_free[0], queue_free[0], queue_free[0]};
+  assign pair_high = {queue_free[3], queue_free[3], queue_free[2], queue_free[3], queue_free[2], queue_free[1]};
 
-  // A head job whose start the stream has passed (while another search ran) is dropped.
-  assign seq_ahead = smp_seq - queue_seq[0];
-  assign passed = (queue_count != 3'd0) & smp_aligned & smp_strobe & ~start
-                & (((seq_ahead != 8'd0) & ~seq_ahead[7]) | ((seq_ahead == 8'd0) & (smp_pos >= queue_pos[0])));
-  assign pop = start | passed;
-  assign push_slot = pop ? queue_count - 3'd1 : queue_count;
+  assign older_than[0] = {~queued_first[2], ~queued_first[1], ~queued_first[0], 1'b0};
+  assign older_than[1] = {~queued_first[4], ~queued_first[3], 1'b0, queued_first[0]};
+  assign older_than[2] = {~queued_first[5], 1'b0, queued_first[3], queued_first[1]};
+  assign older_than[3] = {1'b0, queued_first[5], queued_first[4], queued_first[2]};
+
+  // QUEUE COMPARES
+  // Every entry is compared with the stream sample here and acted on one cycle later,
+  // so the searcher takes the stream a cycle late from here on.
+  logic [3:0]  seq_same;
+  logic [7:0]  seq_ahead [4];
+  logic [3:0]  hit_now;
+  logic [3:0]  job_hit;             // the last sample was the job's start
+  logic [3:0]  job_reached;         // the stream is at or past the job's start
+  logic        job_due;
+  logic        armed;
+  logic        start;
+  logic [3:0]  first_hit;
+  logic [4:0]  start_res;
+  logic [6:0]  start_delay;
+  logic        stream_strobe;
+  logic        stream_aligned;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      seq_same[i] = queue_seq[i] == smp_seq;
+      seq_ahead[i] = smp_seq - queue_seq[i];
+      hit_now[i] = queue_valid[i] & smp_strobe & seq_same[i] & (queue_pos[i] == smp_pos);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_hit <= 4'd0;
+      job_reached <= 4'd0;
+      job_due <= 1'b0;
+      stream_strobe <= 1'b0;
+      stream_aligned <= 1'b0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        job_reached[i] <= queue_valid[i]
+                        & (((seq_ahead[i] != 8'd0) & ~seq_ahead[i][7]) | (seq_same[i] & (smp_pos >= queue_pos[i])));
+      end
+      job_hit <= hit_now;
+      job_due <= |hit_now;
+      stream_strobe <= smp_strobe;
+      stream_aligned <= smp_aligned;
+    end
+  end
+
+  // Every job at or past its start leaves the queue. Of the jobs whose start was the
+  // last sample, the one queued first starts if the searcher is idle, and the rest are dropped.
+  assign start = job_due & ~busy;
+
+  always_comb begin
+    start_res = 5'd0;
+    start_delay = 7'd0;
+    for (int i = 0; i < 4; i++) begin
+      first_hit[i] = job_hit[i] & ~|(job_hit & older_than[i]);
+      start_res = start_res | ({5{first_hit[i]}} & queue_res[i]);
+      start_delay = start_delay | ({7{first_hit[i]}} & queue_delay[i]);
+    end
+  end
 
   // An iq reset restarts the timebase, so queued jobs and a collection in progress
   // belong to slots that no longer come. They are dropped while smp_aligned is low,
   // and a job from a readout that ran across the reset is dropped too.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= 3'd0;
+      queue_valid <= 4'd0;
     end else if (!smp_aligned || !read_current) begin
-      queue_count <= 3'd0;
+      queue_valid <= 4'd0;
     end else begin
-      queue_count <= queue_count + {2'd0, push_counted} - {2'd0, pop};
+      queue_valid <= (queue_valid & ~job_reached) | (queue_free & {4{push_counted}});
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (push & (push_slot == 3'(i))) begin
+      if (push & queue_free[i]) begin
         queue_res[i] <= job_resource;
         queue_delay[i] <= job_delay;
         queue_seq[i] <= job_seq;
         queue_pos[i] <= job_pos;
-      end else if (pop & (i < 3)) begin
-        queue_res[i] <= queue_res[(i + 1) % 4];
-        queue_delay[i] <= queue_delay[(i + 1) % 4];
-        queue_seq[i] <= queue_seq[(i + 1) % 4];
-        queue_pos[i] <= queue_pos[(i + 1) % 4];
       end
+    end
+    if (push) begin
+      queued_first <= (queued_first & ~pair_low) | pair_high;
     end
   end
 
+  assign armed = |(queue_valid & seq_same);
+
   // Open in reset as well, so the gated flops are reset at power-up in simulation.
-  assign en_search = ~rst_gate_n | armed | busy;
+  assign en_search = ~rst_gate_n | armed | job_due | busy;
 
   // SAMPLE WINDOW AND CHIP TIMING
 
@@ -105,6 +167,7 @@ module dpcch_search (
   logic        take;
   logic        start_q;
   logic [15:0] take_q;              // one per window word
+  logic [31:0] stream_word;
   logic [31:0] word_q;
   logic        chip_done;
   logic [7:0]  chip;
@@ -114,10 +177,10 @@ module dpcch_search (
   logic [4:0]  job_res_now;
   logic [8:0]  job_base;            // delay of offset 0
 
-  assign take = smp_strobe & (start | collecting);
+  assign take = stream_strobe & (start | collecting);
 
-  // The stream is registered once inside the searcher, so the start compare does not
-  // drive the 512 window enables, and the window runs a cycle behind the stream.
+  // The take is registered before it drives the 512 window enables, so the window
+  // runs two cycles behind the stream.
   always_ff @(posedge clk_search or negedge rst_n) begin
     if (!rst_n) begin
       start_q <= 1'b0;
@@ -137,7 +200,8 @@ module dpcch_search (
   end
 
   always_ff @(posedge clk_search) begin
-    word_q <= smp_word;
+    stream_word <= smp_word;
+    word_q <= stream_word;
     for (int k = 0; k < 15; k++) begin
       if (take_q[k]) begin
         window[k] <= window[k + 1];
@@ -147,8 +211,8 @@ module dpcch_search (
       window[15] <= word_q;
     end
     if (start) begin
-      job_res_now <= queue_res[0];
-      job_base <= {2'd0, queue_delay[0]} - 9'd8;
+      job_res_now <= start_res;
+      job_base <= {2'd0, start_delay} - 9'd8;
     end
   end
 
@@ -168,7 +232,7 @@ module dpcch_search (
       last_symbol_end <= 1'b0;
       if (start) begin
         collecting <= 1'b1;
-      end else if (!smp_aligned) begin
+      end else if (!stream_aligned) begin
         collecting <= 1'b0;
       end
       if (start_q) begin
@@ -199,7 +263,7 @@ module dpcch_search (
 
       // An aborted search must leave no chip event behind the closing gate,
       // because the next job to open it would take that event for its own.
-      if (!smp_aligned) begin
+      if (!stream_aligned) begin
         chip_done <= 1'b0;
         symbol_end <= 1'b0;
         last_symbol_end <= 1'b0;
@@ -216,20 +280,29 @@ module dpcch_search (
   logic [24:0] code_x;
   logic [24:0] code_y;
   logic [23:0] code_number;
+  logic        code_load;
   logic        c1_next;
   logic        v_next;
   logic        v_bit;
   logic [31:0] c1_bit;
   logic [31:0] c1v_bit;
 
-  // The code number is registered in the start cycle and loaded a cycle later, well
-  // before the first chip completes.
+  // The code number is formed from the resource registered at the start and loaded
+  // two cycles after the start, well before the first chip completes.
   always_ff @(posedge clk_search) begin
-    code_number <= cfg_ul_code + {19'd0, queue_res[0]};
+    code_number <= cfg_ul_code + {19'd0, job_res_now};
+  end
+
+  always_ff @(posedge clk_search or negedge rst_n) begin
+    if (!rst_n) begin
+      code_load <= 1'b0;
+    end else begin
+      code_load <= start_q;
+    end
   end
 
   always_comb begin
-    if (start_q) begin
+    if (code_load) begin
       c1_next = ~code_number[0];
       v_next = ~(code_number[4] ^ code_number[7] ^ code_number[18]);
     end else begin
@@ -243,7 +316,7 @@ module dpcch_search (
   end
 
   always_ff @(posedge clk_search) begin
-    if (start_q) begin
+    if (code_load) begin
       code_x <= {1'b1, code_number};
       code_y <= {25{1'b1}};
     end else if (chip_done) begin
@@ -253,14 +326,14 @@ module dpcch_search (
   end
 
   always_ff @(posedge clk_search) begin
-    if (start_q | chip_done) begin
+    if (code_load | chip_done) begin
       v_bit <= v_next;
     end
   end
 
   for (genvar h = 0; h < 32; h++) begin : g_code
     (* keep *) always_ff @(posedge clk_search) begin
-      if (start_q | chip_done) begin
+      if (code_load | chip_done) begin
         c1_bit[h] <= c1_next;
         c1v_bit[h] <= c1_next ^ v_next;
       end
@@ -605,7 +678,7 @@ module dpcch_search (
     end else begin
       if (start) begin
         busy <= 1'b1;
-      end else if (collecting & ~smp_aligned) begin
+      end else if (collecting & ~stream_aligned) begin
         busy <= 1'b0;
       end
       if (search_done) begin
