@@ -77,8 +77,8 @@
       "+test=queue,probe_pool_full,probe_ai_hold_queue_full,probe_grant_hold_queue_full,probe_grant_wait_first",
       "+test=rollover,probe_grant_wait_pool_head",
       "+test=probe_timeout",
-      "+test=stalls,probe_timeout_commit,probe_path_hold_queue_full,probe_ai_hold_current",
-      "+test=symbols,handover,probe_iq_reset_result_flush"
+      "+test=stalls,probe_timeout_commit,probe_path_hold_queue_full,probe_ai_hold_current,probe_grant_wait_restart",
+      "+test=symbols,handover,probe_iq_reset_result_flush,probe_search_start_order,probe_search_start_beyond"
     ]
   },
   "spec": "doc/plan.rst",

@@ -37,6 +37,8 @@ module cedch_tb;
   localparam logic [7:0] OP_TEST_RESET = 8'h19;
   localparam logic [7:0] OP_TEST_RESET_ALL = 8'h1A;
   localparam logic [7:0] OP_HEADER_QUEUE = 8'h1B;
+  localparam logic [7:0] OP_READ_FIELD = 8'h20;
+  localparam logic [7:0] OP_PATH_COUNT = 8'h21;
 
   localparam int LINK_AI = 1;
   localparam int LINK_GRANT = 2;
@@ -796,6 +798,55 @@ module cedch_tb;
     wait (iq_reset_done);
   endtask
 
+  // NAMED CHECKS
+
+  string event_names [9] = '{"allocation made", "slot result dropped", "header dropped", "E-RNTI mismatch",
+                             "resource released on timeout", "sample overflow", "slot lost",
+                             "detection not allocated", "commit done"};
+
+  function automatic string field_name(input logic [11:0] address, input logic [31:0] mask);
+    case (address)
+      12'h034: if (mask == 32'h0000_3F00) return "STATUS[13:8] (resources held)";
+      12'h038: begin
+        for (int index = 0; index < 9; index++) begin
+          if (mask == 32'(1) << index) return $sformatf("EVENTS[%0d] (%s)", index, event_names[index]);
+        end
+      end
+      12'h040: return "CNT_HEADER (headers dropped)";
+      12'h04C: return "CNT_ALLOC (detections not allocated)";
+      default: ;
+    endcase
+    return $sformatf("register %h under mask %h", address, mask);
+  endfunction
+
+  function automatic logic [31:0] field_value(input logic [31:0] data, input logic [31:0] mask);
+    logic [31:0] value;
+    value = data & mask;
+    for (int index = 0; index < 32 && !mask[0]; index++) begin
+      value = value >> 1;
+      mask = mask >> 1;
+    end
+    return value;
+  endfunction
+
+  task automatic read_field(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    logic error;
+    apb_read(address, data, error);
+    if (error !== 1'b0) fail($sformatf("read of %s returned pslverr", field_name(address, mask)));
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s reads %0d, expected %0d", field_name(address, mask), field_value(data, mask),
+                     field_value(expected, mask)));
+    end
+  endtask
+
+  // Path lists that each resource has ended on the path link since the last clear
+  int resource_lists [32];
+
+  always @(posedge core_clk) begin
+    if (path_valid === 1'b1 && path_ready && path_data[31]) resource_lists[path_data[29:25]]++;
+  end
+
   // SCRIPT PLAYER
 
   task automatic play();
@@ -942,6 +993,17 @@ module cedch_tb;
           if (header_busy || header_queue.size() > 0) fail("a queued header was never taken");
           finished = 1'b1;
           return;
+        end
+        OP_READ_FIELD: read_field(a[11:0], b, c);
+        OP_PATH_COUNT: begin
+          if (c[0] == 1'b0) begin
+            for (int resource = 0; resource < 32; resource++) resource_lists[resource] = 0;
+          end else if (resource_lists[a[4:0]] < int'(b)) begin
+            fail($sformatf("resource %0d has sent %0d path lists, expected %0d, so a search job was dropped or never started",
+                           a[4:0], resource_lists[a[4:0]], b));
+          end else if (resource_lists[a[4:0]] > int'(b)) begin
+            fail($sformatf("resource %0d has sent %0d path lists, expected %0d", a[4:0], resource_lists[a[4:0]], b));
+          end
         end
         default: fail($sformatf("unknown script operation %h", code));
       endcase

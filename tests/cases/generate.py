@@ -66,6 +66,8 @@ OP_READY_AT = 0x18
 OP_TEST_RESET = 0x19
 OP_TEST_RESET_ALL = 0x1A
 OP_HEADER_QUEUE = 0x1B
+OP_READ_FIELD = 0x20
+OP_PATH_COUNT = 0x21
 
 LINK_AI = 1
 LINK_GRANT = 2
@@ -427,7 +429,11 @@ class Case:
                "fields": dict(fields), "dpcch": None}
         self.jobs.append(job)
         slot["job"] = job
-        if target < len(self.slots):
+        if target < len(self.slots) and 2 * fields["dpcch_chips"] + delay - 8 >= self.slots[target]["length"]:
+            # A slot made shorter by a commit can end before the job's position, so the stream never
+            # reaches its start and the job is dropped with no list once its slot has passed
+            job["end"] = self.slots[target]["start"] + self.slots[target]["length"]
+        elif target < len(self.slots):
             start = self.slots[target]["start"] + 2 * fields["dpcch_chips"] + delay - 8
             job["start"] = start
             end = start + 512 * fields["symbols"] + 14
@@ -2865,6 +2871,131 @@ def probe_grant_wait_apb_reset():
     return case
 
 
+def read_field(case, index, name, mask):
+    """Reads one register field against the model, and a failure names the field."""
+    def read(case, time):
+        case.op(int(time), OP_READ_FIELD, ADDRESS[name], case.model_register(name), mask)
+    case.at(index + 0.3, read)
+
+
+def path_count(case, index, resource, count):
+    case.op(index, OP_PATH_COUNT, resource, count, 1)
+
+
+HELD_MASK = 0x3F00
+
+
+def probe_search_start_order():
+    period = 900
+    case = Case("probe_search_start_order", 1378, 6 * 2 * period + 64, "+test=probe_search_start_order")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
+    startup(case, bench_config(period=period, guard=0, timeout=4, dpcch_slots=2, dpcch_chips=800), guarded)
+    case.op(0, OP_PATH_COUNT, 0, 0, 0)
+
+    # The user of slot 2 is searched in slot 4 from position 1,653. DPCCH_START then drops to one
+    # slot and 10 chips, so the user of slot 3 is searched in slot 4 as well, from position 14. Its
+    # job is queued behind the first one but starts first, while the searcher is idle.
+    made, start = case.layout(0, 3, case.staged, {2: (6, 61)})
+    commit_at = made[2]["start"] + 1000
+    case.write(commit_at, "DPCCH_START", (1 << 16) | 10)
+    case.commit(commit_at)
+    more, end = case.layout(start, 3, config_fields(case.apb), {0: (11, 2)})
+    made += more
+
+    def allocated(case, slot, resource, signature, delay, time):
+        job = slot["job"]
+        case.transmit_dpcch(job, multipath(case))
+        if slot["number"] == 3:
+            path_count(case, made[4]["start"] + 700, resource, 1)
+        else:
+            path_count(case, made[4]["start"] + 700, resource, 0)
+            path_count(case, made[5]["start"] + 600, resource, 1)
+
+    case.on_allocation = allocated
+    periodic_checks(case, made[1:])
+    finish(case, end)
+    return case
+
+
+def probe_search_start_beyond():
+    long_period = 1296
+    short_period = 479
+    total = 2 * 2 * long_period + 4 * 2 * short_period + 64
+    case = Case("probe_search_start_beyond", 1375, total, "+test=probe_search_start_beyond")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
+    startup(case, bench_config(period=long_period, guard=0, timeout=4, dpcch_slots=2, dpcch_chips=847), guarded)
+    case.op(0, OP_PATH_COUNT, 0, 0, 0)
+
+    # The user of slot 1 is searched in slot 3 from position 1,700. A commit of P = 479 with one
+    # slot and 265 chips then makes slot 3 only 958 samples long, so that job never starts. The
+    # users of slots 2 and 3, queued behind it, are searched in slots 3 and 4 while the searcher
+    # is idle.
+    made, start = case.layout(0, 2, case.staged, {1: (9, 14)})
+    commit_at = made[1]["start"] + 1000
+    case.configure(commit_at, TIMING=timing_word(BENCH_LOG_L, short_period), DPCCH_START=(1 << 16) | 265)
+    case.commit(commit_at)
+    more, end = case.layout(start, 4, config_fields(case.apb), {0: (3, 40), 1: (13, 100)})
+    made += more
+
+    def allocated(case, slot, resource, signature, delay, time):
+        job = slot["job"]
+        number = slot["number"]
+        if job.get("start") is not None:
+            case.transmit_dpcch(job, multipath(case))
+        if number == 2:
+            path_count(case, made[4]["start"] + 300, resource, 1)
+        else:
+            path_count(case, made[5]["start"] + 400, resource, 0 if number == 1 else 1)
+
+    case.on_allocation = allocated
+    periodic_checks(case, made[1:])
+    finish(case, end)
+    return case
+
+
+def probe_grant_wait_restart():
+    slots = 16
+    case = Case("probe_grant_wait_restart", 1376, slots * 1024 + 64, "+test=probe_grant_wait_restart")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH) | (1 << mg.EVENT_SLOT_LOST)
+    startup(case, bench_config(guard=0, timeout=8), guarded)
+    preambles = {number: ((5 * number + 2) % 16, (43 * number + 7) % 128) for number in range(2, 7)}
+    made, end = case.layout(0, slots, case.staged, preambles)
+
+    # The grant of the user of slot 2 leaves before the grant link is held. The first headers of the
+    # users of slots 3 to 5 fill the link and grant_hold, and the one of the user of slot 6 waits at
+    # the head of the port register. The user of slot 2 then sends its recorded E-RNTI at a count of
+    # 5, which must restart its timeout, so that it is not released at the boundary of slot 10 before
+    # the link is released and is released at the boundary of slot 15 instead.
+    hold_from = made[3]["start"]
+    release = made[10]["start"] + 300
+    hold_link(case, LINK_GRANT, hold_from, release)
+
+    def allocated(case, slot, resource, signature, delay, time):
+        number = slot["number"]
+        data = (resource << 16) | (0xB000 + 0x101 * number)
+        sends = [slot["start"] + 960]
+        if number == 2:
+            sends.append(made[7]["start"] + 100)
+        if number == 6:
+            # Its first header may be taken at once or after the release, so its timer is restarted
+            # once more after the release to give one release boundary for both
+            sends.append(made[11]["start"] + 600)
+        for index in sends:
+            queue_header(case, index, data, HEADER_AT_ONCE)
+            case.event(index + 0.25, "header", data)
+
+    case.on_allocation = allocated
+    for number in (10, 15):
+        read_field(case, made[number]["start"] + 100, "STATUS", HELD_MASK)
+        read_field(case, made[number]["start"] + 100, "EVENTS", 1 << mg.EVENT_RELEASE)
+    read_field(case, release + 60, "CNT_HEADER", 0xFFFF)
+    read_field(case, release + 60, "EVENTS", 1 << mg.EVENT_HEADER_DROPPED)
+    periodic_checks(case, made[1:])
+    finish(case, end)
+    widen_held(case, LINK_GRANT, hold_from, release, GRANT_SLACK)
+    return case
+
+
 BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset_iq": reset_iq,
             "reset_apb": reset_apb, "limits": limits, "stalls": stalls, "races": races,
             "queue": queue, "symbols": symbols, "handover": handover, "rollover": rollover,
@@ -2892,7 +3023,10 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_restart_timeout": probe_restart_timeout,
             "probe_grant_wait_core_reset": probe_grant_wait_core_reset,
             "probe_grant_wait_pool_head": probe_grant_wait_pool_head,
-            "probe_grant_wait_apb_reset": probe_grant_wait_apb_reset}
+            "probe_grant_wait_apb_reset": probe_grant_wait_apb_reset,
+            "probe_search_start_order": probe_search_start_order,
+            "probe_search_start_beyond": probe_search_start_beyond,
+            "probe_grant_wait_restart": probe_grant_wait_restart}
 
 
 def main():
