@@ -340,20 +340,9 @@ alone at any time. At power-up we recommend this order:
 The core must be out of reset when the stream starts, because samples are
 dropped while it is in reset and the timebase would then start late.
 
-With release 1.2 only, keep ``ai_ready`` high from the assertion of
-``iq_rst_n`` to the first slot mark after it. There a detection that waits
-for the AI link across an iq reset, and is taken after the first readout of
-the new timebase has started, gets a search job from the old timebase that
-blocks the searcher for up to 128 slots. From release 1.3 on the link may be
-held across an iq reset, and such a user is indicated and allocated with no
-path list (interface note, Links).
-
-From release 2.0 on the grant link may also be held not-ready for any time.
-A grant request that waits holds back only first headers behind it, and
-allocation, path lists and timeouts go on (interface note, MAC-i header
-link). Up to release 1.3 a grant link held for over a slot stopped
-allocation and the path output, and ``maci_ready`` fell behind the waiting
-header, so a chip running 1.x should keep ``grant_ready`` high.
+The AI and grant links may be held not-ready for any time, also across an iq
+reset. Requests wait in the block and nothing else stops (interface note,
+Links and MAC-i header link).
 
 In functional mode a pulse of one cycle of the domain's own clock is enough.
 With ``test_mode`` high the chip's test controller must keep to the rules of

@@ -190,17 +190,13 @@ another header, in the cycle after that one is taken.
   cycle A.
 - A header for a held resource is taken at the earliest five cycles after the
   header for a held resource before it (at its A + 5).
-- While a grant request waits in the block, a first header (its resource
-  allocated and not yet active) is not taken until the request has entered the
-  grant link.
 
 A header that cannot be taken holds back the ones behind it. With no header
 ahead, A = T + 1. Behind one header for a held resource, A is at most T + 5,
-and behind two at most T + 9. Behind a first header that waits for a grant
-request, A has no bound. A slot mark in any cycle from T + 1 to A acts before
-the header. ``maci_ready`` falls in the cycle after a second header enters the
-register while the first has not been taken, so a header that is dropped never
-holds it low on its own.
+and behind two at most T + 9, whatever the grant link does. A slot mark in any
+cycle from T + 1 to A acts before the header. ``maci_ready`` falls in the cycle
+after a second header enters the register while the first has not been taken,
+so a header that is dropped never holds it low on its own.
 
 .. list-table::
    :header-rows: 1
@@ -212,24 +208,18 @@ holds it low on its own.
    * - A + 4
      - E-RNTI compared, timeout restarted or MISMATCH bit set, every effect on
        the resource made, the grant request of a first header handed to the
-       grant link, or kept in the block while the link has no room
+       grant link, or queued in the block behind older requests
    * - A + 5
      - ``grant_valid`` at the port at the earliest, and the next header for a
        held resource can be taken
 
-A grant request that waits in the block, or in the grant link, delays nothing
-else. Allocation, path lists, timeouts and releases go on, and headers for
-active resources are handled as usual. The resource of a waiting request is
-not allocated again until the request has left on ``grant_valid``.
-
-This is the behaviour from release 2.0 on. Up to release 1.3 a first header
-whose grant request found the grant link full stayed in the header
-pipeline, which stopped allocation and the path output until the link took
-the request, and ``maci_ready`` fell behind it also for headers that were
-then dropped. A header taken one to four cycles before the slot mark that
-released its resource was dropped and counted, and the resource was
-released. A resource whose grant request still waited could also be
-allocated again (design review, DR56, DR60, DR62 and DR76).
+Grant requests leave on ``grant_valid`` in the order in which their first
+headers were taken. ``grant_ready`` may be held low for any time. The block
+queues the requests that the grant link cannot take, up to one for each
+resource, and loses none except at a core reset. A waiting request delays
+nothing else: allocation, path lists, timeouts, releases and every header go
+on as usual. The resource of a waiting request is not allocated again until
+the request has left on ``grant_valid``.
 
 Test ports (west edge)
 ----------------------
@@ -460,8 +450,8 @@ When requests meet
      - dropped and counted in CNT_HEADER, EVENTS[2]. ``maci_ready`` stays high
        unless a header for a held resource waits ahead of it
    * - a first header while the grant link has no room
-     - its grant request waits in the block and is sent in order, as in
-       MAC-i header link
+     - taken as usual, and its grant request waits in the block behind older
+       ones and is sent in order
    * - a detection while the grant request of the pool head still waits, in
        the block or in the grant link
      - not allocated, counted in CNT_ALLOC and EVENTS[7], as for a head in
@@ -483,6 +473,14 @@ When requests meet
      - its requests wait in the link, nothing upstream of the result register stalls
    * - the path link held not-ready with more than two entries of a path list to send, past the DPCCH start of a queued job
      - the link takes two entries and the searcher holds the rest, so that job is dropped with no path list and is not counted
+   * - DPCCH search jobs queued out of the order of their starts
+     - each job starts at its own start if the searcher is idle then
+   * - two DPCCH search jobs with one start
+     - the job queued first is searched, and the other gets no path list
+   * - a DPCCH search job whose start lies past the end of its slot, after a
+       commit that shortened P
+     - dropped with no path list at the next slot, and no other job waits for
+       it
    * - a commit write in the last cycle before a slot boundary
      - the set becomes active at the next flagged mark, never part-way through a slot
    * - an APB access while the core or iq domain is in reset

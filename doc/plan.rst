@@ -279,22 +279,19 @@ Grant wait
 ~~~~~~~~~~
 
 When the grant link cannot take a first header's request in stage 3, the
-request moves to a register of its own (``grant_hold``, with ``grant_wait``
-set) and waits there until the link has room. The pipeline is then free again.
-While the request waits:
-
-- Headers for active resources pass the pipeline as usual, and headers for
-  resources not held are dropped as usual.
-- A first header (its resource allocated and not yet active) is not taken,
-  because its request would have no place. It and the headers behind it wait
-  in the MAC-i link register, and ``maci_ready`` falls once two are queued.
-- Allocation, the path output, the timeouts and the pool run as usual.
+request joins a queue of its own (``grant_queue``) behind the older ones, and
+the link takes requests from the queue in order once it has room. The pipeline
+is free again at once, so no header waits for the grant link. Headers,
+allocation, the path output, the timeouts and the pool run as usual while
+requests wait.
 
 A grant request must never reach a new user of its resource. A resource whose
-grant request still waits, in ``grant_hold`` or in either register of the grant
-link, is therefore not allocated again. The manager keeps a copy of the
-resource field of each grant link register, and the registered guard check of
-the pool head also fails while the head has a request waiting. The detection is
+grant request still waits, in the queue or in either register of the grant
+link, is therefore not allocated again. Each resource thus has at most one
+request in the block and the link together, so 32 queue entries are always
+enough. A mask of the resources in the queue (``grant_waiting``) and a copy of
+the resource field of each grant link register make the registered guard check
+of the pool head fail while the head has a request waiting. The detection is
 then counted in CNT_ALLOC as for a head in guard.
 
 The head is kept decoded (``head_hot``) beside ``pool[0]``, and each timer has
@@ -349,23 +346,33 @@ configuration is active from the cycle after its mark.
      - the POOL timeout in force at that mark was 0 or 1
    * - ``grant_wait``
      - ungated
-     - a grant request waits in ``grant_hold``
-   * - ``grant_hold[20:0]``
+     - the grant queue is not empty
+   * - ``grant_queue[32]``
      - manager
-     - the waiting request {resource, E-RNTI}, loaded in stage 3
+     - waiting requests {resource, E-RNTI} in arrival order, each loaded in
+       stage 3
+   * - ``grant_head``, ``grant_tail``
+     - ungated
+     - oldest waiting request and next free entry
+   * - ``grant_waiting[31:0]``
+     - ungated
+     - resources with a request in the queue
    * - ``grant_out_res``, ``grant_skid_res``
      - ungated
      - resource fields of the two grant link registers
 
-The waiting request needs no manager clock, because ``grant_hold`` only holds
-and ``grant_wait`` and the copies of the grant link are on the ungated branch.
-``grant_wait`` is therefore not part of ``en_mgr``.
+The waiting requests need no manager clock, because the queue entries are
+written only in stage 3 and the pointers, the mask and the copies of the grant
+link are on the ungated branch. ``grant_wait`` is therefore not part of
+``en_mgr``.
 
 DPCCH searcher
 --------------
 
-A job starts when the broadcast sample stream reaches the job's slot and
-position. From then on the searcher keeps a 16-sample window for each antenna.
+Every queued job is compared with the broadcast sample stream, and a job
+starts when the stream reaches its own slot and position while the searcher is
+idle, whatever its place in the queue. Of jobs with one start, the one queued
+first starts. From then on the searcher keeps a 16-sample window for each antenna.
 Chip i of the DPCCH, offset o (0 to 15), is the sample at the start position
 plus 2i + o, so offset o stands for delay (preamble delay - 8 + o).
 
@@ -389,8 +396,17 @@ job's start until the last entry of the list has entered the path link, so a
 list that waits for ``path_ready`` keeps it from starting another job. A queued
 job whose start the stream passes while the searcher is busy is dropped without
 a path list and is not counted. Its user has had the AI, and its resource stays
-held until its timeout or a header. A job whose start has already passed when
-it is queued is dropped in the same way. A set that becomes active during a
+held until its timeout or a header. These jobs are dropped in the same way:
+
+- a job whose start has already passed when it is queued;
+- a job with the start of a job queued before it;
+- a job whose position lies past the end of its slot, after a commit that
+  shortened P, which holds its entry until the first sample of a later slot
+  but delays no other job.
+
+A slot 1 to 127 behind the stream's sequence number (mod 256) counts as passed,
+and one 128 to 255 behind as still to come. The compares are registered, so the
+searcher takes the stream one cycle late. A set that becomes active during a
 search applies to it from then on, except UL_CODE, which is taken at the start.
 
 An iq reset drops every queued job and stops a collection in progress, with no
@@ -482,7 +498,8 @@ buffer of the ungated branch.
      - readout and its pipeline tail
    * - ``u_gate_search``
      - ``dpcch_search``
-     - a job armed for the current slot, or a search in progress
+     - a job queued for the current slot, the cycle after a job's start
+       sample, or a search in progress
    * - ``u_gate_mgr``
      - ``res_mgr`` and the context RAM
      - a resource held, a result waiting, a header waiting or in the header pipeline, a path list waiting, or a slot boundary
