@@ -37,6 +37,9 @@ module cedch_tb;
   localparam logic [7:0] OP_TEST_RESET = 8'h19;
   localparam logic [7:0] OP_TEST_RESET_ALL = 8'h1A;
   localparam logic [7:0] OP_HEADER_QUEUE = 8'h1B;
+  localparam logic [7:0] OP_APB_HOLD = 8'h20;
+  localparam logic [7:0] OP_READ_NAMED = 8'h21;
+  localparam logic [7:0] OP_RESET_EDGE = 8'h22;
 
   localparam int LINK_AI = 1;
   localparam int LINK_GRANT = 2;
@@ -46,6 +49,7 @@ module cedch_tb;
   localparam int IQ_FIRST_SAMPLE_EDGE = 32;
   localparam int IQ_TEST_FIRST_SAMPLE_EDGE = 26;  // test_mode high, synchroniser and stretch bypassed
   localparam int APB_RESET_EDGES = 10;
+  localparam int RESET_PORT_EDGES = 3;           // edge after a reset port falls at which the ports show it
 
   localparam logic [11:0] ADDR_COMMIT = 12'h030;
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -386,8 +390,43 @@ module cedch_tb;
     if (apb_start_edges < 2) apb_start_edges <= apb_start_edges + 1;
   end
 
+  // A reset shows at the ports from the third rising edge of its own clock after its port falls, so a
+  // transfer may still complete at the edges before. Time zero counts as a fall.
+  int core_fall_edges = 0;
+  int apb_fall_edges = 0;
+  realtime core_fall = 0;
+  realtime apb_fall = 0;
+
+  always @(negedge core_rst_n) begin
+    core_fall = $realtime;
+    core_fall_edges = 0;
+  end
+
+  always @(negedge apb_rst_n) begin
+    apb_fall = $realtime;
+    apb_fall_edges = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_fall_edges < RESET_PORT_EDGES) core_fall_edges <= core_fall_edges + 1;
+  end
+
+  always @(posedge apb_clk) begin
+    if (apb_fall_edges < RESET_PORT_EDGES) apb_fall_edges <= apb_fall_edges + 1;
+  end
+
   always @(posedge core_clk) begin
     if (core_start_edges < 2) begin
+      ai_stalled <= 1'b0;
+      grant_stalled <= 1'b0;
+      path_stalled <= 1'b0;
+    end else if (core_fall_edges < RESET_PORT_EDGES) begin
+      if (ai_valid === 1'b1 && ai_ready) check_transfer(LINK_AI, 32'(ai_data));
+      if (grant_valid === 1'b1 && grant_ready) check_transfer(LINK_GRANT, 32'(grant_data));
+      if (path_valid === 1'b1 && path_ready) begin
+        check_transfer(LINK_PATH, path_data);
+        if (path_data[31]) path_lists++;
+      end
       ai_stalled <= 1'b0;
       grant_stalled <= 1'b0;
       path_stalled <= 1'b0;
@@ -448,7 +487,13 @@ module cedch_tb;
   end
 
   always @(posedge apb_clk) begin
-    if (apb_start_edges >= 2 && apb_in_reset && apb_pready !== 1'b0) fail("apb_pready not low in APB reset");
+    if (apb_start_edges >= 2 && apb_in_reset && apb_fall_edges >= RESET_PORT_EDGES && apb_pready !== 1'b0) begin
+      fail("apb_pready not low in APB reset");
+    end
+    if (apb_start_edges >= 2 && apb_in_reset && apb_fall_edges >= RESET_PORT_EDGES &&
+        (apb_pslverr !== 1'b0 || apb_irq !== 1'b0 || apb_prdata !== 32'h0)) begin
+      fail($sformatf("APB outputs not low in APB reset (pslverr %b irq %b prdata %h)", apb_pslverr, apb_irq, apb_prdata));
+    end
     if (!apb_in_reset && irq_guard && apb_irq !== 1'b0) begin
       fail("apb_irq raised by an event that must not occur");
       irq_guard = 1'b0;
@@ -796,6 +841,367 @@ module cedch_tb;
     wait (iq_reset_done);
   endtask
 
+  // APB RESET HELD OVER AN IQ RESET
+
+  // apb_rst_n is held low until sample release_at. With power_up the core and iq domains are reset inside it
+  // and the stream starts with its first sample at iq_clk edge 32, otherwise only the iq domain is reset
+  // inside it and the stream goes on. The first transfer after the release is an ID read.
+  task automatic apb_hold(input bit power_up, input int iq_cycles, input int release_at);
+    logic [31:0] data;
+    logic error;
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    if (power_up) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      stream_on = 1'b1;
+      iq_reset_done = 1'b0;
+      iq_reset_cycles = iq_cycles;
+      wait (iq_rst_n === 1'b0);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      wait (iq_reset_done);
+    end else begin
+      reset_iq(iq_cycles);
+    end
+    if (position < release_at) wait (position >= release_at);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    repeat (APB_RESET_EDGES) @(posedge apb_clk);
+    apb_read(ADDR_ID, data, error);
+    if (data !== ID_VALUE || error !== 1'b0) begin
+      fail($sformatf("ID read in the first cycle after the APB reset gave %h, pslverr %b", data, error));
+    end
+  endtask
+
+  // NAMED CHECKS
+
+  localparam int NAMED_TIMEBASE = 1;
+  localparam int NAMED_SET_EARLY = 2;
+  localparam int NAMED_HEADER_KEPT = 3;
+
+  function automatic string named_reason(input int message);
+    case (message)
+      NAMED_TIMEBASE: return "the timebase did not start at the first sample at iq_clk edge 32 after the iq reset";
+      NAMED_SET_EARLY: return {"a preamble was indicated in the slot that runs with the defaults, so the core made ",
+                               "the committed set active a slot before the iq domain applied its P"};
+      NAMED_HEADER_KEPT: return "a header taken up to the edge at which the core reset reached the ports was counted after it";
+      default: return "unexpected value";
+    endcase
+  endfunction
+
+  function automatic string detection_text(input logic [31:0] value);
+    if (value[31] !== 1'b1) return "no detection";
+    return $sformatf("signature %0d at delay %0d on resource %0d", value[19:16], value[14:8], value[4:0]);
+  endfunction
+
+  task automatic read_named(input logic [11:0] address, input int message, input logic [31:0] expected,
+                            input logic [31:0] mask);
+    logic [31:0] data;
+    logic error;
+    apb_read(address, data, error);
+    if (error !== 1'b0) fail($sformatf("read of %h returned pslverr", address));
+    if ((data & mask) === (expected & mask)) return;
+    if (address == 12'h054) begin
+      fail($sformatf("LAST_DET shows %s, expected %s: %s", detection_text(data), detection_text(expected),
+                     named_reason(message)));
+    end else begin
+      fail($sformatf("register %h reads %h, expected %h: %s", address, data, expected, named_reason(message)));
+    end
+  endtask
+
+  // PORT OUTPUTS AT CLOCK EDGES
+
+  // Once armed, an output may change only in the time step of a rising edge of its own clock. Each
+  // output is reported once a case.
+  bit edge_watch = 1'b0;
+  bit [10:0] edge_reported = '0;
+
+  task automatic edge_check(input int number, input string name, input bit apb_side);
+    realtime rise;
+    realtime fall;
+    string clock;
+    string reset;
+    rise = apb_side ? apb_rise : core_rise;
+    fall = apb_side ? apb_fall : core_fall;
+    clock = "core_clk";
+    reset = "core_rst_n";
+    if (apb_side) begin
+      clock = "apb_clk";
+      reset = "apb_rst_n";
+    end
+    if (!edge_watch || edge_reported[number] || $realtime == rise) return;
+    edge_reported[number] = 1'b1;
+    fail($sformatf("%s changed %0.3f ns after the last %s edge and %0.3f ns after %s last fell, not at a rising edge of its clock",
+                   name, $realtime - rise, clock, $realtime - fall, reset));
+  endtask
+
+  always @(ai_valid) edge_check(0, "ai_valid", 1'b0);
+  always @(ai_data) edge_check(1, "ai_data", 1'b0);
+  always @(grant_valid) edge_check(2, "grant_valid", 1'b0);
+  always @(grant_data) edge_check(3, "grant_data", 1'b0);
+  always @(path_valid) edge_check(4, "path_valid", 1'b0);
+  always @(path_data) edge_check(5, "path_data", 1'b0);
+  always @(maci_ready) edge_check(6, "maci_ready", 1'b0);
+  always @(apb_prdata) edge_check(7, "apb_prdata", 1'b1);
+  always @(apb_pready) edge_check(8, "apb_pready", 1'b1);
+  always @(apb_pslverr) edge_check(9, "apb_pslverr", 1'b1);
+  always @(apb_irq) edge_check(10, "apb_irq", 1'b1);
+
+  // RESETS BETWEEN TWO CLOCK EDGES
+
+  function automatic logic [3:0] core_ports();
+    return {maci_ready, path_valid, grant_valid, ai_valid};
+  endfunction
+
+  function automatic string core_port_names(input logic [3:0] ports);
+    string names [4] = '{"ai_valid", "grant_valid", "path_valid", "maci_ready"};
+    string text;
+    text = "";
+    for (int port = 0; port < 4; port++) begin
+      if (ports[port] !== 1'b0) text = {text, text == "" ? "" : ", ", names[port]};
+    end
+    return text;
+  endfunction
+
+  // core_rst_n falls phase/256 of a period after a rising edge of core_clk and rises length/256 of a period
+  // later. The ports keep their state over the first two edges after the fall, are low from edge 3 until
+  // the internal reset ends at edge 18 after the release, and maci_ready is high after edge 19. With
+  // traffic a header for a free resource is offered from two cycles before the fall until the first
+  // transfer after the reset, so a header taken up to edge 3 is lost with the core state.
+  task automatic core_reset_edge(input int phase, input int length, input bit traffic, input logic [20:0] header);
+    logic [3:0] held;
+    logic [3:0] ports;
+    int edges;
+    int release_edge;
+    int after_release;
+    bit taken;
+    bit reported;
+    realtime pulse;
+    edge_watch = 1'b1;
+    if (traffic) begin
+      @(negedge core_clk);
+      maci_valid = 1'b1;
+      maci_data = header;
+      repeat (2) @(negedge core_clk);
+    end
+    @(posedge core_clk);
+    #(core_period * real'(phase) / 256.0);
+
+    // Valids held by a ready low, and maci_ready while dropped headers pass, must stay high until edge 3
+    held = core_ports() & {traffic, ready_mode[LINK_PATH] == 0, ready_mode[LINK_GRANT] == 0, ready_mode[LINK_AI] == 0};
+    pulse = core_period * real'(length) / 256.0;
+    core_rst_n = 1'b0;
+    fork
+      begin
+        #(pulse);
+        core_rst_n = 1'b1;
+      end
+    join_none
+
+    edges = 0;
+    release_edge = 0;
+    reported = 1'b0;
+    forever begin
+      @(posedge core_clk);
+      edges++;
+      if (release_edge == 0 && core_rst_n === 1'b1) release_edge = edges;
+      after_release = release_edge == 0 ? 0 : edges - release_edge + 1;
+      taken = traffic && after_release > CORE_RESET_EDGES + 1 && maci_valid && maci_ready === 1'b1;
+      #0.001;
+      ports = core_ports();
+      if (edges < RESET_PORT_EDGES) begin
+        if ((ports & held) !== held && !reported) begin
+          reported = 1'b1;
+          fail($sformatf("%s low after core_clk edge %0d after core_rst_n fell, expected unchanged until edge %0d",
+                         core_port_names(held & ~ports), edges, RESET_PORT_EDGES));
+        end
+      end else if (after_release <= CORE_RESET_EDGES) begin
+        if (ports !== 4'b0000) begin
+          fail($sformatf("%s not low after core_clk edge %0d after core_rst_n fell (edge %0d after it rose)",
+                         core_port_names(ports), edges, after_release));
+        end
+      end else if (after_release == CORE_RESET_EDGES + 1) begin
+        if (ports[3] !== 1'b1) begin
+          fail($sformatf("maci_ready low after core_clk edge %0d after core_rst_n rose, the first edge after the internal reset",
+                         after_release));
+        end
+        if (!traffic) break;
+      end
+      if (taken) break;
+      if (after_release > CORE_RESET_EDGES + 8) begin
+        fail("header offered over the core reset not taken within 8 cycles after the reset");
+        break;
+      end
+    end
+    if (traffic) begin
+      @(negedge core_clk);
+      maci_valid = 1'b0;
+    end
+  endtask
+
+  function automatic logic [34:0] apb_ports();
+    return {apb_irq, apb_pslverr, apb_pready, apb_prdata};
+  endfunction
+
+  function automatic string apb_port_names(input logic [34:0] ports);
+    string text;
+    text = "";
+    if (ports[34] !== 1'b0) text = "apb_irq";
+    if (ports[33] !== 1'b0) text = {text, text == "" ? "" : ", ", "apb_pslverr"};
+    if (ports[32] !== 1'b0) text = {text, text == "" ? "" : ", ", "apb_pready"};
+    if (ports[31:0] !== 32'h0) text = {text, text == "" ? "" : ", ", "apb_prdata"};
+    return text;
+  endfunction
+
+  bit apb_master_stop = 1'b0;
+  bit apb_master_busy = 1'b0;
+
+  // ID reads back to back, each setup phase right after the last access phase, until stopped
+  task automatic apb_master_reads();
+    bit done;
+    apb_master_busy = 1'b1;
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDR_ID;
+    forever begin
+      @(posedge apb_clk);
+      done = apb_penable && apb_pready === 1'b1;
+      @(negedge apb_clk);
+      if (!apb_penable) begin
+        apb_penable = 1'b1;
+      end else if (done) begin
+        apb_penable = 1'b0;
+        if (apb_master_stop) break;
+      end
+    end
+    apb_psel = 1'b0;
+    apb_master_busy = 1'b0;
+  endtask
+
+  // apb_rst_n falls phase/256 of a period after a rising edge of apb_clk and rises length/256 of a period
+  // later. The outputs keep their state over the first two edges after the fall, are low with apb_prdata
+  // zero from edge 3 until the internal reset ends at edge 10 after the release, and apb_pready is high
+  // after edge 11. With traffic, ID reads run back to back over the reset: those that complete up to edge 3
+  // return the ID, the one pending over the reset ends with zero, and the next returns the ID. Without
+  // traffic the access before the fall reads the ID, or an unmapped address with error_first, and an ID
+  // read follows in the first cycle after the reset.
+  task automatic apb_reset_edge(input int phase, input int length, input bit traffic, input bit error_first);
+    logic [34:0] previous;
+    logic [34:0] ports;
+    logic [31:0] data;
+    logic error;
+    int edges;
+    int release_edge;
+    int after_release;
+    int served;
+    int completed;
+    bit reported;
+    realtime pulse;
+    edge_watch = 1'b1;
+    if (traffic) begin
+      apb_master_stop = 1'b0;
+      fork
+        apb_master_reads();
+      join_none
+      repeat (6) @(posedge apb_clk);
+    end else begin
+      apb_read(error_first ? 12'h060 : ADDR_ID, data, error);
+      if (data !== (error_first ? 32'h0 : ID_VALUE) || error !== error_first) begin
+        fail($sformatf("read before the APB reset gave %h, pslverr %b", data, error));
+      end
+    end
+    @(posedge apb_clk);
+    #(APB_PERIOD * real'(phase) / 256.0);
+
+    previous = apb_ports();
+    pulse = APB_PERIOD * real'(length) / 256.0;
+    apb_rst_n = 1'b0;
+    fork
+      begin
+        #(pulse);
+        apb_rst_n = 1'b1;
+      end
+    join_none
+
+    edges = 0;
+    release_edge = 0;
+    served = 0;
+    completed = 0;
+    reported = 1'b0;
+    forever begin
+      @(posedge apb_clk);
+      edges++;
+      if (release_edge == 0 && apb_rst_n === 1'b1) release_edge = edges;
+      after_release = release_edge == 0 ? 0 : edges - release_edge + 1;
+
+      // A read of the master completes at this edge
+      if (traffic && apb_psel && apb_penable && apb_pready === 1'b1) begin
+        if (edges <= RESET_PORT_EDGES) begin
+          served++;
+          if (apb_prdata !== ID_VALUE || apb_pslverr !== 1'b0) begin
+            fail($sformatf("read completing at apb_clk edge %0d after apb_rst_n fell gave %h, pslverr %b, expected the ID",
+                           edges, apb_prdata, apb_pslverr));
+          end
+        end else if (completed == 0) begin
+          completed = 1;
+          if (served == 0) begin
+            fail($sformatf("no read completed at apb_clk edges 1 to %0d after apb_rst_n fell, before the reset reached the ports",
+                           RESET_PORT_EDGES));
+          end
+          if (apb_prdata !== 32'h0 || apb_pslverr !== 1'b0) begin
+            fail($sformatf("read pending over the APB reset ended with %h, pslverr %b, expected 0 and 0",
+                           apb_prdata, apb_pslverr));
+          end
+        end else begin
+          completed = 2;
+          apb_master_stop = 1'b1;
+          if (apb_prdata !== ID_VALUE || apb_pslverr !== 1'b0) begin
+            fail($sformatf("first read after the APB reset gave %h, pslverr %b", apb_prdata, apb_pslverr));
+          end
+        end
+      end
+
+      #0.001;
+      ports = apb_ports();
+      if (edges < RESET_PORT_EDGES) begin
+        if (ports !== previous && !reported) begin
+          reported = 1'b1;
+          fail($sformatf("%s changed at apb_clk edge %0d after apb_rst_n fell, expected unchanged until edge %0d",
+                         apb_port_names(ports ^ previous), edges, RESET_PORT_EDGES));
+        end
+      end else if (after_release <= APB_RESET_EDGES) begin
+        if (ports !== 35'h0) begin
+          fail($sformatf("%s not low after apb_clk edge %0d after apb_rst_n fell (edge %0d after it rose)",
+                         apb_port_names(ports), edges, after_release));
+        end
+      end else if (after_release == APB_RESET_EDGES + 1) begin
+        if (apb_pready !== 1'b1) begin
+          fail($sformatf("apb_pready low after apb_clk edge %0d after apb_rst_n rose, the first edge after the internal reset",
+                         after_release));
+        end
+        if (!traffic) break;
+      end
+      if (completed == 2) break;
+      if (after_release > APB_RESET_EDGES + 8) begin
+        fail("reads over the APB reset did not end within 8 cycles after the reset");
+        apb_master_stop = 1'b1;
+        break;
+      end
+    end
+
+    if (traffic) begin
+      wait (!apb_master_busy);
+    end else begin
+      apb_read(ADDR_ID, data, error);
+      if (data !== ID_VALUE || error !== 1'b0) begin
+        fail($sformatf("ID read in the first cycle after the APB reset gave %h, pslverr %b", data, error));
+      end
+    end
+  endtask
+
   // SCRIPT PLAYER
 
   task automatic play();
@@ -943,6 +1349,12 @@ module cedch_tb;
           finished = 1'b1;
           return;
         end
+        OP_APB_HOLD: apb_hold(a[0], int'(c), int'(b));
+        OP_READ_NAMED: read_named(a[11:0], int'(a[19:12]), b, c);
+        OP_RESET_EDGE: begin
+          if (a[1:0] == 2'd0) core_reset_edge(int'(b[15:0]), int'(b[31:16]), a[4], c[20:0]);
+          else apb_reset_edge(int'(b[15:0]), int'(b[31:16]), a[4], a[5]);
+        end
         default: fail($sformatf("unknown script operation %h", code));
       endcase
     end
@@ -1026,6 +1438,9 @@ module cedch_tb;
     realtime now;
     longint now_ps;
     longint next_ps;
+    edge_watch = 1'b0;
+    edge_reported = '0;
+    apb_master_stop = 1'b0;
     @(negedge iq_clk);
     test_mode = 1'b0;
     scan_en = 1'b0;
