@@ -66,6 +66,9 @@ OP_READY_AT = 0x18
 OP_TEST_RESET = 0x19
 OP_TEST_RESET_ALL = 0x1A
 OP_HEADER_QUEUE = 0x1B
+OP_APB_HOLD = 0x20
+OP_READ_NAMED = 0x21
+OP_RESET_EDGE = 0x22
 
 LINK_AI = 1
 LINK_GRANT = 2
@@ -2865,6 +2868,232 @@ def probe_grant_wait_apb_reset():
     return case
 
 
+# APB RESETS AGAINST THE SLOT TIMEBASE
+
+NAMED_TIMEBASE = 1
+NAMED_SET_EARLY = 2
+NAMED_HEADER_KEPT = 3
+
+DEFAULT_SLOT = 2 * (DEFAULTS["TIMING"] & 0xFFFF)
+HELD_DELAY = 40
+HELD_SLOTS = 4
+COMMIT_PERIOD = 448
+
+
+def read_named(case, index, name, message):
+    """A register read against the model whose failure names the rule that it checks."""
+    def emit(case, time):
+        case.op(int(time), OP_READ_NAMED, ADDRESS[name] | message << 12, case.model_register(name), 0xFFFFFFFF)
+
+    case.at(index + 0.3, emit)
+
+
+def apb_hold(case, index, release, iq_cycles, power_up=False):
+    """APB reset held up to sample release over an iq reset, or over a core and iq reset as at power-up."""
+    case.op(index, OP_APB_HOLD, 1 if power_up else 0, release, iq_cycles)
+    case.apb = dict(DEFAULTS)
+    case.irq_en = 0
+    case.staged = config_fields(DEFAULTS)
+    case.event(index + 0.1, "apb_reset")
+    if power_up:
+        case.event(index + 0.12, "core_reset")
+    case.event(index + 0.15, "iq_reset", 0)
+
+
+def held_grid(case, first, config):
+    """Slots at P 512 from first with a preamble 40 samples in, each detection read back from LAST_DET."""
+    preambles = {number: (int(case.rng.integers(0, 16)), HELD_DELAY) for number in range(HELD_SLOTS)}
+    made, end = case.layout(first, HELD_SLOTS, config_fields(config), preambles)
+    for slot in made:
+        read_named(case, slot["start"] + 1000, "LAST_DET", NAMED_TIMEBASE)
+    periodic_checks(case, made[1:])
+    return end
+
+
+def probe_apb_held_power_up(name="probe_apb_held_power_up", seed=1381, release=1536):
+    total = 2 * DEFAULT_SLOT + HELD_SLOTS * 2 * BENCH_PERIOD + 64
+    case = Case(name, seed, total, f"+test={name}")
+    config = bench_config()
+
+    # Core and iq released with APB held, and the stream started at iq_clk edge 32. Sample 0 of the
+    # timebase is that first sample, with the default P and SLOT_OFFSET until APB sends a set.
+    apb_hold(case, 0, release, 4, power_up=True)
+    case.layout(0, 2, config_fields(DEFAULTS), {})
+
+    # The set written after the release waits for the defaults, applied at the first boundary, and is
+    # applied at the second. Its grid of P 512 starts at sample 0 as well.
+    case.configure(release + 1, **config)
+    case.commit(release + 1)
+    end = held_grid(case, 2 * DEFAULT_SLOT, config)
+    finish(case, end)
+    return case
+
+
+def probe_apb_held_power_up_late():
+    return probe_apb_held_power_up("probe_apb_held_power_up_late", 1382, 3072)
+
+
+def probe_apb_held_iq_reset(name="probe_apb_held_iq_reset", seed=1383, lead=20):
+    total = 2 * RESET_OFFSET + 4 * 2 * COMMIT_PERIOD + 2 * DEFAULT_SLOT + HELD_SLOTS * 2 * BENCH_PERIOD + 64
+    case = Case(name, seed, total, f"+test={name}")
+    config = bench_config()
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+
+    # Before the resets, a period and an offset that the timebase must not keep over the iq reset
+    startup(case, bench_config(period=COMMIT_PERIOD, offset=RESET_OFFSET), guarded)
+    fields = case.staged
+    made, _ = case.layout(2 * RESET_OFFSET, 4, fields, {1: (int(case.rng.integers(0, 16)), HELD_DELAY)})
+    periodic_checks(case, made[1:4])
+
+    # APB reset in traffic, in the readout of slot 3, and an iq reset inside it. The stream goes on, and
+    # APB is released lead samples after the restart.
+    reset_at = made[3]["start"] + 700
+    release = reset_at + lead
+    apb_hold(case, reset_at, release, 3)
+    case.layout(reset_at, 2, config_fields(DEFAULTS), {})
+    case.configure(release + 1, **config)
+    case.commit(release + 1)
+    end = held_grid(case, reset_at + 2 * DEFAULT_SLOT, config)
+    finish(case, end)
+    return case
+
+
+def probe_apb_held_iq_reset_long():
+    return probe_apb_held_iq_reset("probe_apb_held_iq_reset_long", 1384, 2300)
+
+
+def probe_apb_reset_commit(name="probe_apb_reset_commit", seed=1385, cycles=2, reset_offset=300, wait=0):
+    slots_before = 6
+    slots_after = 4
+    total = (slots_before + slots_after) * 2 * COMMIT_PERIOD + DEFAULT_SLOT + 64
+    case = Case(name, seed, total, f"+test={name}")
+
+    # P = L + 192, so the core takes each mark late, at the end of the previous readout
+    config = bench_config(period=COMMIT_PERIOD, guard=2, timeout=3)
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, config, guarded)
+    fields = case.staged
+    follow_users(case, repeat=False)
+
+    def preamble():
+        return (int(case.rng.integers(0, 16)), int(case.rng.integers(0, 9)))
+
+    # The last slot before B1 has no preamble, because its result is allocated after the mark at B1 and so
+    # with the guard and DPCCH timing of the set made active there
+    made, start = case.layout(0, slots_before, fields, {number: preamble() for number in range(1, slots_before - 1)})
+    periodic_checks(case, made[1:slots_before])
+
+    # APB reset in mid-slot. The set is written again and committed before the next boundary B1, where the
+    # iq domain applies the defaults. The commit is sent only then and applied at B2, in both domains.
+    reset_at = made[slots_before - 1]["start"] + reset_offset
+    case.apb_reset(reset_at, cycles)
+    if wait:
+        case.op(reset_at, OP_WAIT, wait)
+    for register in CONFIG_NAMES:
+        if config[register] != DEFAULTS[register]:
+            case.op(reset_at, OP_WRITE, ADDRESS[register], config[register], 0)
+            case.apb[register] = config[register]
+    case.op(reset_at, OP_WRITE, ADDRESS["COMMIT"], 1, 0)
+    case.staged = config_fields(case.apb)
+    case.event(reset_at + 0.2, "commit_request", False)
+
+    def sent_at_defaults(case, time):
+        case.commit_pending = time
+
+    case.at(start + 0.4, sent_at_defaults)
+
+    # The slot from B1 runs with the defaults, search off, so its preamble is not indicated. The handset
+    # sends it with the cell's preamble code and length, which the committed set holds.
+    at_defaults = dict(config_fields(DEFAULTS), pre_code=fields["pre_code"], L=fields["L"])
+    long_slot = case.slot(start, at_defaults, preamble())
+    read_named(case, long_slot["start"] + 1000, "LAST_DET", NAMED_SET_EARLY)
+    case.read(long_slot["start"] + 1000, "STATUS")
+    made_b, end = case.layout(start + DEFAULT_SLOT, slots_after, fields,
+                              {number: preamble() for number in range(slots_after)})
+    periodic_checks(case, made_b)
+    finish(case, end)
+    return case
+
+
+def probe_apb_reset_commit_late():
+    return probe_apb_reset_commit("probe_apb_reset_commit_late", 1386, 20, 780, 115)
+
+
+# RESETS BETWEEN TWO CLOCK EDGES
+
+# Fall after a rising edge and length of each pulse, in 1/256 of a period of the reset's own clock
+CORE_EDGE_PULSES = [(77, 7782), (154, 77), (218, 333)]
+APB_EDGE_PULSES = [(64, 128, 0, 0), (192, 384, 0, 1), (128, 3123, 1, 0), (26, 154, 1, 0)]
+CORE_EDGE_PREAMBLES = [((6, 41), (10, 88)), ((1, 17), (13, 70)), ((8, 102), (3, 55))]
+FREE_HEADER = (31 << 16) | 0x0031
+
+
+def core_reset_edge(case, index, phase, length, header):
+    """core_rst_n pulsed between two core_clk edges with header offered for a free resource over it."""
+    case.op(index, OP_RESET_EDGE, DOMAIN_CORE | 1 << 4, phase | length << 16, header)
+    case.event(index + 0.05, "header", header)
+    case.event(index + 0.1, "core_reset")
+    case.event(index + 0.25, "header", header)
+
+
+def probe_core_reset_edge():
+    rounds = len(CORE_EDGE_PULSES)
+    slots = 2 + 5 * rounds + 2
+    case = Case("probe_core_reset_edge", 1387, slots * 1024 + 64, "+test=probe_core_reset_edge")
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, bench_config(guard=2, timeout=20), guarded)
+    fields = case.staged
+    follow_users(case, dpcch=False)
+    preambles = {}
+    for number, (first, second) in enumerate(CORE_EDGE_PREAMBLES):
+        preambles[2 + 5 * number] = first
+        preambles[4 + 5 * number] = second
+    made, end = case.layout(0, slots, fields, preambles)
+
+    # Each pulse comes while every link holds a request (the path list and grant of the first user of the
+    # round, the AI of the second) and a header for a free resource is offered on maci
+    lost = []
+    for number, (phase, length) in enumerate(CORE_EDGE_PULSES):
+        base = 2 + 5 * number
+        reset_at = made[base + 2]["start"] + 950
+        release = reset_at + 60
+        holds = {LINK_PATH: made[base + 1]["start"], LINK_GRANT: made[base + 1]["start"],
+                 LINK_AI: made[base + 2]["start"]}
+        for link, hold_from in holds.items():
+            hold_link(case, link, hold_from, release)
+        core_reset_edge(case, reset_at, phase, length, FREE_HEADER)
+        read_named(case, reset_at + 40, "CNT_HEADER", NAMED_HEADER_KEPT)
+        lost.append((holds, reset_at))
+    periodic_checks(case, made[1:4])
+    periodic_checks(case, made[5:], AFTER_CORE_RESET)
+    finish(case, end)
+    for holds, reset_at in lost:
+        for link, hold_from in holds.items():
+            lost_in_reset(case, link, hold_from, reset_at)
+    return case
+
+
+def probe_apb_reset_edge():
+    case = Case("probe_apb_reset_edge", 1388, 64, "+test=probe_apb_reset_edge")
+
+    # No sample is taken, so every commit is applied at once
+    for phase, length, traffic, error_first in APB_EDGE_PULSES:
+        case.op(0, OP_WRITE, ADDRESS["IRQ_EN"], 1 << mg.EVENT_COMMIT, 0)
+        case.op(0, OP_POLL, ADDRESS["STATUS"], 0, 1)
+        case.op(0, OP_WRITE, ADDRESS["COMMIT"], 1, 0)
+        case.op(0, OP_POLL, ADDRESS["STATUS"], 0, 1)
+        case.op(0, OP_WAIT, 4)
+        case.op(0, OP_IRQ, 1)
+        case.op(0, OP_RESET_EDGE, DOMAIN_APB | traffic << 4 | error_first << 5, phase | length << 16, 0)
+        for name in CONFIG_NAMES + ["IRQ_EN"]:
+            case.op(0, OP_READ, ADDRESS[name], DEFAULTS.get(name, 0), 0xFFFFFFFF)
+        case.op(0, OP_READ, ADDRESS["EVENTS"], 0, 0xFFFFFFFF)
+        case.op(0, OP_READ, ADDRESS["STATUS"], 0, 0xFFFFFFFE)
+        case.op(0, OP_IRQ, 0)
+    finish(case, 0)
+    return case
+
+
 BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset_iq": reset_iq,
             "reset_apb": reset_apb, "limits": limits, "stalls": stalls, "races": races,
             "queue": queue, "symbols": symbols, "handover": handover, "rollover": rollover,
@@ -2892,7 +3121,14 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_restart_timeout": probe_restart_timeout,
             "probe_grant_wait_core_reset": probe_grant_wait_core_reset,
             "probe_grant_wait_pool_head": probe_grant_wait_pool_head,
-            "probe_grant_wait_apb_reset": probe_grant_wait_apb_reset}
+            "probe_grant_wait_apb_reset": probe_grant_wait_apb_reset,
+            "probe_apb_held_power_up": probe_apb_held_power_up,
+            "probe_apb_held_power_up_late": probe_apb_held_power_up_late,
+            "probe_apb_held_iq_reset": probe_apb_held_iq_reset,
+            "probe_apb_held_iq_reset_long": probe_apb_held_iq_reset_long,
+            "probe_apb_reset_commit": probe_apb_reset_commit,
+            "probe_apb_reset_commit_late": probe_apb_reset_commit_late,
+            "probe_core_reset_edge": probe_core_reset_edge, "probe_apb_reset_edge": probe_apb_reset_edge}
 
 
 def main():
