@@ -95,10 +95,11 @@ set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # ASYNCHRONOUS RESETS
-# Each reset port is asserted asynchronously and released through rst_sync in
-# its own domain. The path to the synchroniser's stages is bounded by the
-# destination period so the release still lands within one cycle of skew, and
-# it carries no hold check because assertion is asynchronous.
+# Each reset port clears the stages of rst_sync in its own domain
+# asynchronously, and only their retimed end reaches the domain. The path to
+# the stages is bounded by the destination period so the release still lands
+# within one cycle of skew, and it carries no hold check because the port may
+# fall at any time.
 set_max_delay 8.138 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 32.552 -ignore_clock_latency -from [get_ports iq_rst_n]

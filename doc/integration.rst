@@ -294,11 +294,17 @@ come from the run of record.
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously. The release
-is synchronised through two stages and then stretched, so that the other
-domains see it. The release is counted in edges of the domain's own clock, so
-that clock must run for the reset to end. ``test_mode`` bypasses the
-synchronisers and stretches.
+Each domain has its own active-low reset. The port may fall at any time and a
+pulse of any length is caught, but the domain enters reset at the third or
+fourth rising edge of its own clock after the fall, and its port outputs change
+only at that edge. The release is synchronised through two stages, stretched
+so that the other domains see it, and retimed. Both are counted in edges of
+the domain's own clock, so that clock must run for a reset to take effect and
+to end. At power-up each reset must be held until at least four edges of its
+clock have passed, because the port outputs are not defined before then. No
+path runs from a reset port to an output, so the chip times none.
+``test_mode`` bypasses the synchronisers, stretches and retiming stages
+(interface note, Resets with test_mode high).
 
 .. list-table::
    :header-rows: 1

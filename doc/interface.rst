@@ -34,11 +34,20 @@ Clocks and resets
      - in
      - active-low reset of the register domain
 
-Each reset is released inside the block through a two-stage synchroniser and
-then held for a further stretch, so that every other domain sees it. The
-internal reset of a domain ends at the rising edge of its clock given below,
-counted from the first rising edge after the reset port rises. From the next
-edge on, the domain's logic runs.
+A reset port clears a chain of stages at once, so a pulse of any length is
+caught, and three stages on the domain's own clock retime the chain's end. The
+domain therefore enters reset at an edge of its own clock: its internal reset
+and its port outputs go low at the third rising edge after the port falls, or
+at the fourth when the first retiming stage resolves late. Until that edge the
+domain and its ports work normally, and a transfer completed at that edge is
+lost with the rest of the state. The clock must run for a reset to take
+effect, and every port output changes only at a rising edge of its own clock.
+
+The release passes two synchroniser stages, a stretch that lets every other
+domain see the reset, and the three retiming stages. The internal reset of a
+domain ends at the rising edge of its clock given below, counted from the first
+rising edge after the reset port rises. From the next edge on, the domain's
+logic and its ports run.
 
 .. list-table::
    :header-rows: 1
@@ -47,13 +56,13 @@ edge on, the domain's logic runs.
      - internal reset ends at edge
      - first accepted transfer
    * - core
-     - 18 (2 stages and a stretch of 16)
+     - 18 (2 stages, a stretch of 13 and 3 retiming stages)
      - ``maci_*`` and every ready and valid, once the port shows it
    * - iq
-     - 6 (2 stages and a stretch of 4)
+     - 6 (2 stages, a stretch of 1 and 3 retiming stages)
      - the first ``smp_valid`` sample at edge 32 or later
    * - apb
-     - 10 (2 stages and a stretch of 8)
+     - 10 (2 stages, a stretch of 5 and 3 retiming stages)
      - any APB transfer, once ``apb_pready`` is high
 
 The sample port drops every sample up to edge 31 after an iq reset, because the
@@ -64,8 +73,10 @@ full effect of a long one.
 Resets with ``test_mode`` high
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``test_mode`` high bypasses all three synchronisers and stretches, so each
-domain leaves reset at its port's release. The other domains then no longer
+``test_mode`` high bypasses all three synchronisers, stretches and retiming
+stages, so each domain's logic enters reset at once when its port falls and
+leaves it at the port's release. The port outputs still clear only at a rising
+edge of their clock while the port is low. The other domains then no longer
 see a reset before the domain restarts, and the crossings lose the order that
 the stretches keep in functional mode. With ``test_mode`` high the block works
 normally after a reset only under these rules:
@@ -112,7 +123,8 @@ Links (east edge, ``core_clk``)
 All links use valid and ready. A transfer takes place in a cycle in which both
 are high. Once valid is high it stays high, with its data unchanged, until the
 transfer. Outputs are driven from registers and inputs are registered at the
-port. While the core domain is in reset every valid and ready output is low.
+port. From the edge at which the core domain enters reset until it leaves
+reset, every valid and ready output is low.
 A core reset empties every link register, so a transfer that a link had
 taken and not yet passed on (a header in the MAC-i port register, a grant
 request waiting in the block) is lost and not counted.
@@ -249,16 +261,17 @@ APB slave (north edge, ``apb_clk``)
 The ports are ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
 ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` and
 ``apb_irq``. The slave follows AMBA APB with no wait state. ``apb_pready`` is
-high in every access phase once the APB domain is out of reset, and low while
-it is in reset. A transfer whose setup phase comes before ``apb_pready`` has
-risen ends when it rises with ``apb_prdata`` and ``apb_pslverr`` at 0, and a
-write in it is lost. ``apb_prdata`` and ``apb_pslverr`` are valid in the access phase.
-Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored. A read
-of an unmapped address returns 0 with ``apb_pslverr`` high, and a write to one
-changes nothing and returns ``apb_pslverr`` high. A write to a read-only register is
-ignored without an error, and COMMIT reads as 0. A transfer whose setup phase
-finds ``apb_pready`` high is served. ``apb_irq`` is the registered
-OR of the enabled bits of EVENTS.
+high in every access phase once the APB domain is out of reset. While the APB
+domain is in reset, ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` are low and
+``apb_prdata`` is 0. A transfer whose setup phase comes before ``apb_pready``
+has risen ends when it rises with ``apb_prdata`` and ``apb_pslverr`` at 0, and
+a write in it is lost. ``apb_prdata`` and ``apb_pslverr`` are valid in the
+access phase. Addresses are byte addresses of 32-bit words, and bits 1:0 are
+ignored. A read of an unmapped address returns 0 with ``apb_pslverr`` high, and
+a write to one changes nothing and returns ``apb_pslverr`` high. A write to a
+read-only register is ignored without an error, and COMMIT reads as 0. A
+transfer whose setup phase finds ``apb_pready`` high is served. ``apb_irq`` is
+the registered OR of the enabled bits of EVENTS.
 
 Register map
 ------------

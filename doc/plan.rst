@@ -471,8 +471,15 @@ Resets of one domain
        is sent to the core and iq domains, where it takes effect at the next
        slot boundary. Core state, resources and counters are kept
 
-A pulse of one cycle of the domain's own clock has the full effect. With
-``test_mode`` high the stretches are bypassed, and the table holds only under
+The reset port clears the synchroniser's stages at once, so a pulse of any
+length has the full effect. Three stages without reset retime the last stage,
+so the domain enters reset at the third or fourth edge of its own clock after
+the port falls, and leaves it at the edge given in the interface note. The
+registers that drive ports (the link controls, the APB response and
+``apb_irq``) have no clear pin. They clear in their D logic while either of
+the last two retiming stages is low, so every port output changes only on a
+clock edge and no output has a path from a reset port. With ``test_mode``
+high the stretches are bypassed, and the table holds only under
 the rules of the interface note (Resets with test_mode high): every reset at
 least three ``iq_clk`` periods long, a core reset only inside resets of the
 other two domains, and the first sample after an iq reset at edge 26.

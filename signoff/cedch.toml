@@ -70,27 +70,27 @@ mode = "func"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_rst_core.stage", "u_rst_core.stage_copy"]
+to = ["u_rst_core.stage"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the stretched synchroniser of core_clk"
+reason = "clears the stretched synchroniser of core_clk asynchronously, which is retimed to core_clk before it reaches the domain"
 
 [[crossing]]
 scheme = "reset"
 from = ["iq_rst_n"]
 to = ["u_rst_iq.stage"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the stretched synchroniser of iq_clk"
+reason = "clears the stretched synchroniser of iq_clk asynchronously, which is retimed to iq_clk before it reaches the domain"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
 to = ["u_rst_apb.stage"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the stretched synchroniser of apb_clk"
+reason = "clears the stretched synchroniser of apb_clk asynchronously, which is retimed to apb_clk before it reaches the domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rst_core.stage[17]", "u_rst_iq.stage[5]", "u_rst_apb.stage[9]"]
+from = ["u_rst_core.hold[2]", "u_rst_iq.hold[2]", "u_rst_apb.hold[2]"]
 reason = "a domain's reset state is seen by the other domains as a level through two stages"
 
 [[crossing]]
