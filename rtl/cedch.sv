@@ -216,11 +216,11 @@ module cedch
   logic [15:0] iq_cfg_period;
   logic [15:0] iq_cfg_offset;
   logic        iq_cfg_load;
-  logic        iq_cfg_ok;
   logic        iq_cfg_applied;
 
   logic        slot_mark;
   logic        slot_mark_newcfg;
+  logic        mark_newcfg_waiting;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]  slot_seq;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -275,6 +275,7 @@ module cedch
     .sta_acc_cycles   (sta_acc_cycles),
     .slot_mark        (slot_mark),
     .slot_mark_newcfg (slot_mark_newcfg),
+    .mark_newcfg_waiting (mark_newcfg_waiting),
     .cfg_search_en    (cfg_search_en),
     .cfg_log_l        (cfg_log_l),
     .cfg_period       (cfg_period),
@@ -303,7 +304,6 @@ module cedch
     .iq_cfg_period    (iq_cfg_period),
     .iq_cfg_offset    (iq_cfg_offset),
     .iq_cfg_load      (iq_cfg_load),
-    .iq_cfg_ok        (iq_cfg_ok),
     .iq_cfg_applied   (iq_cfg_applied)
   );
 
@@ -330,7 +330,6 @@ module cedch
     .iq_cfg_period  (iq_cfg_period),
     .iq_cfg_offset  (iq_cfg_offset),
     .iq_cfg_load    (iq_cfg_load),
-    .iq_cfg_ok      (iq_cfg_ok),
     .iq_cfg_applied (iq_cfg_applied),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_sync_n),
@@ -341,6 +340,7 @@ module cedch
     .head_mark      (head_mark),
     .mark_seq       (mark_seq),
     .mark_newcfg    (mark_newcfg),
+    .mark_newcfg_waiting (mark_newcfg_waiting),
     .mark_overflow  (mark_overflow),
     .flush          (flush),
     .read_word      (smp_word)

@@ -41,6 +41,7 @@ module cfg_cdc (
   // core side
   input  logic        slot_mark,
   input  logic        slot_mark_newcfg,
+  input  logic        mark_newcfg_waiting,
   output logic        cfg_search_en,
   output logic [2:0]  cfg_log_l,
   output logic [15:0] cfg_period,
@@ -71,7 +72,6 @@ module cfg_cdc (
   output logic [15:0] iq_cfg_period,
   output logic [15:0] iq_cfg_offset,
   output logic        iq_cfg_load,
-  output logic        iq_cfg_ok,
   input  logic        iq_cfg_applied
 );
 
@@ -238,6 +238,7 @@ module cfg_cdc (
   logic                 apb_up_core;
   logic                 core_req_seen;
   logic                 core_last;
+  logic                 core_copy;
   logic [119:0]         staged_set;
   logic                 staged_valid;
   logic                 active_valid;
@@ -255,6 +256,13 @@ module cfg_cdc (
   sync_bit #(.STAGES(3)) u_status_ack_core (.clk(core_clk), .rst_n(core_rst_n), .d(status_last), .q(status_ack_seen));
 
   // Configuration receive and activation
+  // A flagged mark waiting in the buffer activates the set staged now, so a newer
+  // set is copied and acknowledged only after that mark has been taken. A set sent
+  // on the iq acknowledge always finds the mark here, because the mark toggle passes
+  // three core stages and the acknowledge three APB stages first. After a core
+  // reset, with no set active yet, nothing is held.
+  assign core_copy = apb_up_core & (core_req_seen != core_last) & ~(mark_newcfg_waiting & active_valid);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_last <= 1'b0;
@@ -263,7 +271,7 @@ module cfg_cdc (
     end else begin
       if (!apb_up_core) begin
         core_last <= 1'b0;
-      end else if (core_req_seen != core_last) begin
+      end else if (core_copy) begin
         core_last <= core_req_seen;
         staged_valid <= 1'b1;
       end
@@ -278,7 +286,7 @@ module cfg_cdc (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       staged_set <= {SET_DEFAULT[135:116], SET_DEFAULT[99:0]};
-    end else if (apb_up_core & (core_req_seen != core_last)) begin
+    end else if (core_copy) begin
       staged_set <= {held_set[135:116], held_set[99:0]};
     end
   end
@@ -357,14 +365,14 @@ module cfg_cdc (
   sync_bit #(.STAGES(2)) u_apb_up_iq (.clk(iq_clk), .rst_n(iq_rst_n), .d(apb_rst_n), .q(apb_up_iq));
   sync_bit #(.STAGES(3)) u_iq_req_iq (.clk(iq_clk), .rst_n(iq_rst_n), .d(iq_req), .q(iq_req_seen));
 
-  // The acknowledge waits until the timebase has applied the set, so a commit stays
-  // pending up to the next slot start and never meets a later one there.
+  // The acknowledge waits until the timebase has applied the set and written its
+  // flagged mark, so a commit stays pending up to the next slot start and never
+  // meets a later one there.
   always_ff @(posedge iq_clk or negedge iq_rst_n) begin
     if (!iq_rst_n) begin
       iq_last <= 1'b0;
       iq_applying <= 1'b0;
       iq_cfg_load <= 1'b0;
-      iq_cfg_ok <= 1'b0;
       iq_cfg_period <= 16'd5120;
       iq_cfg_offset <= 16'd0;
     end else begin
@@ -380,7 +388,6 @@ module cfg_cdc (
       end else if (iq_req_seen != iq_last) begin
         iq_applying <= 1'b1;
         iq_cfg_load <= 1'b1;
-        iq_cfg_ok <= 1'b1;
         iq_cfg_period <= held_set[134:119];
         iq_cfg_offset <= held_set[115:100];
       end

@@ -10,7 +10,6 @@ module smp_buffer (
   input  logic [15:0] iq_cfg_period,
   input  logic [15:0] iq_cfg_offset,
   input  logic        iq_cfg_load,
-  input  logic        iq_cfg_ok,
   output logic        iq_cfg_applied,
 
   // CORE SIDE
@@ -25,6 +24,7 @@ module smp_buffer (
   output logic        head_mark,
   output logic [7:0]  mark_seq,
   output logic        mark_newcfg,
+  output logic        mark_newcfg_waiting,
   output logic        mark_overflow,
   output logic        flush,
   output logic [31:0] read_word
@@ -46,7 +46,9 @@ module smp_buffer (
 
   // ACCEPTANCE
   // The counter starts at the release edge of the iq reset, so the first
-  // sample taken is the one sampled at edge 32.
+  // sample taken is the one sampled at edge 32. Until a set arrives the
+  // timebase runs on the reset values of P and SLOT_OFFSET, which are the
+  // defaults that an APB reset sends.
   logic [4:0] edge_count;
   logic       accept;
 
@@ -58,7 +60,7 @@ module smp_buffer (
     end
   end
 
-  assign accept = smp_valid && (edge_count == 5'd31) && iq_cfg_ok;
+  assign accept = smp_valid && (edge_count == 5'd31);
 
   // TIMEBASE
   logic        running;
@@ -83,7 +85,6 @@ module smp_buffer (
       running     <= 1'b0;
       next_pos    <= '0;
       period      <= '0;
-      cfg_pending <= 1'b0;
     end else begin
       if (accept) begin
         running  <= 1'b1;
@@ -92,17 +93,8 @@ module smp_buffer (
       if (accept && load_now) begin
         period <= iq_cfg_period;
       end
-      if (iq_cfg_load) begin
-        cfg_pending <= 1'b1;
-      end else if (accept && slot_start) begin
-        cfg_pending <= 1'b0;
-      end
     end
   end
-
-  // A set loaded before the first sample is used at once. Otherwise it is applied
-  // at the next slot start, which is also the start that flags the mark.
-  assign iq_cfg_applied = (iq_cfg_load && !running) || (accept && slot_start && cfg_pending);
 
   // WRITE SIDE
   logic [8:0] write_ptr;
@@ -123,13 +115,33 @@ module smp_buffer (
     end
   end
 
+  // SET HANDOVER
+  // A set loaded before the first sample is used at once. Otherwise it is applied
+  // at the next slot start and acknowledged once a start has written its flagged
+  // mark, so the core sees that mark before the next set can reach it. A start that
+  // finds the buffer full reloads the same P and keeps the set pending. A core in
+  // reset needs no mark, because it activates its set at its first one.
+  logic start_marked;
+
+  assign start_marked   = accept && slot_start && (!core_live || !full);
+  assign iq_cfg_applied = (iq_cfg_load && !running) || (start_marked && cfg_pending);
+
+  always_ff @(posedge iq_clk or negedge iq_rst_n) begin
+    if (!iq_rst_n) begin
+      cfg_pending <= 1'b0;
+    end else if (iq_cfg_load) begin
+      cfg_pending <= 1'b1;
+    end else if (start_marked) begin
+      cfg_pending <= 1'b0;
+    end
+  end
+
   // MARK
   logic [8:0] mark_addr_iq;
   logic [7:0] mark_seq_iq;
   logic       mark_newcfg_iq;
   logic       mark_overflow_iq;
   logic       mark_toggle_iq;
-  logic       newcfg_held;         // applied at a slot start that wrote no mark
   logic [7:0] seq;
 
   always_ff @(posedge iq_clk or negedge iq_rst_n) begin
@@ -139,7 +151,6 @@ module smp_buffer (
       dropping       <= 1'b0;
       lost           <= 1'b0;
       mark_toggle_iq <= 1'b0;
-      newcfg_held    <= 1'b0;
       seq            <= '0;
     end else if (!core_live) begin
       // Samples dropped here are reported with the next mark as an overflow.
@@ -163,9 +174,6 @@ module smp_buffer (
       if (write_en && slot_start) begin
         mark_toggle_iq <= !mark_toggle_iq;
         lost           <= 1'b0;
-        newcfg_held    <= 1'b0;
-      end else if (slot_start && load_now) begin
-        newcfg_held    <= 1'b1;
       end
       if (slot_start) begin
         seq <= seq + 8'd1;
@@ -177,7 +185,7 @@ module smp_buffer (
     if (write_en && slot_start) begin
       mark_addr_iq     <= write_ptr;
       mark_seq_iq      <= seq;
-      mark_newcfg_iq   <= load_now || newcfg_held;
+      mark_newcfg_iq   <= load_now;
       mark_overflow_iq <= lost;
     end
   end
@@ -265,6 +273,9 @@ module smp_buffer (
       mark_overflow <= mark_overflow_iq;
     end
   end
+
+  // FLAGGED MARK NOT YET TAKEN
+  assign mark_newcfg_waiting = (mark_seen != mark_taken) && mark_newcfg;
 
   // READ SIDE
   logic [8:0] read_ptr;
