@@ -324,16 +324,19 @@ path runs from a reset port to an output, so the chip times none.
      - 6 of ``iq_clk``
      - samples are dropped
      - the buffer is flushed, the slot in progress is lost, and the timebase
-       restarts at the first sample accepted at edge 32 or later. Every DPCCH
+       restarts at the first sample accepted at edge 32 or later, whatever
+       the state of the APB domain. Every DPCCH
        search job, queued or running, is dropped without a path list. A slot
        in readout at the reset is not lost, and its AI is sent, but its
        job is dropped too.
    * - ``apb_rst_n``
      - 10 of ``apb_clk``
-     - ``apb_pready`` is low
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` are low, and
+       ``apb_prdata`` is 0
      - the registers return to their defaults and the default set (search off)
-       takes effect at the next slot boundary. Core state, resources and
-       counters are kept.
+       takes effect at the next slot boundary. A COMMIT written before that
+       boundary takes effect at the boundary after it. Core state, resources
+       and counters are kept.
 
 The resets may be asserted and released in any order, and each may be pulsed
 alone at any time. At power-up we recommend this order:
@@ -344,7 +347,12 @@ alone at any time. At power-up we recommend this order:
 #. Release ``iq_rst_n`` and start the sample stream as described below.
 
 The core must be out of reset when the stream starts, because samples are
-dropped while it is in reset and the timebase would then start late.
+dropped while it is in reset and the timebase would then start late. The APB
+domain may still be in reset. The slots then run from sample 0 at the default
+period of 5,120 chips, the default set takes effect at the first boundary
+after the APB release, and a COMMIT written after the release at the boundary
+after that. SLOT_OFFSET acts only at an iq reset, so the grid stays on sample
+0 until the next one.
 
 The AI and grant links may be held not-ready for any time, also across an iq
 reset. Requests wait in the block and nothing else stops (interface note,
@@ -366,12 +374,13 @@ high and needs none of this.
 Sample stream
 -------------
 
-The block takes the first sample accepted after an iq reset as sample 0 of
-the timebase, and the first access slot starts SLOT_OFFSET chips later. After
-the reset the antenna interface must keep ``smp_valid`` low until the start of
-a radio frame with an even SFN, at ``iq_clk`` edge 32 or later, and send the
-first sample of that frame first. Fifteen access slots span exactly two
-frames, so a start at an odd SFN puts every access slot half a slot off.
+The block takes the first sample accepted after an iq reset as sample 0 of the
+timebase, whatever the state of the APB domain, and the first access slot
+starts SLOT_OFFSET chips later. After the reset the antenna interface must keep
+``smp_valid`` low until the start of a radio frame with an even SFN, at
+``iq_clk`` edge 32 or later, and send the first sample of that frame first.
+Fifteen access slots span exactly two frames, so a start at an odd SFN puts
+every access slot half a slot off.
 
 The nominal stream is one sample per four ``iq_clk`` cycles, two samples per
 chip. Samples may come in any cycle, but on average at most one per 16

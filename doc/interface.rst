@@ -65,8 +65,13 @@ logic and its ports run.
      - 10 (2 stages, a stretch of 5 and 3 retiming stages)
      - any APB transfer, once ``apb_pready`` is high
 
-The sample port drops every sample up to edge 31 after an iq reset, because the
-configuration of the slot timebase is sent again from the APB side in that time.
+The sample port drops every sample up to edge 31 after an iq reset, so that
+the APB side can send the committed P and SLOT_OFFSET again before the
+timebase starts. The first sample at edge 32 or later is sample 0 of the
+timebase in every case, also while the APB domain is in reset. A timebase that
+starts before a set has arrived runs on the default P (5,120 chips) and
+SLOT_OFFSET (0), which the APB side sends when its reset ends, and a set that
+arrives after sample 0 is applied at the next slot boundary.
 In functional mode a reset pulse of one cycle of the domain's own clock has the
 full effect of a long one.
 
@@ -115,7 +120,8 @@ The nominal rate is one sample in every four ``iq_clk`` cycles. Samples may come
 in any cycle, but on average at most one in every 16 ``core_clk`` cycles. There
 is no ready. A sample is dropped and counted as an overflow when the 256-sample
 buffer is full, while the core domain is in reset, and while the iq domain is in
-reset. The first sample accepted after an iq reset is sample 0 of the timebase.
+reset. The state of the APB domain does not change which sample is accepted.
+The first sample accepted after an iq reset is sample 0 of the timebase.
 
 Links (east edge, ``core_clk``)
 -------------------------------
@@ -432,13 +438,19 @@ the APB side and take effect only through COMMIT.
   setting STATUS[0] or EVENTS[8], so writes are accepted meanwhile. A COMMIT
   written before the iq domain has applied the defaults at its next slot
   boundary sets STATUS[0] but is sent only then, and it is applied at the slot
-  boundary after that. STATUS[0] can therefore stay high for the rest of the
+  boundary after that. The slot from that first boundary runs the default set
+  (search off) in both domains. STATUS[0] can therefore stay high for the rest of the
   slot in progress at the reset and one slot at the default period.
 - The iq domain applies P at its next slot boundary and flags that slot's mark.
-  The core takes the set into staging registers at once and makes it active at
-  the flagged mark, so the pair (L, P) changes at one slot boundary in both
-  domains. A commit in the last cycle before a slot boundary takes effect one
-  slot later at most.
+  It counts the set as applied once that mark is written to the sample buffer.
+  The core takes the set into staging registers when it arrives and makes it
+  active at the flagged mark, so the pair (L, P) changes at one slot boundary in
+  both domains. A set that arrives while a flagged mark waits in the buffer
+  (written and not yet taken by the core) is staged only after the core has
+  taken that mark, which then activates the set before it. A commit in the
+  last cycle before a slot boundary takes effect one slot later at most.
+- After a core reset, until a set is active, the staged set becomes active at
+  the next mark, flagged or not.
 - Software may set SEARCH_EN in the same commit as the other fields.
 
 When requests meet
@@ -494,6 +506,10 @@ When requests meet
        commit that shortened P
      - dropped with no path list at the next slot, and no other job waits for
        it
+   * - a set that reaches the core while a flagged mark of the set before it
+       waits in the sample buffer
+     - staged after that mark is taken, and active at the boundary where the
+       iq domain applies its P
    * - a commit write in the last cycle before a slot boundary
      - the set becomes active at the next flagged mark, never part-way through a slot
    * - an APB access while the core or iq domain is in reset

@@ -60,11 +60,20 @@ and a decode register, so a mark is always seen before its sample can be read. T
 unambiguous because the buffer holds at most 256 samples.
 
 A new configuration (interface note, section Configuration writes) reaches the iq domain
-as P and SLOT_OFFSET. The iq domain applies P at its next slot boundary and sets
-the new-configuration flag of that slot's mark. The core domain holds the whole
-set in staging registers and makes it active when it takes a flagged mark.
-After a core reset, when the core has had no active set since the reset, the
-staged set becomes active at the next mark, flagged or not.
+as P and SLOT_OFFSET. The iq domain applies P at its next slot boundary, sets
+the new-configuration flag of that slot's mark, and acknowledges the set once
+that mark is written. Until the first set after an iq reset arrives, the iq
+domain runs on the defaults (P of 5,120 chips, SLOT_OFFSET 0), so the timebase
+starts at the first sample at edge 32 or later whatever the APB domain does.
+The core domain holds the whole set in staging registers and makes it active
+when it takes a flagged mark. It does not stage a new set while a flagged mark
+waits in the buffer, because that mark must activate the set whose P the iq
+domain applied there. The core takes a mark tens of cycles after it is written
+(22 at P = L + 192), and the next set cannot reach the core sooner than the
+mark, since the iq acknowledge comes after the mark is written and the set
+then passes the APB domain. After a core reset, when the core has had no
+active set since the reset, the staged set becomes active at the next mark,
+flagged or not.
 
 Slot phases
 -----------
