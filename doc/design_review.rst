@@ -52,6 +52,19 @@ and more headers behind it, the pool head's grant still waiting, a core
 reset and an APB reset while a header waits, and headers with and without
 a mismatch in each cycle around their resource's release mark.
 
+Release 2.1 mends five defects of the 2.0 RTL that a test from the interface
+note, the plan and the integration notes found (DR84 and DR87 to DR90). Each
+has a bench case that fails on the 2.0 RTL and passes on 2.1. A ninth round,
+DR91 to DR94, reviews the 2.1 changes. It was given the requirements, the
+plan, the interface note, the integration notes and the changed RTL, had no
+part in them, and worked cases in throw-away simulations: resets of one
+domain at every phase and shorter than a clock period, commits near slot
+boundaries and near the first sample, held APB resets over iq resets, the
+grant queue at its bound, and the searcher queue's order, ties and wrap.
+Cases that did not fail were reset pulses shorter than a period, the
+shortest iq reset, a full buffer at a slot start, the grant queue bound,
+and the searcher's order, ties and wrap.
+
 We rate a case serious when the block would give wrong results or miss a limit
 in normal operation, moderate when it fails in a corner case or on a margin,
 and rejected when the case does not fail.
@@ -853,13 +866,14 @@ Keep-out and spare cell review
    * - DR84
      - A restart header queued behind a first header that is held back for
        a waiting grant request can wait without bound, so its resource can
-       time out and the header is then dropped. Found by the probe while
-       building ``probe_grant_wait_first``, which does not drive a timeout.
-     - minor
-     - Not fixed. The interface note (MAC-i header link) states that such a
-       header has no bound on its wait. It is what remains of DR74, and
-       needs the grant link held for the whole POOL timeout.
-     - none
+       time out and the header is then dropped. With P = 512, POOL timeout 8
+       and the grant link held, the user's resource is released with
+       EVENTS[4] although its header came in time.
+     - serious
+     - Fixed in 2.1. A first header is taken whatever the grant link does,
+       and its request waits in a queue of 32 entries in arrival order, one
+       for each resource, so no header waits for the grant link.
+     - case ``probe_grant_wait_restart``, bench run ``stalls,...``
    * - DR85
      - That a resource released in stage 3 joins the pool with the releases
        of its mark in index order was seen only in a trace of the probe,
@@ -878,3 +892,88 @@ Keep-out and spare cell review
        waiting requests, grants leave in order once the link is ready, and
        the APB side returns to its defaults.
      - bench run ``reset_apb,...``
+   * - DR87
+     - The iq reset ends while the APB domain is in reset. The iq domain
+       takes no sample until a set comes from the APB side, so sample 0 of
+       the timebase is a sample just after the APB release, off the radio
+       frame, and every preamble is missed or misread (power-up with the APB
+       reset held, and an iq reset inside an APB reset in traffic).
+     - serious
+     - Fixed in 2.1. The iq domain runs on the default P and SLOT_OFFSET
+       until a set arrives, and takes the first sample at edge 32 or later
+       as sample 0 whatever the APB domain does.
+     - cases ``probe_apb_held_power_up``, ``probe_apb_held_power_up_late``,
+       ``probe_apb_held_iq_reset``, ``probe_apb_held_iq_reset_long``, bench
+       runs ``stalls,...``, ``symbols,...`` and ``races,...``
+   * - DR88
+     - DPCCH jobs start only in queue order. With P = 900 a job for slot
+       s + 2 at position 1,653 is queued before one for slot s + 2 at
+       position 14 (after a commit of DPCCH_START). The stream passes
+       position 14 with the searcher idle, and the second job is dropped
+       without a path list. A job whose position lies past the end of a
+       shortened slot holds the queue in the same way.
+     - serious
+     - Fixed in 2.1. Every queue entry is compared with the stream, and a
+       job starts at its own start while the searcher is idle.
+     - cases ``probe_search_start_order`` and ``probe_search_start_beyond``,
+       bench run ``symbols,...``
+   * - DR89
+     - A COMMIT written after an APB reset, before the iq domain applies the
+       defaults at the next boundary, reaches the core while that boundary's
+       flagged mark waits to be taken (22 core cycles at P = L + 192). The
+       mark then activates the COMMIT's set, so the core searches the
+       5,120-chip default slot with it, one slot before the iq domain
+       applies its P.
+     - serious
+     - Fixed in 2.1. The iq domain acknowledges a set once its flagged mark
+       is written, and the core stages no set while a flagged mark waits.
+     - cases ``probe_apb_reset_commit`` and ``probe_apb_reset_commit_late``,
+       bench runs ``reset_core,...`` and ``stalls,...``
+   * - DR90
+     - A reset of one domain clears its port registers through their clear
+       pins, so ``maci_ready``, the link valids and the APB response change
+       at the reset's own time, on a path that neither sign-off nor the
+       timing models time. A partner can see a transfer split.
+     - serious
+     - Fixed in 2.1. Each domain enters reset at an edge of its own clock
+       through three retiming stages, and the port registers clear in their
+       D logic, so every output changes only at a clock edge.
+     - cases ``probe_core_reset_edge`` and ``probe_apb_reset_edge``, bench
+       runs ``reset_core,...`` and ``reset_apb,...``
+   * - DR91
+     - An APB reset is held over an iq reset while a set with search on is
+       active. The iq domain restarts on the default P, and the core keeps
+       the set, so it searches 5,120-chip slots with that set until the
+       default set takes effect after the APB release.
+     - moderate
+     - Not fixed in 2.1. The interface note (Clocks and resets) states that
+       the core keeps its active set through an APB reset until the default
+       set sent at the release takes effect. A fix would flag the first mark
+       of a timebase started on the defaults so that the core activates the
+       default set there.
+     - none
+   * - DR92
+     - After an iq reset alone, the re-sent set reaches the iq domain before
+       its first sample and is acknowledged at once. A COMMIT launched 50 to
+       180 ns before the first sample reaches the core before the first
+       flagged mark, so one slot runs the new L with the old P and one more
+       slot is lost.
+     - minor
+     - Not fixed in 2.1. The plan (Slot timebase) states the window. A fix
+       would acknowledge a set applied before the first sample only when the
+       first flagged mark is written.
+     - none
+   * - DR93
+     - An APB write whose setup phase lies in the first cycle after the APB
+       domain's internal reset ends, with ``apb_pready`` still low, is
+       served, where the interface note said it was lost. This holds for
+       2.0 as well.
+     - minor
+     - The interface note (APB slave) now states it.
+     - none
+   * - DR94
+     - A SLOT_OFFSET committed after sample 0 is not applied until the next
+       iq reset, which only the integration notes said.
+     - minor
+     - The interface note (Clocks and resets) now states it.
+     - none

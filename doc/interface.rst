@@ -71,7 +71,11 @@ timebase starts. The first sample at edge 32 or later is sample 0 of the
 timebase in every case, also while the APB domain is in reset. A timebase that
 starts before a set has arrived runs on the default P (5,120 chips) and
 SLOT_OFFSET (0), which the APB side sends when its reset ends, and a set that
-arrives after sample 0 is applied at the next slot boundary.
+arrives after sample 0 is applied at the next slot boundary. SLOT_OFFSET acts
+only at sample 0, so an offset that arrives later waits for the next iq reset.
+The core keeps its active set through an APB reset, also when an iq reset
+inside it restarts the timebase on the default P, until the default set sent
+at the APB release takes effect.
 In functional mode a reset pulse of one cycle of the domain's own clock has the
 full effect of a long one.
 
@@ -271,7 +275,8 @@ high in every access phase once the APB domain is out of reset. While the APB
 domain is in reset, ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` are low and
 ``apb_prdata`` is 0. A transfer whose setup phase comes before ``apb_pready``
 has risen ends when it rises with ``apb_prdata`` and ``apb_pslverr`` at 0, and
-a write in it is lost. ``apb_prdata`` and ``apb_pslverr`` are valid in the
+a write in it is lost, except that a transfer whose setup phase lies in the
+first cycle after the internal reset ends is served. ``apb_prdata`` and ``apb_pslverr`` are valid in the
 access phase. Addresses are byte addresses of 32-bit words, and bits 1:0 are
 ignored. A read of an unmapped address returns 0 with ``apb_pslverr`` high, and
 a write to one changes nothing and returns ``apb_pslverr`` high. A write to a

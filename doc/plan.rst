@@ -69,9 +69,12 @@ The core domain holds the whole set in staging registers and makes it active
 when it takes a flagged mark. It does not stage a new set while a flagged mark
 waits in the buffer, because that mark must activate the set whose P the iq
 domain applied there. The core takes a mark tens of cycles after it is written
-(22 at P = L + 192), and the next set cannot reach the core sooner than the
-mark, since the iq acknowledge comes after the mark is written and the set
-then passes the APB domain. After a core reset, when the core has had no
+(22 at P = L + 192), and a set sent on the iq acknowledge cannot reach the
+core sooner than the mark, since that acknowledge comes after the mark is
+written and the set then passes the APB domain. A set that the iq domain
+applies at once, before its first sample, is acknowledged at once, so a
+commit that follows it within about four ``iq_clk`` cycles of the first
+sample can reach the core ahead of the first mark. After a core reset, when the core has had no
 active set since the reset, the staged set becomes active at the next mark,
 flagged or not.
 

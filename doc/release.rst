@@ -1,6 +1,40 @@
 Aventurine-CEDCH releases
 =========================
 
+Release 2.1
+-----------
+
+Release 2.1 mends five defects of the 2.0 RTL and lays out every layer
+again. The abstract is that of 1.x and 2.0 (outline, macro placement, ports,
+pins and pin order), which the ``[frozen]`` section of sign-off holds against
+release 1.3. The chip takes every view again.
+
+Changes
+~~~~~~~
+
+- DR87: after an iq reset the timebase starts at the first sample at edge 32
+  or later whatever the state of the APB domain, on the default P and
+  SLOT_OFFSET until a set arrives. In 2.0 an iq reset that ended inside an
+  APB reset started the timebase off the radio frame.
+- DR88: every DPCCH search job is compared with the stream and starts at its
+  own start while the searcher is idle. In 2.0 only the oldest job was
+  compared, and a job with an earlier start was dropped.
+- DR84: a first MAC-i header is taken whatever the grant link does, and its
+  grant request waits in a queue of 32 entries. In 2.0 a restart header
+  behind a held first header could wait until its resource timed out.
+- DR89: the iq domain acknowledges a set once the flagged mark of its
+  boundary is written, and the core stages no set while such a mark waits.
+  In 2.0 a COMMIT after an APB reset became active in the core one slot
+  early.
+- DR90: each domain enters reset at the third or fourth edge of its own
+  clock, and the port registers clear in their D logic, so every output
+  changes only at a clock edge. In 2.0 a reset cleared the port registers at
+  once, on an untimed path. The release edges are unchanged.
+- The block's share of the 3% IR-drop limit is 1%, and sign-off holds it
+  there (integration notes, Supply and IR drop).
+- ``make signoff`` runs every own check after the sign-off and fails when
+  one fails.
+
 Release 2.0
 -----------
 
