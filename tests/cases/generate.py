@@ -98,10 +98,13 @@ NOISE_SIGMA = 2.0
 SEARCH_QUEUE = 4
 
 # Core cycles from the iq_clk edge that takes a sample to the cycle after its broadcast outside the
-# accumulation, and from an iq reset at that edge to the first cycle with smp_aligned low
+# accumulation, and from the iq_clk edge at which the iq domain's reset acts to the first cycle with
+# smp_aligned low. That reset acts at the third iq_clk edge after iq_rst_n falls.
 SAMPLE_CYCLES = 16
+IQ_CYCLES = 4
 BROADCAST_CYCLES = 9
 FLUSH_CYCLES = 4
+IQ_RESET_EDGES = 3
 LAST_CHIP_CYCLES = 3
 FILL_SAMPLES = 126
 
@@ -177,6 +180,7 @@ class Case:
         self.stored = total
         self.timeout_before = None
         self.grant_held = False
+        self.early_samples = set()
 
     # SCRIPT
 
@@ -661,21 +665,35 @@ class Case:
                 slot["killed"] = True
         self.uncertain |= (1 << mg.EVENT_OVERFLOW) | (1 << mg.EVENT_SLOT_LOST) | (1 << mg.EVENT_COMMIT)
 
-    def iq_reset(self, index, cycles, lag=0):
-        """iq reset at the edge that takes sample index - 1, or lag core cycles after it, which keeps that sample."""
+    def iq_reset(self, index, cycles, lag=0, early=False):
+        """iq reset at the edge that takes sample index - 1, or lag core cycles after it, which keeps that sample.
+
+        With early, sample index - 1 is sent right after the one before it, 12 cycles ahead of its turn.
+        """
+        if early:
+            self.op(index - 20, OP_BURST, index - 1, index)
+            self.early_samples.add(index - 1)
         self.op(index, OP_RESET, DOMAIN_IQ, cycles, lag)
         self.event(index + 0.1, "iq_reset", lag)
 
+    def take_cycle(self, sample):
+        """Core cycle of the iq_clk edge that takes a sample, counted from the edge that takes sample 0."""
+        cycle = SAMPLE_CYCLES * sample
+        if sample in self.early_samples:
+            cycle -= SAMPLE_CYCLES - IQ_CYCLES
+        return cycle
+
     def broadcast_cycle(self, sample):
         """Core cycle after the searcher sees a sample, counted from the iq_clk edge that takes sample 0."""
-        cycle = SAMPLE_CYCLES * sample + BROADCAST_CYCLES
+        cycle = self.take_cycle(sample) + BROADCAST_CYCLES
         before = [slot for slot in self.slots if slot["start"] <= sample]
         if before:
             slot = max(before, key=lambda item: item["start"])
             position = sample - slot["start"]
             if slot["fields"]["search_en"] and FILL_SAMPLES <= position < FILL_SAMPLES + 2 * slot["fields"]["L"]:
-                # A chip pops its pair in two successive cycles once both samples are in the buffer
-                cycle += SAMPLE_CYCLES if position % 2 == 0 else 1
+                # A chip pops its pair in two successive cycles once both samples are in the buffer. The lanes
+                # take one chip in each 32 cycles, so a sample sent ahead still pops at its usual cycle.
+                cycle = SAMPLE_CYCLES * sample + BROADCAST_CYCLES + (SAMPLE_CYCLES if position % 2 == 0 else 1)
         return cycle
 
     def _iq_reset(self, time, lag=0):
@@ -692,7 +710,8 @@ class Case:
         # for the AI link, which the model allocates at its result time. A search ends normally only if its
         # last sample was broadcast LAST_CHIP_CYCLES before the flush, and its list may already be expected
         # when the reset comes a sample after that one.
-        flush = SAMPLE_CYCLES * (int(time) - 1) + lag + FLUSH_CYCLES
+        fall_edge = self.take_cycle(int(time) - 1)
+        flush = fall_edge + IQ_CYCLES * (lag // IQ_CYCLES + IQ_RESET_EDGES) + FLUSH_CYCLES
         for job in self.jobs:
             if job.get("start") is None:
                 job["killed"] = True
@@ -1961,10 +1980,15 @@ def probe_iq_reset_held_result():
     return case
 
 
-# Preamble delay of each swept user and the lag of its reset. Delay 20 ends the search on the second
-# sample of a chip pair and delay 21 on the first, so the flush falls lag - 6 and lag - 5 cycles after
-# the last sample's broadcast.
-LAST_CHIP_SWEEP = [(20, 6), (20, 7), (20, 8), (20, 9), (21, 6), (21, 7), (21, 8), (21, 9)]
+# Preamble delay of each swept user, the lag of its reset and whether the pair's last sample is sent
+# ahead. Delay 20 ends the search on the second sample of a chip pair and delay 21 on the first. The iq
+# domain's reset acts at an iq_clk edge, so the flush follows the last sample's broadcast by 2 or 3 cycles
+# modulo 4, and around the limit of three cycles only 2 and 3 can be reached. A sample sent ahead still
+# pops at its usual cycle, so a lag of 8 to 11 from its early take puts the flush 2 and 3 cycles after
+# the broadcast, and a lag of 4 to 7 puts it ahead of the pair's pops. Sent on time with a lag of 0, the
+# flush falls 6 and 7 cycles after the broadcast.
+LAST_CHIP_SWEEP = [(20, 8, True), (20, 11, True), (20, 5, True), (20, 0, False),
+                   (21, 8, True), (21, 11, True), (21, 5, True), (21, 0, False)]
 LAST_CHIP_LATER_DELAY = 2
 
 
@@ -1993,7 +2017,7 @@ def probe_iq_reset_last_chip():
     # that holds its last sample. The user of new slot 0 is then searched from position 2 of new slot 1,
     # about 30 cycles after its job opens the searcher's gate.
     start = 0
-    for number, (delay, lag) in enumerate(LAST_CHIP_SWEEP):
+    for number, (delay, lag, early) in enumerate(LAST_CHIP_SWEEP):
         preambles = {1: (number % 16, delay)}
         if number:
             preambles[0] = ((number + 7) % 16, LAST_CHIP_LATER_DELAY)
@@ -2001,7 +2025,7 @@ def probe_iq_reset_last_chip():
         last = made[2]["start"] + delay + 512 + 13
         pair_end = last + (delay & 1)
         resets.append(pair_end + 1)
-        case.iq_reset(pair_end + 1, 3, lag)
+        case.iq_reset(pair_end + 1, 3, lag, early)
         periodic_checks(case, made)
         start = pair_end + 1
 
@@ -2456,11 +2480,6 @@ def queue_header(case, index, data, ready=0, delay=0):
     case.op(index, OP_HEADER_QUEUE, 0, data, ready | delay << 8)
 
 
-# A first header that finds the grant link and grant_hold full waits at the head of the port register.
-# Once the link is released, that header and those behind it are taken within the same sample.
-GRANT_TAKE = 0.3
-
-
 def probe_grant_wait_first():
     case = Case("probe_grant_wait_first", 1361, 14 * 1024 + 64, "+test=probe_grant_wait_first")
     startup(case, bench_config(guard=2, timeout=100, dpcch_slots=5),
@@ -2470,13 +2489,13 @@ def probe_grant_wait_first():
     made, end = case.layout(0, 14, fields, preambles)
     users = {}
 
-    # The grant link is held from slot 3 to slot 9. The first headers of the users of slots 2, 3 and 4 fill
-    # its two registers and grant_hold, and the first header of the user of slot 5 then waits at the head
-    # of the port register over three slot marks.
+    # The grant link is held from slot 3 to slot 9. The first headers of the users of slots 2 to 7 are
+    # taken at once. Their grants fill the link's two registers and queue in the block behind them, and
+    # leave in the order of their headers after the release. The grant of the user of slot 5 waits over
+    # three slot marks.
     hold_from = made[3]["start"]
     release = made[9]["start"] + 600
     hold_link(case, LINK_GRANT, hold_from, release)
-    held_back = []
 
     def allocated(case, slot, resource, signature, delay, time):
         number = slot["number"]
@@ -2487,44 +2506,29 @@ def probe_grant_wait_first():
         users[number] = (resource, ernti)
         index = made[number + 1]["start"] + 880
         data = (resource << 16) | ernti
+        sends = []
+        if number + 1 < len(made) - 1:
+            sends.append((index, data))
         if number == 5:
-            queue_header(case, index, data)
-            held_back.append(data)
-
-            # While it waits: the same E-RNTI again, which fills the register, another E-RNTI, which
-            # finds maci_ready low, a restart of the user of slot 2 and a header for a free resource
+            # While its grant waits: the same E-RNTI again, another E-RNTI, a restart of the user of slot 2
+            # and a header for a free resource. Each is taken at once, so the mismatch and the dropped header
+            # show in the registers before the release.
             behind = made[number + 2]["start"] + 300
-            queue_header(case, behind, data)
-            queue_header(case, behind + 10, (resource << 16) | (ernti ^ 0x00F0), HEADER_BLOCKED)
-            queue_header(case, behind + 20, (users[2][0] << 16) | users[2][1])
-            queue_header(case, behind + 30, (30 << 16) | 0x3030)
-            held_back.extend([data, (resource << 16) | (ernti ^ 0x00F0), (users[2][0] << 16) | users[2][1],
-                              (30 << 16) | 0x3030])
-        elif number + 1 < len(made) - 1:
-            queue_header(case, index, data)
-            if number > 5 and index < release:
-                # Later first headers queue in the bench behind the waiting one
-                held_back.append(data)
-            else:
-                case.event(index + 0.25, "header", data)
+            sends.extend([(behind, data), (behind + 10, (resource << 16) | (ernti ^ 0x00F0)),
+                          (behind + 20, (users[2][0] << 16) | users[2][1]), (behind + 30, (30 << 16) | 0x3030)])
 
-        # With grant_hold full, headers for active resources pass as usual: a restart of the user of
-        # slot 2 and a mismatch of the user of slot 3, whose grant waits in the link
+        # Headers for active resources while grants wait: a restart of the user of slot 2 and a mismatch
+        # of the user of slot 3, whose grant waits in the link
         if number == 4:
             start = made[6]["start"]
             for offset, user, change in ((300, 2, 0), (400, 3, 0x0F00)):
                 resource_a, ernti_a = users[user]
-                data_a = (resource_a << 16) | (ernti_a ^ change)
-                queue_header(case, start + offset, data_a, HEADER_AT_ONCE)
-                case.event(start + offset + 0.25, "header", data_a)
+                sends.append((start + offset, (resource_a << 16) | (ernti_a ^ change)))
+        for send, header in sends:
+            queue_header(case, send, header, HEADER_AT_ONCE)
+            case.event(send + 0.25, "header", header)
 
     case.on_allocation = allocated
-
-    def take_held_back(case, time):
-        for order, data in enumerate(held_back):
-            case.event(release + GRANT_TAKE + 0.001 * order, "header", data)
-
-    case.at(release + 0.1, take_held_back)
     periodic_checks(case, made[1:])
     finish(case, end)
     widen_held(case, LINK_GRANT, hold_from, release, GRANT_SLACK)
@@ -2694,15 +2698,15 @@ def probe_restart_timeout():
 
 def probe_grant_wait_core_reset():
     case = Case("probe_grant_wait_core_reset", 1364, 13 * 1024 + 64, "+test=probe_grant_wait_core_reset")
-    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    guarded = 1 << mg.EVENT_RESULT_DROPPED
     startup(case, bench_config(guard=2, timeout=20), guarded)
     fields = case.staged
     made, end = case.layout(0, 13, fields, {2: (4, 19), 3: (8, 66), 4: (12, 90), 5: (1, 37), 10: (14, 55), 11: (7, 3)})
     users = {}
 
-    # The first headers of the users of slots 2 to 4 fill the held grant link and grant_hold, and the
-    # one of slot 5 waits at the head of the port register. Two more headers of that user follow, the
-    # second of which waits at the port with maci_ready low when the core reset comes.
+    # The first headers of the users of slots 2 to 5 are taken at once while the grant link is held, so
+    # two grants wait in the link and two in the block when the core reset comes. Before it, the user of
+    # slot 5 sends its E-RNTI again and then another one, and both are taken at once.
     hold_from = made[3]["start"]
     reset_at = made[7]["start"] + 500
     release = made[7]["start"] + 600
@@ -2712,22 +2716,23 @@ def probe_grant_wait_core_reset():
         number = slot["number"]
         ernti = 0x8000 + 0x101 * number
         users[number] = (resource << 16) | ernti
-        index = made[number + 1]["start"] + 880
-        queue_header(case, index, users[number])
-        if number < 5 or number > 7:
-            case.event(index + 0.25, "header", users[number])
+        sends = [(made[number + 1]["start"] + 880, users[number])]
         if number == 5:
-            queue_header(case, made[7]["start"] + 300, users[number])
-            queue_header(case, made[7]["start"] + 310, users[number] ^ 0x0F0F, HEADER_BLOCKED)
+            sends.extend([(made[7]["start"] + 300, users[number]), (made[7]["start"] + 310, users[number] ^ 0x0F0F)])
 
-            # The two headers in the port register are lost in the reset, and the one at the port is
-            # taken in the first cycle after it, for a free resource
-            case.event(reset_at + 5, "header", users[number] ^ 0x0F0F)
+            # A header sent while the core is in reset waits at the port with maci_ready low, and is taken
+            # in the first cycle after the reset, for a free resource. It is queued a sample ahead of the
+            # reset and held back 36 cycles, so that it reaches the port about 20 cycles after the fall.
+            queue_header(case, reset_at - 1, users[number], HEADER_BLOCKED, 36)
+            case.event(reset_at + 5, "header", users[number])
+        for send, header in sends:
+            queue_header(case, send, header, HEADER_AT_ONCE)
+            case.event(send + 0.25, "header", header)
 
     case.on_allocation = allocated
     case.op(reset_at, OP_RESET, DOMAIN_CORE, 40, 1 << 31)
     case.event(reset_at + 0.1, "core_reset")
-    periodic_checks(case, made[1:7])
+    periodic_checks(case, made[1:8])
     periodic_checks(case, made[8:], AFTER_CORE_RESET)
     finish(case, end)
     lost_in_reset(case, LINK_GRANT, hold_from, reset_at)
@@ -2744,10 +2749,11 @@ def probe_grant_wait_pool_head():
     made, end = case.layout(0, slots, fields, preambles)
 
     # The grant link is held for 34 slots at POOL timeout 1 and guard 0. Every user sends its first
-    # header in its own slot. The grants of the users of slots 2 to 4 fill the link and grant_hold, and
-    # each later first header waits at the port until its resource times out and is then dropped.
-    # Resource 0 comes round to the pool head in slot 34 with its grant still in the link, so the
-    # detections of slots 34 and 35 are not allocated, and the one of slot 36 takes it again.
+    # header in its own slot, which is taken at once. The grants of the users of slots 2 and 3 fill the
+    # link, and those of the users of slots 4 to 33 queue in the block, one for each remaining resource,
+    # while each resource times out at the next mark. Resource 0 comes round to the pool head in slot 34 with its
+    # grant still in the link, so the detections of slots 34 and 35 are not allocated. The 32 grants
+    # leave in order after the release, and the detection of slot 36 takes resource 0 again.
     hold_from = made[2]["start"]
     release = made[36]["start"] + 300
     hold_link(case, LINK_GRANT, hold_from, release)
@@ -2766,9 +2772,8 @@ def probe_grant_wait_pool_head():
         number = slot["number"]
         data = (resource << 16) | (0x9000 + number)
         index = slot["start"] + 960
-        queue_header(case, index, data)
-        waits = 5 <= number and index < release
-        case.event(made[number + 1]["start"] + 0.6 if waits else index + 0.25, "header", data)
+        queue_header(case, index, data, HEADER_AT_ONCE)
+        case.event(index + 0.25, "header", data)
 
     case.on_allocation = allocated
     periodic_checks(case, made[1:])
@@ -2789,12 +2794,11 @@ def probe_grant_wait_apb_reset():
                                              7: (6, 41)})
     long_first = start
     users = {}
-    held_back = []
 
-    # The first headers of the users of slots 2 to 4 fill the held grant link and grant_hold, and the
-    # one of slot 5 waits at the head of the port register with two more headers of that user behind
-    # it. The APB reset comes after the allocation of slot 7, and the grant link is released only
-    # once the defaults are active, in the first long slot.
+    # The first headers of the users of slots 2 to 6 are taken at once while the grant link is held, and
+    # the user of slot 5 sends its E-RNTI again and then another one. The APB reset comes after the
+    # allocation of slot 7 with two grants waiting in the link and three in the block. The link is
+    # released only once the defaults are active, in the first long slot.
     hold_from = made[3]["start"]
     reset_at = made[7]["start"] + 950
     release = long_first + 600
@@ -2813,24 +2817,14 @@ def probe_grant_wait_apb_reset():
             return
         ernti = 0xA000 + 0x101 * number
         users[number] = (resource << 16) | ernti
-        index = case.slots[number + 1]["start"] + 880
-        queue_header(case, index, users[number])
-        if number == 5 or (number > 5 and index < release):
-            held_back.append(users[number])
-        else:
-            case.event(index + 0.25, "header", users[number])
+        sends = [(case.slots[number + 1]["start"] + 880, users[number])]
         if number == 5:
-            queue_header(case, made[7]["start"] + 300, users[number])
-            queue_header(case, made[7]["start"] + 310, users[number] ^ 0x0F0F, HEADER_BLOCKED)
-            held_back.extend([users[number], users[number] ^ 0x0F0F])
+            sends.extend([(made[7]["start"] + 300, users[number]), (made[7]["start"] + 310, users[number] ^ 0x0F0F)])
+        for send, header in sends:
+            queue_header(case, send, header, HEADER_AT_ONCE)
+            case.event(send + 0.25, "header", header)
 
     case.on_allocation = allocated
-
-    def take_held_back(case, time):
-        for order, data in enumerate(held_back):
-            case.event(release + GRANT_TAKE + 0.001 * order, "header", data)
-
-    case.at(release + 0.1, take_held_back)
 
     # apb_irq is high from the allocation of slot 7 until the reset, which clears EVENTS and IRQ_EN.
     # The first transfer after the reset is a COMMIT, pending until the boundary after the defaults.
