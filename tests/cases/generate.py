@@ -2706,7 +2706,8 @@ def probe_grant_wait_core_reset():
 
     # The first headers of the users of slots 2 to 5 are taken at once while the grant link is held, so
     # two grants wait in the link and two in the block when the core reset comes. Before it, the user of
-    # slot 5 sends its E-RNTI again and then another one, and both are taken at once.
+    # slot 5 sends its E-RNTI again and then another one, and both are taken at once. The reset loses the
+    # four grants without a count.
     hold_from = made[3]["start"]
     reset_at = made[7]["start"] + 500
     release = made[7]["start"] + 600
@@ -2720,10 +2721,18 @@ def probe_grant_wait_core_reset():
         if number == 5:
             sends.extend([(made[7]["start"] + 300, users[number]), (made[7]["start"] + 310, users[number] ^ 0x0F0F)])
 
-            # A header sent while the core is in reset waits at the port with maci_ready low, and is taken
-            # in the first cycle after the reset, for a free resource. It is queued a sample ahead of the
-            # reset and held back 36 cycles, so that it reaches the port about 20 cycles after the fall.
-            queue_header(case, reset_at - 1, users[number], HEADER_BLOCKED, 36)
+            # Restarts of three users in successive cycles just before the core reset. The first is taken,
+            # the second waits its five cycles in the port register and the third fills the register, and a
+            # fourth header then finds maci_ready low. The burst is queued a sample ahead of the reset and
+            # held back 14 cycles, so that the third header enters at the first core_clk edge after
+            # core_rst_n falls and the reset acts two edges later. The two headers in the register are lost
+            # uncounted, and the fourth waits at the port through the reset and is taken in the first cycle
+            # after it, for a free resource.
+            burst = [users[5], users[2], users[3]]
+            queue_header(case, reset_at - 1, burst[0], 0, 14)
+            for header in burst[1:]:
+                queue_header(case, reset_at - 1, header)
+            queue_header(case, reset_at - 1, users[number], HEADER_BLOCKED)
             case.event(reset_at + 5, "header", users[number])
         for send, header in sends:
             queue_header(case, send, header, HEADER_AT_ONCE)
