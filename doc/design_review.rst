@@ -525,7 +525,9 @@ Keep-out and spare cell review
      - moderate
      - The three flops also clear while ``smp_aligned`` is low, and the plan
        states when a search still ends normally. Case
-       ``probe_iq_reset_last_chip``.
+       ``probe_iq_reset_last_chip``, which from 2.1 on sends the pair's last
+       sample early so that the flush, now on an ``iq_clk`` edge, falls two
+       and three cycles after the last broadcast.
      - bench run ``reset_iq,...``
    * - DR49
      - A result held in the result register across an iq reset because the AI
@@ -827,7 +829,8 @@ Keep-out and spare cell review
      - rejected
      - The case passes. Allocation, the AI link, the path output and
        CNT_ALLOC go on, and headers are taken in the order that MAC-i header
-       link gives.
+       link gives. From 2.1 on every header is taken at once, and six
+       grants (four in the block) leave in header order after the release.
      - bench run ``queue,...``
    * - DR80
      - The grant link held for 34 slots with POOL timeout 1 and guard 0, so
@@ -836,7 +839,8 @@ Keep-out and spare cell review
      - rejected
      - The case passes. Slots 34 and 35 are not allocated and are counted,
        and resource 0 is allocated again in slot 36. It is the first case
-       that covers DR76.
+       that covers DR76. From 2.1 on all 32 first headers are taken at once
+       and their grants (30 in the block) leave in order after the release.
      - bench run ``rollover,...``
    * - DR81
      - A core reset while a first header waits for the grant link, a second
@@ -847,7 +851,10 @@ Keep-out and spare cell review
        the port register are lost uncounted, and the third header is taken
        in the first cycle after the reset and dropped and counted. The
        interface note (Links) now states that a core reset empties every
-       link register uncounted, as the RTL does.
+       link register uncounted, as the RTL does. From 2.1 on the first
+       headers are taken at once, the reset loses four grants (two in the
+       link, two in the block) and two headers in the port register, and a
+       fourth header waits through the reset and is dropped and counted.
      - bench run ``reset_core,...``
    * - DR82
      - A header with another E-RNTI taken in each cycle from five before to
@@ -890,7 +897,8 @@ Keep-out and spare cell review
      - rejected
      - The case passes. The core side keeps its resources, counters and
        waiting requests, grants leave in order once the link is ready, and
-       the APB side returns to its defaults.
+       the APB side returns to its defaults. From 2.1 on the first header is
+       taken at once and five grants wait across the reset.
      - bench run ``reset_apb,...``
    * - DR87
      - The iq reset ends while the APB domain is in reset. The iq domain
