@@ -106,7 +106,11 @@ set groute_setup_floor $groute_setup_target
 set worst [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
 set worst_slack [get_property $worst slack]
 puts [format "groute: worst setup %.3f ns before detailed routing" $worst_slack]
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
 if {$worst_slack < $groute_setup_floor} {
+  write_db [file join $back_dir 7_1_groute_missed.odb]
+  report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 3 > [file join $back_dir 7_1_groute_missed.rpt]
   error [format "groute: setup slack %.3f ns at global route, detailed routing not started" $worst_slack]
 }
 write_db [file join $back_dir 7_1_groute.odb]

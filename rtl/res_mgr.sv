@@ -344,10 +344,12 @@ module res_mgr (
     end
   end
 
-  // Every first header loads the entry at the tail, whether or not the link takes its request,
-  // to keep the link's ready off the enables. The entry counts only once the tail moves on.
+  // Every header in stage 3 loads the entry at the tail, first header or not, whether or not
+  // the link takes its request, to keep the state decode and the link's ready off the enables.
+  // The entry counts only once the tail moves on. The tail entry is always free, because the
+  // queue never holds 32 requests while the link holds none.
   always_ff @(posedge clk_mgr) begin
-    if (hdr_write) begin
+    if (hdr_stage[3]) begin
       grant_queue[grant_tail] <= {hdr_res, hdr_ernti};
     end
   end
