@@ -330,3 +330,13 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - clean
      - 1.98
      - r25_release_2_0.rst
+   * - r26
+     - c1b9dce
+     - global route of the 2.1 RTL, stopped at the +0.1 ns floor; placed -0.242 ns (TNS -0.480), the tree -0.067 ns; grant queue writes worst after the tree
+     - -0.122
+     - not recorded
+     - 0.053
+     - 0
+     - not run
+     - 2.03
+     - r26_global_route_miss.rst
