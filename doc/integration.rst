@@ -517,16 +517,6 @@ drives no logic. The spare list of the run of record lists each with its
 leaf clock net. A flop that a later metal-only change puts to use is taken
 off its tie and listed here with what it drives and what initialises it.
 
-Releases 1.2 and 1.3 used 29 spares of the 1.1 base (21 for the searcher's
-fixes after an iq reset, 8 for the result flag), among them two flops
-outside every scan chain: ``spare_g010_dfrbpq_1_0`` (``read_current`` of the
-slot timer) and ``spare_g020_dfrbpq_1_0`` (``result_current`` of the
-resource manager). After a scan load both were unknown, so a capture in
-which ``smp_aligned`` was high, or an allocation was made, loaded unknown
-values into the searcher's ``queue_count``, and a test program had to mask
-those flops or apply a functional core reset first. In 2.0 both flags are
-ordinary scan flops of the RTL.
-
 Keep-out
 --------
 

@@ -3193,11 +3193,11 @@ def probe_grant_wait_restart():
     preambles = {number: ((5 * number + 2) % 16, (43 * number + 7) % 128) for number in range(2, 7)}
     made, end = case.layout(0, slots, case.staged, preambles)
 
-    # The grant of the user of slot 2 leaves before the grant link is held. The first headers of the
-    # users of slots 3 to 5 fill the link and grant_hold, and the one of the user of slot 6 waits at
-    # the head of the port register. The user of slot 2 then sends its recorded E-RNTI at a count of
-    # 5, which must restart its timeout, so that it is not released at the boundary of slot 10 before
-    # the link is released and is released at the boundary of slot 15 instead.
+    # The grant of the user of slot 2 leaves before the grant link is held. The grant requests of the
+    # users of slots 3 to 6 fill the link and wait in the block. The user of slot 2 then sends its
+    # recorded E-RNTI at a count of 5, which must restart its timeout, so that it is not released at
+    # the boundary of slot 10 before the link is released and is released at the boundary of slot 15
+    # instead.
     hold_from = made[3]["start"]
     release = made[10]["start"] + 300
     hold_link(case, LINK_GRANT, hold_from, release)
