@@ -98,11 +98,14 @@ repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
 check_placement -verbose
 connect_supplies
 
-# Detailed routing starts only when setup at global route reaches the
-# target, since what remains is left to a small routed ECO. On 1.x the floor
-# was -0.6 ns, which the routed ECO's drive sizing could close. A revision of
-# every layer is judged here first, so the floor is the target itself.
-set groute_setup_floor $groute_setup_target
+# Detailed routing starts only when setup is met at global route, since what
+# remains is left to the slew and load stage and a small routed ECO. On 1.x
+# the floor was -0.6 ns, which the routed ECO's drive sizing could close. On
+# r24c (2.0) detailed routing lost 0.26 ns and the two routed stages gained
+# 0.27 ns back. r27 (2.1) stopped at +0.063 ns under a floor of +0.1 ns, on
+# a status-word path whose last repair round moved nothing, so the floor is
+# now 0 ns and the target above only decides whether the second round runs.
+set groute_setup_floor 0.0              ;# ns
 set worst [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
 set worst_slack [get_property $worst slack]
 puts [format "groute: worst setup %.3f ns before detailed routing" $worst_slack]
