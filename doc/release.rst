@@ -35,6 +35,13 @@ Changes
 - ``make signoff`` runs every own check after the sign-off and fails when
   one fails.
 
+Release 2.1 is not signed off yet. Its first layout, r26, stopped at the
+global-route floor on the grant queue's write path, which the RTL then took
+off the first-header decode. r27 met setup at global route (+0.063 ns) and
+was routed with the floor at 0 ns (``runs/r27_release_2_1_layout.rst``). Its
+run of record, ``make signoff`` with ``--release`` in a clean clone, is still
+to be made.
+
 Release 2.0
 -----------
 
