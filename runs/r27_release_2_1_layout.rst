@@ -70,6 +70,8 @@ will stand over that bound. No area was recovered in this run.
 Not run
 -------
 
-At the end of this session the slew and load stage was in its second round.
-The routed ECO, the shift-mode ECO, the final database, the views, the own
-checks and the sign-off were not run on r27.
+The run was stopped in the second round of the slew and load stage
+(round 1 split 50 nets with 54 buffers, and left 4 pins over the stage's
+0.225 pF floor, one of them over the SDC's limit; round 2 split those 4).
+The clock trim, the routed ECO, the shift-mode ECO, the final database, the
+views, the own checks and the sign-off were not run on r27.
