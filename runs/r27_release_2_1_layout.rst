@@ -75,3 +75,8 @@ The run was stopped in the second round of the slew and load stage
 0.225 pF floor, one of them over the SDC's limit; round 2 split those 4).
 The clock trim, the routed ECO, the shift-mode ECO, the final database, the
 views, the own checks and the sign-off were not run on r27.
+
+On r27's synthesized netlist the four-state check, which judges the outputs
+after four clock edges in reset under the 2.1 rule, passes (10,066 core
+cycles), and its bad case, the ``ai_valid`` flop looping its own output,
+fails as it must (10,067 bad samples).
