@@ -70,11 +70,18 @@ will stand over that bound. No area was recovered in this run.
 Not run
 -------
 
-The run was stopped in the second round of the slew and load stage
-(round 1 split 50 nets with 54 buffers, and left 4 pins over the stage's
-0.225 pF floor, one of them over the SDC's limit; round 2 split those 4).
-The clock trim, the routed ECO, the shift-mode ECO, the final database, the
-views, the own checks and the sign-off were not run on r27.
+The slew and load stage split 50 nets with 54 buffers in its first round
+and the 4 pins left over its 0.225 pF floor in its second, and ended with no
+slew or load violation on the extracted wires, at slow setup +0.155 ns and
+fast hold +0.030 ns::
+
+    eco_elec: extracted wires after round 2: 0 slew and 0 load violations
+    elec: slow setup 0.155
+    elec: fast hold 0.030
+
+The run was stopped in the clock trim stage that follows. The clock trim, the
+routed ECO, the shift-mode ECO, the final database, the views, the own checks
+and the sign-off were not run on r27.
 
 On r27's synthesized netlist the four-state check, which judges the outputs
 after four clock edges in reset under the 2.1 rule, passes (10,066 core
