@@ -342,7 +342,7 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - r26_global_route_miss.rst
    * - r27
      - 2c4b27b
-     - routed layout of the 2.1 RTL: global route +0.063 ns under the +0.1 ns floor, then routed with the floor at 0 ns (b50c793); routed utilization 56.6%, over the floorplan check's 56%; slew and load stage clean at +0.155 ns, stopped in the clock trim
+     - routed layout of the 2.1 RTL: global route +0.063 ns under the +0.1 ns floor, then routed with the floor at 0 ns (b50c793); routed utilization 56.6%, over the floorplan check's 56%; slew and load stage clean at +0.155 ns, stopped in the clock trim; resumed at 4efc798 and lost with its build folder in the trim
      - 0.156
      - 0.000
      - -0.000

@@ -87,3 +87,15 @@ On r27's synthesized netlist the four-state check, which judges the outputs
 after four clock edges in reset under the 2.1 rule, passes (10,066 core
 cycles), and its bad case, the ``ai_valid`` flop looping its own output,
 fails as it must (10,067 bad samples).
+
+Resumed and lost
+----------------
+
+r27 was resumed at 4efc798, in the same clone and build folder, as the run
+of record of release 2.1: ``make signoff`` with ``--release --record``,
+which rebuilt only the clock trim and the stages after it, since every
+earlier stage's inputs were unchanged in content (only documents and the
+four-state bad case changed since b50c793). The machine was stopped while
+the trim routed, and the build folder did not survive it, so r27 has no
+final database, views, own checks or sign-off. Release 2.1 is laid out again
+from an empty build folder as r28, at the same commit.
