@@ -71,7 +71,7 @@ else
   # ACTIVITY
   # Cell internals are left out of the trace, and nets named by the netlist
   # writer start with an underscore, which Verilator skips unless told.
-  verilate netlist --top-module power_window --trace-saif --trace-underscore --trace-depth 3 \
+  verilate netlist --top-module power_window --trace-saif --trace-underscore --trace-depth 3 scripts/power_window.vlt \
     "$netlist" "${models[@]}" tb/cedch_tb.sv scripts/power_window.sv
   for run in idle workload; do
     saif[$run]=$build/$run.saif
