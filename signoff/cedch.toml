@@ -100,8 +100,8 @@ reason = "request and acknowledge toggles of the configuration and status handsh
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_smp_buffer.write_gray", "u_smp_buffer.read_gray", "u_smp_buffer.write_ptr[8]", "u_smp_buffer.mark_toggle_iq"]
-reason = "Gray pointers of the sample buffer and the slot-mark toggle; synthesis merges the write pointer's top bit with the equal Gray bit"
+from = ["u_smp_buffer.write_gray", "u_smp_buffer.read_gray", "u_smp_buffer.read_ptr[8]", "u_smp_buffer.mark_toggle_iq"]
+reason = "Gray pointers of the sample buffer and the slot-mark toggle; a Gray code's top bit equals the pointer's, and synthesis of the 2.1 RTL keeps the read side's as read_ptr[8]"
 
 [[crossing]]
 scheme = "qualified"
