@@ -423,11 +423,15 @@ module cedch_tb;
       grant_stalled <= 1'b0;
       path_stalled <= 1'b0;
     end else if (core_fall_edges < RESET_PORT_EDGES) begin
-      if (ai_valid === 1'b1 && ai_ready) check_transfer(LINK_AI, 32'(ai_data));
-      if (grant_valid === 1'b1 && grant_ready) check_transfer(LINK_GRANT, 32'(grant_data));
-      if (path_valid === 1'b1 && path_ready) begin
-        check_transfer(LINK_PATH, path_data);
-        if (path_data[31]) path_lists++;
+      // At power-up the port registers hold no defined value until the reset reaches them (integration
+      // notes, Resets), so no transfer is judged there; after a later fall one may still complete.
+      if (core_fall != 0) begin
+        if (ai_valid === 1'b1 && ai_ready) check_transfer(LINK_AI, 32'(ai_data));
+        if (grant_valid === 1'b1 && grant_ready) check_transfer(LINK_GRANT, 32'(grant_data));
+        if (path_valid === 1'b1 && path_ready) begin
+          check_transfer(LINK_PATH, path_data);
+          if (path_data[31]) path_lists++;
+        end
       end
       ai_stalled <= 1'b0;
       grant_stalled <= 1'b0;
