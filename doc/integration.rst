@@ -495,7 +495,7 @@ Every input is on a tie net, every output is open, and the gates, tie cells
 and tie nets are dont_touch. A spare flop's clock pin is already a sink of
 the tree, on the clock net that most flops around it use. ``make
 spare-list`` writes the list of every spare with its master, group, origin
-and clock net (runs/r20_spares.csv holds the list of the run of record).
+and clock net (runs/r28_spares.csv holds the list of the run of record).
 
 A metal-only ECO is made with ``make eco-metal`` on the routed database. The
 change is a Tcl file of ``spare_connect``, ``spare_release``,

@@ -35,12 +35,34 @@ Changes
 - ``make signoff`` runs every own check after the sign-off and fails when
   one fails.
 
-Release 2.1 is not signed off yet. Its first layout, r26, stopped at the
-global-route floor on the grant queue's write path, which the RTL then took
-off the first-header decode. r27 met setup at global route (+0.063 ns) and
-was routed with the floor at 0 ns (``runs/r27_release_2_1_layout.rst``). Its
-run of record, ``make signoff`` with ``--release`` in a clean clone, is still
-to be made.
+Sign-off
+~~~~~~~~
+
+The run of record is r28 (``runs/r28_release_2_1.rst``), laid out from an
+empty build folder at 4efc798 and signed off at 97a1e26 on that build::
+
+    SIGNOFF PASS cedch: 31 passed; not applicable: rebuilt, levels, faults
+
+The sign-off ran under the release bars with ``signoff/pending`` empty.
+Routed setup is +0.272 ns (func, slow) and hold +0.001 ns (shift, fast).
+The static IR drop is 0.101% on VDD and 0.091% on VSS, within the block's
+1% share. Two own checks fail. The final database holds 56.7% of the core in
+cells and SRAMs, over the 56% that the floorplan check allows, and the
+idle-power check cannot build its netlist bench with the block's nets
+traced. So ``make signoff`` fails and release 2.1 is not signed off in
+full.
+
+Open in 2.1
+~~~~~~~~~~~
+
+- Utilization is 56.7% against the floorplan check's 56% on the final
+  database. The outline is frozen at the specification's largest die, and
+  about 42,000 um2 of cells would have to go.
+- Idle power is not measured on the 2.1 netlist (README, Closed and open).
+- Shift-mode hold at the fast corner is +0.001 ns from ``scan_in[5]``, and
+  the nearest slew is 1.992 ns of 2.0 ns at the slow corner. Both are met,
+  with little left for a metal change.
+- DR73, DR91 and DR92 stay as stated in the interface note and the plan.
 
 Release 2.0
 -----------

@@ -350,3 +350,13 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - not run
      - 2.06
      - r27_release_2_1_layout.rst
+   * - r28
+     - 4efc798
+     - run of record of release 2.1: ``make signoff`` in a clean clone with an empty build folder, every stage as r27; record renewed in a run of its own; release sign-off at 97a1e26 after the crossing entry (097d0af) and the bench's power-up window (97a1e26): SIGNOFF PASS (31 checks); own checks fail on utilization, 56.7% over 56%, and on idle power, whose netlist bench could not be built with the block traced
+     - 0.272
+     - 0.000
+     - 0.001
+     - 0
+     - clean
+     - 2.06
+     - r28_release_2_1.rst

@@ -71,11 +71,12 @@ else
   # ACTIVITY
   # Cell internals are left out of the trace, and nets named by the netlist
   # writer start with an underscore, which Verilator skips unless told.
-  # The check reads the activity of the block under test only. With the
-  # bench's own file traced, Verilator 5.046 stops with an internal error
-  # (V3Localize, "AstVarRef not under function") at the bench's forked APB
-  # reads when it builds the final netlist, so a configuration file leaves
-  # that file out of the trace; the netlist and the cell models stay traced.
+  # With the bench's own file traced, Verilator 5.046 stops with an
+  # internal error (V3Localize, "AstVarRef not under function") at the
+  # bench's forked APB reads when it builds the final netlist. A
+  # configuration file leaves that file out of the trace, and the build then
+  # passes, but the nets of the block's top level go untraced with it, so
+  # the power step finds activity on too few pins and the check fails.
   # Verilator 5.046 stopped at a comment line in such a file, so the
   # reason stands here.
   printf '`verilator_config\ntracing_off -file "tb/cedch_tb.sv"\n' > "$build/power_window.vlt"
