@@ -4,8 +4,8 @@ r28: the run of record of release 2.1
 r28 runs ``make signoff`` in a clean clone of 4efc798 whose build folder
 began empty, on a new machine, 8 threads on cores 0 to 7, from 10:35 UTC.
 Its RTL, constraints and flow scripts are those of r27 (the flow's inputs
-are unchanged since b50c793). Every stage gave r27's figures to the last
-digit, and the flow reached the final database at 12:34 and the views at
+are unchanged since b50c793). Every stage that r27 reached gave r27's
+figures to the last digit, and the flow reached the final database at 12:34 and the views at
 12:41. The final DEF has MD5 a4dc5fe277d7bd6bcf474ea60cf312a8 and the final
 netlist 8440071670bb790f172d2a2510f315e7.
 
