@@ -210,8 +210,10 @@ and with it the nets of the block's top level: the activity file of the
 idle run holds the SRAMs' pins and the cells' instances but no net of the
 block itself. Keeping the ``dut`` instance lines in the trace, leaving out
 only the forked task's lines, or keeping the block from being inlined gave
-the internal error again or no more nets. No further attempt was made in
-this run, so the idle-power check stays a miss on 2.1.
+the internal error again or no more nets, and ``-fno-inline`` gave the
+error too. With ``-O0`` and the whole bench traced, Verilator wrote the
+model's C++ (1,064 files, 1.1 GB), but that was not compiled to the end
+in this run, so the idle-power check stays a miss on 2.1.
 
 Utilization is 56.7% on the final database, over the 56% that the check
 allows (53% and 3 points). The 2.1 RTL adds about 3,400 cells inside the
