@@ -54,7 +54,8 @@ a mismatch in each cycle around their resource's release mark.
 
 Release 2.1 mends five defects of the 2.0 RTL that a test from the interface
 note, the plan and the integration notes found (DR84 and DR87 to DR90). Each
-has a bench case that fails on the 2.0 RTL and passes on 2.1. A ninth round,
+has a bench case that fails on the 2.0 RTL and passes on 2.1. It also mends
+DR92 from the ninth round below, whose case fails on the first layout of 2.1. A ninth round,
 DR91 to DR94, reviews the 2.1 changes. It was given the requirements, the
 plan, the interface note, the integration notes and the changed RTL, had no
 part in them, and worked cases in throw-away simulations: resets of one
@@ -967,10 +968,12 @@ Keep-out and spare cell review
        flagged mark, so one slot runs the new L with the old P and one more
        slot is lost.
      - minor
-     - Not fixed in 2.1. The plan (Slot timebase) states the window. A fix
-       would acknowledge a set applied before the first sample only when the
-       first flagged mark is written.
-     - none
+     - Fixed in 2.1. Each commit flips an identity bit that the iq domain
+       writes into the flagged mark where it applies the set, and the core
+       keeps two staging registers and activates the one the mark names. The
+       acknowledge at once stays, so a commit written before the stream
+       starts still completes at once.
+     - case ``probe_commit_first_sample``, bench run ``reset_iq,...``
    * - DR93
      - An APB write whose setup phase lies in the first cycle after the APB
        domain's internal reset ends, with ``apb_pready`` still low, is

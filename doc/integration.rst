@@ -300,8 +300,9 @@ fourth rising edge of its own clock after the fall, and its port outputs change
 only at that edge. The release is synchronised through two stages, stretched
 so that the other domains see it, and retimed. Both are counted in edges of
 the domain's own clock, so that clock must run for a reset to take effect and
-to end. At power-up each reset must be held until at least four edges of its
-clock have passed, because the port outputs are not defined before then. No
+to end. At power-up every clock must run for at least four edges while all
+three resets are held, before the first reset is released, because a domain
+whose clock has not run is not reset and the other domains read its state. No
 path runs from a reset port to an output, so the chip times none.
 ``test_mode`` bypasses the synchronisers, stretches and retiming stages
 (interface note, Resets with test_mode high).

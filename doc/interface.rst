@@ -238,9 +238,10 @@ so a header that is dropped never holds it low on its own.
 Grant requests leave on ``grant_valid`` in the order in which their first
 headers were taken. ``grant_ready`` may be held low for any time. The block
 queues the requests that the grant link cannot take, up to one for each
-resource, and loses none except at a core reset. A waiting request delays
-nothing else: allocation, path lists, timeouts, releases and every header go
-on as usual. The resource of a waiting request is not allocated again until
+resource, and loses none except at a core reset. A queued request reaches the
+grant link at the earliest four cycles after the one before it. A waiting
+request delays nothing else: allocation, path lists, timeouts, releases and
+every header go on as usual. The resource of a waiting request is not allocated again until
 the request has left on ``grant_valid``.
 
 Test ports (west edge)

@@ -71,12 +71,19 @@ waits in the buffer, because that mark must activate the set whose P the iq
 domain applied there. The core takes a mark tens of cycles after it is written
 (22 at P = L + 192), and a set sent on the iq acknowledge cannot reach the
 core sooner than the mark, since that acknowledge comes after the mark is
-written and the set then passes the APB domain. A set that the iq domain
-applies at once, before its first sample, is acknowledged at once, so a
-commit that follows it within about four ``iq_clk`` cycles of the first
-sample can reach the core ahead of the first mark. After a core reset, when the core has had no
-active set since the reset, the staged set becomes active at the next mark,
-flagged or not.
+written and the set then passes the APB domain.
+
+A set that the iq domain applies at once, before its first sample, is
+acknowledged at once, so the next commit can reach the core before the first
+mark while it reaches the iq domain after the first sample. Holding that
+acknowledge until the first mark would leave a commit written before the
+stream starts pending until the stream runs. Each commit instead flips an identity bit that travels with the set. The iq domain
+writes the bit of the set it applies into each flagged mark, and the core
+keeps two staging registers, one per bit value, and activates the one that
+the mark names. The newer set then waits in the other register for its own
+flagged mark. After a core reset, when the core has had no active set since
+the reset, the newest staged set becomes active at the next mark, flagged or
+not.
 
 Slot phases
 -----------
@@ -277,10 +284,11 @@ pipeline. A header for a held resource passes four stages after that cycle:
 
 Every effect on the resource is made in stage 3, which lasts one cycle, so
 the grant link cannot delay any of them. Only one header is in the pipeline
-at a time, and it reserves the context RAM for the four stages. Allocation, the
-path output and pool pushes pause for those four cycles and then go on. Word 0
-is read in stage 1 and used in stage 3 with no other access in between, so
-``ctx_word`` needs no hold.
+at a time, and it reserves the context RAM for stages 0 and 3. Allocation, the
+path output and pool pushes pause for the four stages and then go on. Word 0
+is read in stage 1 and registered at the end of stage 2. The only other access
+in those stages is a read for the grant queue, which reaches the RAM after
+that read, so ``ctx_word`` needs no hold.
 
 The manager takes a header for a held resource only while the pipeline is
 empty, so such a header holds back the ones behind it for up to four cycles.
@@ -296,6 +304,17 @@ the link takes requests from the queue in order once it has room. The pipeline
 is free again at once, so no header waits for the grant link. Headers,
 allocation, the path output, the timeouts and the pool run as usual while
 requests wait.
+
+The queue holds only the resource of each request. Stage 3 has written the
+E-RNTI into word 0 of the resource's context, and word 0 is written only by an
+allocation or a first header, neither of which can reach a resource whose
+request waits. The oldest request's E-RNTI is read back from there into
+``grant_ernti`` in a cycle in which no other access uses the RAM, which every
+header leaves free in stages 1 and 2, and the request is offered to the link
+three cycles after the read is issued. A queued request therefore reaches the
+link at the earliest four cycles after the one before it. A queue of 21-bit entries
+would cost 512 more flops and their read mux, which the frozen outline cannot
+take.
 
 A grant request must never reach a new user of its resource. A resource whose
 grant request still waits, in the queue or in either register of the grant
@@ -361,8 +380,14 @@ configuration is active from the cycle after its mark.
      - the grant queue is not empty
    * - ``grant_queue[32]``
      - manager
-     - waiting requests {resource, E-RNTI} in arrival order, each loaded in
+     - resources of the waiting requests in arrival order, each loaded in
        stage 3
+   * - ``grant_fetching[1:0]``, ``grant_fetched``
+     - ungated
+     - read of the oldest request's E-RNTI in flight, and its result held
+   * - ``grant_ernti``
+     - manager
+     - E-RNTI of the oldest waiting request
    * - ``grant_head``, ``grant_tail``
      - ungated
      - oldest waiting request and next free entry
@@ -373,9 +398,10 @@ configuration is active from the cycle after its mark.
      - ungated
      - resource fields of the two grant link registers
 
-The waiting requests need no manager clock, because the queue entries are
-written only in stage 3 and the pointers, the mask and the copies of the grant
-link are on the ungated branch. ``grant_wait`` is therefore not part of
+The queue entries are written only in stage 3, and the pointers, the mask and
+the copies of the grant link are on the ungated branch. The read of the E-RNTI
+needs the manager clock for the RAM and ``grant_ernti``, and the request's
+resource may already have been released, so ``grant_wait`` is part of
 ``en_mgr``.
 
 DPCCH searcher

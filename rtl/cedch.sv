@@ -225,6 +225,8 @@ module cedch
   logic [15:0] iq_cfg_offset;
   logic        iq_cfg_load;
   logic        iq_cfg_applied;
+  logic        iq_cfg_id;
+  logic        mark_cfg_id;
 
   logic        slot_mark;
   logic        slot_mark_newcfg;
@@ -283,6 +285,7 @@ module cedch
     .sta_acc_cycles   (sta_acc_cycles),
     .slot_mark        (slot_mark),
     .slot_mark_newcfg (slot_mark_newcfg),
+    .slot_mark_id     (mark_cfg_id),
     .mark_newcfg_waiting (mark_newcfg_waiting),
     .cfg_search_en    (cfg_search_en),
     .cfg_log_l        (cfg_log_l),
@@ -312,6 +315,7 @@ module cedch
     .iq_cfg_period    (iq_cfg_period),
     .iq_cfg_offset    (iq_cfg_offset),
     .iq_cfg_load      (iq_cfg_load),
+    .iq_cfg_id        (iq_cfg_id),
     .iq_cfg_applied   (iq_cfg_applied)
   );
 
@@ -338,6 +342,7 @@ module cedch
     .iq_cfg_period  (iq_cfg_period),
     .iq_cfg_offset  (iq_cfg_offset),
     .iq_cfg_load    (iq_cfg_load),
+    .iq_cfg_id      (iq_cfg_id),
     .iq_cfg_applied (iq_cfg_applied),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_sync_n),
@@ -348,6 +353,7 @@ module cedch
     .head_mark      (head_mark),
     .mark_seq       (mark_seq),
     .mark_newcfg    (mark_newcfg),
+    .mark_cfg_id    (mark_cfg_id),
     .mark_newcfg_waiting (mark_newcfg_waiting),
     .mark_overflow  (mark_overflow),
     .flush          (flush),

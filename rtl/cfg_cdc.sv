@@ -41,6 +41,7 @@ module cfg_cdc (
   // core side
   input  logic        slot_mark,
   input  logic        slot_mark_newcfg,
+  input  logic        slot_mark_id,
   input  logic        mark_newcfg_waiting,
   output logic        cfg_search_en,
   output logic [2:0]  cfg_log_l,
@@ -72,6 +73,7 @@ module cfg_cdc (
   output logic [15:0] iq_cfg_period,
   output logic [15:0] iq_cfg_offset,
   output logic        iq_cfg_load,
+  output logic        iq_cfg_id,
   input  logic        iq_cfg_applied
 );
 
@@ -103,6 +105,7 @@ module cfg_cdc (
   logic                 transfer_busy;
   logic                 launch_commit;
   logic [SET_BITS-1:0]  held_set;
+  logic                 held_id;
   logic [SET_BITS-1:0]  reg_set;
   logic                 status_req;
   logic                 status_req_seen;
@@ -190,11 +193,16 @@ module cfg_cdc (
     end
   end
 
+  // Each commit flips the set's identity bit, which travels with P to the iq
+  // domain and back with the flagged mark, so the core activates the set that
+  // the iq domain applied there.
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       held_set <= SET_DEFAULT;
+      held_id <= 1'b0;
     end else if (launch_commit) begin
       held_set <= reg_set;
+      held_id <= ~held_id;
     end
   end
 
@@ -239,8 +247,11 @@ module cfg_cdc (
   logic                 core_req_seen;
   logic                 core_last;
   logic                 core_copy;
-  logic [119:0]         staged_set;
+  logic [119:0]         staged_set [2];    // one per identity bit
+  logic                 staged_newest;
   logic                 staged_valid;
+  logic                 activate;
+  logic                 activate_id;
   logic                 active_valid;
   logic                 status_ack_seen;
   logic [7:0]           events_now;
@@ -256,12 +267,18 @@ module cfg_cdc (
   sync_bit #(.STAGES(3)) u_status_ack_core (.clk(core_clk), .rst_n(core_rst_n), .d(status_last), .q(status_ack_seen));
 
   // Configuration receive and activation
-  // A flagged mark waiting in the buffer activates the set staged now, so a newer
+  // A flagged mark waiting in the buffer activates a set staged now, so a newer
   // set is copied and acknowledged only after that mark has been taken. A set sent
   // on the iq acknowledge always finds the mark here, because the mark toggle passes
   // three core stages and the acknowledge three APB stages first. After a core
   // reset, with no set active yet, nothing is held.
+  // The iq domain acknowledges a set that it applies before its first sample at
+  // once, so the next set can reach the core before that set's flagged mark. The
+  // two staging registers keep both, and the mark's identity bit selects the one
+  // that the iq domain applied.
   assign core_copy = apb_up_core & (core_req_seen != core_last) & ~(mark_newcfg_waiting & active_valid);
+  assign activate = slot_mark & staged_valid & (slot_mark_newcfg | ~active_valid);
+  assign activate_id = (slot_mark_newcfg & active_valid) ? slot_mark_id : staged_newest;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -275,7 +292,7 @@ module cfg_cdc (
         core_last <= core_req_seen;
         staged_valid <= 1'b1;
       end
-      if (slot_mark & staged_valid & (slot_mark_newcfg | ~active_valid)) begin
+      if (activate) begin
         active_valid <= 1'b1;
       end
     end
@@ -285,9 +302,12 @@ module cfg_cdc (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      staged_set <= {SET_DEFAULT[135:116], SET_DEFAULT[99:0]};
+      staged_set[0] <= {SET_DEFAULT[135:116], SET_DEFAULT[99:0]};
+      staged_set[1] <= {SET_DEFAULT[135:116], SET_DEFAULT[99:0]};
+      staged_newest <= 1'b0;
     end else if (core_copy) begin
-      staged_set <= {held_set[135:116], held_set[99:0]};
+      staged_set[held_id] <= {held_set[135:116], held_set[99:0]};
+      staged_newest <= held_id;
     end
   end
 
@@ -296,10 +316,10 @@ module cfg_cdc (
       {cfg_search_en, cfg_period, cfg_log_l, cfg_pre_code, cfg_thresh,
        cfg_dpcch_chips, cfg_dpcch_slots, cfg_nsym_m1, cfg_path_thr, cfg_ul_code,
        cfg_guard, cfg_timeout} <= {SET_DEFAULT[135:116], SET_DEFAULT[99:0]};
-    end else if (slot_mark & staged_valid & (slot_mark_newcfg | ~active_valid)) begin
+    end else if (activate) begin
       {cfg_search_en, cfg_period, cfg_log_l, cfg_pre_code, cfg_thresh,
        cfg_dpcch_chips, cfg_dpcch_slots, cfg_nsym_m1, cfg_path_thr, cfg_ul_code,
-       cfg_guard, cfg_timeout} <= staged_set;
+       cfg_guard, cfg_timeout} <= staged_set[activate_id];
     end
   end
 
@@ -373,6 +393,7 @@ module cfg_cdc (
       iq_last <= 1'b0;
       iq_applying <= 1'b0;
       iq_cfg_load <= 1'b0;
+      iq_cfg_id <= 1'b0;
       iq_cfg_period <= 16'd5120;
       iq_cfg_offset <= 16'd0;
     end else begin
@@ -388,6 +409,7 @@ module cfg_cdc (
       end else if (iq_req_seen != iq_last) begin
         iq_applying <= 1'b1;
         iq_cfg_load <= 1'b1;
+        iq_cfg_id <= held_id;
         iq_cfg_period <= held_set[134:119];
         iq_cfg_offset <= held_set[115:100];
       end

@@ -192,8 +192,10 @@ module res_mgr (
   // HEADER PIPELINE
 
   // Stage 0 loads the RAM input registers, stage 1 is the RAM read, stage 2 registers
-  // word 0 at the pins and stage 3 decides, in one cycle. Only one header is in flight,
-  // and the RAM is reserved for its four stages, so the read register needs no enable.
+  // word 0 at the pins and stage 3 decides, in one cycle. Only one header is in flight.
+  // Besides its own accesses the RAM serves only reads for the grant queue in its
+  // stages 1 to 3, which reach the pins after word 0 has been read there and do not
+  // disturb it, so the read register needs no enable.
 
   logic [3:0]  hdr_stage;           // ungated
   logic [4:0]  hdr_res;
@@ -218,7 +220,12 @@ module res_mgr (
   logic        hdr_write;
 
   logic        grant_wait;          // ungated, the grant queue is not empty
-  logic [20:0] grant_queue [32];    // waiting requests in arrival order
+  logic [4:0]  grant_queue [32];    // resources of the waiting requests in arrival order
+  logic [4:0]  grant_head_res;      // resource of the oldest waiting request
+  logic        grant_fetch;         // reads the oldest request's E-RNTI from the context RAM
+  logic [1:0]  grant_fetching;      // ungated, that read one and two cycles on
+  logic        grant_fetched;       // ungated, grant_ernti holds the oldest request's E-RNTI
+  logic [15:0] grant_ernti;
   logic [4:0]  grant_head;          // ungated, oldest waiting request
   logic [4:0]  grant_tail;          // ungated, next free entry
   logic        grant_last;          // one request waits
@@ -315,12 +322,18 @@ module res_mgr (
   // A request that the grant link cannot take at once joins a queue behind the older ones, so
   // no header waits for the link. A resource has at most one request in the block and the
   // link together, because it is not allocated again while one waits, so 32 entries suffice.
-  assign grant_req_valid = grant_wait | hdr_write;
-  assign grant_req_data = grant_wait ? grant_queue[grant_head] : {hdr_res, hdr_ernti};
+  // The queue keeps the resource only. Stage 3 has written the E-RNTI to word 0 of the
+  // resource's context, which no access changes while the request waits, because only an
+  // allocation or a first header writes word 0. The oldest request's E-RNTI is read from
+  // there when the RAM is free, which it is in stages 1 and 2 of any header, and the
+  // request is offered to the link two cycles after that read.
+  assign grant_head_res = grant_queue[grant_head];
+  assign grant_req_valid = (grant_wait & grant_fetched) | (hdr_write & ~grant_wait);
+  assign grant_req_data = grant_wait ? {grant_head_res, grant_ernti} : {hdr_res, hdr_ernti};
   assign grant_push = grant_req_valid & grant_req_ready;
   assign grant_push_res = grant_req_data[20:16];
   assign grant_enqueue = hdr_write & (grant_wait | ~grant_req_ready);
-  assign grant_dequeue = grant_wait & grant_req_ready;
+  assign grant_dequeue = grant_wait & grant_fetched & grant_req_ready;
   assign grant_last = grant_head + 5'd1 == grant_tail;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -329,7 +342,11 @@ module res_mgr (
       grant_head <= 5'd0;
       grant_tail <= 5'd0;
       grant_waiting <= 32'd0;
+      grant_fetching <= 2'd0;
+      grant_fetched <= 1'b0;
     end else begin
+      grant_fetching <= {grant_fetching[0], grant_fetch};
+      grant_fetched <= grant_fetching[1] | (grant_fetched & ~grant_dequeue);
       grant_wait <= grant_enqueue | (grant_wait & ~(grant_dequeue & grant_last));
       if (grant_dequeue) begin
         grant_head <= grant_head + 5'd1;
@@ -350,7 +367,10 @@ module res_mgr (
   // queue never holds 32 requests while the link holds none.
   always_ff @(posedge clk_mgr) begin
     if (hdr_stage[3]) begin
-      grant_queue[grant_tail] <= {hdr_res, hdr_ernti};
+      grant_queue[grant_tail] <= hdr_res;
+    end
+    if (grant_fetching[1]) begin
+      grant_ernti <= ctx_read[47:32];
     end
   end
 
@@ -545,11 +565,13 @@ module res_mgr (
   logic [63:0] ram_data;
   logic        ram_pending;         // ungated copy of ram_enable, part of en_mgr
 
+  // The read for the grant queue comes last, and one is in flight at most.
   always_comb begin
     ctx_enable = 1'b1;
     ctx_write = 1'b1;
     ctx_addr = {hdr_res, 3'd0};
     ctx_data = {ACTIVE, 14'd0, hdr_ernti, ctx_word[31:0]};
+    grant_fetch = 1'b0;
     if (hdr_write) begin
       ctx_addr = {hdr_res, 3'd0};
     end else if (alloc_now) begin
@@ -560,6 +582,10 @@ module res_mgr (
     end else if (plist_write) begin
       ctx_addr = {plist_data[29:25], 3'd1 + {1'b0, plist_index[2:1]}};
       ctx_data = plist_index[0] ? {plist_data, plist_hold} : {32'd0, plist_data};
+    end else if (grant_wait & ~grant_fetched & ~|grant_fetching) begin
+      ctx_write = 1'b0;
+      ctx_addr = {grant_head_res, 3'd0};
+      grant_fetch = 1'b1;
     end else begin
       ctx_enable = 1'b0;
       ctx_write = 1'b0;
@@ -616,8 +642,10 @@ module res_mgr (
 
   // The gate is also open in reset, so the manager's flops see the reset at power-up in
   // simulation too, where a reset that starts low has no falling edge.
+  // A waiting grant request keeps it open for the read of its E-RNTI, because its
+  // resource may already have been released.
   assign en_mgr = ~rst_gate_n | slot_mark | result_valid | hdr_valid | hdr_busy | plist_valid
-                | ram_pending | held_any;
+                | ram_pending | held_any | grant_wait;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -638,6 +666,9 @@ module res_mgr (
     end
     if (rst_n & grant_enqueue & ~grant_dequeue & grant_wait) begin
       a_grant_queue_room: assert (grant_head != grant_tail);
+    end
+    if (rst_n & grant_fetching[1]) begin
+      a_grant_fetch_gated: assert (en_mgr);
     end
   end
   /* verilator lint_on SYNCASYNCNET */

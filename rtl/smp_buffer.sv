@@ -10,6 +10,7 @@ module smp_buffer (
   input  logic [15:0] iq_cfg_period,
   input  logic [15:0] iq_cfg_offset,
   input  logic        iq_cfg_load,
+  input  logic        iq_cfg_id,
   output logic        iq_cfg_applied,
 
   // CORE SIDE
@@ -24,6 +25,7 @@ module smp_buffer (
   output logic        head_mark,
   output logic [7:0]  mark_seq,
   output logic        mark_newcfg,
+  output logic        mark_cfg_id,
   output logic        mark_newcfg_waiting,
   output logic        mark_overflow,
   output logic        flush,
@@ -140,6 +142,7 @@ module smp_buffer (
   logic [8:0] mark_addr_iq;
   logic [7:0] mark_seq_iq;
   logic       mark_newcfg_iq;
+  logic       mark_cfg_id_iq;        // set applied at a flagged mark
   logic       mark_overflow_iq;
   logic       mark_toggle_iq;
   logic [7:0] seq;
@@ -186,6 +189,7 @@ module smp_buffer (
       mark_addr_iq     <= write_ptr;
       mark_seq_iq      <= seq;
       mark_newcfg_iq   <= load_now;
+      mark_cfg_id_iq   <= iq_cfg_id;
       mark_overflow_iq <= lost;
     end
   end
@@ -270,6 +274,7 @@ module smp_buffer (
       mark_addr     <= mark_addr_iq;
       mark_seq      <= mark_seq_iq;
       mark_newcfg   <= mark_newcfg_iq;
+      mark_cfg_id   <= mark_cfg_id_iq;
       mark_overflow <= mark_overflow_iq;
     end
   end

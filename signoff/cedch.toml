@@ -105,9 +105,9 @@ reason = "Gray pointers of the sample buffer and the slot-mark toggle; a Gray co
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_cdc.held_set"]
-to = ["u_cfg_cdc.staged_set", "u_cfg_cdc.iq_cfg_offset", "u_cfg_cdc.iq_cfg_period"]
-reason = "held configuration set, stable from the request toggle until its acknowledge"
+from = ["u_cfg_cdc.held_set", "u_cfg_cdc.held_id"]
+to = ["u_cfg_cdc.staged_set", "u_cfg_cdc.staged_newest", "u_cfg_cdc.iq_cfg_offset", "u_cfg_cdc.iq_cfg_period", "u_cfg_cdc.iq_cfg_id"]
+reason = "held configuration set and its identity bit, stable from the request toggle until its acknowledge"
 
 [[crossing]]
 scheme = "qualified"
@@ -116,5 +116,5 @@ reason = "held status word, stable from the status toggle until its acknowledge"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_smp_buffer.mark_seq_iq", "u_smp_buffer.mark_overflow_iq", "u_smp_buffer.mark_newcfg_iq", "u_smp_buffer.mark_addr_iq"]
+from = ["u_smp_buffer.mark_seq_iq", "u_smp_buffer.mark_overflow_iq", "u_smp_buffer.mark_newcfg_iq", "u_smp_buffer.mark_cfg_id_iq", "u_smp_buffer.mark_addr_iq"]
 reason = "slot-mark fields, held from the mark toggle until the next slot start"

@@ -42,6 +42,7 @@ module cedch_tb;
   localparam logic [7:0] OP_RESET_EDGE = 8'h22;
   localparam logic [7:0] OP_READ_FIELD = 8'h23;
   localparam logic [7:0] OP_PATH_COUNT = 8'h24;
+  localparam logic [7:0] OP_RESET_COMMIT = 8'h25;
 
   localparam int LINK_AI = 1;
   localparam int LINK_GRANT = 2;
@@ -847,6 +848,33 @@ module cedch_tb;
     wait (iq_reset_done);
   endtask
 
+  // COMMIT AFTER AN IQ RELEASE
+
+  // iq_rst_n is pulsed low for cycles iq_clk cycles, and a COMMIT write completes at apb_clk edge
+  // commit_edge after the release, counted from the first edge after it.
+  task automatic reset_iq_commit(input int cycles, input int commit_edge);
+    realtime commit_time;
+    realtime first_time;
+    iq_reset_done = 1'b0;
+    if (commit_edge < 3) fail($sformatf("COMMIT at apb_clk edge %0d after the iq release cannot be placed", commit_edge));
+    iq_reset_cycles = cycles;
+    wait (iq_rst_n === 1'b0);
+    wait (iq_rst_n === 1'b1);
+    fork
+      begin
+        repeat (commit_edge - 2) @(posedge apb_clk);
+        apb_write(ADDR_COMMIT, 32'h1, 1'b0);
+        commit_time = $realtime - APB_PERIOD / 2.0;
+      end
+      begin
+        wait (iq_reset_done);
+        first_time = last_drive_time + iq_period;
+      end
+    join
+    $display("BENCH NOTE iq reset of %0d cycles, COMMIT at apb_clk edge %0d after the release, %0.1f ns before the first sample",
+             cycles, commit_edge, first_time - commit_time);
+  endtask
+
   // APB RESET HELD OVER AN IQ RESET
 
   // apb_rst_n is held low until sample release_at. With power_up the core and iq domains are reset inside it
@@ -885,6 +913,8 @@ module cedch_tb;
   localparam int NAMED_TIMEBASE = 1;
   localparam int NAMED_SET_EARLY = 2;
   localparam int NAMED_HEADER_KEPT = 3;
+  localparam int NAMED_SET_FIRST_SLOT = 4;
+  localparam int NAMED_SET_AT_ONCE = 5;
 
   function automatic string named_reason(input int message);
     case (message)
@@ -892,6 +922,10 @@ module cedch_tb;
       NAMED_SET_EARLY: return {"a preamble was indicated in the slot that runs with the defaults, so the core made ",
                                "the committed set active a slot before the iq domain applied its P"};
       NAMED_HEADER_KEPT: return "a header taken up to the edge at which the core reset reached the ports was counted after it";
+      NAMED_SET_FIRST_SLOT: return {"a preamble was indicated in the first slot after the iq reset, so the core made the set ",
+                                    "committed after the release active before the iq domain applied its P"};
+      NAMED_SET_AT_ONCE: return {"no preamble was indicated in the first slot after the iq reset, so the set that the iq ",
+                                 "domain applied at once was not active from sample 0"};
       default: return "unexpected value";
     endcase
   endfunction
@@ -1411,6 +1445,7 @@ module cedch_tb;
           else apb_reset_edge(int'(b[15:0]), int'(b[31:16]), a[4], a[5]);
         end
         OP_READ_FIELD: read_field(a[11:0], b, c);
+        OP_RESET_COMMIT: reset_iq_commit(int'(a), int'(b));
         OP_PATH_COUNT: begin
           if (c[0] == 1'b0) begin
             for (int resource = 0; resource < 32; resource++) resource_lists[resource] = 0;

@@ -71,6 +71,7 @@ OP_READ_NAMED = 0x21
 OP_RESET_EDGE = 0x22
 OP_READ_FIELD = 0x23
 OP_PATH_COUNT = 0x24
+OP_RESET_COMMIT = 0x25
 
 LINK_AI = 1
 LINK_GRANT = 2
@@ -2882,6 +2883,8 @@ def probe_grant_wait_apb_reset():
 NAMED_TIMEBASE = 1
 NAMED_SET_EARLY = 2
 NAMED_HEADER_KEPT = 3
+NAMED_SET_FIRST_SLOT = 4
+NAMED_SET_AT_ONCE = 5
 
 DEFAULT_SLOT = 2 * (DEFAULTS["TIMING"] & 0xFFFF)
 HELD_DELAY = 40
@@ -3026,6 +3029,83 @@ def probe_apb_reset_commit(name="probe_apb_reset_commit", seed=1385, cycles=2, r
 
 def probe_apb_reset_commit_late():
     return probe_apb_reset_commit("probe_apb_reset_commit_late", 1386, 20, 780, 115)
+
+
+# COMMITS AROUND THE FIRST SAMPLE AFTER AN IQ RESET
+
+QUIET_PERIOD = 600
+
+# iq_clk cycles of each iq reset, the apb_clk edge after its release at which COMMIT completes, and
+# whether the iq domain applies the committed set at once. The first sample comes about 52 apb_clk
+# cycles after the release. A COMMIT up to edge 8 goes out before the APB side sees the iq domain
+# running and sends the committed set again, and one at edge 30 follows that set early enough. From
+# edge 46 on the new set reaches the iq domain after its first sample. Edges 44 and 45 are left out,
+# because there the set can reach the iq domain in the cycle of its first sample, and applying it at
+# once or at the next boundary are both correct.
+FIRST_SAMPLE_COMMITS = [(12, 4, True), (3, 30, True), (5, 46, False), (8, 47, False), (4, 48, False),
+                        (10, 49, False), (6, 50, False), (7, 51, False), (11, 53, False), (9, 56, False)]
+
+
+def reset_iq_commit(case, index, cycles, commit_edge, at_once):
+    case.op(index, OP_RESET_COMMIT, cycles, commit_edge)
+    case.staged = config_fields(case.apb)
+    case.event(index + 0.1, "iq_reset", 0)
+    case.event(index + 0.2, "commit_request", at_once)
+
+
+def probe_commit_first_sample():
+    quiet_slot = 2 * QUIET_PERIOD
+    search_slot = 2 * BENCH_PERIOD
+    reset_offset = 900
+    rounds = FIRST_SAMPLE_COMMITS
+    total = reset_offset + sum(search_slot if first else quiet_slot for _, _, first in rounds)
+    total += len(rounds) * (search_slot + reset_offset) + 64
+    case = Case("probe_commit_first_sample", 1389, total, "+test=probe_commit_first_sample")
+
+    # Set A runs with the search off and a longer slot, set B searches at the bench period. Both
+    # have the same preamble code and L, so the preamble sent in the first slot after each iq reset
+    # is indicated exactly when the core runs B there.
+    quiet = bench_config(period=QUIET_PERIOD, search_en=0)
+    searching = bench_config()
+    changed = {register: searching[register] for register in ("CTRL", "TIMING")}
+    restored = {register: quiet[register] for register in ("CTRL", "TIMING")}
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, quiet, guarded)
+    case.slot(0, config_fields(quiet))
+    case.configure(300, **changed)
+    reset_at = reset_offset
+
+    def preamble():
+        return (int(case.rng.integers(0, 16)), HELD_DELAY)
+
+    for cycles, edge, first in rounds:
+        # B is committed after the release. A COMMIT that meets the resent A makes the first slot run A
+        # in both domains and B follow at the next boundary. An early one makes B active from sample 0.
+        reset_iq_commit(case, reset_at, cycles, edge, first)
+        if first:
+            case.slot(reset_at, config_fields(searching), preamble())
+            read_named(case, reset_at + 1000, "LAST_DET", NAMED_SET_AT_ONCE)
+            case.read(reset_at + 300, "STATUS")
+            start = reset_at + search_slot
+        else:
+            case.slot(reset_at, config_fields(quiet), preamble())
+            read_named(case, reset_at + 1000, "LAST_DET", NAMED_SET_FIRST_SLOT)
+            case.read(reset_at + 1100, "STATUS")
+            start = reset_at + quiet_slot
+        searched = case.slot(start, config_fields(searching), preamble())
+        periodic_checks(case, [searched])
+
+        # Back to A, with B written again for the next reset
+        case.configure(start + 500, **restored)
+        case.commit(start + 500)
+        quiet_start = start + search_slot
+        case.slot(quiet_start, config_fields(quiet))
+        case.configure(quiet_start + 100, **changed)
+        periodic_checks(case, case.slots[-1:])
+        reset_at = quiet_start + reset_offset
+
+    finish(case, reset_at)
+    return case
 
 
 # RESETS BETWEEN TWO CLOCK EDGES
@@ -3262,6 +3342,7 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_apb_held_iq_reset_long": probe_apb_held_iq_reset_long,
             "probe_apb_reset_commit": probe_apb_reset_commit,
             "probe_apb_reset_commit_late": probe_apb_reset_commit_late,
+            "probe_commit_first_sample": probe_commit_first_sample,
             "probe_core_reset_edge": probe_core_reset_edge, "probe_apb_reset_edge": probe_apb_reset_edge,
             "probe_search_start_order": probe_search_start_order,
             "probe_search_start_beyond": probe_search_start_beyond,
