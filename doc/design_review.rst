@@ -969,11 +969,14 @@ Keep-out and spare cell review
        slot is lost.
      - minor
      - Fixed in 2.1. Each commit flips an identity bit that the iq domain
-       writes into the flagged mark where it applies the set, and the core
-       keeps two staging registers and activates the one the mark names. The
+       writes into the flagged mark where it applies the set. The core
+       activates a staged set only at a mark that names it, stages no newer
+       set while its staged set is not yet active, and activates a waiting
+       set straight from the APB domain when the mark names that one. The
        acknowledge at once stays, so a commit written before the stream
        starts still completes at once.
-     - case ``probe_commit_first_sample``, bench run ``reset_iq,...``
+     - cases ``probe_commit_first_sample`` and ``probe_commit_in_iq_reset``,
+       bench run ``reset_iq,...``
    * - DR93
      - An APB write whose setup phase lies in the first cycle after the APB
        domain's internal reset ends, with ``apb_pready`` still low, is

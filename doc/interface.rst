@@ -455,6 +455,11 @@ the APB side and take effect only through COMMIT.
   (written and not yet taken by the core) is staged only after the core has
   taken that mark, which then activates the set before it. A commit in the
   last cycle before a slot boundary takes effect one slot later at most.
+- A set applied at once by the iq domain is active from sample 0 in both
+  domains, also when the next commit reaches the core first. After a commit
+  made while the iq domain is in reset, the core stages a further commit only
+  at the first flagged mark after the iq release, so that commit keeps
+  STATUS[0] high until then.
 - After a core reset, until a set is active, the staged set becomes active at
   the next mark, flagged or not.
 - Software may set SEARCH_EN in the same commit as the other fields.

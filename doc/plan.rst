@@ -77,13 +77,19 @@ A set that the iq domain applies at once, before its first sample, is
 acknowledged at once, so the next commit can reach the core before the first
 mark while it reaches the iq domain after the first sample. Holding that
 acknowledge until the first mark would leave a commit written before the
-stream starts pending until the stream runs. Each commit instead flips an identity bit that travels with the set. The iq domain
-writes the bit of the set it applies into each flagged mark, and the core
-keeps two staging registers, one per bit value, and activates the one that
-the mark names. The newer set then waits in the other register for its own
-flagged mark. After a core reset, when the core has had no active set since
-the reset, the newest staged set becomes active at the next mark, flagged or
-not.
+stream starts pending until the stream runs. Each commit instead flips an
+identity bit that travels with the set, and the iq domain writes the bit of
+the set it applies into each flagged mark. The core activates the staged set
+only at a flagged mark that names it, and otherwise keeps its active set.
+While the staged set is not yet active, a newer set is not staged and waits
+in the APB domain, whose held set stays unchanged until the core
+acknowledges it. A flagged mark that names the waiting set makes it active
+straight from there and acknowledges it. So the first mark after an iq reset
+activates exactly the set that the iq domain applied at once, and a commit
+made during an iq reset and followed by another before the first sample
+completes at the first mark at the latest. After a core reset, when the core
+has had no active set since the reset, the staged set becomes active at the
+next mark, flagged or not.
 
 Slot phases
 -----------

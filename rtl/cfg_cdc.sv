@@ -247,11 +247,13 @@ module cfg_cdc (
   logic                 core_req_seen;
   logic                 core_last;
   logic                 core_copy;
-  logic [119:0]         staged_set [2];    // one per identity bit
-  logic                 staged_newest;
+  logic [119:0]         staged_set;
+  logic                 staged_id;
   logic                 staged_valid;
-  logic                 activate;
-  logic                 activate_id;
+  logic                 staged_fresh;      // staged and not yet active
+  logic                 core_pending;      // a set waits on the APB side
+  logic                 activate_staged;
+  logic                 activate_held;     // the mark names the waiting set
   logic                 active_valid;
   logic                 status_ack_seen;
   logic [7:0]           events_now;
@@ -273,27 +275,38 @@ module cfg_cdc (
   // three core stages and the acknowledge three APB stages first. After a core
   // reset, with no set active yet, nothing is held.
   // The iq domain acknowledges a set that it applies before its first sample at
-  // once, so the next set can reach the core before that set's flagged mark. The
-  // two staging registers keep both, and the mark's identity bit selects the one
-  // that the iq domain applied.
-  assign core_copy = apb_up_core & (core_req_seen != core_last) & ~(mark_newcfg_waiting & active_valid);
-  assign activate = slot_mark & staged_valid & (slot_mark_newcfg | ~active_valid);
-  assign activate_id = (slot_mark_newcfg & active_valid) ? slot_mark_id : staged_newest;
+  // once, so the next set can reach the core before that set's flagged mark. A
+  // flagged mark activates only the set whose identity bit it carries, and a set
+  // that arrives while the staged one is not yet active waits on the APB side.
+  // When the mark names that waiting set, it goes active from there.
+  assign core_pending = apb_up_core & (core_req_seen != core_last);
+  assign core_copy = core_pending & ~(mark_newcfg_waiting & active_valid) & ~(staged_fresh & active_valid);
+  assign activate_staged = slot_mark & staged_valid & (~active_valid | (slot_mark_newcfg & (slot_mark_id == staged_id)));
+  assign activate_held = slot_mark & active_valid & slot_mark_newcfg & (slot_mark_id != staged_id)
+                       & core_pending & (held_id == slot_mark_id);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_last <= 1'b0;
       staged_valid <= 1'b0;
+      staged_fresh <= 1'b0;
       active_valid <= 1'b0;
     end else begin
       if (!apb_up_core) begin
         core_last <= 1'b0;
+        staged_fresh <= 1'b0;
+      end else if (activate_held) begin
+        core_last <= core_req_seen;
+        staged_valid <= 1'b1;
+        staged_fresh <= 1'b0;
       end else if (core_copy) begin
         core_last <= core_req_seen;
         staged_valid <= 1'b1;
+        staged_fresh <= 1'b1;
       end
-      if (activate) begin
+      if (activate_staged) begin
         active_valid <= 1'b1;
+        staged_fresh <= 1'b0;
       end
     end
   end
@@ -302,12 +315,11 @@ module cfg_cdc (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      staged_set[0] <= {SET_DEFAULT[135:116], SET_DEFAULT[99:0]};
-      staged_set[1] <= {SET_DEFAULT[135:116], SET_DEFAULT[99:0]};
-      staged_newest <= 1'b0;
-    end else if (core_copy) begin
-      staged_set[held_id] <= {held_set[135:116], held_set[99:0]};
-      staged_newest <= held_id;
+      staged_set <= {SET_DEFAULT[135:116], SET_DEFAULT[99:0]};
+      staged_id <= 1'b0;
+    end else if (core_copy | activate_held) begin
+      staged_set <= {held_set[135:116], held_set[99:0]};
+      staged_id <= held_id;
     end
   end
 
@@ -316,10 +328,14 @@ module cfg_cdc (
       {cfg_search_en, cfg_period, cfg_log_l, cfg_pre_code, cfg_thresh,
        cfg_dpcch_chips, cfg_dpcch_slots, cfg_nsym_m1, cfg_path_thr, cfg_ul_code,
        cfg_guard, cfg_timeout} <= {SET_DEFAULT[135:116], SET_DEFAULT[99:0]};
-    end else if (activate) begin
+    end else if (activate_held) begin
       {cfg_search_en, cfg_period, cfg_log_l, cfg_pre_code, cfg_thresh,
        cfg_dpcch_chips, cfg_dpcch_slots, cfg_nsym_m1, cfg_path_thr, cfg_ul_code,
-       cfg_guard, cfg_timeout} <= staged_set[activate_id];
+       cfg_guard, cfg_timeout} <= {held_set[135:116], held_set[99:0]};
+    end else if (activate_staged) begin
+      {cfg_search_en, cfg_period, cfg_log_l, cfg_pre_code, cfg_thresh,
+       cfg_dpcch_chips, cfg_dpcch_slots, cfg_nsym_m1, cfg_path_thr, cfg_ul_code,
+       cfg_guard, cfg_timeout} <= staged_set;
     end
   end
 

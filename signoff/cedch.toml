@@ -106,8 +106,8 @@ reason = "Gray pointers of the sample buffer and the slot-mark toggle; a Gray co
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.held_set", "u_cfg_cdc.held_id"]
-to = ["u_cfg_cdc.staged_set", "u_cfg_cdc.staged_newest", "u_cfg_cdc.iq_cfg_offset", "u_cfg_cdc.iq_cfg_period", "u_cfg_cdc.iq_cfg_id"]
-reason = "held configuration set and its identity bit, stable from the request toggle until its acknowledge"
+to = ["u_cfg_cdc.staged_set", "u_cfg_cdc.staged_id", "u_cfg_cdc.cfg_search_en", "u_cfg_cdc.cfg_period", "u_cfg_cdc.cfg_log_l", "u_cfg_cdc.cfg_pre_code", "u_cfg_cdc.cfg_thresh", "u_cfg_cdc.cfg_dpcch_chips", "u_cfg_cdc.cfg_dpcch_slots", "u_cfg_cdc.cfg_nsym_m1", "u_cfg_cdc.cfg_path_thr", "u_cfg_cdc.cfg_ul_code", "u_cfg_cdc.cfg_guard", "u_cfg_cdc.cfg_timeout", "u_cfg_cdc.iq_cfg_offset", "u_cfg_cdc.iq_cfg_period", "u_cfg_cdc.iq_cfg_id"]
+reason = "held configuration set and its identity bit, stable from the request toggle until its acknowledge; a set whose flagged mark comes before it is staged goes active from here"
 
 [[crossing]]
 scheme = "qualified"

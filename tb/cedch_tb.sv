@@ -850,15 +850,25 @@ module cedch_tb;
 
   // COMMIT AFTER AN IQ RELEASE
 
+  int commit_reset_cycles = 0;
+
   // iq_rst_n is pulsed low for cycles iq_clk cycles, and a COMMIT write completes at apb_clk edge
-  // commit_edge after the release, counted from the first edge after it.
+  // commit_edge after the release, counted from the first edge after it. With no commit edge the
+  // task returns once the pulse has started, so that the script can write and commit during it, and
+  // a later call with no cycles places the COMMIT after that pulse.
   task automatic reset_iq_commit(input int cycles, input int commit_edge);
     realtime commit_time;
     realtime first_time;
-    iq_reset_done = 1'b0;
+    if (cycles > 0) begin
+      iq_reset_done = 1'b0;
+      commit_reset_cycles = cycles;
+      iq_reset_cycles = cycles;
+      wait (iq_rst_n === 1'b0);
+    end
+    if (commit_edge == 0) return;
+
     if (commit_edge < 3) fail($sformatf("COMMIT at apb_clk edge %0d after the iq release cannot be placed", commit_edge));
-    iq_reset_cycles = cycles;
-    wait (iq_rst_n === 1'b0);
+    if (iq_rst_n !== 1'b0) fail($sformatf("the iq reset of %0d cycles ended before the writes made in it", commit_reset_cycles));
     wait (iq_rst_n === 1'b1);
     fork
       begin
@@ -872,7 +882,7 @@ module cedch_tb;
       end
     join
     $display("BENCH NOTE iq reset of %0d cycles, COMMIT at apb_clk edge %0d after the release, %0.1f ns before the first sample",
-             cycles, commit_edge, first_time - commit_time);
+             commit_reset_cycles, commit_edge, first_time - commit_time);
   endtask
 
   // APB RESET HELD OVER AN IQ RESET

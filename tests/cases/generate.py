@@ -3108,6 +3108,70 @@ def probe_commit_first_sample():
     return case
 
 
+# iq_clk cycles of each iq reset, the apb_clk edge after its release at which the COMMIT of B completes,
+# and whether the iq domain applies B at once. The edges are those of the rounds above. The writes and
+# the COMMIT made in the reset take about 30 cycles, and the bench fails a reset that ends before them.
+IN_RESET_COMMITS = [(40, 4, True), (43, 30, True), (41, 46, False), (44, 47, False), (48, 48, False),
+                    (42, 49, False), (46, 50, False), (45, 51, False), (47, 53, False)]
+
+
+def probe_commit_in_iq_reset():
+    quiet_slot = 2 * QUIET_PERIOD
+    search_slot = 2 * BENCH_PERIOD
+    reset_offset = 960
+    rounds = IN_RESET_COMMITS
+    total = reset_offset + sum(search_slot if first else quiet_slot for _, _, first in rounds)
+    total += len(rounds) * (2 * search_slot + reset_offset) + 64
+    case = Case("probe_commit_in_iq_reset", 1390, total, "+test=probe_commit_in_iq_reset")
+
+    # B is active before each iq reset. A is committed in the reset, so the core stages it without
+    # making it active, and B is committed again after the release.
+    quiet = bench_config(period=QUIET_PERIOD, search_en=0)
+    searching = bench_config()
+    changed = {register: searching[register] for register in ("CTRL", "TIMING")}
+    restored = {register: quiet[register] for register in ("CTRL", "TIMING")}
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, searching, guarded)
+    case.slot(0, config_fields(searching))
+    reset_at = reset_offset
+
+    def preamble():
+        return (int(case.rng.integers(0, 16)), HELD_DELAY)
+
+    for cycles, edge, first in rounds:
+        # A written and committed in the reset, which only the core acknowledges, then B written
+        case.op(reset_at, OP_RESET_COMMIT, cycles, 0)
+        case.event(reset_at + 0.1, "iq_reset", 0)
+        case.op(reset_at, OP_POLL, ADDRESS["STATUS"], 4, 4)
+        case.configure(reset_at, **restored)
+        case.commit(reset_at, before_stream=True)
+        case.configure(reset_at, **changed)
+
+        # COMMIT of B after the release
+        case.op(reset_at, OP_RESET_COMMIT, 0, edge)
+        case.staged = config_fields(case.apb)
+        case.event(reset_at + 0.2, "commit_request", first)
+        if first:
+            case.slot(reset_at, config_fields(searching), preamble())
+            read_named(case, reset_at + 1000, "LAST_DET", NAMED_SET_AT_ONCE)
+            case.read(reset_at + 300, "STATUS")
+            start = reset_at + search_slot
+        else:
+            case.slot(reset_at, config_fields(quiet), preamble())
+            read_named(case, reset_at + 1000, "LAST_DET", NAMED_SET_FIRST_SLOT)
+            case.read(reset_at + 1100, "STATUS")
+            start = reset_at + quiet_slot
+        searched = case.slot(start, config_fields(searching), preamble())
+        periodic_checks(case, [searched])
+
+        # A slot with no preamble lets the path list of the searched one finish before the next reset
+        case.slot(start + search_slot, config_fields(searching))
+        reset_at = start + search_slot + reset_offset
+
+    finish(case, reset_at)
+    return case
+
+
 # RESETS BETWEEN TWO CLOCK EDGES
 
 # Fall after a rising edge and length of each pulse, in 1/256 of a period of the reset's own clock
@@ -3343,6 +3407,7 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_apb_reset_commit": probe_apb_reset_commit,
             "probe_apb_reset_commit_late": probe_apb_reset_commit_late,
             "probe_commit_first_sample": probe_commit_first_sample,
+            "probe_commit_in_iq_reset": probe_commit_in_iq_reset,
             "probe_core_reset_edge": probe_core_reset_edge, "probe_apb_reset_edge": probe_apb_reset_edge,
             "probe_search_start_order": probe_search_start_order,
             "probe_search_start_beyond": probe_search_start_beyond,
