@@ -960,7 +960,9 @@ Keep-out and spare cell review
        set sent at the release takes effect. A fix would flag the first mark
        of a timebase started on the defaults so that the core activates the
        default set there.
-     - none
+     - case ``probe_apb_held_iq_reset_parity`` (three commits before the
+       resets, so the restart's flagged mark carries the other identity),
+       bench run ``reset_apb,...``
    * - DR92
      - After an iq reset alone, the re-sent set reaches the iq domain before
        its first sample and is acknowledged at once. A COMMIT launched 50 to

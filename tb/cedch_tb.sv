@@ -925,6 +925,8 @@ module cedch_tb;
   localparam int NAMED_HEADER_KEPT = 3;
   localparam int NAMED_SET_FIRST_SLOT = 4;
   localparam int NAMED_SET_AT_ONCE = 5;
+  localparam int NAMED_SET_KEPT = 6;
+  localparam int NAMED_DEFAULTS_LATE = 7;
 
   function automatic string named_reason(input int message);
     case (message)
@@ -936,6 +938,10 @@ module cedch_tb;
                                     "committed after the release active before the iq domain applied its P"};
       NAMED_SET_AT_ONCE: return {"no preamble was indicated in the first slot after the iq reset, so the set that the iq ",
                                  "domain applied at once was not active from sample 0"};
+      NAMED_SET_KEPT: return {"the first slots after the iq reset were not searched with the set active before the APB reset, ",
+                              "so the core did not keep that set until the default set sent at the release took effect"};
+      NAMED_DEFAULTS_LATE: return {"a preamble was indicated in the slot that runs with the default set sent at the APB release, ",
+                                   "so the core kept its earlier set past the boundary where the iq domain applied the defaults"};
       default: return "unexpected value";
     endcase
   endfunction

@@ -2885,6 +2885,8 @@ NAMED_SET_EARLY = 2
 NAMED_HEADER_KEPT = 3
 NAMED_SET_FIRST_SLOT = 4
 NAMED_SET_AT_ONCE = 5
+NAMED_SET_KEPT = 6
+NAMED_DEFAULTS_LATE = 7
 
 DEFAULT_SLOT = 2 * (DEFAULTS["TIMING"] & 0xFFFF)
 HELD_DELAY = 40
@@ -2972,6 +2974,77 @@ def probe_apb_held_iq_reset(name="probe_apb_held_iq_reset", seed=1383, lead=20):
 
 def probe_apb_held_iq_reset_long():
     return probe_apb_held_iq_reset("probe_apb_held_iq_reset_long", 1384, 2300)
+
+
+# Preamble code and threshold of the set kept over the held reset
+PARITY_CODE = 0x0B17
+PARITY_THRESH = 192
+
+# Samples from a slot start to the APB reset, and to its release
+PARITY_RESET = 800
+PARITY_RELEASE = 2000
+
+
+def probe_apb_held_iq_reset_parity():
+    name = "probe_apb_held_iq_reset_parity"
+    bench_slot = 2 * BENCH_PERIOD
+    reset_at = 5 * bench_slot + PARITY_RESET
+    restart = [reset_at + number * DEFAULT_SLOT for number in range(5)]
+    total = restart[4] + HELD_SLOTS * bench_slot + 64
+    case = Case(name, 1391, total, f"+test={name}")
+
+    # Three commits, so the set kept over the resets carries identity 1 and the set committed under
+    # identity 0 searches with another preamble code
+    quiet = bench_config(search_en=0)
+    searching = bench_config()
+    kept = dict(bench_config(thresh=PARITY_THRESH), PRE_CODE=PARITY_CODE)
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+
+    def preamble():
+        return (int(case.rng.integers(0, 16)), HELD_DELAY)
+
+    startup(case, quiet, guarded)
+    made, start = case.layout(0, 2, config_fields(quiet), {})
+    case.configure(start - bench_slot + 100, CTRL=searching["CTRL"])
+    case.commit(start - bench_slot + 100)
+    searched, start = case.layout(start, 2, config_fields(searching), {0: preamble()})
+    case.configure(start - bench_slot + 100, PRE_CODE=kept["PRE_CODE"], THRESH=kept["THRESH"])
+    case.commit(start - bench_slot + 100)
+    last, _ = case.layout(start, 2, config_fields(kept), {0: preamble()})
+    periodic_checks(case, made[1:] + searched + last)
+
+    # APB reset in the readout of the last slot, with an iq reset inside it. The timebase restarts on
+    # the default P with a flagged mark of identity 0, and the core goes on with the kept set until
+    # the default set sent at the release takes effect at the start of the fourth slot.
+    release = restart[2] + PARITY_RELEASE
+    apb_hold(case, reset_at, release, 3)
+    long_kept = dict(config_fields(kept), P=config_fields(DEFAULTS)["P"], offset=0)
+    case.slot(restart[0], long_kept, preamble())
+    case.slot(restart[1], long_kept, preamble())
+    case.slot(restart[2], long_kept)
+
+    # Copies are read once the status word has crossed after the release
+    read_named(case, release + 20, "LAST_DET", NAMED_SET_KEPT)
+    case.check_status(release + 20, ("STATUS", "CNT_HEADER", "CNT_RESULT", "CNT_LOST", "CNT_ALLOC"))
+    case.check_mismatch(release + 20)
+    case.check_events(release + 20)
+
+    # The set written after the release waits for the defaults and is applied a slot later. The
+    # default slot between them searches nothing, so its preamble in the kept set's code is not indicated.
+    case.configure(release + 40, **searching)
+    case.commit(release + 40)
+
+    def sent_at_defaults(case, time):
+        case.commit_pending = time
+
+    case.at(restart[3] + 0.4, sent_at_defaults)
+    at_defaults = dict(config_fields(DEFAULTS), pre_code=PARITY_CODE, L=long_kept["L"])
+    case.slot(restart[3], at_defaults, preamble())
+    read_named(case, restart[3] + 1000, "LAST_DET", NAMED_DEFAULTS_LATE)
+    case.read(restart[3] + 1000, "STATUS")
+    end = held_grid(case, restart[4], searching)
+    finish(case, end)
+    return case
 
 
 def probe_apb_reset_commit(name="probe_apb_reset_commit", seed=1385, cycles=2, reset_offset=300, wait=0):
@@ -3404,6 +3477,7 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_apb_held_power_up_late": probe_apb_held_power_up_late,
             "probe_apb_held_iq_reset": probe_apb_held_iq_reset,
             "probe_apb_held_iq_reset_long": probe_apb_held_iq_reset_long,
+            "probe_apb_held_iq_reset_parity": probe_apb_held_iq_reset_parity,
             "probe_apb_reset_commit": probe_apb_reset_commit,
             "probe_apb_reset_commit_late": probe_apb_reset_commit_late,
             "probe_commit_first_sample": probe_commit_first_sample,
