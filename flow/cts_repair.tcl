@@ -29,6 +29,36 @@ repair_design -slew_margin 20 -cap_margin 20
 
 repair_timing -setup -skip_last_gasp -repair_tns 10 -setup_margin 0.1
 
+# SERIES REBUFFERS
+# On the first 2.1 layout with the one-register staging (r29) the setup
+# repair left three runs of 25, 48 and 55 single-fanout buffers in series on
+# peak-search paths, which took them to -1.08 ns at global route and which
+# no later repair took out. Removing every run of four or more brought the
+# worst setup back from -0.816 to -0.184 ns with hold unchanged. A run is
+# followed from its first buffer, whose driver is not such a buffer.
+set series [list]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]] &&
+      [[[[$driver getInst] findITerm X] getNet] getITermCount] == 2} continue
+  set run [list]
+  set current $inst
+  while {[string match rebuffer* [$current getName]]} {
+    set net [[$current findITerm X] getNet]
+    if {[$net getITermCount] != 2} break
+    lappend run [$current getName]
+    set current [[lindex [lsearch -all -inline -not [$net getITerms] [$current findITerm X]] 0] getInst]
+  }
+  if {[llength $run] >= 4} {
+    lappend series {*}$run
+  }
+}
+puts "cts: [llength $series] buffers in series runs of four or more removed"
+if {[llength $series] > 0} {
+  remove_buffers {*}$series
+}
+
 # A hold margin of 0.1 ns is kept because slack read here shrank to nothing
 # at sign-off with a margin of 0.03 ns. Both corners are loaded, so the bank
 # inputs are padded for the slow corner, where they need the most.
