@@ -71,16 +71,7 @@ else
   # ACTIVITY
   # Cell internals are left out of the trace, and nets named by the netlist
   # writer start with an underscore, which Verilator skips unless told.
-  # With the bench's own file traced, Verilator 5.046 stops with an
-  # internal error (V3Localize, "AstVarRef not under function") at the
-  # bench's forked APB reads when it builds the final netlist. A
-  # configuration file leaves that file out of the trace, and the build then
-  # passes, but the nets of the block's top level go untraced with it, so
-  # the power step finds activity on too few pins and the check fails.
-  # Verilator 5.046 stopped at a comment line in such a file, so the
-  # reason stands here.
-  printf '`verilator_config\ntracing_off -file "tb/cedch_tb.sv"\n' > "$build/power_window.vlt"
-  verilate netlist --top-module power_window --trace-saif --trace-underscore --trace-depth 3 "$build/power_window.vlt" \
+  verilate netlist --top-module power_window --trace-saif --trace-underscore --trace-depth 3 \
     "$netlist" "${models[@]}" tb/cedch_tb.sv scripts/power_window.sv
   for run in idle workload; do
     saif[$run]=$build/$run.saif

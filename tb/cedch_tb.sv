@@ -1110,32 +1110,44 @@ module cedch_tb;
     return text;
   endfunction
 
+  // APB MASTER READS
+
+  bit apb_master_run = 1'b0;
   bit apb_master_stop = 1'b0;
   bit apb_master_busy = 1'b0;
+  bit apb_master_done = 1'b0;
 
-  // ID reads back to back, each setup phase right after the last access phase, until stopped
-  task automatic apb_master_reads();
-    bit done;
+  // ID reads back to back while apb_master_run is set, each setup phase right after the last access phase.
+  // apb_master_stop ends them after the next completed read. A bench restart clears apb_master_run, and the
+  // process then stops without driving the bus. The reads run as a module process, not a forked task,
+  // because Verilator 5.046 stops with an internal error on the forked task when it traces the final netlist.
+  initial forever begin
+    wait (apb_master_run);
     apb_master_busy = 1'b1;
     @(negedge apb_clk);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = ADDR_ID;
-    forever begin
+    if (apb_master_run) begin
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = ADDR_ID;
+    end
+    while (apb_master_run) begin
       @(posedge apb_clk);
-      done = apb_penable && apb_pready === 1'b1;
+      apb_master_done = apb_penable && apb_pready === 1'b1;
       @(negedge apb_clk);
+      if (!apb_master_run) break;
       if (!apb_penable) begin
         apb_penable = 1'b1;
-      end else if (done) begin
+      end else if (apb_master_done) begin
         apb_penable = 1'b0;
-        if (apb_master_stop) break;
+        if (apb_master_stop) begin
+          apb_psel = 1'b0;
+          apb_master_run = 1'b0;
+        end
       end
     end
-    apb_psel = 1'b0;
     apb_master_busy = 1'b0;
-  endtask
+  end
 
   // apb_rst_n falls phase/256 of a period after a rising edge of apb_clk and rises length/256 of a period
   // later. The outputs keep their state over the first two edges after the fall, are low with apb_prdata
@@ -1159,9 +1171,7 @@ module cedch_tb;
     edge_watch = 1'b1;
     if (traffic) begin
       apb_master_stop = 1'b0;
-      fork
-        apb_master_reads();
-      join_none
+      apb_master_run = 1'b1;
       repeat (6) @(posedge apb_clk);
     end else begin
       apb_read(error_first ? 12'h060 : ADDR_ID, data, error);
@@ -1557,6 +1567,7 @@ module cedch_tb;
     longint next_ps;
     edge_watch = 1'b0;
     edge_reported = '0;
+    apb_master_run = 1'b0;
     apb_master_stop = 1'b0;
     @(negedge iq_clk);
     test_mode = 1'b0;
