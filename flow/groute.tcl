@@ -73,8 +73,10 @@ report_tree_latency groute
 # Detailed placement and the incremental route move wires that the repair
 # had timed. On the trial of the 2.0 floorplan with the 1.3 RTL (r24a) one
 # driver was left with a 1.1 ns slew on a 165 fF wire, and setup read
-# -0.006 ns. A second round on the new wires took it to +0.190 ns.
-set groute_setup_target 0.1             ;# ns
+# -0.006 ns. A second round on the new wires took it to +0.190 ns. It runs
+# only below the floor, since on r29 it took +0.056 ns to -0.041 ns at a
+# peak-search endpoint whose launch flop hangs on the farthest tap.
+set groute_setup_target 0.0             ;# ns
 set worst [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
 if {[get_property $worst slack] < $groute_setup_target} {
   global_route -start_incremental
