@@ -888,8 +888,9 @@ module cedch_tb;
   // APB RESET HELD OVER AN IQ RESET
 
   // apb_rst_n is held low until sample release_at. With power_up the core and iq domains are reset inside it
-  // and the stream starts with its first sample at iq_clk edge 32, otherwise only the iq domain is reset
-  // inside it and the stream goes on. The first transfer after the release is an ID read.
+  // and the stream starts with its first sample at iq_clk edge 32, otherwise the iq domain is reset inside
+  // it for iq_cycles, if that is not zero, and the stream goes on. The first transfer after the release is
+  // an ID read.
   task automatic apb_hold(input bit power_up, input int iq_cycles, input int release_at);
     logic [31:0] data;
     logic error;
@@ -905,7 +906,7 @@ module cedch_tb;
       @(negedge core_clk);
       core_rst_n = 1'b1;
       wait (iq_reset_done);
-    end else begin
+    end else if (iq_cycles > 0) begin
       reset_iq(iq_cycles);
     end
     if (position < release_at) wait (position >= release_at);
@@ -927,6 +928,7 @@ module cedch_tb;
   localparam int NAMED_SET_AT_ONCE = 5;
   localparam int NAMED_SET_KEPT = 6;
   localparam int NAMED_DEFAULTS_LATE = 7;
+  localparam int NAMED_SET_NOT_STAGED = 8;
 
   function automatic string named_reason(input int message);
     case (message)
@@ -942,6 +944,8 @@ module cedch_tb;
                               "so the core did not keep that set until the default set sent at the release took effect"};
       NAMED_DEFAULTS_LATE: return {"a preamble was indicated in the slot that runs with the default set sent at the APB release, ",
                                    "so the core kept its earlier set past the boundary where the iq domain applied the defaults"};
+      NAMED_SET_NOT_STAGED: return {"no preamble was indicated in the slot after the APB release, so the flagged mark of a set ",
+                                    "that the core never staged made the default set active before the iq domain applied it"};
       default: return "unexpected value";
     endcase
   endfunction

@@ -2887,6 +2887,7 @@ NAMED_SET_FIRST_SLOT = 4
 NAMED_SET_AT_ONCE = 5
 NAMED_SET_KEPT = 6
 NAMED_DEFAULTS_LATE = 7
+NAMED_SET_NOT_STAGED = 8
 
 DEFAULT_SLOT = 2 * (DEFAULTS["TIMING"] & 0xFFFF)
 HELD_DELAY = 40
@@ -3043,6 +3044,73 @@ def probe_apb_held_iq_reset_parity():
     read_named(case, restart[3] + 1000, "LAST_DET", NAMED_DEFAULTS_LATE)
     case.read(restart[3] + 1000, "STATUS")
     end = held_grid(case, restart[4], searching)
+    finish(case, end)
+    return case
+
+
+# Samples sent ahead of each boundary around the APB reset, and samples from the second one to the release
+UNSTAGED_AHEAD = 30
+UNSTAGED_RELEASE = 3
+
+# Slot at whose start the second commit is applied. It lies past the default guard of eight slots, so
+# the detection in the kept slot is allocated.
+UNSTAGED_FIRST = 8
+
+
+def probe_apb_reset_unstaged():
+    name = "probe_apb_reset_unstaged"
+    commit_slot = 2 * COMMIT_PERIOD
+    boundary = [number * commit_slot for number in range(UNSTAGED_FIRST + 3)]
+    applied, cut, defaults_at = boundary[UNSTAGED_FIRST:UNSTAGED_FIRST + 3]
+    end = defaults_at + 2 * DEFAULT_SLOT
+    case = Case(name, 1392, end + 64, f"+test={name}")
+
+    # The set differs from the defaults only in CTRL, TIMING and PRE_CODE, so a result allocated after
+    # the defaults have taken effect gets the same guard and DPCCH timing
+    searching = dict(DEFAULTS, CTRL=1, TIMING=timing_word(BENCH_LOG_L, COMMIT_PERIOD), PRE_CODE=PRE_CODE)
+    fields = config_fields(searching)
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+    startup(case, searching, guarded)
+    made, _ = case.layout(0, UNSTAGED_FIRST + 1, fields, {})
+    periodic_checks(case, made[2:UNSTAGED_FIRST])
+
+    # The second commit carries identity 0 and is applied at the first boundary. With P = L + 192 the
+    # core takes each mark at the end of the readout before it, and samples sent ahead keep the marks of
+    # the first and second boundary waiting for about 380 core cycles.
+    case.commit(applied - commit_slot + 100)
+    case.op(applied - UNSTAGED_AHEAD - 20, OP_BURST, applied - UNSTAGED_AHEAD, applied + 1)
+
+    # The third commit (identity 1) is written once the first boundary has cleared STATUS[0]. The iq
+    # domain takes it, but the APB reset reaches the core while the first mark still blocks the staging,
+    # so the core keeps the second set staged and makes it active. The iq domain applies the third set at
+    # the second boundary and flags that mark with identity 1. APB is released while that mark waits in
+    # the buffer, so the default set (identity 0) waits on the APB side when the mark is taken. The core
+    # keeps its set for the slot from there, and the iq domain applies the defaults at the third boundary.
+    index = applied - UNSTAGED_AHEAD - 10
+    release = cut + UNSTAGED_RELEASE
+    case.op(index, OP_POLL, ADDRESS["STATUS"], 0, 1)
+    case.op(index, OP_WRITE, ADDRESS["COMMIT"], 1, 0)
+    case.op(index, OP_BURST, cut - UNSTAGED_AHEAD, cut + 1)
+    case.op(index, OP_WAIT, 12)
+    case.op(index, OP_APB_HOLD, 0, release, 0)
+    case.apb = dict(DEFAULTS)
+    case.irq_en = 0
+    case.staged = config_fields(DEFAULTS)
+    case.event(applied + 3.1, "apb_reset")
+
+    case.check_status(release + 20, ("STATUS", "CNT_HEADER", "CNT_RESULT", "CNT_LOST", "CNT_ALLOC"))
+    case.check_mismatch(release + 20)
+    case.check_events(release + 20)
+    kept = case.slot(cut, fields, (int(case.rng.integers(0, 16)), HELD_DELAY))
+    read_named(case, defaults_at + 300, "LAST_DET", NAMED_SET_NOT_STAGED)
+
+    # The slot from the third boundary runs the defaults with the search off, so its preamble is not
+    # indicated. The DPCCH search of the user found in the kept slot comes two slots later.
+    at_defaults = dict(config_fields(DEFAULTS), pre_code=fields["pre_code"], L=fields["L"])
+    long_slot = case.slot(defaults_at, at_defaults, (int(case.rng.integers(0, 16)), HELD_DELAY))
+    read_named(case, defaults_at + 9000, "LAST_DET", NAMED_DEFAULTS_LATE)
+    last = case.slot(defaults_at + DEFAULT_SLOT, config_fields(DEFAULTS))
+    periodic_checks(case, [kept, long_slot, last], offset=1000)
     finish(case, end)
     return case
 
@@ -3478,6 +3546,7 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_apb_held_iq_reset": probe_apb_held_iq_reset,
             "probe_apb_held_iq_reset_long": probe_apb_held_iq_reset_long,
             "probe_apb_held_iq_reset_parity": probe_apb_held_iq_reset_parity,
+            "probe_apb_reset_unstaged": probe_apb_reset_unstaged,
             "probe_apb_reset_commit": probe_apb_reset_commit,
             "probe_apb_reset_commit_late": probe_apb_reset_commit_late,
             "probe_commit_first_sample": probe_commit_first_sample,
