@@ -100,14 +100,14 @@ reason = "request and acknowledge toggles of the configuration and status handsh
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_smp_buffer.write_gray", "u_smp_buffer.read_gray", "u_smp_buffer.read_ptr[8]", "u_smp_buffer.mark_toggle_iq"]
-reason = "Gray pointers of the sample buffer and the slot-mark toggle; a Gray code's top bit equals the pointer's, and synthesis of the 2.1 RTL keeps the read side's as read_ptr[8]"
+from = ["u_smp_buffer.write_gray", "u_smp_buffer.read_gray", "u_smp_buffer.write_ptr[8]", "u_smp_buffer.mark_toggle_iq"]
+reason = "Gray pointers of the sample buffer and the slot-mark toggle; a Gray code's top bit equals the pointer's, and synthesis keeps one flop for both on one side, on r29's netlist the write side's as write_ptr[8]"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.held_set", "u_cfg_cdc.held_id"]
-to = ["u_cfg_cdc.staged_set", "u_cfg_cdc.staged_id", "u_cfg_cdc.cfg_search_en", "u_cfg_cdc.cfg_period", "u_cfg_cdc.cfg_log_l", "u_cfg_cdc.cfg_pre_code", "u_cfg_cdc.cfg_thresh", "u_cfg_cdc.cfg_dpcch_chips", "u_cfg_cdc.cfg_dpcch_slots", "u_cfg_cdc.cfg_nsym_m1", "u_cfg_cdc.cfg_path_thr", "u_cfg_cdc.cfg_ul_code", "u_cfg_cdc.cfg_guard", "u_cfg_cdc.cfg_timeout", "u_cfg_cdc.iq_cfg_offset", "u_cfg_cdc.iq_cfg_period", "u_cfg_cdc.iq_cfg_id"]
-reason = "held configuration set and its identity bit, stable from the request toggle until its acknowledge; a set whose flagged mark comes before it is staged goes active from here"
+to = ["u_cfg_cdc.staged_set", "u_cfg_cdc.staged_id", "u_cfg_cdc.cfg_search_en", "u_cfg_cdc.cfg_log_l", "u_cfg_cdc.cfg_pre_code", "u_cfg_cdc.cfg_thresh", "u_cfg_cdc.cfg_dpcch_chips", "u_cfg_cdc.cfg_dpcch_slots", "u_cfg_cdc.cfg_nsym_m1", "u_cfg_cdc.cfg_path_thr", "u_cfg_cdc.cfg_ul_code", "u_cfg_cdc.cfg_guard", "u_cfg_cdc.cfg_timeout", "u_cfg_cdc.iq_cfg_offset", "u_cfg_cdc.iq_cfg_period", "u_cfg_cdc.iq_cfg_id", "u_cfg_cdc.core_ack", "u_cfg_cdc.staged_fresh", "u_cfg_cdc.staged_valid"]
+reason = "held configuration set and its identity bit, stable from the request toggle until its acknowledge; a set whose flagged mark comes before it is staged goes active from here, and the identity bit then decides the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
