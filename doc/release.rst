@@ -4,7 +4,7 @@ Aventurine-CEDCH releases
 Release 2.1
 -----------
 
-Release 2.1 mends five defects of the 2.0 RTL and lays out every layer
+Release 2.1 mends six defects of the 2.0 RTL and lays out every layer
 again. The abstract is that of 1.x and 2.0 (outline, macro placement, ports,
 pins and pin order), which the ``[frozen]`` section of sign-off holds against
 release 1.3. The chip takes every view again.
@@ -20,12 +20,21 @@ Changes
   own start while the searcher is idle. In 2.0 only the oldest job was
   compared, and a job with an earlier start was dropped.
 - DR84: a first MAC-i header is taken whatever the grant link does, and its
-  grant request waits in a queue of 32 entries. In 2.0 a restart header
-  behind a held first header could wait until its resource timed out.
+  grant request waits in a queue of 32 entries. The queue keeps the
+  resource, and the E-RNTI is read back from the context RAM, so a waiting
+  request reaches the grant link at the earliest four cycles after the one
+  before it. In 2.0 a restart header behind a held first header could wait
+  until its resource timed out.
 - DR89: the iq domain acknowledges a set once the flagged mark of its
   boundary is written, and the core stages no set while such a mark waits.
   In 2.0 a COMMIT after an APB reset became active in the core one slot
   early.
+- DR92: each commit carries an identity bit, which the iq domain writes into
+  the flagged mark where it applies the set, and the core activates only the
+  set that the mark names. A set that arrives while the staged one is not
+  yet active waits in the APB domain. In the first layout of 2.1 (r28) a
+  COMMIT right after a set applied at once after an iq reset could become
+  active in the core one slot early.
 - DR90: each domain enters reset at the third or fourth edge of its own
   clock, and the port registers clear in their D logic, so every output
   changes only at a clock edge. In 2.0 a reset cleared the port registers at
@@ -34,35 +43,38 @@ Changes
   there (integration notes, Supply and IR drop).
 - ``make signoff`` runs every own check after the sign-off and fails when
   one fails.
+- Integration notes, Resets: at power-up every clock must run for four edges
+  while all three resets are held, before the first reset is released.
 
 Sign-off
 ~~~~~~~~
 
-The run of record is r28 (``runs/r28_release_2_1.rst``), laid out from an
-empty build folder at 4efc798 and signed off at 97a1e26 on that build::
+The run of record is r29 (``runs/r29_release_2_1.rst``). It was laid out in
+the project checkout from synthesis at 167c6de with the flow scripts of
+79ca2bc, and signed off on that build under the release bars with
+``signoff/pending`` empty::
 
     SIGNOFF PASS cedch: 31 passed; not applicable: rebuilt, levels, faults
 
-The sign-off ran under the release bars with ``signoff/pending`` empty.
-Routed setup is +0.272 ns (func, slow) and hold +0.001 ns (shift, fast).
-The static IR drop is 0.101% on VDD and 0.091% on VSS, within the block's
-1% share. Two own checks fail. The final database holds 56.7% of the core in
-cells and SRAMs, over the 56% that the floorplan check allows, and the
-idle-power check cannot build its netlist bench with the block's nets
-traced. So ``make signoff`` fails and release 2.1 is not signed off in
-full.
+That was the second sign-off run, at b3eafb0. The one inside ``make
+signoff`` at 00335b6 failed ``crossings`` alone, on entries that named the
+2.1 netlist's flops, and the entries were corrected. Routed setup is
++0.059 ns (func, slow) and hold +0.037 ns (shift, fast). The static IR drop
+is 0.096% on VDD and 0.091% on VSS, within the block's 1% share. The final
+database holds 55.7% of the core in cells and SRAMs. All seven own checks
+pass in that ``make signoff``, among them idle power at 13.5% of the
+workload's standard-cell power. The sign-off and the own checks therefore
+pass on the same build in two runs, and one ``make signoff`` that gives both
+is still to be run.
 
 Open in 2.1
 ~~~~~~~~~~~
 
-- Utilization is 56.7% against the floorplan check's 56% on the final
-  database. The outline is frozen at the specification's largest die, and
-  about 42,000 um2 of cells would have to go.
-- Idle power is not measured on the 2.1 netlist (README, Closed and open).
-- Shift-mode hold at the fast corner is +0.001 ns from ``scan_in[5]``, and
-  the nearest slew is 1.992 ns of 2.0 ns at the slow corner. Both are met,
-  with little left for a metal change.
-- DR73, DR91 and DR92 stay as stated in the interface note and the plan.
+- Setup is +0.059 ns at the slow corner from the ``path_ready`` port,
+  within 1% of the period, and so leaves little for a metal change.
+- DR73 and DR91 stay as stated in the interface note.
+- After a COMMIT made while the iq domain is in reset, a further COMMIT
+  completes only at the first flagged mark after the iq release.
 
 Release 2.0
 -----------

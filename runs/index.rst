@@ -360,3 +360,13 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - clean
      - 2.06
      - r28_release_2_1.rst
+   * - r29
+     - 167c6de
+     - run of record of release 2.1, second layout: grant queue of resources with the E-RNTI read back from the context RAM, identity bit for DR92; flow scripts of 79ca2bc (series buffers removed after the tree, global route's second round only below 0 ns); record renewed in a run of its own; release sign-off at 00335b6 failed crossings alone, passed at b3eafb0 after the crossing entries; utilization 55.7%
+     - 0.059
+     - 0.000
+     - 0.037
+     - 0
+     - clean
+     - 2.00
+     - r29_release_2_1.rst
