@@ -225,8 +225,8 @@ module cedch
   logic [15:0] iq_cfg_offset;
   logic        iq_cfg_load;
   logic        iq_cfg_applied;
-  logic        iq_cfg_id;
-  logic        mark_cfg_id;
+  logic [1:0]  iq_cfg_id;
+  logic [1:0]  mark_cfg_id;
 
   logic        slot_mark;
   logic        slot_mark_newcfg;

@@ -41,7 +41,7 @@ module cfg_cdc (
   // core side
   input  logic        slot_mark,
   input  logic        slot_mark_newcfg,
-  input  logic        slot_mark_id,
+  input  logic [1:0]  slot_mark_id,
   input  logic        mark_newcfg_waiting,
   output logic        cfg_search_en,
   output logic [2:0]  cfg_log_l,
@@ -73,7 +73,7 @@ module cfg_cdc (
   output logic [15:0] iq_cfg_period,
   output logic [15:0] iq_cfg_offset,
   output logic        iq_cfg_load,
-  output logic        iq_cfg_id,
+  output logic [1:0]  iq_cfg_id,
   input  logic        iq_cfg_applied
 );
 
@@ -105,7 +105,8 @@ module cfg_cdc (
   logic                 transfer_busy;
   logic                 launch_commit;
   logic [SET_BITS-1:0]  held_set;
-  logic                 held_id;
+  logic [1:0]           held_id;
+  logic                 resend_due;
   logic [SET_BITS-1:0]  reg_set;
   logic                 status_req;
   logic                 status_req_seen;
@@ -131,7 +132,8 @@ module cfg_cdc (
   assign core_wait = core_up_apb & (core_req != core_ack_seen);
   assign iq_wait = iq_up_apb & (iq_req != iq_ack_seen);
   assign transfer_busy = core_wait | iq_wait;
-  assign launch_commit = commit_waiting & ~transfer_busy;
+  assign resend_due = (core_need & core_up_apb) | (iq_need & iq_up_apb);
+  assign launch_commit = commit_waiting & ~transfer_busy & ~resend_due;
   assign commit_pending = commit_waiting | commit_sent;
 
   // A domain seen in reset gets its request toggle cleared and a send marked, so the
@@ -193,16 +195,20 @@ module cfg_cdc (
     end
   end
 
-  // Each commit flips the set's identity bit, which travels with P to the iq
-  // domain and back with the flagged mark, so the core activates the set that
-  // the iq domain applied there.
+  // The set's identity travels with P to the iq domain and back with the
+  // flagged mark, so the core activates the set that the iq domain applied
+  // there. The default set of an APB reset has identity 0, and commits
+  // alternate between 3 and 2, so a set from before an APB reset is never
+  // taken for the default set. A COMMIT is launched only once the held set
+  // has gone out to every domain that is running, so the default set precedes
+  // the first commit after an APB reset.
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       held_set <= SET_DEFAULT;
-      held_id <= 1'b0;
+      held_id <= 2'd0;
     end else if (launch_commit) begin
       held_set <= reg_set;
-      held_id <= ~held_id;
+      held_id <= {1'b1, ~held_id[0]};
     end
   end
 
@@ -248,7 +254,7 @@ module cfg_cdc (
   logic                 core_last;
   logic                 core_copy;
   logic [119:0]         staged_set;
-  logic                 staged_id;
+  logic [1:0]           staged_id;
   logic                 staged_valid;
   logic                 staged_fresh;      // staged and not yet active
   logic                 core_pending;      // a set waits on the APB side
@@ -276,9 +282,12 @@ module cfg_cdc (
   // reset, with no set active yet, nothing is held.
   // The iq domain acknowledges a set that it applies before its first sample at
   // once, so the next set can reach the core before that set's flagged mark. A
-  // flagged mark activates only the set whose identity bit it carries, and a set
+  // flagged mark activates only the set whose identity it carries, and a set
   // that arrives while the staged one is not yet active waits on the APB side.
   // When the mark names that waiting set, it goes active from there.
+  // A staged set stays staged through an APB reset, because the iq domain may
+  // still apply it at its next boundary. The default set sent at the release
+  // then waits until a flagged mark names the one or the other.
   assign core_pending = apb_up_core & (core_req_seen != core_last);
   assign core_copy = core_pending & ~(mark_newcfg_waiting & active_valid) & ~(staged_fresh & active_valid);
   assign activate_staged = slot_mark & staged_valid & (~active_valid | (slot_mark_newcfg & (slot_mark_id == staged_id)));
@@ -294,7 +303,6 @@ module cfg_cdc (
     end else begin
       if (!apb_up_core) begin
         core_last <= 1'b0;
-        staged_fresh <= 1'b0;
       end else if (activate_held) begin
         core_last <= core_req_seen;
         staged_valid <= 1'b1;
@@ -316,7 +324,7 @@ module cfg_cdc (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       staged_set <= {SET_DEFAULT[135:116], SET_DEFAULT[99:0]};
-      staged_id <= 1'b0;
+      staged_id <= 2'd0;
     end else if (core_copy | activate_held) begin
       staged_set <= {held_set[135:116], held_set[99:0]};
       staged_id <= held_id;
@@ -409,7 +417,7 @@ module cfg_cdc (
       iq_last <= 1'b0;
       iq_applying <= 1'b0;
       iq_cfg_load <= 1'b0;
-      iq_cfg_id <= 1'b0;
+      iq_cfg_id <= 2'd0;
       iq_cfg_period <= 16'd5120;
       iq_cfg_offset <= 16'd0;
     end else begin

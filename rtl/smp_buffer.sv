@@ -10,7 +10,7 @@ module smp_buffer (
   input  logic [15:0] iq_cfg_period,
   input  logic [15:0] iq_cfg_offset,
   input  logic        iq_cfg_load,
-  input  logic        iq_cfg_id,
+  input  logic [1:0]  iq_cfg_id,
   output logic        iq_cfg_applied,
 
   // CORE SIDE
@@ -25,7 +25,7 @@ module smp_buffer (
   output logic        head_mark,
   output logic [7:0]  mark_seq,
   output logic        mark_newcfg,
-  output logic        mark_cfg_id,
+  output logic [1:0]  mark_cfg_id,
   output logic        mark_newcfg_waiting,
   output logic        mark_overflow,
   output logic        flush,
@@ -122,7 +122,9 @@ module smp_buffer (
   // at the next slot start and acknowledged once a start has written its flagged
   // mark, so the core sees that mark before the next set can reach it. A start that
   // finds the buffer full reloads the same P and keeps the set pending. A core in
-  // reset needs no mark, because it activates its set at its first one.
+  // reset needs no mark, because it activates its set at its first one. Only a
+  // mark written while a loaded set is pending is flagged, so a timebase that
+  // starts on the default P with no set loaded writes its first mark unflagged.
   logic start_marked;
 
   assign start_marked   = accept && slot_start && (!core_live || !full);
@@ -142,7 +144,7 @@ module smp_buffer (
   logic [8:0] mark_addr_iq;
   logic [7:0] mark_seq_iq;
   logic       mark_newcfg_iq;
-  logic       mark_cfg_id_iq;        // set applied at a flagged mark
+  logic [1:0] mark_cfg_id_iq;        // set applied at a flagged mark
   logic       mark_overflow_iq;
   logic       mark_toggle_iq;
   logic [7:0] seq;
@@ -188,7 +190,7 @@ module smp_buffer (
     if (write_en && slot_start) begin
       mark_addr_iq     <= write_ptr;
       mark_seq_iq      <= seq;
-      mark_newcfg_iq   <= load_now;
+      mark_newcfg_iq   <= cfg_pending;
       mark_cfg_id_iq   <= iq_cfg_id;
       mark_overflow_iq <= lost;
     end
