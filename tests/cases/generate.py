@@ -3115,6 +3115,115 @@ def probe_apb_reset_unstaged():
     return case
 
 
+# Kept set and set in flight, which differ only in P and in the preamble code
+KEPT_PERIOD = 600
+FLIGHT_CODE = 0x0B17
+KEPT_DELAY = 80
+
+# COMMITs since the last APB reset up to that of the set in flight, samples from the slot start to the
+# APB reset, iq_clk cycles of the iq reset inside it, and samples from the restart to the APB release.
+# The first slot after the restart ends its accumulation at sample 640 and ends at sample 10,240. An iq
+# reset of 16 cycles or more would read STATUS while APB is held.
+FLIGHT_ROUNDS = [(2, 1060, 1, 700), (3, 1100, 6, 700), (2, 1190, 15, 10100), (3, 1150, 11, 10100),
+                 (3, 1120, 3, 4600)]
+
+
+def probe_apb_held_iq_reset_staged():
+    name = "probe_apb_held_iq_reset_staged"
+    kept_slot = 2 * KEPT_PERIOD
+    rounds = FLIGHT_ROUNDS
+    total = kept_slot + len(rounds) * (2 * kept_slot + 2 * DEFAULT_SLOT) + 2 * kept_slot + 64
+    case = Case(name, 1393, total, f"+test={name}")
+
+    kept = dict(DEFAULTS, CTRL=1, TIMING=timing_word(BENCH_LOG_L, KEPT_PERIOD), PRE_CODE=PRE_CODE,
+                POOL=pool_word(0, 100))
+    changed = {register: kept[register] for register in CONFIG_NAMES if kept[register] != DEFAULTS[register]}
+    flight = {"TIMING": timing_word(BENCH_LOG_L, BENCH_PERIOD), "PRE_CODE": FLIGHT_CODE}
+    fields = config_fields(kept)
+    long_kept = dict(fields, P=config_fields(DEFAULTS)["P"], offset=0)
+    at_defaults = dict(config_fields(DEFAULTS), pre_code=PRE_CODE, L=fields["L"])
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+
+    def preamble(delay=HELD_DELAY):
+        return (int(case.rng.integers(0, 16)), delay)
+
+    # Preamble in the code of the set in flight
+    def flight_preamble(slot, delay):
+        signature = (slot["preamble"][0] + int(case.rng.integers(1, 16))) % 16
+        other = {"fields": dict(slot["fields"], pre_code=FLIGHT_CODE), "start": slot["start"],
+                 "preamble": (signature, delay)}
+        first, values = case.preamble_field(other, case.random_gains(11.0, 14.0), (1.0, 0.5))
+        case.field[first:first + len(values)] += values
+        window = 2 * fields["L"] + 128
+
+        # A core running the set in flight must indicate it, or the slot proves nothing
+        def found_in_flight(case, time):
+            case.quantize(slot["start"] + window)
+            found = receiver.detect(case.samples[slot["start"]:slot["start"] + window], FLIGHT_CODE,
+                                    fields["L"], fields["thresh"])
+            if found["result"] != other["preamble"]:
+                raise AssertionError(f"{case.name}: slot {slot['number']} hides the preamble of the set in flight")
+
+        case.at(slot["start"] + window + 256.7, found_in_flight)
+
+    def sent_at_defaults(case, time):
+        case.commit_pending = time
+
+    startup(case, kept, guarded)
+    case.slot(0, fields)
+    start = kept_slot
+    for commits, reset_offset, iq_cycles, release_offset in rounds:
+        first = case.slot(start, fields, preamble())
+        second = case.slot(start + kept_slot, fields, preamble())
+        periodic_checks(case, [first, second], offset=1000)
+
+        # Odd count of COMMITs
+        if commits == 3:
+            case.commit(first["start"] + 1010)
+
+        # Set in flight
+        # It is committed late in the slot, so the core stages it at once and the iq reset comes
+        # before the boundary where the iq domain would apply it.
+        flight_at = second["start"] + 1010
+        case.configure(flight_at, **flight)
+        case.op(flight_at, OP_POLL, ADDRESS["STATUS"], 0, 1)
+        case.op(flight_at, OP_WRITE, ADDRESS["COMMIT"], 1, 0)
+
+        # APB reset over an iq reset
+        # The timebase restarts on the default P. The core must search its first slot with the kept
+        # set, which indicates the preamble at delay 80 and not the one in the other code at delay 40.
+        restart = second["start"] + reset_offset
+        release = restart + release_offset
+        apb_hold(case, restart, release, iq_cycles)
+        searched = case.slot(restart, long_kept, preamble(KEPT_DELAY))
+        flight_preamble(searched, HELD_DELAY)
+
+        # Copies after the release
+        checks_at = max(release, restart + 980) + 20
+        read_named(case, checks_at, "LAST_DET", NAMED_SET_KEPT)
+        case.check_status(checks_at, ("STATUS", "CNT_HEADER", "CNT_RESULT", "CNT_LOST", "CNT_ALLOC"))
+        case.check_mismatch(checks_at)
+        case.check_events(checks_at)
+
+        # Kept set written again
+        # It waits for the defaults and is applied a slot after them. The default slot between them
+        # searches nothing, neither in the kept code nor in the code of the set in flight.
+        case.configure(checks_at + 20, **changed)
+        case.commit(checks_at + 20)
+        defaults_at = restart + DEFAULT_SLOT
+        case.at(defaults_at + 0.4, sent_at_defaults)
+        quiet = case.slot(defaults_at, at_defaults, preamble())
+        flight_preamble(quiet, KEPT_DELAY)
+        read_named(case, defaults_at + 1000, "LAST_DET", NAMED_DEFAULTS_LATE)
+        case.read(defaults_at + 1000, "STATUS")
+        start = defaults_at + DEFAULT_SLOT
+
+    last, end = case.layout(start, 2, fields, {0: preamble(), 1: preamble()})
+    periodic_checks(case, last, offset=1000)
+    finish(case, end)
+    return case
+
+
 def probe_apb_reset_commit(name="probe_apb_reset_commit", seed=1385, cycles=2, reset_offset=300, wait=0):
     slots_before = 6
     slots_after = 4
@@ -3547,6 +3656,7 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_apb_held_iq_reset_long": probe_apb_held_iq_reset_long,
             "probe_apb_held_iq_reset_parity": probe_apb_held_iq_reset_parity,
             "probe_apb_reset_unstaged": probe_apb_reset_unstaged,
+            "probe_apb_held_iq_reset_staged": probe_apb_held_iq_reset_staged,
             "probe_apb_reset_commit": probe_apb_reset_commit,
             "probe_apb_reset_commit_late": probe_apb_reset_commit_late,
             "probe_commit_first_sample": probe_commit_first_sample,
