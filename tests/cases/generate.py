@@ -3281,6 +3281,118 @@ def probe_apb_reset_commit_late():
     return probe_apb_reset_commit("probe_apb_reset_commit_late", 1386, 20, 780, 115)
 
 
+# COMMIT IN FLIGHT AT AN APB RESET
+
+# Set W runs before each round, and set X differs from it in P and in the preamble code. X is written
+# and committed at sample 35 of the slot before boundary B1, so the iq domain has loaded it for B1.
+FLIGHT_PERIOD = 600
+FLIGHT_X_PERIOD = 512
+FLIGHT_X_CODE = 0x13C9
+FLIGHT_COMMIT = 35
+FLIGHT_X_DELAY = 40
+FLIGHT_W_DELAY = 80
+
+# Each round: whether X is an odd commit since the last APB reset, the samples before B1 at which the
+# APB reset starts, its length in apb_clk cycles, and whether X runs from B1. With this case's stream the
+# first eight rounds release apb_rst_n 12.8 to 18.2 apb_clk cycles ahead of B1's first sample. The
+# default set sent at the release reaches the iq domain 380 to 410 ns later, after B1, so X runs from B1
+# in both domains. The last round releases 22 cycles ahead, and the default set takes B1.
+FLIGHT_ROUNDS = [(False, 4, 16, True), (True, 3, 9, True), (False, 3, 14, True), (True, 2, 8, True),
+                 (False, 2, 6, True), (True, 4, 20, True), (False, 3, 10, True), (True, 2, 4, True),
+                 (False, 4, 12, False)]
+
+
+def added_preamble(case, slot, fields, preamble):
+    """A second preamble in a slot, coded with another set's preamble code."""
+    other = {"fields": fields, "start": slot["start"], "preamble": preamble}
+    first, values = case.preamble_field(other, case.random_gains(11.0, 14.0), (1.0, 0.5))
+    case.field[first:first + len(values)] += values
+
+
+def probe_apb_reset_commit_in_flight():
+    name = "probe_apb_reset_commit_in_flight"
+    w_slot = 2 * FLIGHT_PERIOD
+    x_slot = 2 * FLIGHT_X_PERIOD
+    total = 2 * w_slot + 64
+    for odd, _, _, x_first in FLIGHT_ROUNDS:
+        total += (x_slot if x_first else 0) + DEFAULT_SLOT + w_slot + (w_slot if odd else 0)
+    case = Case(name, 1393, total, f"+test={name}")
+
+    # The DPCCH search of a user found from B1 runs in the slot of the default set, so W keeps the
+    # default SEARCH and UL_CODE, which the searcher reads from the set active when it runs
+    config = dict(DEFAULTS, CTRL=1, TIMING=timing_word(BENCH_LOG_L, FLIGHT_PERIOD), PRE_CODE=PRE_CODE,
+                  DPCCH_START=(1 << 16) | 100, POOL=pool_word(0, 3))
+    changed = {"TIMING": timing_word(BENCH_LOG_L, FLIGHT_X_PERIOD), "PRE_CODE": FLIGHT_X_CODE}
+    w_fields = config_fields(config)
+    x_fields = config_fields(dict(config, **changed))
+    at_defaults = dict(config_fields(DEFAULTS), pre_code=FLIGHT_X_CODE, L=x_fields["L"])
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+
+    def signature():
+        return int(case.rng.integers(0, 16))
+
+    def w_grid(start, preamble=None):
+        slot = case.slot(start, w_fields, preamble)
+        periodic_checks(case, [slot], offset=1000)
+        return start + w_slot
+
+    def lost_commit(case, time):
+        case.commit_pending = None
+
+    def sent_at_defaults(case, time):
+        case.commit_pending = time
+
+    # Power-up counts as an APB reset, so W is the first commit after it, as after every later release
+    startup(case, config, guarded)
+    case.slot(0, w_fields)
+    start = w_slot
+
+    for odd, ahead, cycles, x_first in FLIGHT_ROUNDS:
+        # W committed a second time makes X the third commit
+        if odd:
+            case.commit(start + FLIGHT_COMMIT)
+            start = w_grid(start)
+
+        # X committed early in the slot before B1, and the APB reset released shortly before B1
+        case.configure(start + FLIGHT_COMMIT, **changed)
+        case.commit(start + FLIGHT_COMMIT)
+        boundary = w_grid(start)
+        # The reset drops X's COMMIT on the APB side, so it never sets EVENTS[8]
+        case.apb_reset(boundary - ahead, cycles)
+        case.at(boundary - ahead + 0.15, lost_commit)
+
+        # W written again after the release. The COMMIT goes out once the iq domain has applied the
+        # default set, and W takes effect at the boundary after that.
+        index = boundary + 20
+        case.write(index, "IRQ_EN", guarded)
+        case.configure(index, **config)
+        case.commit(index)
+
+        # The slot from B1 runs one set in both domains. A preamble in X's code 40 samples in and one in
+        # W's code 80 samples in tell which set the core searches, and the next boundary tells which P
+        # the iq domain applied.
+        if x_first:
+            first = case.slot(boundary, x_fields, (signature(), FLIGHT_X_DELAY))
+            defaults_at = boundary + x_slot
+            case.at(defaults_at + 0.4, sent_at_defaults)
+        else:
+            first = case.slot(boundary, at_defaults, (signature(), FLIGHT_X_DELAY))
+            defaults_at = boundary
+        added_preamble(case, first, w_fields, (signature(), FLIGHT_W_DELAY))
+        periodic_checks(case, [first], offset=1000)
+
+        # The default set follows in both domains with the search off, and W after it. The preamble of
+        # the next round's B1 tells where W's grid starts.
+        if x_first:
+            long_slot = case.slot(defaults_at, at_defaults, (signature(), FLIGHT_X_DELAY))
+            periodic_checks(case, [long_slot], offset=2000)
+        start = defaults_at + DEFAULT_SLOT
+
+    start = w_grid(start, (signature(), HELD_DELAY))
+    finish(case, start)
+    return case
+
+
 # COMMITS AROUND THE FIRST SAMPLE AFTER AN IQ RESET
 
 QUIET_PERIOD = 600
@@ -3659,6 +3771,7 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_apb_held_iq_reset_staged": probe_apb_held_iq_reset_staged,
             "probe_apb_reset_commit": probe_apb_reset_commit,
             "probe_apb_reset_commit_late": probe_apb_reset_commit_late,
+            "probe_apb_reset_commit_in_flight": probe_apb_reset_commit_in_flight,
             "probe_commit_first_sample": probe_commit_first_sample,
             "probe_commit_in_iq_reset": probe_commit_in_iq_reset,
             "probe_core_reset_edge": probe_core_reset_edge, "probe_apb_reset_edge": probe_apb_reset_edge,
