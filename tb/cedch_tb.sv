@@ -889,9 +889,9 @@ module cedch_tb;
 
   // apb_rst_n is held low until sample release_at. With power_up the core and iq domains are reset inside it
   // and the stream starts with its first sample at iq_clk edge 32, otherwise the iq domain is reset inside
-  // it for iq_cycles, if that is not zero, and the stream goes on. The first transfer after the release is
-  // an ID read.
-  task automatic apb_hold(input bit power_up, input int iq_cycles, input int release_at);
+  // it for iq_cycles, if that is not zero, from the next iq_clk edge lead apb_clk cycles after apb_rst_n
+  // falls, and the stream goes on. The first transfer after the release is an ID read.
+  task automatic apb_hold(input bit power_up, input int iq_cycles, input int release_at, input int lead = 0);
     logic [31:0] data;
     logic error;
     @(negedge apb_clk);
@@ -907,6 +907,7 @@ module cedch_tb;
       core_rst_n = 1'b1;
       wait (iq_reset_done);
     end else if (iq_cycles > 0) begin
+      repeat (lead) @(negedge apb_clk);
       reset_iq(iq_cycles);
     end
     if (position < release_at) wait (position >= release_at);
@@ -1468,7 +1469,7 @@ module cedch_tb;
           finished = 1'b1;
           return;
         end
-        OP_APB_HOLD: apb_hold(a[0], int'(c), int'(b));
+        OP_APB_HOLD: apb_hold(a[0], int'(c), int'(b), int'(a[11:4]));
         OP_READ_NAMED: read_named(a[11:0], int'(a[19:12]), b, c);
         OP_RESET_EDGE: begin
           if (a[1:0] == 2'd0) core_reset_edge(int'(b[15:0]), int'(b[31:16]), a[4], c[20:0]);

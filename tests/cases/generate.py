@@ -2903,9 +2903,18 @@ def read_named(case, index, name, message):
     case.at(index + 0.3, emit)
 
 
-def apb_hold(case, index, release, iq_cycles, power_up=False):
-    """APB reset held up to sample release over an iq reset, or over a core and iq reset as at power-up."""
-    case.op(index, OP_APB_HOLD, 1 if power_up else 0, release, iq_cycles)
+def apb_hold(case, index, release, iq_cycles, power_up=False, lead=0):
+    """APB reset held up to sample release over an iq reset, or over a core and iq reset as at power-up.
+
+    With a lead the iq reset starts lead apb_clk cycles after the APB fall, and sample index is still the
+    first of the new timebase.
+    """
+    # The APB fall comes up to one apb_clk cycle after the operation, and the iq reset at the first iq_clk
+    # edge after the lead. A lead of 7 to 12 cycles lets one more sample through before the reset, so the
+    # operation goes a sample earlier. With 6 cycles the reset can start on either side of that sample.
+    if lead == 6 or lead > 12:
+        raise AssertionError(f"{case.name}: iq reset {lead} apb_clk cycles after the APB fall cannot be placed")
+    case.op(index - 1 if lead > 6 else index, OP_APB_HOLD, (1 if power_up else 0) | lead << 4, release, iq_cycles)
     case.apb = dict(DEFAULTS)
     case.irq_en = 0
     case.staged = config_fields(DEFAULTS)
@@ -3117,28 +3126,28 @@ def probe_apb_reset_unstaged():
 
 # Kept set and set in flight, which differ only in P and in the preamble code
 KEPT_PERIOD = 600
-FLIGHT_CODE = 0x0B17
+STAGED_CODE = 0x0B17
 KEPT_DELAY = 80
 
 # COMMITs since the last APB reset up to that of the set in flight, samples from the slot start to the
 # APB reset, iq_clk cycles of the iq reset inside it, and samples from the restart to the APB release.
 # The first slot after the restart ends its accumulation at sample 640 and ends at sample 10,240. An iq
 # reset of 16 cycles or more would read STATUS while APB is held.
-FLIGHT_ROUNDS = [(2, 1060, 1, 700), (3, 1100, 6, 700), (2, 1190, 15, 10100), (3, 1150, 11, 10100),
+STAGED_ROUNDS = [(2, 1060, 1, 700), (3, 1100, 6, 700), (2, 1190, 15, 10100), (3, 1150, 11, 10100),
                  (3, 1120, 3, 4600)]
 
 
 def probe_apb_held_iq_reset_staged():
     name = "probe_apb_held_iq_reset_staged"
     kept_slot = 2 * KEPT_PERIOD
-    rounds = FLIGHT_ROUNDS
+    rounds = STAGED_ROUNDS
     total = kept_slot + len(rounds) * (2 * kept_slot + 2 * DEFAULT_SLOT) + 2 * kept_slot + 64
     case = Case(name, 1393, total, f"+test={name}")
 
     kept = dict(DEFAULTS, CTRL=1, TIMING=timing_word(BENCH_LOG_L, KEPT_PERIOD), PRE_CODE=PRE_CODE,
                 POOL=pool_word(0, 100))
     changed = {register: kept[register] for register in CONFIG_NAMES if kept[register] != DEFAULTS[register]}
-    flight = {"TIMING": timing_word(BENCH_LOG_L, BENCH_PERIOD), "PRE_CODE": FLIGHT_CODE}
+    flight = {"TIMING": timing_word(BENCH_LOG_L, BENCH_PERIOD), "PRE_CODE": STAGED_CODE}
     fields = config_fields(kept)
     long_kept = dict(fields, P=config_fields(DEFAULTS)["P"], offset=0)
     at_defaults = dict(config_fields(DEFAULTS), pre_code=PRE_CODE, L=fields["L"])
@@ -3150,7 +3159,7 @@ def probe_apb_held_iq_reset_staged():
     # Preamble in the code of the set in flight
     def flight_preamble(slot, delay):
         signature = (slot["preamble"][0] + int(case.rng.integers(1, 16))) % 16
-        other = {"fields": dict(slot["fields"], pre_code=FLIGHT_CODE), "start": slot["start"],
+        other = {"fields": dict(slot["fields"], pre_code=STAGED_CODE), "start": slot["start"],
                  "preamble": (signature, delay)}
         first, values = case.preamble_field(other, case.random_gains(11.0, 14.0), (1.0, 0.5))
         case.field[first:first + len(values)] += values
@@ -3159,7 +3168,7 @@ def probe_apb_held_iq_reset_staged():
         # A core running the set in flight must indicate it, or the slot proves nothing
         def found_in_flight(case, time):
             case.quantize(slot["start"] + window)
-            found = receiver.detect(case.samples[slot["start"]:slot["start"] + window], FLIGHT_CODE,
+            found = receiver.detect(case.samples[slot["start"]:slot["start"] + window], STAGED_CODE,
                                     fields["L"], fields["thresh"])
             if found["result"] != other["preamble"]:
                 raise AssertionError(f"{case.name}: slot {slot['number']} hides the preamble of the set in flight")
@@ -3220,6 +3229,110 @@ def probe_apb_held_iq_reset_staged():
 
     last, end = case.layout(start, 2, fields, {0: preamble(), 1: preamble()})
     periodic_checks(case, last, offset=1000)
+    finish(case, end)
+    return case
+
+
+# Period of the set kept over the APB reset, and samples from its slot start to the APB reset, ten
+# samples into the readout
+FIRST_MARK_PERIOD = 600
+FIRST_MARK_RESET = 650
+
+# Samples added to the window of the first new slot's indication. Its search runs about 120 samples
+# behind the stream, because the readout held its mark while the buffer filled, and the fill catches
+# up only part of that.
+FIRST_MARK_BEHIND = 96
+
+# COMMITs since the last APB reset, apb_clk cycles from the APB fall to the iq reset, iq_clk cycles of
+# the iq reset, and samples from sample 0 of the new timebase to the APB release, which comes 2.0 us to
+# 19.9 us after the iq release. The readout holds the first mark until about sample 235.
+FIRST_MARK_ROUNDS = [(1, 2, 3, 77), (2, 8, 12, 146), (1, 5, 12, 9), (2, 4, 5, 40), (1, 7, 8, 146)]
+
+
+def probe_apb_held_first_mark():
+    name = "probe_apb_held_first_mark"
+    kept_slot = 2 * FIRST_MARK_PERIOD
+    other_slot = 2 * BENCH_PERIOD
+    rounds = FIRST_MARK_ROUNDS
+    total = kept_slot + len(rounds) * (kept_slot + FIRST_MARK_RESET + 2 * DEFAULT_SLOT) + 2 * kept_slot + 64
+    total += sum(other_slot for commits, _, _, _ in rounds[1:] if commits == 2)
+    case = Case(name, 1393, total, f"+test={name}")
+
+    # The kept set differs from the defaults in CTRL, TIMING, PRE_CODE and the guard alone, so all sets
+    # share the DPCCH fields. A user's DPCCH search would start past the end of its slot of 600 or 512
+    # chips and is dropped with no list. The other set, committed before the kept set in the even rounds,
+    # differs from it in TIMING and PRE_CODE.
+    kept = dict(DEFAULTS, CTRL=1, TIMING=timing_word(BENCH_LOG_L, FIRST_MARK_PERIOD), PRE_CODE=PRE_CODE,
+                POOL=pool_word(0, DEFAULTS["POOL"] >> 8))
+    other = dict(kept, TIMING=timing_word(BENCH_LOG_L, BENCH_PERIOD), PRE_CODE=PARITY_CODE)
+    kept_fields = config_fields(kept)
+    long_kept = dict(kept_fields, P=config_fields(DEFAULTS)["P"])
+    at_defaults = dict(config_fields(DEFAULTS), pre_code=kept_fields["pre_code"], L=kept_fields["L"])
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+
+    def preamble():
+        return (int(case.rng.integers(0, 16)), HELD_DELAY)
+
+    # The stream stops from the iq reset to iq_clk edge 32 after it while the readout runs on, so the
+    # indication of the slot read out over the reset, the last output expected at its allocation, comes
+    # up to that many samples earlier
+    paused = {}
+
+    def allocated(case, slot, resource, signature, delay, time):
+        if slot["number"] in paused:
+            link, flags, data, earliest, latest, order = case.expect[-1]
+            case.expect[-1] = (link, flags, data, earliest - paused[slot["number"]], latest, order)
+
+    case.on_allocation = allocated
+
+    # The first round cuts slot 2, so the default guard of eight slots from power-up would refuse its
+    # detection
+    startup(case, kept, guarded)
+    case.slot(0, kept_fields)
+    start = kept_slot
+    for number, (commits, lead, cycles, after) in enumerate(rounds):
+        if number > 0 and commits == 2:
+            between = case.slot(start, config_fields(other), preamble())
+            periodic_checks(case, [between], offset=1000)
+            case.configure(start + 100, **kept)
+            case.commit(start + 100)
+            start += other_slot
+        grid = case.slot(start, kept_fields, preamble())
+        periodic_checks(case, [grid], offset=1000)
+        cut = case.slot(start + kept_slot, kept_fields, preamble())
+        paused[cut["number"]] = (cycles + 38) // 4
+
+        # APB reset in the readout of the cut slot, with an iq reset inside it. The readout holds the first
+        # mark of the new timebase, which runs on the default P, past the APB release. That mark is not
+        # flagged, so the core keeps the kept set, allocates the cut slot's detection with its guard and
+        # searches the first new slot with it. The iq domain applies the default set at the next boundary.
+        reset_at = cut["start"] + FIRST_MARK_RESET
+        release = reset_at + after
+        apb_hold(case, reset_at, release, cycles, lead=lead)
+        first = case.slot(reset_at, long_kept, preamble())
+        case.ahead.append((reset_at, reset_at + DEFAULT_SLOT, FIRST_MARK_BEHIND))
+        case.check_status(release + 20, ("STATUS", "CNT_HEADER", "CNT_RESULT", "CNT_LOST", "CNT_ALLOC"))
+        case.check_mismatch(release + 20)
+        case.check_events(release + 20)
+        periodic_checks(case, [first])
+        read_named(case, reset_at + 1300, "LAST_DET", NAMED_SET_KEPT)
+        case.check_status(reset_at + 1300, ("STATUS", "CNT_LOST", "CNT_ALLOC"))
+
+        # The slot from there runs the default set in both domains, so its preamble is not indicated. The
+        # sets of the next round are written after that check and applied at the boundary after it.
+        defaults_at = reset_at + DEFAULT_SLOT
+        case.slot(defaults_at, at_defaults, preamble())
+        read_named(case, defaults_at + 1000, "LAST_DET", NAMED_DEFAULTS_LATE)
+        case.check_status(defaults_at + 1000, ("STATUS", "CNT_LOST", "CNT_ALLOC"))
+        case.check_events(defaults_at + 1000)
+        following = rounds[number + 1][0] if number + 1 < len(rounds) else 1
+        case.configure(defaults_at + 1100, **(other if following == 2 else kept))
+        case.commit(defaults_at + 1100)
+        start = defaults_at + DEFAULT_SLOT
+
+    # Grid of the kept set after the last round
+    made, end = case.layout(start, 2, kept_fields, {0: preamble()})
+    periodic_checks(case, made, offset=1000)
     finish(case, end)
     return case
 
@@ -3769,6 +3882,7 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_apb_held_iq_reset_parity": probe_apb_held_iq_reset_parity,
             "probe_apb_reset_unstaged": probe_apb_reset_unstaged,
             "probe_apb_held_iq_reset_staged": probe_apb_held_iq_reset_staged,
+            "probe_apb_held_first_mark": probe_apb_held_first_mark,
             "probe_apb_reset_commit": probe_apb_reset_commit,
             "probe_apb_reset_commit_late": probe_apb_reset_commit_late,
             "probe_apb_reset_commit_in_flight": probe_apb_reset_commit_in_flight,
