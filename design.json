@@ -71,14 +71,14 @@
       "+test=idle",
       "+test=reset_core,probe_bypass_core,probe_bypass_header,probe_core_reset_links,probe_grant_wait_core_reset,probe_core_reset_edge,probe_apb_reset_commit",
       "+test=reset_iq,probe_bypass_iq_apb,probe_iq_reset_search,probe_iq_reset_queued,probe_iq_reset_readout,probe_iq_reset_last_chip,probe_iq_reset_held_result,probe_iq_reset_held_counters,probe_commit_first_sample,probe_commit_in_iq_reset",
-      "+test=reset_apb,probe_reset_short,probe_apb_reset_links,probe_grant_wait_apb_reset,probe_apb_reset_edge,probe_apb_held_iq_reset_parity,probe_apb_reset_unstaged",
+      "+test=reset_apb,probe_reset_short,probe_apb_reset_links,probe_grant_wait_apb_reset,probe_apb_reset_edge,probe_apb_held_iq_reset_parity,probe_apb_reset_unstaged,probe_apb_reset_commit_in_flight",
       "+test=limits,probe_timing_edge,probe_offset_max,probe_shrink_period,probe_header_restart_at_mark,probe_restart_timeout",
       "+test=races,probe_counter_max,probe_header_pair_mismatch,probe_header_not_held,probe_header_at_release,probe_header_mismatch_release,probe_apb_held_iq_reset_long",
       "+test=queue,probe_pool_full,probe_ai_hold_queue_full,probe_grant_hold_queue_full,probe_grant_wait_first",
       "+test=rollover,probe_grant_wait_pool_head",
       "+test=probe_timeout",
-      "+test=stalls,probe_timeout_commit,probe_path_hold_queue_full,probe_ai_hold_current,probe_apb_held_power_up,probe_apb_reset_commit_late,probe_grant_wait_restart",
-      "+test=symbols,handover,probe_iq_reset_result_flush,probe_apb_held_power_up_late,probe_apb_held_iq_reset,probe_search_start_order,probe_search_start_beyond"
+      "+test=stalls,probe_timeout_commit,probe_path_hold_queue_full,probe_ai_hold_current,probe_apb_held_power_up,probe_apb_reset_commit_late,probe_grant_wait_restart,probe_apb_held_first_mark",
+      "+test=symbols,handover,probe_iq_reset_result_flush,probe_apb_held_power_up_late,probe_apb_held_iq_reset,probe_search_start_order,probe_search_start_beyond,probe_apb_held_iq_reset_staged"
     ]
   },
   "spec": "doc/plan.rst",
