@@ -3506,6 +3506,121 @@ def probe_apb_reset_commit_in_flight():
     return case
 
 
+# COMMIT NEVER STAGED BY THE CORE, CUT BY A LONG APB RESET
+
+# Each round: COMMITs since the last APB reset up to that of set X, and samples from boundary B1 to the
+# APB release. A release 3 samples after B1 finds B1's flagged mark still waiting in the buffer. The
+# later ones come after the core has taken it and before the iq domain's boundary after B1.
+CHANGED_ROUNDS = [(3, 3), (4, 200), (3, 600), (4, 3)]
+
+
+def probe_apb_reset_unstaged_changed():
+    name = "probe_apb_reset_unstaged_changed"
+    w_slot = 2 * COMMIT_PERIOD
+    x_slot = 2 * FLIGHT_X_PERIOD
+    rounds = CHANGED_ROUNDS
+    total = w_slot + len(rounds) * (3 * w_slot + x_slot + DEFAULT_SLOT) + 2 * w_slot + 64
+    case = Case(name, 1394, total, f"+test={name}")
+
+    # W has P = L + 192, so the core takes each mark at the end of the readout before it. X differs
+    # from W in P and in the preamble code. Both keep the default DPCCH start, so a user's DPCCH search
+    # would start past the end of a slot of W or X and is dropped with no list.
+    config = dict(DEFAULTS, CTRL=1, TIMING=timing_word(BENCH_LOG_L, COMMIT_PERIOD), PRE_CODE=PRE_CODE,
+                  POOL=pool_word(0, DEFAULTS["POOL"] >> 8))
+    changed = {register: config[register] for register in CONFIG_NAMES if config[register] != DEFAULTS[register]}
+    w_fields = config_fields(config)
+    x_fields = config_fields(dict(config, TIMING=timing_word(BENCH_LOG_L, FLIGHT_X_PERIOD), PRE_CODE=FLIGHT_X_CODE))
+    at_defaults = dict(config_fields(DEFAULTS), pre_code=FLIGHT_X_CODE, L=x_fields["L"])
+    guarded = (1 << mg.EVENT_RESULT_DROPPED) | (1 << mg.EVENT_MISMATCH)
+
+    def signature():
+        return int(case.rng.integers(0, 16))
+
+    # A core that searches the slot from B1 with W must indicate W's preamble, or the slot proves nothing
+    def w_preamble(slot, preamble):
+        added_preamble(case, slot, w_fields, preamble)
+        window = 2 * w_fields["L"] + 128
+
+        def found_with_w(case, time):
+            case.quantize(slot["start"] + window)
+            found = receiver.detect(case.samples[slot["start"]:slot["start"] + window], w_fields["pre_code"],
+                                    w_fields["L"], w_fields["thresh"])
+            if found["result"] != preamble:
+                raise AssertionError(f"{case.name}: slot {slot['number']} hides the preamble in the code of W")
+
+        case.at(slot["start"] + window + 256.7, found_with_w)
+
+    startup(case, config, guarded)
+    case.slot(0, w_fields)
+    start = w_slot
+
+    for commits, after in rounds:
+        grid = case.slot(start, w_fields, (signature(), HELD_DELAY))
+        periodic_checks(case, [grid], offset=1000)
+        if commits == 4:
+            case.commit(grid["start"] + 100)
+        before = case.slot(start + w_slot, w_fields)
+        applied = start + 2 * w_slot
+        cut = applied + w_slot
+        defaults_at = cut + x_slot
+        release = cut + after
+
+        # W committed again and applied at B0. Samples sent ahead keep the marks of B0 and B1 waiting in
+        # the buffer for about 390 core cycles.
+        case.commit(before["start"] + 100)
+        case.op(applied - UNSTAGED_AHEAD - 20, OP_BURST, applied - UNSTAGED_AHEAD, applied + 1)
+
+        # X written and committed once B0 has cleared STATUS[0]. The iq domain loads it for B1, but the
+        # core cannot stage it while B0's flagged mark waits, and the APB reset comes in that wait. APB is
+        # held past B1, so no set is staged in the core when the iq domain applies X there. The wait of
+        # 20 apb_clk cycles puts the APB fall about 230 ns after the iq domain has loaded X and about
+        # 2.5 us before the core takes B0's mark.
+        index = applied - UNSTAGED_AHEAD - 10
+        case.op(index, OP_POLL, ADDRESS["STATUS"], 0, 1)
+        case.op(index, OP_WRITE, ADDRESS["TIMING"], timing_word(BENCH_LOG_L, FLIGHT_X_PERIOD), 0)
+        case.op(index, OP_WRITE, ADDRESS["PRE_CODE"], FLIGHT_X_CODE, 0)
+        case.op(index, OP_WRITE, ADDRESS["COMMIT"], 1, 0)
+        case.op(index, OP_BURST, cut - UNSTAGED_AHEAD, cut + 1)
+        case.op(index, OP_WAIT, 20)
+        case.op(index, OP_APB_HOLD, 0, release, 0)
+        case.apb = dict(DEFAULTS)
+        case.irq_en = 0
+        case.staged = config_fields(DEFAULTS)
+        case.event(applied + 4.1, "apb_reset")
+
+        # The core makes W active at B0's mark
+        case.slot(applied, w_fields, (signature(), HELD_DELAY))
+        checks_at = max(release, cut + 104) + 20
+        case.check_status(checks_at)
+        case.check_mismatch(checks_at)
+        case.check_events(checks_at)
+
+        # The slot from B1 runs X in both domains. A preamble in X's code 40 samples in must be indicated
+        # and one in W's code 80 samples in must not.
+        x_signature = signature()
+        w_signature = (x_signature + int(case.rng.integers(1, 16))) % 16
+        first = case.slot(cut, x_fields, (x_signature, FLIGHT_X_DELAY))
+        w_preamble(first, (w_signature, FLIGHT_W_DELAY))
+        periodic_checks(case, [first], offset=1000)
+
+        # The default set sent at the release takes effect at the next boundary in both domains, with the
+        # search off. W written again after that check waits for the iq domain to apply the defaults.
+        long_slot = case.slot(defaults_at, at_defaults, (signature(), FLIGHT_X_DELAY))
+        added_preamble(case, long_slot, w_fields, (signature(), FLIGHT_W_DELAY))
+        periodic_checks(case, [long_slot], ("STATUS", "CNT_HEADER", "CNT_RESULT", "CNT_LOST", "CNT_ALLOC"), 2000)
+        index = defaults_at + 2100
+        case.write(index, "IRQ_EN", guarded)
+        case.configure(index, **changed)
+        case.commit(index)
+        start = defaults_at + DEFAULT_SLOT
+
+    # Grid of W after the last round
+    made, end = case.layout(start, 2, w_fields, {0: (signature(), HELD_DELAY)})
+    periodic_checks(case, made[:1], offset=1000)
+    finish(case, end)
+    return case
+
+
 # COMMITS AROUND THE FIRST SAMPLE AFTER AN IQ RESET
 
 QUIET_PERIOD = 600
@@ -3886,6 +4001,7 @@ BUILDERS = {"workload": workload, "idle": idle, "reset_core": reset_core, "reset
             "probe_apb_reset_commit": probe_apb_reset_commit,
             "probe_apb_reset_commit_late": probe_apb_reset_commit_late,
             "probe_apb_reset_commit_in_flight": probe_apb_reset_commit_in_flight,
+            "probe_apb_reset_unstaged_changed": probe_apb_reset_unstaged_changed,
             "probe_commit_first_sample": probe_commit_first_sample,
             "probe_commit_in_iq_reset": probe_commit_in_iq_reset,
             "probe_core_reset_edge": probe_core_reset_edge, "probe_apb_reset_edge": probe_apb_reset_edge,
