@@ -66,6 +66,11 @@ Cases that did not fail were reset pulses shorter than a period, the
 shortest iq reset, a full buffer at a slot start, the grant queue bound,
 and the searcher's order, ties and wrap.
 
+Release 2.2 mends three defects of the 2.1 identity bit, which bench cases of
+APB resets around commits found on the RTL of 2.1's second layout (DR95 to
+DR97). Each has a bench case that fails on that RTL and passes on 2.2. DR98
+was found by reasoning on the 2.2 RTL, and its case stays open.
+
 We rate a case serious when the block would give wrong results or miss a limit
 in normal operation, moderate when it fails in a corner case or on a margin,
 and rejected when the case does not fail.
@@ -955,14 +960,14 @@ Keep-out and spare cell review
        the set, so it searches 5,120-chip slots with that set until the
        default set takes effect after the APB release.
      - moderate
-     - Not fixed in 2.1. The interface note (Clocks and resets) states that
-       the core keeps its active set through an APB reset until the default
-       set sent at the release takes effect. A fix would flag the first mark
-       of a timebase started on the defaults so that the core activates the
-       default set there.
+     - Not fixed in 2.1 or 2.2. The interface note (Clocks and resets)
+       states that the core keeps its active set through an APB reset until
+       the default set sent at the release takes effect. A fix would have the
+       first mark of a timebase started on the defaults name the default set,
+       so that the core activates it there.
      - case ``probe_apb_held_iq_reset_parity`` (three commits before the
-       resets, so the restart's flagged mark carries the other identity),
-       bench run ``reset_apb,...``
+       resets, and the restart's first mark unflagged), bench run
+       ``reset_apb,...``
    * - DR92
      - After an iq reset alone, the re-sent set reaches the iq domain before
        its first sample and is acknowledged at once. A COMMIT launched 50 to
@@ -993,3 +998,45 @@ Keep-out and spare cell review
      - minor
      - The interface note (Clocks and resets) now states it.
      - none
+   * - DR95
+     - A COMMIT in flight at an APB reset released shortly before the iq
+       domain's next boundary. The iq domain applies the set there, while the
+       core has staged the default set sent at the release over it, so one
+       slot runs the committed P with the core's active set (odd count of
+       commits since the APB reset) or with the default set (even count).
+     - moderate
+     - Fixed in 2.2. A set's identity has two bits, 0 for the default set
+       and 3 and 2 alternately for commits, and the core keeps a staged set
+       through an APB reset. The default set waits until the next flagged
+       mark, which names the set that the iq domain applied there.
+     - case ``probe_apb_reset_commit_in_flight``, bench run
+       ``reset_apb,...``
+   * - DR96
+     - A set that the core has staged and the iq domain holds for its next
+       boundary, then an APB reset with an iq reset inside it. The first mark
+       of the restarted timebase was flagged with the reset identity 0, which
+       made the dropped set active in the core (even count).
+     - moderate
+     - Fixed in 2.2. Only a mark written while a set from the APB side is
+       pending in the iq domain is flagged, so a timebase started on the
+       default P writes its first mark unflagged.
+     - case ``probe_apb_held_iq_reset_staged``, bench run ``symbols,...``
+   * - DR97
+     - An APB reset in a readout with an iq reset inside it, released while
+       the readout still holds the first mark of the restarted timebase.
+       That mark, flagged with identity 0, named the default set waiting on
+       the APB side, which became active a slot early. The first slot of the
+       new timebase searched nothing, and after power-up the default GUARD
+       refused the detection read out over the reset.
+     - moderate
+     - Fixed in 2.2, as DR96.
+     - case ``probe_apb_held_first_mark``, bench run ``stalls,...``
+   * - DR98
+     - A set that reaches the core while the flagged mark of the set before
+       it waits, cut by an APB reset in that wait which lasts past the iq
+       domain's next boundary. The iq domain applies the set's P there, and
+       the core, which never staged the set, keeps its active set for that
+       slot.
+     - moderate
+     - Not fixed in 2.2. The interface note (When requests meet) states it.
+     - open case ``probe_apb_reset_unstaged_changed`` (``make open-cases``)

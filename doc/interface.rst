@@ -442,11 +442,12 @@ the APB side and take effect only through COMMIT.
   refused with PSLVERR and changes nothing. Reads are served.
 - After an APB reset the default set is sent to the core and iq domains without
   setting STATUS[0] or EVENTS[8], so writes are accepted meanwhile. A COMMIT
-  written before the iq domain has applied the defaults at its next slot
-  boundary sets STATUS[0] but is sent only then, and it is applied at the slot
-  boundary after that. The slot from that first boundary runs the default set
-  (search off) in both domains. STATUS[0] can therefore stay high for the rest of the
-  slot in progress at the reset and one slot at the default period.
+  written before the iq domain has applied the defaults at a slot boundary
+  sets STATUS[0] but is sent only then, and it is applied at the slot boundary
+  after that. The slot from that boundary runs the default set (search off) in
+  both domains. STATUS[0] can therefore stay high for the rest of the slot in
+  progress at the reset and one slot at the default period, and for one slot
+  more when a set in flight at the reset takes effect first (below).
 - The iq domain applies P at its next slot boundary and flags that slot's mark.
   It counts the set as applied once that mark is written to the sample buffer.
   The core takes the set into staging registers when it arrives and makes it
@@ -455,11 +456,25 @@ the APB side and take effect only through COMMIT.
   (written and not yet taken by the core) is staged only after the core has
   taken that mark, which then activates the set before it. A commit in the
   last cycle before a slot boundary takes effect one slot later at most.
+- An APB reset does not withdraw a set that the iq domain holds for its next
+  slot boundary, and the core keeps that set staged through the reset. The
+  default set sent at the release is staged in the core only after the next
+  flagged mark, which activates the set that the iq domain applied there. The
+  slot from that boundary therefore runs the committed set in both domains
+  when the default set reaches the iq domain after the boundary, and the
+  default set in both domains when it arrives before. The default set
+  reaches the iq domain about 0.4 us after ``apb_rst_n`` rises (ten
+  ``apb_clk`` edges of internal reset, three more to send it and four
+  ``iq_clk`` edges to load it). In the first case the
+  default set takes effect at the following boundary. An iq reset drops the
+  set that the iq domain holds, and the core then keeps its active set until
+  the default set takes effect.
 - A set applied at once by the iq domain is active from sample 0 in both
-  domains, also when the next commit reaches the core first. After a commit
-  made while the iq domain is in reset, the core stages a further commit only
-  at the first flagged mark after the iq release, so that commit keeps
-  STATUS[0] high until then.
+  domains, also when the next commit reaches the core first. A timebase that
+  starts on the default P with no set applied flags no mark, so the core
+  keeps its active set there. After a commit made while the iq domain is in
+  reset, the core stages a further commit only at the first flagged mark
+  after the iq release, so that commit keeps STATUS[0] high until then.
 - After a core reset, until a set is active, the staged set becomes active at
   the next mark, flagged or not.
 - Software may set SEARCH_EN in the same commit as the other fields.
@@ -523,6 +538,13 @@ When requests meet
        iq domain applies its P
    * - a commit write in the last cycle before a slot boundary
      - the set becomes active at the next flagged mark, never part-way through a slot
+   * - an APB reset that comes while a set waits in the core for the flagged
+       mark of the set before it, and lasts past the iq domain's next slot
+       boundary
+     - the core never stages the set, while the iq domain applies its P at
+       that boundary, so the slot from there runs the set's P with the core's
+       active set. The default set then takes effect at one boundary in both
+       domains
    * - an APB access while the core or iq domain is in reset
      - served; a COMMIT is held for the domain in reset and sent when its reset ends
    * - two events of one kind in successive core cycles

@@ -77,19 +77,32 @@ A set that the iq domain applies at once, before its first sample, is
 acknowledged at once, so the next commit can reach the core before the first
 mark while it reaches the iq domain after the first sample. Holding that
 acknowledge until the first mark would leave a commit written before the
-stream starts pending until the stream runs. Each commit instead flips an
-identity bit that travels with the set, and the iq domain writes the bit of
-the set it applies into each flagged mark. The core activates the staged set
-only at a flagged mark that names it, and otherwise keeps its active set.
-While the staged set is not yet active, a newer set is not staged and waits
-in the APB domain, whose held set stays unchanged until the core
-acknowledges it. A flagged mark that names the waiting set makes it active
-straight from there and acknowledges it. So the first mark after an iq reset
-activates exactly the set that the iq domain applied at once, and a commit
-made during an iq reset and followed by another before the first sample
-completes at the first mark at the latest. After a core reset, when the core
-has had no active set since the reset, the staged set becomes active at the
-next mark, flagged or not.
+stream starts pending until the stream runs. Each set therefore carries a
+two-bit identity, which the iq domain writes into the flagged mark where it
+applies the set. The default set sent at an APB release has identity 0, and
+commits alternate between 3 and 2, so no set from before an APB reset can be
+taken for the default set after it. The core activates the staged set only
+at a flagged mark that names it, and otherwise keeps its active set. While
+the staged set is not yet active, a newer set is not staged and waits in the
+APB domain, whose held set stays unchanged until the core acknowledges it. A
+flagged mark that names the waiting set makes it active straight from there
+and acknowledges it. A commit is launched only once the held set has gone out
+to every running domain, so after an APB reset the default set always
+precedes the next commit.
+
+Only a mark written while a set from the APB side is pending in the iq
+domain is flagged. A timebase that starts on the default P because no set
+has arrived writes its first mark unflagged, and the core keeps its active
+set there. The core also keeps a staged set through an APB reset, because
+the iq domain still applies a set that it holds for its next boundary. The
+default set sent at the release then waits in the APB domain until the next
+flagged mark, which names either the staged set or the default set, so the
+slot from that boundary runs one set in both domains. So the first mark
+after an iq reset activates exactly the set that the iq domain applied at
+once, and a commit made during an iq reset and followed by another before
+the first sample completes at the first mark at the latest. After a core
+reset, when the core has had no active set since the reset, the staged set
+becomes active at the next mark, flagged or not.
 
 Slot phases
 -----------

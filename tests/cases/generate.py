@@ -3003,8 +3003,8 @@ def probe_apb_held_iq_reset_parity():
     total = restart[4] + HELD_SLOTS * bench_slot + 64
     case = Case(name, 1391, total, f"+test={name}")
 
-    # Three commits, so the set kept over the resets carries identity 1 and the set committed under
-    # identity 0 searches with another preamble code
+    # Three commits, so the set kept over the resets carries identity 3 and the set committed under
+    # identity 2 searches with another preamble code
     quiet = bench_config(search_en=0)
     searching = bench_config()
     kept = dict(bench_config(thresh=PARITY_THRESH), PRE_CODE=PARITY_CODE)
@@ -3024,8 +3024,8 @@ def probe_apb_held_iq_reset_parity():
     periodic_checks(case, made[1:] + searched + last)
 
     # APB reset in the readout of the last slot, with an iq reset inside it. The timebase restarts on
-    # the default P with a flagged mark of identity 0, and the core goes on with the kept set until
-    # the default set sent at the release takes effect at the start of the fourth slot.
+    # the default P with an unflagged mark, and the core goes on with the kept set until the default
+    # set sent at the release takes effect at the start of the fourth slot.
     release = restart[2] + PARITY_RELEASE
     apb_hold(case, reset_at, release, 3)
     long_kept = dict(config_fields(kept), P=config_fields(DEFAULTS)["P"], offset=0)
@@ -3083,18 +3083,19 @@ def probe_apb_reset_unstaged():
     made, _ = case.layout(0, UNSTAGED_FIRST + 1, fields, {})
     periodic_checks(case, made[2:UNSTAGED_FIRST])
 
-    # The second commit carries identity 0 and is applied at the first boundary. With P = L + 192 the
+    # The second commit carries identity 2 and is applied at the first boundary. With P = L + 192 the
     # core takes each mark at the end of the readout before it, and samples sent ahead keep the marks of
     # the first and second boundary waiting for about 380 core cycles.
     case.commit(applied - commit_slot + 100)
     case.op(applied - UNSTAGED_AHEAD - 20, OP_BURST, applied - UNSTAGED_AHEAD, applied + 1)
 
-    # The third commit (identity 1) is written once the first boundary has cleared STATUS[0]. The iq
+    # The third commit (identity 3) is written once the first boundary has cleared STATUS[0]. The iq
     # domain takes it, but the APB reset reaches the core while the first mark still blocks the staging,
     # so the core keeps the second set staged and makes it active. The iq domain applies the third set at
-    # the second boundary and flags that mark with identity 1. APB is released while that mark waits in
+    # the second boundary and flags that mark with identity 3. APB is released while that mark waits in
     # the buffer, so the default set (identity 0) waits on the APB side when the mark is taken. The core
     # keeps its set for the slot from there, and the iq domain applies the defaults at the third boundary.
+    # The third set equals the second, so that slot runs one set in both domains.
     index = applied - UNSTAGED_AHEAD - 10
     release = cut + UNSTAGED_RELEASE
     case.op(index, OP_POLL, ADDRESS["STATUS"], 0, 1)
