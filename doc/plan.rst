@@ -88,21 +88,21 @@ APB domain, whose held set stays unchanged until the core acknowledges it. A
 flagged mark that names the waiting set makes it active straight from there
 and acknowledges it. A commit is launched only once the held set has gone out
 to every running domain, so after an APB reset the default set always
-precedes the next commit.
+precedes the next commit. The first mark after an iq reset therefore
+activates exactly the set that the iq domain applied at once, and a commit
+made during an iq reset and followed by another before the first sample
+completes at the first mark at the latest.
 
 Only a mark written while a set from the APB side is pending in the iq
 domain is flagged. A timebase that starts on the default P because no set
 has arrived writes its first mark unflagged, and the core keeps its active
 set there. The core also keeps a staged set through an APB reset, because
-the iq domain still applies a set that it holds for its next boundary. The
-default set sent at the release then waits in the APB domain until the next
-flagged mark, which names either the staged set or the default set, so the
-slot from that boundary runs one set in both domains. So the first mark
-after an iq reset activates exactly the set that the iq domain applied at
-once, and a commit made during an iq reset and followed by another before
-the first sample completes at the first mark at the latest. After a core
-reset, when the core has had no active set since the reset, the staged set
-becomes active at the next mark, flagged or not.
+the iq domain still applies a set that it holds for its next boundary. When
+that set is not yet active, the default set sent at the release waits in
+the APB domain until the next flagged mark, which names either the staged
+set or the default set, so the slot from that boundary runs one set in both
+domains. After a core reset, when the core has had no active set since the
+reset, the staged set becomes active at the next mark, flagged or not.
 
 Slot phases
 -----------

@@ -1,6 +1,63 @@
 Aventurine-CEDCH releases
 =========================
 
+Release 2.2
+-----------
+
+Release 2.2 mends three defects of the 2.1 configuration crossing around
+APB resets and lays out every layer again. The abstract is that of 1.x to
+2.1, which the ``[frozen]`` section of sign-off holds against release 1.3.
+The chip takes every view again.
+
+Changes
+~~~~~~~
+
+- DR95: a set's identity has two bits, 0 for the default set sent at an APB
+  release and 3 and 2 alternately for commits, and the core keeps a staged
+  set through an APB reset. A set in flight at an APB reset therefore takes
+  effect at the iq domain's next boundary in both domains, unless the
+  default set reaches the iq domain first. In 2.1 one slot could run the
+  committed P with another set in the core.
+- DR96 and DR97: only a mark written while a set from the APB side is
+  pending in the iq domain is flagged, so a timebase started on the default
+  P writes its first mark unflagged and the core keeps its active set there.
+  In 2.1 that mark, flagged with identity 0, could make a dropped set active
+  in the core, or the default set a slot early.
+- A COMMIT is launched only once the held set has gone out to every running
+  domain, so after an APB reset the default set always precedes it.
+
+Sign-off
+~~~~~~~~
+
+The run of record is r30 (``runs/r30_release_2_2.rst``). It was laid out in
+the project checkout from synthesis at e5300ba, and one ``make signoff`` at
+0d96f5d, from a clean checkout with ``--release`` and ``signoff/pending``
+empty, gave both verdicts on that build::
+
+    SIGNOFF PASS cedch: 31 passed; not applicable: rebuilt, levels, faults
+    own-checks: 7 passed, 0 failed
+
+Routed setup is +0.064 ns (func, slow) and hold +0.046 ns (shift, fast).
+The static IR drop is 0.081% on VDD and 0.089% on VSS, within the block's
+1% share. The final database holds 55.9% of the core in cells and SRAMs.
+All seven own checks pass in that run, among them idle power at 14.0% of
+the workload's standard-cell power and the spare cells within 198 um of
+every cell.
+
+Open in 2.2
+~~~~~~~~~~~
+
+- Setup is +0.064 ns at the slow corner from the slot mark to the MAC-i
+  skid register, within 1% of the period, and so leaves little for a metal
+  change. A slew at the slow corner stands 11 ps under its 2 ns limit.
+- DR98: a set that reaches the core while the flagged mark of the set
+  before it waits, cut by an APB reset in that wait which lasts past the
+  iq domain's next boundary, runs one slot with the iq domain's P and the
+  core's old set, as the interface note states. Its case stays open.
+- DR73 and DR91 stay as stated in the interface note.
+- After a COMMIT made while the iq domain is in reset, a further COMMIT
+  completes only at the first flagged mark after the iq release.
+
 Release 2.1
 -----------
 

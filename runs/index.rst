@@ -370,3 +370,13 @@ first, and every timing figure of the flow uses sign-off's wire figures.
      - clean
      - 2.00
      - r29_release_2_1.rst
+   * - r30
+     - e5300ba
+     - run of record of release 2.2: two-bit set identity, staged set kept through an APB reset, unflagged first mark of a timebase started on the defaults (DR95 to DR97); flow scripts of 79ca2bc, one make final views from synthesis; record renewed in a run of its own; release sign-off and the seven own checks in one make signoff at 0d96f5d; utilization 55.9%
+     - 0.064
+     - 0.000
+     - 0.046
+     - 0
+     - clean
+     - 2.01
+     - r30_release_2_2.rst
